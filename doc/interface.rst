@@ -97,7 +97,10 @@ Grant word
 The arbiter sends at most one grant per cycle. A grant is for the next pass,
 that is the pass whose ``bcast_first`` comes after it. The arbiter sends the
 last grant of a pass at least four cycles before the pass's first word is
-read from the buffer. A lane with no grant for a pass is idle for that pass
+read from the buffer. When a pass is planned again for a newer half, every
+lane of the first plan is granted again, and a lane that the new plan leaves
+out gets a withdrawing grant (segment 3). A later grant for a lane replaces
+an earlier one for the same pass. A lane with no grant for a pass is idle for that pass
 and returns nothing.
 
 ============  =========  ==================================================
@@ -110,7 +113,7 @@ bits          field      meaning
 [45:40]       walsh      Walsh index, 0 to 63 (0 is the pilot)
 [51:46]       walsh_cnt  Walsh chip count of the pass's chip 0
 [52]          phase      half-chip phase: the lane uses beats 2n+phase
-[54:53]       segment    0: 128 chips, 1: 256, 2: 512 (3 is taken as 2)
+[54:53]       segment    0: 128 chips, 1: 256, 2: 512, 3: withdraw (the lane is idle in the next pass)
 [70:55]       tag        search: {window parity, 3'b0, h[11:0]}; finger: {10'b0, sub[1:0], finger[3:0]}
 [74:71]       nc_shift   right shift of each segment energy before the add
 ============  =========  ==================================================
@@ -200,6 +203,10 @@ from the base state, so the arbiter steps back one chip for every two
 hypotheses. The base state is programmed in ``SRCH_PN_I`` and ``SRCH_PN_Q`` as
 the state for delay SRCH_START at chip 0 of half ``SRCH_HALF``. The arbiter
 jumps it forward 512 chips for each later half.
+
+A lane's Walsh count at the pass's chip 0 is (-c) mod 64 for its chip delay
+c, because chip 0 of every half is a multiple of 64 chips of system time.
+Walsh index and segment come from ``SRCH_CFG``.
 
 Hypotheses are granted in order of h, to the lanes left free by fingers in
 each pass. A pass holds hypotheses of one window only; lanes left over after
