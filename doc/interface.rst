@@ -315,8 +315,8 @@ Register ring
 -------------
 
 The ring carries 16-bit words on ``ring_clk``. The block forwards each word
-with one cycle of delay unless it answers it. An access is two words, a header
-and a data word::
+with one cycle of delay unless it answers it. An access is two words in
+consecutive cycles, a header and a data word::
 
     header[7:0]    address
     header[11:8]   node id (this block answers to 4'h5)
@@ -324,8 +324,9 @@ and a data word::
     header[15:14]  status: 0 as sent, 1 done, 2 retry
 
 The block answers an access addressed to it by forwarding both words with the
-status changed. A write is done when the core side takes it; the data word is
-returned as sent. A read returns the register's value in the data word with
+status changed. A write returns status 1 when the node takes it, with the
+data word as sent; it is then performed unless a core reset comes first,
+which returns every register to its reset value anyway. A read returns the register's value in the data word with
 status 1. The node holds one access at a time. An access that arrives while
 the previous one is still in its handshake, or while ``rst_n`` is low, returns
 status 2 and is not performed; the master repeats it. A read that is not yet
