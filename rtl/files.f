@@ -1,0 +1,26 @@
+rtl/common/nanay_pkg.sv
+rtl/common/clock_gate.sv
+rtl/common/sync_2ff.sv
+rtl/common/reset_sync.sv
+rtl/common/sram_wrap_512x64.sv
+rtl/common/sram_wrap_256x32.sv
+rtl/common/sram_wrap_64x64.sv
+rtl/common/mbist_march.sv
+rtl/common/mbist_engine.sv
+rtl/slice/correlator_lane.sv
+rtl/slice/slice_input.sv
+rtl/slice/energy_unit.sv
+rtl/slice/result_link.sv
+rtl/slice/srch_slice.sv
+rtl/top/sample_buffer.sv
+rtl/top/grant_arbiter.sv
+rtl/top/result_merge.sv
+rtl/top/finger_datapath.sv
+rtl/top/peak_sorter.sv
+rtl/top/drc_estimator.sv
+rtl/top/drc_relay.sv
+rtl/top/ring_node.sv
+rtl/top/config_regs.sv
+rtl/top/jtag_tap.sv
+rtl/top/top_mbist.sv
+rtl/top/nanay_srch.sv

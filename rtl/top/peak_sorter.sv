@@ -1,0 +1,570 @@
+// Peak sorter: per-bin best search result and the sorted peak list of a window.
+module peak_sorter
+  import nanay_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          win_open,
+  input  logic          win_parity,
+  input  logic [15:0]   win_start,
+  input  logic [12:0]   win_count,
+  input  logic [2:0]    win_bin_shift,
+  input  logic [15:0]   win_bin_thr,
+  input  logic          srt_w_valid,
+  output logic          srt_w_ready,
+  input  logic [57:0]   srt_w_data,
+  input  logic          srt_e_valid,
+  output logic          srt_e_ready,
+  input  logic [57:0]   srt_e_data,
+  output logic          list_done,
+  output logic          peak_valid,
+  input  logic          peak_ready,
+  output logic [36:0]   peak_data,
+  input  logic          bist_mode,
+  input  logic          bist_req,
+  input  logic          bist_we,
+  input  logic [7:0]    bist_addr,
+  input  logic [31:0]   bist_wdata,
+  output logic [31:0]   bist_rdata
+);
+
+  localparam logic [1:0] PHASE_COLLECT = 2'd0;
+  localparam logic [1:0] PHASE_FLUSH = 2'd1;
+  localparam logic [1:0] PHASE_SCAN = 2'd2;
+
+  // WINDOWS
+  // The current window collects, scans and then hands its list to the output.
+  // A window opened meanwhile waits in the next-window register.
+  logic          cur_valid;
+  logic          cur_parity;
+  logic [15:0]   cur_start;
+  logic [12:0]   cur_count;
+  logic [2:0]    cur_shift;
+  logic [15:0]   cur_thr;
+  logic          next_valid;
+  logic          next_parity;
+  logic [15:0]   next_start;
+  logic [12:0]   next_count;
+  logic [2:0]    next_shift;
+  logic [15:0]   next_thr;
+  logic [1:0]    phase;
+  logic [12:0]   received;
+  logic          scan_done;
+
+  // INPUT QUEUES
+  // Two entries per link, so ready can come from a register at full rate.
+  logic [1:0]          in_valid;
+  logic [1:0][57:0]    in_data;
+  logic [1:0]          in_ready;
+  logic [1:0][1:0]     queue_count;
+  logic [1:0][44:0]    queue_head;      // {parity, h, value}
+  logic [1:0][44:0]    queue_tail;
+  logic [1:0]          pop;
+  logic [1:0]          push;
+
+  assign in_valid = {srt_e_valid, srt_w_valid};
+  assign in_data = {srt_e_data, srt_w_data};
+  assign srt_w_ready = in_ready[0];
+  assign srt_e_ready = in_ready[1];
+
+  // PIPELINE REGISTERS PER LINK
+  logic [1:0]          hyp_valid;
+  logic [1:0][11:0]    hyp_h;
+  logic [1:0][31:0]    hyp_value;
+  logic [1:0]          cmp_valid;
+  logic [1:0]          cmp_keep;
+  logic [1:0][11:0]    cmp_h;
+  logic [1:0][7:0]     cmp_bin;
+  logic [1:0][15:0]    cmp_c;
+  logic [1:0]          fold_valid;
+  logic [1:0][11:0]    fold_h;
+  logic [1:0][7:0]     fold_bin;
+  logic [1:0][15:0]    fold_c;
+  logic [1:0]          slot_valid;
+  logic [1:0][11:0]    slot_h;
+  logic [1:0][7:0]     slot_bin;
+  logic [1:0][15:0]    slot_c;
+  logic [1:0]          slot_take;
+  logic [1:0]          cmp_advance;
+  logic [1:0]          fold_push;
+  logic [1:0]          fold_flush;
+  logic [1:0]          same_bin;
+  logic [1:0]          cmp_better;
+  logic [15:0]         thr_floor;
+
+  assign thr_floor = (cur_thr == 16'd0) ? 16'd1 : cur_thr;
+
+  for (genvar l = 0; l < 2; l++) begin : g_link
+
+    // QUEUE
+    logic head_ok;
+
+    assign push[l] = in_valid[l] & in_ready[l];
+    assign head_ok = (queue_count[l] != 2'd0) && cur_valid && (phase == PHASE_COLLECT)
+                     && (queue_head[l][44] == cur_parity);
+    assign pop[l] = head_ok & (~hyp_valid[l] | cmp_advance[l]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_count[l] <= '0;
+        in_ready[l] <= 1'b0;
+      end else begin
+        queue_count[l] <= queue_count[l] + {1'b0, push[l]} - {1'b0, pop[l]};
+        in_ready[l] <= (queue_count[l] + {1'b0, push[l]} - {1'b0, pop[l]}) != 2'd2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[l] && (queue_count[l] == 2'd0 || (queue_count[l] == 2'd1 && pop[l]))) begin
+        queue_head[l] <= {in_data[l][R_TAG+15], in_data[l][R_TAG +: 12], in_data[l][R_VALUE +: 32]};
+      end else if (pop[l]) begin
+        queue_head[l] <= queue_tail[l];
+      end
+      if (push[l]) begin
+        queue_tail[l] <= {in_data[l][R_TAG+15], in_data[l][R_TAG +: 12], in_data[l][R_VALUE +: 32]};
+      end
+    end
+
+    // COMPRESSION STAGE
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hyp_valid[l] <= 1'b0;
+        cmp_valid[l] <= 1'b0;
+      end else begin
+        if (pop[l]) begin
+          hyp_valid[l] <= 1'b1;
+        end else if (cmp_advance[l]) begin
+          hyp_valid[l] <= 1'b0;
+        end
+        if (cmp_advance[l]) begin
+          cmp_valid[l] <= hyp_valid[l];
+        end
+      end
+    end
+
+    logic [15:0] energy;
+    logic [7:0]  bin;
+
+    assign energy = compress_energy(hyp_value[l]);
+    assign bin = 8'(hyp_h[l] >> cur_shift);
+
+    always_ff @(posedge clk) begin
+      if (pop[l]) begin
+        hyp_h[l] <= queue_head[l][43:32];
+        hyp_value[l] <= queue_head[l][31:0];
+      end
+      if (cmp_advance[l] && hyp_valid[l]) begin
+        cmp_keep[l] <= energy >= thr_floor;
+        cmp_h[l] <= hyp_h[l];
+        cmp_bin[l] <= bin;
+        cmp_c[l] <= energy;
+      end
+    end
+
+    // FOLD REGISTER
+    // A result of another bin pushes the fold to its flush slot, which the
+    // bin engine empties. Only a full slot holds the pipeline.
+    assign same_bin[l] = fold_valid[l] && fold_bin[l] == cmp_bin[l];
+    assign cmp_better[l] = (cmp_c[l] > fold_c[l]) || (cmp_c[l] == fold_c[l] && cmp_h[l] < fold_h[l]);
+    assign fold_push[l] = cmp_valid[l] & cmp_keep[l] & fold_valid[l] & ~same_bin[l];
+    assign cmp_advance[l] = ~fold_push[l] | ~slot_valid[l] | slot_take[l];
+    assign fold_flush[l] = (phase == PHASE_FLUSH) & fold_valid[l] & (~slot_valid[l] | slot_take[l]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fold_valid[l] <= 1'b0;
+        slot_valid[l] <= 1'b0;
+      end else begin
+        if (cmp_valid[l] && cmp_keep[l] && cmp_advance[l]) begin
+          fold_valid[l] <= 1'b1;
+        end else if (fold_flush[l]) begin
+          fold_valid[l] <= 1'b0;
+        end
+        if ((fold_push[l] && cmp_advance[l]) || fold_flush[l]) begin
+          slot_valid[l] <= 1'b1;
+        end else if (slot_take[l]) begin
+          slot_valid[l] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (cmp_valid[l] && cmp_keep[l] && cmp_advance[l] && (!same_bin[l] || cmp_better[l])) begin
+        fold_h[l] <= cmp_h[l];
+        fold_bin[l] <= cmp_bin[l];
+        fold_c[l] <= cmp_c[l];
+      end
+      if ((fold_push[l] && cmp_advance[l]) || fold_flush[l]) begin
+        slot_h[l] <= fold_h[l];
+        slot_bin[l] <= fold_bin[l];
+        slot_c[l] <= fold_c[l];
+      end
+    end
+
+  end
+
+  // BIN ENGINE
+  // A bin without an entry in this window is written at once. A filled bin
+  // takes a read, a wait for the registered data and a conditional write.
+  logic [255:0]  bin_used;
+  logic [1:0]    engine_state;      // 0 idle, 1 read issued, 2 data back
+  logic          engine_turn;
+  logic          engine_pick;
+  logic          engine_start;
+  logic [11:0]   engine_h;
+  logic [7:0]    engine_bin;
+  logic [15:0]   engine_c;
+  logic [11:0]   pick_h;
+  logic [7:0]    pick_bin;
+  logic [15:0]   pick_c;
+  logic          pick_used;
+  logic          engine_wins;
+
+  logic          sram_req;
+  logic          sram_we;
+  logic [7:0]    sram_addr;
+  logic [31:0]   sram_wdata;
+  logic [31:0]   sram_rdata;
+  logic          sram_busy;
+
+  assign engine_start = (engine_state == 2'd0) && (slot_valid != 2'b00);
+  assign engine_pick = (slot_valid == 2'b11) ? engine_turn : slot_valid[1];
+  assign slot_take[0] = engine_start & ~engine_pick;
+  assign slot_take[1] = engine_start & engine_pick;
+  assign pick_h = slot_h[engine_pick];
+  assign pick_bin = slot_bin[engine_pick];
+  assign pick_c = slot_c[engine_pick];
+  assign pick_used = bin_used[pick_bin];
+  assign engine_wins = (engine_c > sram_rdata[15:0])
+                       || (engine_c == sram_rdata[15:0] && engine_h < sram_rdata[27:16]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_state <= 2'd0;
+      engine_turn <= 1'b0;
+    end else begin
+      if (engine_start) begin
+        engine_turn <= ~engine_pick;
+      end
+      case (engine_state)
+        2'd0: engine_state <= (engine_start && pick_used) ? 2'd1 : 2'd0;
+        2'd1: engine_state <= 2'd2;
+        default: engine_state <= 2'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_start) begin
+      engine_h <= pick_h;
+      engine_bin <= pick_bin;
+      engine_c <= pick_c;
+    end
+  end
+
+  // SCAN
+  // Every used bin up to the window's last one is read in order and cleared.
+  logic [7:0]    scan_index;
+  logic [7:0]    scan_last;
+  logic          scan_empty;
+  logic          scan_issue;
+  logic          scan_read;
+  logic [1:0]    scan_pending;
+  logic          scan_end;
+  logic [12:0]   last_h;
+  logic [12:0]   last_bin_wide;
+
+  assign last_h = cur_count - 13'd1;
+  assign last_bin_wide = last_h >> cur_shift;
+  assign scan_empty = cur_count == 13'd0;
+  assign scan_issue = (phase == PHASE_SCAN) && !scan_end;
+  assign scan_read = scan_issue && bin_used[scan_index];
+  assign scan_done = (phase == PHASE_SCAN) && scan_end && (scan_pending == 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_index <= '0;
+      scan_end <= 1'b0;
+      scan_pending <= '0;
+      scan_last <= '0;
+    end else begin
+      scan_pending <= {scan_pending[0], scan_read};
+      if (phase != PHASE_SCAN) begin
+        scan_index <= '0;
+        scan_end <= scan_empty;
+        scan_last <= (last_bin_wide > 13'd255) ? 8'd255 : last_bin_wide[7:0];
+      end else if (scan_issue) begin
+        scan_index <= scan_index + 8'd1;
+        scan_end <= scan_index == scan_last;
+      end
+    end
+  end
+
+  // BIN VALID FLAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_used <= '0;
+    end else if (engine_start && !pick_used) begin
+      bin_used[pick_bin] <= 1'b1;
+    end else if (scan_read) begin
+      bin_used[scan_index] <= 1'b0;
+    end
+  end
+
+  // SRAM ACCESS
+  always_comb begin
+    sram_req = 1'b0;
+    sram_we = 1'b0;
+    sram_addr = scan_index;
+    sram_wdata = {4'd0, engine_h, engine_c};
+    if (engine_start) begin
+      sram_req = 1'b1;
+      sram_we = !pick_used;
+      sram_addr = pick_bin;
+      sram_wdata = {4'd0, pick_h, pick_c};
+    end else if (engine_state == 2'd2) begin
+      sram_req = engine_wins;
+      sram_we = 1'b1;
+      sram_addr = engine_bin;
+    end else if (scan_read) begin
+      sram_req = 1'b1;
+    end
+  end
+
+  sram_wrap_256x32 u_bins (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req        (sram_req),
+    .we         (sram_we),
+    .addr       (sram_addr),
+    .wdata      (sram_wdata),
+    .rdata      (sram_rdata),
+    .bist_mode  (bist_mode),
+    .bist_req   (bist_req),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .busy       (sram_busy)
+  );
+
+  assign bist_rdata = sram_rdata;
+
+  // WINDOW PHASES
+  logic [1:0]    pop_count;
+  logic          pipe_empty;
+  logic          drained;
+
+  assign pop_count = {1'b0, pop[0]} + {1'b0, pop[1]};
+  assign pipe_empty = (hyp_valid == 2'b00) && (cmp_valid == 2'b00);
+  assign drained = (fold_valid == 2'b00) && (slot_valid == 2'b00) && (engine_state == 2'd0);
+
+  logic          list_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      next_valid <= 1'b0;
+      phase <= PHASE_COLLECT;
+      received <= '0;
+    end else begin
+      received <= scan_done ? 13'd0 : received + {11'd0, pop_count};
+      case (phase)
+        PHASE_COLLECT: begin
+          if (cur_valid && received == cur_count && pipe_empty) begin
+            phase <= PHASE_FLUSH;
+          end
+        end
+        PHASE_FLUSH: begin
+          if (drained && !list_busy) begin
+            phase <= PHASE_SCAN;
+          end
+        end
+        default: begin
+          if (scan_done) begin
+            phase <= PHASE_COLLECT;
+          end
+        end
+      endcase
+      if (scan_done) begin
+        cur_valid <= next_valid | win_open;
+        next_valid <= next_valid & win_open;
+      end else if (win_open) begin
+        cur_valid <= 1'b1;
+        next_valid <= cur_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((scan_done && next_valid) || (win_open && !cur_valid)) begin
+      if (next_valid) begin
+        cur_parity <= next_parity;
+        cur_start <= next_start;
+        cur_count <= next_count;
+        cur_shift <= next_shift;
+        cur_thr <= next_thr;
+      end else begin
+        cur_parity <= win_parity;
+        cur_start <= win_start;
+        cur_count <= win_count;
+        cur_shift <= win_bin_shift;
+        cur_thr <= win_bin_thr;
+      end
+    end else if (scan_done && win_open) begin
+      cur_parity <= win_parity;
+      cur_start <= win_start;
+      cur_count <= win_count;
+      cur_shift <= win_bin_shift;
+      cur_thr <= win_bin_thr;
+    end
+    if (win_open) begin
+      next_parity <= win_parity;
+      next_start <= win_start;
+      next_count <= win_count;
+      next_shift <= win_bin_shift;
+      next_thr <= win_bin_thr;
+    end
+  end
+
+  // SORTED LIST
+  // Insertion keeps the list in falling order of {c, -h}. Bin h ranges do not
+  // overlap, so no two entries compare equal.
+  logic [15:0]         list_valid;
+  logic [15:0][15:0]   list_c;
+  logic [15:0][11:0]   list_h;
+  logic [15:0]         list_above;
+  logic                insert;
+  logic [15:0]         insert_c;
+  logic [11:0]         insert_h;
+  logic [4:0]          list_count;
+  logic [4:0]          send_left;
+  logic [3:0]          send_rank;
+  logic [15:0]         send_start;
+  logic                send_empty;
+  logic                send_load;
+
+  assign insert = scan_pending[1];
+  assign insert_c = sram_rdata[15:0];
+  assign insert_h = sram_rdata[27:16];
+  assign send_load = list_busy && send_left != 5'd0 && (!peak_valid || peak_ready);
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      list_above[i] = list_valid[i]
+                      && ((list_c[i] > insert_c) || (list_c[i] == insert_c && list_h[i] < insert_h));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_valid <= '0;
+      list_count <= '0;
+    end else if (phase != PHASE_SCAN && !list_busy) begin
+      list_valid <= '0;
+      list_count <= '0;
+    end else if (insert) begin
+      for (int i = 0; i < 16; i++) begin
+        if (!list_above[i]) begin
+          list_valid[i] <= (i == 0) ? 1'b1 : (list_above[i-1] || list_valid[i-1]);
+        end
+      end
+      if (list_count != 5'd16) begin
+        list_count <= list_count + 5'd1;
+      end
+    end else if (send_load) begin
+      list_valid <= {1'b0, list_valid[15:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      for (int i = 0; i < 16; i++) begin
+        if (!list_above[i]) begin
+          if (i == 0 || list_above[i-1]) begin
+            list_c[i] <= insert_c;
+            list_h[i] <= insert_h;
+          end else begin
+            list_c[i] <= list_c[i-1];
+            list_h[i] <= list_h[i-1];
+          end
+        end
+      end
+    end else if (send_load) begin
+      for (int i = 0; i < 15; i++) begin
+        list_c[i] <= list_c[i+1];
+        list_h[i] <= list_h[i+1];
+      end
+    end
+  end
+
+  // PEAK LINK
+  logic          last_taken;
+
+  assign last_taken = peak_valid && peak_ready && peak_data[36];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_busy <= 1'b0;
+      send_left <= '0;
+      send_rank <= '0;
+      send_empty <= 1'b0;
+      peak_valid <= 1'b0;
+      list_done <= 1'b0;
+    end else begin
+      list_done <= last_taken;
+      if (scan_done) begin
+        list_busy <= 1'b1;
+        send_left <= (list_count == 5'd0) ? 5'd1 : list_count;
+        send_empty <= list_count == 5'd0;
+        send_rank <= '0;
+      end else begin
+        if (last_taken) begin
+          list_busy <= 1'b0;
+        end
+        if (send_load) begin
+          send_left <= send_left - 5'd1;
+          send_rank <= send_rank + 4'd1;
+        end
+      end
+      if (send_load) begin
+        peak_valid <= 1'b1;
+      end else if (peak_ready) begin
+        peak_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_done) begin
+      send_start <= cur_start;
+    end
+    if (send_load) begin
+      if (send_empty) begin
+        peak_data <= {1'b1, 36'd0};
+      end else begin
+        peak_data <= {send_left == 5'd1, send_rank, list_c[0], send_start + {4'd0, list_h[0]}};
+      end
+    end
+  end
+
+  // PROTOCOL CHECKS
+  logic          checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!(win_open && cur_valid && next_valid && !scan_done))
+        else $error("peak_sorter: a third window was opened");
+      assert (!(sram_req && sram_busy))
+        else $error("peak_sorter: bin access during the BIST switch");
+    end
+  end
+
+endmodule
