@@ -1,0 +1,76 @@
+source flow/common/settings.tcl
+source flow/common/libraries.tcl
+set level nanay_srch
+set_thread_count $thread_count
+
+read_db [stage_file $level pdn.odb]
+read_libraries $level slow
+read_constraints $level
+read_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $route_bottom_layer-[lindex $signal_layers($level) 1]
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# SCAN CHAINS
+# Chains 0 to 3 run through slice 1 and then slice 0, chains 4 to 7 through slice 2 and then
+# slice 3, and each ends in its share of the top's registers. Chain 8 holds the ring_clk ones.
+source flow/common/scan_stitch.tcl
+set block [ord::get_db_block]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "srch_slice"} {
+    lappend slices [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set slices [lmap item [lsort -integer -index 0 $slices] {lindex $item 1}]
+proc slice_link {inst pin} {
+  return [list [$inst findITerm "scan_in\[$pin\]"] [$inst findITerm "scan_out\[$pin\]"]]
+}
+set index 0
+foreach group [split_by_x [clock_registers $block clk] 8] {
+  if {$index < 4} {
+    set pin $index
+    set path [list [lindex $slices 1] [lindex $slices 0]]
+  } else {
+    set pin [expr {$index - 4}]
+    set path [list [lindex $slices 2] [lindex $slices 3]]
+  }
+  set links [lmap inst $path {slice_link $inst $pin}]
+  lappend links {*}[register_links [safe_end [location_order $group] clk]]
+  stitch_chain $block $index $links
+  puts "scan chain $index: [llength $group] top registers"
+  incr index
+}
+set ring [clock_registers $block ring_clk]
+stitch_chain $block 8 [register_links [safe_end [location_order $ring] ring_clk]]
+puts "scan chain 8: [llength $ring] registers"
+
+# PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_stage $level place
+
+# REPORTS
+set reports [file dirname [stage_file $level place.odb]]/reports
+file mkdir $reports
+report_design_area > $reports/place_area.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  > $reports/place_setup.rpt
+report_wns > $reports/place_slack.rpt
+report_tns >> $reports/place_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area
+report_wns
+report_tns
+
+# CONGESTION ESTIMATE
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt

@@ -1,0 +1,102 @@
+source flow/common/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/grid_procs.tcl
+set level srch_slice
+set_thread_count $thread_count
+
+read_db [stage_file $level floorplan.odb]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set center_x [expr {$die_width / 2.0}]
+connect_supplies
+
+# SRAM SUPPLY PINS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set sram_bottom [expr {double([[[lindex $srams 0] getBBox] yMin]) / $dbu}]
+
+# CORE GRID
+# TopMetal1 alternates VDD and VSS one step apart with VDD on the centerline, so that the
+# slice looks the same mirrored. Those straps are the slice's supply pins.
+set_voltage_domain -name CORE -power VDD -ground VSS
+set tm1_pitch [expr {2 * $strap_tm1_step}]
+set tm1_offset [strap_offset $center_x $core_x $tm1_pitch]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $tm1_pitch \
+  -spacing [expr {$strap_tm1_step - $strap_tm1_width}] -offset $tm1_offset -starts_with POWER \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# METAL5 MESH
+# Metal5 runs parallel to the rails, so it is a grid of its own, built after the rails' via
+# stacks. Each strap lies midway between two rails, clear of those stacks' pads. The pitch of
+# eight rows puts a VDD strap over the 38.8 um of the SRAMs' VDD! pins wherever they are.
+define_pdn_grid -name mesh -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid mesh -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
+  -offset [strap_offset [expr {$core_y + $row_height / 2}] $core_y $strap_m5_pitch] \
+  -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid mesh -layer TopMetal1 -width $strap_tm1_width -pitch $tm1_pitch \
+  -spacing [expr {$strap_tm1_step - $strap_tm1_width}] -offset $tm1_offset -starts_with POWER \
+  -extend_to_boundary
+add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_pg_pins
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+
+pdngen
+
+# GRID CHECKS
+require_strap $block VDD TopMetal1 x $center_x
+require_strap $block VSS TopMetal1 x [expr {$center_x + $strap_tm1_step}]
+require_strap $block VDD Metal5 y [expr {$sram_bottom + $strap_m5_width}] \
+  [expr {$sram_bottom + 38.825 - $strap_m5_width}]
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# METAL5 EDGE PINS
+# The ends of the Metal5 straps become pins too, so that the top can join neighbouring bays
+# across a channel without crossing a strap of the other net on TopMetal1.
+set stub [expr {round($strap_m5_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set layer [[ord::get_db_tech] findLayer Metal5]
+  foreach sbox [supply_shapes $block $net_name Metal5] {
+    foreach edge [list [$die xMin] [$die xMax]] {
+      if {[$sbox xMin] > $edge || [$sbox xMax] < $edge} {
+        continue
+      }
+      set pin [odb::dbBPin_create $bterm]
+      set x0 [expr {$edge == [$die xMin] ? $edge : $edge - $stub}]
+      odb::dbBox_create $pin $layer $x0 [$sbox yMin] [expr {$x0 + $stub}] [$sbox yMax]
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
+
+# SRAM STRIP
+# Signals keep off Metal5 over the SRAMs, where the straps meet the macros' supply pins.
+set strip_x0 [$die xMax]
+set strip_x1 [$die xMin]
+set strip_y0 [$die yMax]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set strip_x0 [expr {min($strip_x0, [$box xMin])}]
+  set strip_x1 [expr {max($strip_x1, [$box xMax])}]
+  set strip_y0 [expr {min($strip_y0, [$box yMin])}]
+}
+set blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
+  $strip_x0 $strip_y0 $strip_x1 [$die yMax]]
+$blockage setExceptPGNetsObstruction
+
+write_stage $level pdn
