@@ -233,6 +233,9 @@ Each search result's energy is compressed to 16 bits::
 The window's hypothesis index h = d - SRCH_START falls in bin ``h >>
 BIN_SHIFT``. A result with c < ``BIN_THR`` (taken as at least 1) is dropped.
 Each bin keeps its best result: larger c wins, and at equal c the smaller h.
+A window holds at most 128 bins, so (SRCH_COUNT - 1) >> BIN_SHIFT must be
+below 128. Windows of even and odd parity keep their bins in separate halves
+of the table, so the results of one window never wait for the other's.
 When every hypothesis of the window has returned, the bins are scanned and the
 best 16 (same order) form the list. Bins with no result take no place. The list
 leaves on the peak link in falling order:
@@ -345,7 +348,7 @@ address   name             reset    fields
 ========  ===============  =======  ==========================================
 0x00      CTRL             0        [0] search, [1] fingers, [2] drc
 0x01      SRCH_START       0        hypothesis delay of h = 0
-0x02      SRCH_COUNT       128      hypotheses per window (even, up to 4096)
+0x02      SRCH_COUNT       128      hypotheses per window (even, up to 4096, at most 128 bins)
 0x03      SRCH_PN_I        1        [14:0] base I state
 0x04      SRCH_PN_Q        1        [14:0] base Q state
 0x05      SRCH_HALF        0        half of the base state

@@ -124,6 +124,9 @@ module finger_datapath
   // FINGER FLAGS
   logic [NF-1:0] in_flight;        // granted, update not stored yet
   logic [NF-1:0] drop;             // loaded while in flight: drop the next update
+  logic [NF-1:0] drop_done;        // the dropped update still answers with upd_done
+  logic [NF-1:0] done_dropped;     // done_pending set by a dropped update
+  logic [NF-1:0] stale;            // loaded since the arbiter last read the finger
   logic [NF-1:0] step_pending;
   logic [NF-1:0] step_back;
   logic [NF-1:0] done_pending;
@@ -391,14 +394,19 @@ module finger_datapath
   end
 
   // STAGE 10 AND 11: STATE WRITE
-  // A dropped update writes nothing and makes no report, DRC input or upd_done.
+  // A dropped update writes nothing and makes no report or DRC input. It
+  // still sends upd_done unless the arbiter has written the finger back
+  // again since the load, because the arbiter may have marked the finger
+  // pending after it saw the load.
   logic          write_pilot;
   logic          write_loop;
   logic          stored;
+  logic          skipped;
 
   assign write_pilot = stage[10] & ~wr_drop;
   assign write_loop = stage[11] & ~wr_drop;
   assign stored = write_loop;
+  assign skipped = stage[11] & wr_drop;
 
   // PN STEP ENGINE
   logic [1:0]    step_state;        // 0 idle, 1 read out, 2 write
@@ -461,6 +469,11 @@ module finger_datapath
   logic [3:0]    write_finger;
   logic [63:0]   write_word;
   logic          grant_write;
+  logic          write_stale;
+  logic          query_split;
+
+  assign write_stale = stale[write_finger];
+  assign query_split = query_busy & ~query_need_loop & query_need_pn;
 
   assign query_want = query_need_loop | query_need_pn;
 
@@ -534,6 +547,11 @@ module finger_datapath
   // A load waits while its finger is in the update pipeline or has a PN step
   // to go. A load that meets a granted pass marks that pass's update to be
   // dropped, because the update would start from the state before the load.
+  // A load never splits the two reads of a query, and a query never splits a
+  // load. A load that lands after the arbiter's query of its finger makes the
+  // write-back of that query stale. The stale write-back is acknowledged but
+  // not written, which leaves the loaded PN state as if the load had waited
+  // for the write-back, and the pass it belongs to is dropped.
   logic          load_pending;
   logic [1:0]    load_word;
   logic [3:0]    load_finger;
@@ -548,7 +566,7 @@ module finger_datapath
   assign load_blocked = (group_open && form_finger == load_finger)
                         || (ctx_active && ctx_finger == load_finger)
                         || step_pending[load_finger];
-  assign load_want = load_pending && (load_word != 2'd0 || !load_blocked);
+  assign load_want = load_pending && (load_word != 2'd0 || (!load_blocked && !query_split));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -671,6 +689,9 @@ module finger_datapath
     if (!rst_n) begin
       in_flight <= '0;
       drop <= '0;
+      drop_done <= '0;
+      done_dropped <= '0;
+      stale <= '0;
       step_pending <= '0;
       step_back <= '0;
       done_pending <= '0;
@@ -678,15 +699,37 @@ module finger_datapath
       upd_done <= 1'b0;
       upd_finger <= '0;
     end else begin
+      if (grant_query && query_need_loop) begin
+        stale[query_finger] <= 1'b0;
+      end
       if (grant_write) begin
-        in_flight[write_finger] <= 1'b1;
+        if (write_stale) begin
+          drop[write_finger] <= 1'b1;
+          drop_done[write_finger] <= 1'b1;
+        end else begin
+          in_flight[write_finger] <= 1'b1;
+          drop_done[write_finger] <= 1'b0;
+          if (done_dropped[write_finger]) begin
+            done_pending[write_finger] <= 1'b0;
+            done_dropped[write_finger] <= 1'b0;
+          end
+        end
       end
       if (fres_first) begin
         drop[fres_finger] <= 1'b0;
       end
-      if (load_first && in_flight[load_finger]) begin
-        drop[load_finger] <= 1'b1;
-        in_flight[load_finger] <= 1'b0;
+      if (load_first) begin
+        stale[load_finger] <= 1'b1;
+        if (in_flight[load_finger]) begin
+          drop[load_finger] <= 1'b1;
+          drop_done[load_finger] <= 1'b1;
+          in_flight[load_finger] <= 1'b0;
+        end
+      end
+      if (skipped && drop_done[wr_finger]) begin
+        done_pending[wr_finger] <= 1'b1;
+        done_dropped[wr_finger] <= 1'b1;
+        drop_done[wr_finger] <= 1'b0;
       end
       if (stored) begin
         report_pending[wr_finger] <= 1'b1;
@@ -719,6 +762,7 @@ module finger_datapath
         for (int f = 0; f < NF; f++) begin
           if (done_pending[f] && (done_pending & ((NF)'(1) << f) - (NF)'(1)) == '0) begin
             done_pending[f] <= 1'b0;
+            done_dropped[f] <= 1'b0;
           end
         end
       end
@@ -726,7 +770,7 @@ module finger_datapath
   end
 
   // SRAM PORT
-  // Fixed order: update writes, pre-reads, PN steps, arbiter, loads, reports.
+  // Fixed order: update writes, pre-reads, PN steps, loads, arbiter, reports.
   logic          port_free;
 
   assign port_free = !bist_mode && !sram_busy;
@@ -771,6 +815,12 @@ module finger_datapath
         sram_addr = {step_pick, WORD_PN};
         read_tag = TAG_STEP;
       end
+    end else if (load_want) begin
+      grant_load = 1'b1;
+      sram_req = 1'b1;
+      sram_we = 1'b1;
+      sram_addr = {load_finger, load_word};
+      sram_wdata = (load_word == 2'd0) ? load_loop : ((load_word == 2'd1) ? 64'd0 : load_pn);
     end else if (query_want) begin
       grant_query = 1'b1;
       sram_req = 1'b1;
@@ -778,16 +828,10 @@ module finger_datapath
       read_tag = query_need_loop ? TAG_QUERY_LOOP : TAG_QUERY_PN;
     end else if (write_busy) begin
       grant_write = 1'b1;
-      sram_req = 1'b1;
+      sram_req = !write_stale;
       sram_we = 1'b1;
       sram_addr = {write_finger, WORD_PN};
       sram_wdata = write_word;
-    end else if (load_want) begin
-      grant_load = 1'b1;
-      sram_req = 1'b1;
-      sram_we = 1'b1;
-      sram_addr = {load_finger, load_word};
-      sram_wdata = (load_word == 2'd0) ? load_loop : ((load_word == 2'd1) ? 64'd0 : load_pn);
     end else if (report_want) begin
       grant_report = 1'b1;
       sram_req = 1'b1;

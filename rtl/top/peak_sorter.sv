@@ -28,28 +28,21 @@ module peak_sorter
   output logic [31:0]   bist_rdata
 );
 
-  localparam logic [1:0] PHASE_COLLECT = 2'd0;
-  localparam logic [1:0] PHASE_FLUSH = 2'd1;
-  localparam logic [1:0] PHASE_SCAN = 2'd2;
-
   // WINDOWS
-  // The current window collects, scans and then hands its list to the output.
-  // A window opened meanwhile waits in the next-window register.
-  logic          cur_valid;
-  logic          cur_parity;
-  logic [15:0]   cur_start;
-  logic [12:0]   cur_count;
-  logic [2:0]    cur_shift;
-  logic [15:0]   cur_thr;
-  logic          next_valid;
-  logic          next_parity;
-  logic [15:0]   next_start;
-  logic [12:0]   next_count;
-  logic [2:0]    next_shift;
-  logic [15:0]   next_thr;
-  logic [1:0]    phase;
-  logic [12:0]   received;
-  logic          scan_done;
+  // Each parity has its own window context, bin half and used flags. Only
+  // the scan is shared, and it takes the windows in the order they opened.
+  logic [1:0]          win_valid;
+  logic [1:0][15:0]    win_start_q;
+  logic [1:0][12:0]    win_count_q;
+  logic [1:0][2:0]     win_shift_q;
+  logic [1:0][15:0]    win_floor_q;     // BIN_THR taken as at least 1
+  logic [1:0][12:0]    received;
+  logic [1:0]          collected;       // every result taken and past the compression stage
+  logic [1:0]          drained;         // and written to the table
+  logic                scan_parity;     // oldest open window
+  logic                scanning;
+  logic                scan_done;
+  logic                list_busy;
 
   // INPUT QUEUES
   // Two entries per link, so ready can come from a register at full rate.
@@ -68,7 +61,9 @@ module peak_sorter
   assign srt_e_ready = in_ready[1];
 
   // PIPELINE REGISTERS PER LINK
+  // The top bit of every bin number is the window parity.
   logic [1:0]          hyp_valid;
+  logic [1:0]          hyp_parity;
   logic [1:0][11:0]    hyp_h;
   logic [1:0][31:0]    hyp_value;
   logic [1:0]          cmp_valid;
@@ -90,18 +85,16 @@ module peak_sorter
   logic [1:0]          fold_flush;
   logic [1:0]          same_bin;
   logic [1:0]          cmp_better;
-  logic [15:0]         thr_floor;
-
-  assign thr_floor = (cur_thr == 16'd0) ? 16'd1 : cur_thr;
 
   for (genvar l = 0; l < 2; l++) begin : g_link
 
     // QUEUE
+    logic head_parity;
     logic head_ok;
 
     assign push[l] = in_valid[l] & in_ready[l];
-    assign head_ok = (queue_count[l] != 2'd0) && cur_valid && (phase == PHASE_COLLECT)
-                     && (queue_head[l][44] == cur_parity);
+    assign head_parity = queue_head[l][44];
+    assign head_ok = (queue_count[l] != 2'd0) && win_valid[head_parity] && !collected[head_parity];
     assign pop[l] = head_ok & (~hyp_valid[l] | cmp_advance[l]);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -143,32 +136,34 @@ module peak_sorter
     end
 
     logic [15:0] energy;
-    logic [7:0]  bin;
+    logic [6:0]  bin_wide;
 
     assign energy = compress_energy(hyp_value[l]);
-    assign bin = 8'(hyp_h[l] >> cur_shift);
+    assign bin_wide = 7'(hyp_h[l] >> win_shift_q[hyp_parity[l]]);
 
     always_ff @(posedge clk) begin
       if (pop[l]) begin
+        hyp_parity[l] <= head_parity;
         hyp_h[l] <= queue_head[l][43:32];
         hyp_value[l] <= queue_head[l][31:0];
       end
       if (cmp_advance[l] && hyp_valid[l]) begin
-        cmp_keep[l] <= energy >= thr_floor;
+        cmp_keep[l] <= energy >= win_floor_q[hyp_parity[l]];
         cmp_h[l] <= hyp_h[l];
-        cmp_bin[l] <= bin;
+        cmp_bin[l] <= {hyp_parity[l], bin_wide};
         cmp_c[l] <= energy;
       end
     end
 
     // FOLD REGISTER
     // A result of another bin pushes the fold to its flush slot, which the
-    // bin engine empties. Only a full slot holds the pipeline.
+    // bin engine empties. A fold of a collected window is flushed on its own.
+    // Only a full slot holds the pipeline.
     assign same_bin[l] = fold_valid[l] && fold_bin[l] == cmp_bin[l];
     assign cmp_better[l] = (cmp_c[l] > fold_c[l]) || (cmp_c[l] == fold_c[l] && cmp_h[l] < fold_h[l]);
     assign fold_push[l] = cmp_valid[l] & cmp_keep[l] & fold_valid[l] & ~same_bin[l];
     assign cmp_advance[l] = ~fold_push[l] | ~slot_valid[l] | slot_take[l];
-    assign fold_flush[l] = (phase == PHASE_FLUSH) & fold_valid[l] & (~slot_valid[l] | slot_take[l]);
+    assign fold_flush[l] = fold_valid[l] & collected[fold_bin[l][7]] & (~slot_valid[l] | slot_take[l]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -211,6 +206,7 @@ module peak_sorter
   logic          engine_turn;
   logic          engine_pick;
   logic          engine_start;
+  logic          engine_write;
   logic [11:0]   engine_h;
   logic [7:0]    engine_bin;
   logic [15:0]   engine_c;
@@ -219,6 +215,7 @@ module peak_sorter
   logic [15:0]   pick_c;
   logic          pick_used;
   logic          engine_wins;
+  logic          scan_first;
 
   logic          sram_req;
   logic          sram_we;
@@ -227,7 +224,7 @@ module peak_sorter
   logic [31:0]   sram_rdata;
   logic          sram_busy;
 
-  assign engine_start = (engine_state == 2'd0) && (slot_valid != 2'b00);
+  assign engine_start = (engine_state == 2'd0) && (slot_valid != 2'b00) && !scan_first;
   assign engine_pick = (slot_valid == 2'b11) ? engine_turn : slot_valid[1];
   assign slot_take[0] = engine_start & ~engine_pick;
   assign slot_take[1] = engine_start & engine_pick;
@@ -237,6 +234,7 @@ module peak_sorter
   assign pick_used = bin_used[pick_bin];
   assign engine_wins = (engine_c > sram_rdata[15:0])
                        || (engine_c == sram_rdata[15:0] && engine_h < sram_rdata[27:16]);
+  assign engine_write = (engine_state == 2'd2) && engine_wins;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,51 +261,75 @@ module peak_sorter
   end
 
   // SCAN
-  // Every used bin up to the window's last one is read in order and cleared.
-  logic [7:0]    scan_index;
-  logic [7:0]    scan_last;
-  logic          scan_empty;
-  logic          scan_issue;
+  // Every used bin of the oldest window up to its last one is read in order
+  // and cleared. The scan shares the port with the engine of the other
+  // window. A scan read that lost the port holds the next engine start, so
+  // neither side starves. The hold comes from a register to keep the bin
+  // flag lookup off the engine's start path.
+  logic [6:0]    scan_index;
+  logic [6:0]    scan_last;
+  logic [7:0]    scan_bin;
+  logic          scan_go;
+  logic          scan_step;
   logic          scan_read;
+  logic          scan_waited;
+  logic          scan_want;
   logic [1:0]    scan_pending;
   logic          scan_end;
   logic [12:0]   last_h;
   logic [12:0]   last_bin_wide;
 
-  assign last_h = cur_count - 13'd1;
-  assign last_bin_wide = last_h >> cur_shift;
-  assign scan_empty = cur_count == 13'd0;
-  assign scan_issue = (phase == PHASE_SCAN) && !scan_end;
-  assign scan_read = scan_issue && bin_used[scan_index];
-  assign scan_done = (phase == PHASE_SCAN) && scan_end && (scan_pending == 2'b00);
+  assign scan_go = !scanning && !list_busy && win_valid[scan_parity] && drained[scan_parity];
+  assign last_h = win_count_q[scan_parity] - 13'd1;
+  assign last_bin_wide = last_h >> win_shift_q[scan_parity];
+  assign scan_bin = {scan_parity, scan_index};
+  assign scan_want = scanning && !scan_end && bin_used[scan_bin];
+  assign scan_first = scan_waited;
+  assign scan_step = scanning && !scan_end && (!bin_used[scan_bin] || (!engine_start && !engine_write));
+  assign scan_read = scan_step && bin_used[scan_bin];
+  assign scan_done = scanning && scan_end && (scan_pending == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scanning <= 1'b0;
+      scan_parity <= 1'b0;
       scan_index <= '0;
       scan_end <= 1'b0;
       scan_pending <= '0;
       scan_last <= '0;
+      scan_waited <= 1'b0;
     end else begin
       scan_pending <= {scan_pending[0], scan_read};
-      if (phase != PHASE_SCAN) begin
+      scan_waited <= scan_want && !scan_step;
+      if (scan_go) begin
+        scanning <= 1'b1;
         scan_index <= '0;
-        scan_end <= scan_empty;
-        scan_last <= (last_bin_wide > 13'd255) ? 8'd255 : last_bin_wide[7:0];
-      end else if (scan_issue) begin
-        scan_index <= scan_index + 8'd1;
+        scan_end <= win_count_q[scan_parity] == 13'd0;
+        scan_last <= (last_bin_wide > 13'd127) ? 7'd127 : last_bin_wide[6:0];
+      end else if (scan_done) begin
+        scanning <= 1'b0;
+        scan_parity <= ~scan_parity;
+      end else if (win_valid == 2'b00 && win_open) begin
+        scan_parity <= win_parity;
+      end else if (scan_step) begin
+        scan_index <= scan_index + 7'd1;
         scan_end <= scan_index == scan_last;
       end
     end
   end
 
   // BIN VALID FLAGS
+  // The engine and the scan never touch the same half, so both may act in one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_used <= '0;
-    end else if (engine_start && !pick_used) begin
-      bin_used[pick_bin] <= 1'b1;
-    end else if (scan_read) begin
-      bin_used[scan_index] <= 1'b0;
+    end else begin
+      if (engine_start && !pick_used) begin
+        bin_used[pick_bin] <= 1'b1;
+      end
+      if (scan_read) begin
+        bin_used[scan_bin] <= 1'b0;
+      end
     end
   end
 
@@ -315,15 +337,15 @@ module peak_sorter
   always_comb begin
     sram_req = 1'b0;
     sram_we = 1'b0;
-    sram_addr = scan_index;
+    sram_addr = scan_bin;
     sram_wdata = {4'd0, engine_h, engine_c};
     if (engine_start) begin
       sram_req = 1'b1;
       sram_we = !pick_used;
       sram_addr = pick_bin;
       sram_wdata = {4'd0, pick_h, pick_c};
-    end else if (engine_state == 2'd2) begin
-      sram_req = engine_wins;
+    end else if (engine_write) begin
+      sram_req = 1'b1;
       sram_we = 1'b1;
       sram_addr = engine_bin;
     end else if (scan_read) begin
@@ -349,80 +371,64 @@ module peak_sorter
 
   assign bist_rdata = sram_rdata;
 
-  // WINDOW PHASES
-  logic [1:0]    pop_count;
-  logic          pipe_empty;
-  logic          drained;
+  // WINDOW STATE
+  // A window is collected once all its results have passed the compression
+  // stage, and drained once its folds, slots and engine work are written.
+  logic [1:0][1:0]  pop_count;
+  logic [1:0]       pipe_clear;
+  logic [1:0]       table_clear;
 
-  assign pop_count = {1'b0, pop[0]} + {1'b0, pop[1]};
-  assign pipe_empty = (hyp_valid == 2'b00) && (cmp_valid == 2'b00);
-  assign drained = (fold_valid == 2'b00) && (slot_valid == 2'b00) && (engine_state == 2'd0);
-
-  logic          list_busy;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cur_valid <= 1'b0;
-      next_valid <= 1'b0;
-      phase <= PHASE_COLLECT;
-      received <= '0;
-    end else begin
-      received <= scan_done ? 13'd0 : received + {11'd0, pop_count};
-      case (phase)
-        PHASE_COLLECT: begin
-          if (cur_valid && received == cur_count && pipe_empty) begin
-            phase <= PHASE_FLUSH;
-          end
+  for (genvar p = 0; p < 2; p++) begin : g_window
+    always_comb begin
+      pop_count[p] = 2'd0;
+      pipe_clear[p] = 1'b1;
+      table_clear[p] = !(engine_state != 2'd0 && engine_bin[7] == 1'(p));
+      for (int l = 0; l < 2; l++) begin
+        if (pop[l] && queue_head[l][44] == 1'(p)) begin
+          pop_count[p] = pop_count[p] + 2'd1;
         end
-        PHASE_FLUSH: begin
-          if (drained && !list_busy) begin
-            phase <= PHASE_SCAN;
-          end
+        if ((hyp_valid[l] && hyp_parity[l] == 1'(p)) || (cmp_valid[l] && cmp_bin[l][7] == 1'(p))) begin
+          pipe_clear[p] = 1'b0;
         end
-        default: begin
-          if (scan_done) begin
-            phase <= PHASE_COLLECT;
-          end
+        if ((fold_valid[l] && fold_bin[l][7] == 1'(p)) || (slot_valid[l] && slot_bin[l][7] == 1'(p))) begin
+          table_clear[p] = 1'b0;
         end
-      endcase
-      if (scan_done) begin
-        cur_valid <= next_valid | win_open;
-        next_valid <= next_valid & win_open;
-      end else if (win_open) begin
-        cur_valid <= 1'b1;
-        next_valid <= cur_valid;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if ((scan_done && next_valid) || (win_open && !cur_valid)) begin
-      if (next_valid) begin
-        cur_parity <= next_parity;
-        cur_start <= next_start;
-        cur_count <= next_count;
-        cur_shift <= next_shift;
-        cur_thr <= next_thr;
-      end else begin
-        cur_parity <= win_parity;
-        cur_start <= win_start;
-        cur_count <= win_count;
-        cur_shift <= win_bin_shift;
-        cur_thr <= win_bin_thr;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        win_valid[p] <= 1'b0;
+        received[p] <= '0;
+        collected[p] <= 1'b0;
+        drained[p] <= 1'b0;
+      end else if (win_open && win_parity == 1'(p)) begin
+        win_valid[p] <= 1'b1;
+        received[p] <= '0;
+        collected[p] <= 1'b0;
+        drained[p] <= 1'b0;
+      end else if (scan_done && scan_parity == 1'(p)) begin
+        win_valid[p] <= 1'b0;
+        collected[p] <= 1'b0;
+        drained[p] <= 1'b0;
+      end else if (win_valid[p]) begin
+        received[p] <= received[p] + {11'd0, pop_count[p]};
+        if (received[p] == win_count_q[p] && pipe_clear[p]) begin
+          collected[p] <= 1'b1;
+        end
+        if (collected[p] && table_clear[p]) begin
+          drained[p] <= 1'b1;
+        end
       end
-    end else if (scan_done && win_open) begin
-      cur_parity <= win_parity;
-      cur_start <= win_start;
-      cur_count <= win_count;
-      cur_shift <= win_bin_shift;
-      cur_thr <= win_bin_thr;
     end
-    if (win_open) begin
-      next_parity <= win_parity;
-      next_start <= win_start;
-      next_count <= win_count;
-      next_shift <= win_bin_shift;
-      next_thr <= win_bin_thr;
+
+    always_ff @(posedge clk) begin
+      if (win_open && win_parity == 1'(p)) begin
+        win_start_q[p] <= win_start;
+        win_count_q[p] <= win_count;
+        win_shift_q[p] <= win_bin_shift;
+        win_floor_q[p] <= (win_bin_thr == 16'd0) ? 16'd1 : win_bin_thr;
+      end
     end
   end
 
@@ -459,7 +465,7 @@ module peak_sorter
     if (!rst_n) begin
       list_valid <= '0;
       list_count <= '0;
-    end else if (phase != PHASE_SCAN && !list_busy) begin
+    end else if (!scanning && !list_busy) begin
       list_valid <= '0;
       list_count <= '0;
     end else if (insert) begin
@@ -536,7 +542,7 @@ module peak_sorter
 
   always_ff @(posedge clk) begin
     if (scan_done) begin
-      send_start <= cur_start;
+      send_start <= win_start_q[scan_parity];
     end
     if (send_load) begin
       if (send_empty) begin
@@ -560,8 +566,13 @@ module peak_sorter
 
   always_ff @(posedge clk) begin
     if (checks_on) begin
-      assert (!(win_open && cur_valid && next_valid && !scan_done))
-        else $error("peak_sorter: a third window was opened");
+      assert (!(win_open && win_valid[win_parity]))
+        else $error("peak_sorter: a window opened while its parity is in use");
+      assert (!(pop[0] && received[queue_head[0][44]] == win_count_q[queue_head[0][44]])
+              && !(pop[1] && received[queue_head[1][44]] == win_count_q[queue_head[1][44]]))
+        else $error("peak_sorter: more results than hypotheses in a window");
+      assert (!(engine_start && scan_read))
+        else $error("peak_sorter: scan and engine on the port together");
       assert (!(sram_req && sram_busy))
         else $error("peak_sorter: bin access during the BIST switch");
     end
