@@ -277,7 +277,10 @@ with S[j] the complex sum of sub-lane j, the finger datapath forms::
 ``el`` holds 24 bits and saturates. Each update makes one report. The report
 on the link (``finger_valid`` high) is held until it is taken. Behind it each
 finger has at most one waiting report, which a newer update of that finger
-replaces. The order of reports of different fingers is free.
+replaces. A report carries the finger's state at the time it leaves, so a
+software load of the finger before then is what it reports. A load clears the
+pilot filters and the early-late accumulator. The order of reports of
+different fingers is free.
 
 =======  ==========  =====================================
 bits     field       meaning

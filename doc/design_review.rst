@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pins against the floorplan, budgets across the levels
+and corners, the clock and power plans, and the design's own hazards. Each
+row gives the failing case found, its severity, the fix now in the
+specification (or why there is none) and the test or run that covers it.
+The runs named are those of the top-level testbench (``+test=NAME``) and of
+the flow. The status column says what those runs show on the current
+design; ``runs/README.rst`` lists the runs themselves.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - At a beat per cycle, a pass of 344 cycles starts at 688 with PN states
+       for the old half and reads at 1,032, after the half filled at 1,024:
+       it meets overwritten words, or every hypothesis is 512 chips off.
+     - high
+     - A pass is bound to the read half at its first grant. If the half is
+       swapped before its first read, the buffer refuses the pass and the
+       arbiter plans it again for the new half. A pass that has started stays
+       ahead of the writer.
+     - ``workload``: a beat per cycle over more than ten swaps, with stream
+       pauses just before some, every peak delay and finger checked.
+     - see runs
+   * - R2
+     - With ``peak_ready`` low across window ends, finger sums queue behind
+       search energies and undrained results are overwritten. At the air rate
+       with every result above threshold, the sorter falls behind the passes.
+     - high
+     - A pass starts only while both result links report room. Finger reports
+       keep the newest state per finger and the DRC link the newest report. A
+       fold register per link keeps the sorter at one SRAM update per bin.
+     - ``backpressure``: each ready held low over several windows and slots,
+       fingers keep tracking, no result lost.
+     - see runs
+   * - R3
+     - EV-DO lanes dumping after word 151 meet the dump chain of the 128- and
+       256-chip lanes, which still holds 8 to 16 lanes at the air rate.
+     - high
+     - Every dump happens on the common 128-chip strobe. An EV-DO lane stops
+       adding after chip 303 and dumps at the strobe after word 191.
+     - ``airrate``: EV-DO finger lanes and 256-chip search lanes in one slice,
+       every sum checked. Assertion in the lane that no dump loads while the
+       chain shifts.
+     - see runs
+   * - R4
+     - TopMetal1 is vertical. With both taps of a pair at a bay centre, or
+       placed symmetrically about it, a mirrored slice puts both taps on one
+       net or a tap on the wrong net.
+     - high
+     - The slice's TopMetal1 straps alternate VDD and VSS at one pitch with a
+       VDD strap on its centerline, the same in R0 and MY. VDD tap k on the
+       bay's centre strap at x = (2k+1)W/10, VSS one strap pitch east.
+     - The flow's tap list (ten coordinates), the net under each tap read
+       back from the top DEF, then the grid and LVS checks at the top.
+     - open: top grid built, LVS not yet run
+   * - R5
+     - The 64x64 and 256x32 SRAMs side by side need 1,201 um against a bay of
+       about 1,170 um, and block Metal1 to Metal4 along the port edge.
+     - medium
+     - The 64x64 lies on the north edge and the 256x32 below it, pins facing
+       south, with a pin channel between.
+     - The floorplan check in CI (macro legality, bay, orientation, pin
+       sides) and ``signoff run --early`` on the top.
+     - see runs
+   * - R6
+     - A clean pilot at amplitude 100 with 128-chip segments gives 5.24e9
+       after four segments. A 32-bit sum wraps to 0.95e9 and ranks the
+       strongest path below weaker ones.
+     - medium
+     - Each segment energy is shifted right by ``nc_shift`` before the add,
+       and the sum saturates at 2^32 - 1.
+     - ``overflow``: amplitudes 100 and 127, 128-chip segments. Model
+       self-test of the same case.
+     - see runs
+   * - R7
+     - ``rst_n`` alone during a ring read returns 0 or mixed bits as valid.
+       ``ring_rst_n`` alone between the synchronized request and the capture
+       writes a torn value.
+     - medium
+     - Only the handshake and synchronizer flops are reset. The holding
+       registers are not, and are never reloaded during a handshake, so an
+       access completes whole or is dropped.
+     - ``resets``: each reset alone across the cycles of a ring write and a
+       ring read, then an access in the first cycle after release.
+     - see runs
+   * - R8
+     - A synchronized ``trst_n`` holds the TAP in Test-Logic-Reset for two TCK
+       edges, so a host that scans IR from the first edge lands in
+       Run-Test/Idle.
+     - medium
+     - ``trst_n`` resets the controller directly and is timed against
+       ``tck``. Only the TAP's outputs into ``clk`` are synchronized.
+     - ``mbist``: ``trst_n`` pulsed with TCK stopped, IR scanned from the first
+       edge, IDCODE and the BIST result read, and ``trst_n`` pulsed mid-march.
+     - see runs
+   * - R9
+     - The MBIST start arrives at any ``clk`` cycle, so an A_BIST_EN change
+       lands next to a buffer or NC access. Neither the Liberty nor the model
+       shows it.
+     - medium
+     - The SRAM wrapper holds both memory enables low in the cycle on each
+       side of an A_BIST_EN change. MBIST start first stops the scheduler and
+       the buffer writes. A core reset is needed after MBIST.
+     - Assertion in the SRAM wrapper. ``mbist``: started mid-pass at a beat
+       per cycle, and aborted mid-march.
+     - see runs
+
+Considered and not changed:
+
+* The locked cell counts (34,000 a slice, 28,000 at the top) are twice the
+  planned 17,000 and 14,000. They are ceilings for the size check. LANES and
+  the floorplan follow the first synthesis count, not the ceilings.
+* TDO launches on the falling edge of TCK, so its route has about 10 ns of
+  the 40 ns budget, not 25. The budget still holds.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - Halves start 256 chips after a half-slot boundary, so every second
+       half holds no EV-DO pilot burst. EV-DO lanes there would add data chips
+       or nothing, and EV-DO fingers would feed a false sample to their
+       filters.
+     - high
+     - Halves are numbered. Only even halves carry a burst. EV-DO hypotheses
+       are granted, and EV-DO fingers are due, only in even halves.
+     - ``airrate`` and ``workload``: EV-DO finger updates and EV-DO peaks
+       only from even halves.
+     - see runs
+   * - S2
+     - With ``peak_ready`` low, window n-1's list blocks the scan of window
+       n while window n+1's results arrive, block both result links, and
+       stop finger tracking.
+     - high
+     - Window n+1's first hypothesis is granted only after window n-1's list
+       has left on the peak link. Granted results then wait at most one scan.
+     - ``backpressure``: ``peak_ready`` low across several window ends,
+       fingers keep tracking.
+     - see runs
+   * - S3
+     - Three passes of 344 cycles exceed a 1,024-cycle half, so a finger pass
+       drifts until its grants go out before the previous update has
+       returned, and the late update moves the finger by half a chip under
+       the new grant.
+     - high
+     - A finger is granted only after its previous update is stored. Search
+       lanes are granted meanwhile.
+     - ``workload``: finger positions checked against the path delays over
+       many halves. Assertion in the arbiter.
+     - see runs
+   * - S4
+     - At the air rate, a pass bound by the earliest possible swap waits for
+       the write half to fill: about 12,000 idle cycles of every 49,152.
+     - high
+     - Every pass is planned for the current read half. If the half is
+       swapped before the pass's first read, the pass is planned again for
+       the new half (the R1 fix).
+     - ``airrate``: the cycles between passes stay near the pass length.
+     - see runs
+   * - S5
+     - A two-entry skid buffer on the DRC link keeps slot 1's report while
+       ``drc_ready`` is low, so the MAC gets a report four slots old.
+     - medium
+     - One report register at the east edge, overwritten by every new
+       report, behind an always-ready relay. The specification says that
+       ``drc_data`` can change while it waits.
+     - ``backpressure``: ``drc_ready`` low over several slots, then only the
+       newest report is delivered.
+     - see runs
+   * - S6
+     - The ring cannot stall. While ``rst_n`` is low, a second access either
+       overwrites the held one (torn on release) or vanishes.
+     - medium
+     - The holding registers are never reloaded during a handshake. An
+       access that arrives then, or during a core reset, returns retry
+       status, and the master repeats it.
+     - ``resets``: accesses during a core reset return retry and are repeated.
+     - see runs

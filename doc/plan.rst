@@ -1,0 +1,336 @@
+Nanay-SRCH specification
+========================
+
+Nanay-SRCH is the pilot searcher and finger filter of a CDMA2000 1x/EV-DO
+handset modem. It keeps 1,024 chips of chipx2 samples from two antennas,
+correlates them in 128 lanes against PN hypotheses, and turns the sums into
+search peaks, filtered finger pilots with their timing, and one DRC index per
+EV-DO slot. It is built in IHP SG13G2 at 117.96 MHz, 96 times the chip rate
+(period 8.477 ns), from about 82,000 cells and 12 SRAMs.
+
+What is seen at the ports and registers is given in the interface note
+(``doc/interface.rst``). This note gives the structure, the clocking, the
+floorplan and the budgets behind it.
+
+Levels
+------
+
+We build two levels. The slice ``srch_slice`` holds LANES correlator lanes and
+their energy accumulation. It is hardened once and placed four times. The top
+``nanay_srch`` holds the shared units and the four slice instances
+``u_slice0`` to ``u_slice3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - contents
+   * - top
+     - ``sample_buffer``
+     - beat packing, write and read scheduling, two 512x64 SRAMs, broadcast launch
+   * - top
+     - ``grant_arbiter``
+     - pass planning, finger-first grants, PN sequencer and 512-chip jumps
+   * - top
+     - ``finger_datapath``
+     - interpolator, pilot IIR filters, early-late loop, 64x64 finger state SRAM
+   * - top
+     - ``drc_estimator``, ``drc_relay``
+     - SINR and DRC index per slot, relay and report register at the east edge
+   * - top
+     - ``peak_sorter``
+     - bin table in a 256x32 SRAM, fold register per link, 16-entry sorted list
+   * - top
+     - ``result_merge``
+     - splits the two result links between the sorter and the finger datapath
+   * - top
+     - ``ring_node``, ``config_regs``
+     - register ring node on ``ring_clk``, configuration registers on ``clk``
+   * - top
+     - ``jtag_tap``, ``top_mbist``
+     - TAP on ``tck``, BIST of the four top SRAMs and control of the slices' BIST
+   * - slice
+     - ``slice_input``
+     - input registers for broadcast and grants, forwarded to the outer neighbour
+   * - slice
+     - ``correlator_lane`` x LANES
+     - PN and Walsh despreading, coherent accumulators, dump register
+   * - slice
+     - ``energy_unit``
+     - four squarers, noncoherent accumulation in two 256x32 SRAMs, result drain
+   * - slice
+     - ``result_link``
+     - own results merged with the outer slice's, skid-buffered
+   * - slice
+     - ``mbist_engine``
+     - March C- on the slice's two SRAMs
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - macro
+     - level
+     - use
+   * - 2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - top
+     - sample buffer, one per antenna
+   * - 8
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - slice, two each
+     - noncoherent energy and finger sums
+   * - 1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - top
+     - finger state
+   * - 1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - top
+     - peak bins
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper in
+``rtl/common``. LANES is a package constant (``nanay_pkg::LANES``). It is set
+from the first synthesis count to come nearest 17,000 cells a slice, in the
+accepted range of 24 to 40 and a multiple of four so that a finger's four
+lanes fit in one slice.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, mbist
+     - shift
+     - clocks
+   * - ``clk``
+     - 8.477 ns
+     - 40 ns
+     - all but the two units below
+   * - ``ring_clk``
+     - 50 ns
+     - 40 ns
+     - ``ring_node``
+   * - ``tck``
+     - 100 ns
+     - 100 ns
+     - ``jtag_tap``
+
+The three clocks are asynchronous to each other. Setup uncertainty is 250 ps
+and hold uncertainty 50 ps on every clock. Setup is signed off at
+slow_1p08V_125C and hold at fast_1p32V_m40C as well, with 5% OCV.
+
+Each domain has its own active-low reset, asserted asynchronously.
+``rst_n`` and ``ring_rst_n`` are released through two-stage synchronizers,
+and each slice has its own ``rst_n`` synchronizer so that no recovery path
+runs the length of the die. ``trst_n`` resets the TAP controller directly and
+is timed against ``tck`` like TMS. In ``test_mode`` the synchronizers are
+bypassed so that scan controls every reset pin.
+
+Crossings:
+
+* ``ring_clk`` to ``clk`` and back: a four-phase request and acknowledge, each
+  through a two-stage synchronizer. Address, write data and read data sit in
+  holding registers that are stable while the request is high.
+* ``tck`` to ``clk``: the MBIST request is a level that toggles, through a
+  two-stage synchronizer. ``clk`` to ``tck``: the BIST done bit through a
+  synchronizer, and the fail bits, which are static once done is seen.
+* ``rst_n`` into ``ring_clk``: the core-in-reset indication, synchronized, so
+  that the ring node answers retry.
+
+The timing modes are ``func``, ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
+scan clocks at 25 MHz) and ``mbist`` (the BIST engines own the SRAMs through
+their BIST ports). Mode names are the same at both levels.
+
+Data flow
+---------
+
+Samples arrive one chipx2 instant per beat. The buffer packs four beats of
+each antenna into a 64-bit word and writes at most one word every four cycles
+into each SRAM. The buffer is used as two halves of 256 words (512 chips).
+The front end fills one half while the lanes read the other. Halves begin
+256 chips after a half-slot boundary, so the EV-DO pilot burst (chips 464 to
+559 of a half-slot) lies whole in every even half and in no odd half.
+
+A pass reads the 256 words of the read half in order, one per cycle from both
+SRAMs at once, and broadcasts the 128-bit word. Both SRAMs are single-port,
+so a pending write takes a read cycle and leaves a bubble in the broadcast.
+
+The arbiter plans the next pass while the current one runs, one grant per
+cycle. Each pass is planned for the current read half. If the half is swapped
+before the pass's first read, the buffer refuses the pass and the arbiter
+plans it again for the new half. Once a pass has read its first word it stays
+ahead of the writer, because it reads at least three times as fast as the
+writer writes.
+
+Fingers that are due get lanes first, four each at half-chip delays k-1 to
+k+2 around the finger position, on four consecutive lanes of one slice. A 1x
+finger is due once in every half and an EV-DO finger once in every even half.
+A finger is granted only after its previous update is stored. Search
+hypotheses fill the remaining lanes in order of delay, one window per pass.
+The arbiter's PN sequencer steps the short codes back one chip for every two
+hypotheses and jumps the states forward 512 chips for each new half.
+
+Each lane despreads the on-time phase of both chips of a word and adds them
+coherently. Dumps happen only on a common strobe every 128 chips, after words
+63, 127, 191 and 255. The dumped sums shift along a chain towards the energy
+unit, which squares and adds one lane per cycle. The noncoherent update reads
+the running sum from one SRAM and writes the new sum into the other in the
+same cycle, alternating per segment. The results of two passes stay in the
+SRAMs until the result link drains them.
+
+Each result link carries the results of two slices (an outer slice's link is
+merged in the inner slice). The result merge sends search energies to the
+sorter and finger sums to the finger datapath, which takes a word in every
+cycle. The sorter folds each link's results per bin, keeps one peak per bin
+in its SRAM, and at the end of a window scans the bins into a 16-entry list.
+A window's hypotheses are granted only after the list of the window two
+before has left, so results already granted wait at most for one scan and
+the finger sums behind them are never held for longer.
+
+Throughput
+----------
+
+The target is 4 x LANES hypotheses of a 512-chip dwell every 640 cycles with
+all twelve fingers tracking, 128 at LANES = 32.
+
+* With a beat every cycle a quarter of the cycles are buffer writes, so a
+  pass takes (256 + 2) / 0.75 = 344 cycles.
+* A half lasts 1,024 cycles at that rate, so fingers are due about once in
+  every three passes. A finger pass leaves 128 - 48 = 80 lanes for search,
+  the others 128.
+* Over three passes (1,032 cycles) that is 80 + 2 x 128 = 336 hypotheses, or
+  393 cycles for 128. With windows of 128 hypotheses and one window per pass,
+  the finger pass's window needs a second pass, and the figure rises to about
+  516 cycles. Both lie inside 640.
+* At the air rate (a beat every 48 cycles) a pass takes about 260 cycles.
+* The sorter takes one result per cycle and link at a bin width of two or
+  more. The scan of 256 bins adds 256 cycles per window.
+
+The testbench's sustained run measures the figure on the RTL and prints it
+as ``FIGURE dwell_cycles``.
+
+Timing budgets
+--------------
+
+* SRAM read: the 512x64 gives read data 6.4 to 6.7 ns after its clock at the
+  slow corner. With 5% derate (7.04 ns), 250 ps of uncertainty and the flop's
+  setup, about 1.0 ns of the 8.477 ns period is left, so every SRAM output
+  goes straight into a register beside the macro's pin edge. The 256x32 and
+  64x64 are faster, and the same rule holds for them.
+* Grants: the arbiter's grant register drives the inner slices' input
+  registers (one cycle). A lane of an inner slice loads its grant one cycle
+  later, and a lane of an outer slice one cycle after that, three cycles in
+  all, inside the four allowed. No further register may be added.
+* Dump chain: a 128-chip segment lasts at least 64 cycles and the chain of at
+  most 40 lanes empties in 40 cycles.
+* Energy: each dumped sum is 16 bits, so one energy is below 4 x 2^30 = 2^32.
+  Four 128-chip segments of a clean pilot at amplitude 100 add up to 5.24e9,
+  which is why ``nc_shift`` exists and the sum saturates.
+* Ports between the levels: the slice's port budgets follow from the top's
+  channel routes and are derived in ``doc/budgets.rst``.
+
+Floorplan
+---------
+
+The outline is 5:1, with the front end to the south and the demodulator to
+the north. It is divided into five bays in a row, west to east: slice 0,
+slice 1, the top bay, slice 2, slice 3. Slices 2 and 3 are placed R0 with
+their inner edge to the west, slices 0 and 1 MY. Channels between bays and
+along the die edges are at most 30 um wide. The slice's size comes from its
+synthesized area at 52% utilization; ``runs/README.rst`` gives the figures
+of each floorplan.
+
+Inside a slice the two 256x32 SRAMs lie side by side along the north edge,
+pins facing south, with the energy unit below them and the lanes in the rest.
+The broadcast and grant ports sit at mid-height on both side edges, and the
+result ports near the energy unit.
+
+In the top bay the two 512x64 SRAMs are stacked at the south with their pin
+edges facing each other across the logic channel that holds the read
+registers, the write path and the broadcast launch. The 64x64 SRAM lies along
+the north edge and the 256x32 below it, both with pins facing south and a pin
+channel between them. They cannot lie side by side (784.48 + 416.64 um is
+wider than the bay), and stacking leaves the rest of the north edge free for
+the finger and peak ports. The arbiter sits at the bay's centre, between the
+inner edges of slices 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+   * - samples, ``clk``, ``rst_n``
+     - south, top bay
+   * - finger and peak links
+     - north, top bay
+   * - DRC link
+     - east
+   * - register ring, TAP, scan
+     - west
+
+The DRC link crosses slices 2 and 3 in the north channel through a relay
+register and ends in the report register beside the east edge, so the 4.2 ns
+budget holds at the pin. The ring and TAP signals cross slices 0 and 1 in the
+north channel to units in the top bay. The ring's 20 ns budgets leave about
+28 ns of its 50 ns period for that route. TDO launches on the falling edge of
+TCK, so its 40 ns budget leaves about 10 ns.
+
+Power grid
+----------
+
+Supply enters only at five VDD and five VSS taps from the chip's TopMetal2
+straps along the long centerline, the VDD strap just north of it and the VSS
+strap just south. We never draw on TopMetal2.
+
+* In a slice: Metal1 followpins, Metal5 horizontal straps that also cross the
+  SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, which are the
+  slice's supply pins. The TopMetal1 straps alternate VDD and VSS at one
+  pitch with a VDD strap on the slice's vertical centerline, so the pattern
+  is the same in R0 and MY.
+* The top bay has a grid of the same kind. The top copies each slice's
+  TopMetal1 supply pins as its own wires and joins neighbouring bays across
+  the channels, so that VDD and VSS are each one net.
+* Tap pair k lands in bay k: the VDD tap on the bay's centre strap at x =
+  (2k+1)W/10, the VSS tap one strap pitch east of it. Each slice is fed at its
+  own centre, and the top bay at its centre.
+
+Budgets: the requirement is 2% static drop per rail at 1.25 times the
+sustained run's power. Static drop scales with current, so at the run's own
+power, which is what sign-off measures, the bar is 2% / 1.25 = 1.6%. The drops
+of the levels add, so we give the slice 0.9% (fed at its centre tap alone) and
+the top 0.7% (fed at the five taps). Current density on every wire and via
+must stay under 70% of the technology LEF's DC limit at 1.25 times that
+power. We expect the first via below each tap and the Metal1 rails between
+via stacks to bind.
+
+Test
+----
+
+All ``clk`` and ``ring_clk`` registers are scan flops, and every clock gate has
+a test enable driven by ``scan_en``. The TAP's own registers stay out of the
+chains. Each slice has four chain segments. Top chains 0 to 3 run through
+slices 1 and 0, chains 4 to 7 through slices 2 and 3, and each then takes its
+share of the top's registers. Chain 8 holds the ``ring_clk`` registers. No
+chain ends on a synchronizer's first stage. The scan ports are declared in
+the RTL with the outputs tied low, and the chains are stitched in the layout
+by location.
+
+MBIST runs March C- on every SRAM through its BIST port at the core clock,
+started from the TAP. MBIST start first stops new passes and the buffer's
+writes. The SRAM wrapper holds both memory enables low for one cycle on each
+side of every change of A_BIST_EN, as the SRAM's datasheet requires. A core
+reset is needed after MBIST before the block searches again.
+
+Sign-off
+--------
+
+Each level has ``signoff/NAME.toml`` with the locked ``signoff/NAME.limits.toml``.
+The slice is tested where it stands, by the top's testbench. Our own scripts
+cover what the sign-off command does not measure: flat timing across the
+hierarchy, IR drop and current density per tap, the net under each tap, scan
+shift through every chain, a four-state reset simulation, utilization and
+channel widths, pin sides and macro orientation, skew and insertion delay.

@@ -1,0 +1,113 @@
+#!/bin/bash
+# Usage: tests/unit/run.sh [--self-check] [build folder]
+set -u
+
+# With --self-check every bench runs on vectors holding one wrong expected value, and the run
+# passes only if each bench reports it.
+self_check=0
+if [ "${1:-}" = "--self-check" ]; then
+  self_check=1
+  shift
+fi
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${1:-/var/cache/nanay/unit}
+seed=${SEED:-1}
+jobs=${JOBS:-4}
+rtl=$root/rtl
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+failures=0
+
+fail() {
+  echo "UNIT FAIL $1"
+  failures=$((failures + 1))
+}
+
+# TOOLS AND INPUTS
+for tool in verilator python3 make; do
+  command -v $tool >/dev/null || { echo "UNIT FAIL missing tool $tool"; exit 1; }
+done
+for file in "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/model/nanay_model.py" "$root/tests/cases"; do
+  [ -e "$file" ] || { echo "UNIT FAIL missing $file"; exit 1; }
+done
+mkdir -p "$build" || exit 1
+
+# MODEL SELF-TEST AND VECTORS
+# The committed vectors must be what the generator writes today.
+if ! (cd "$root/model" && python3 test_model.py > "$build/model.log" 2>&1); then
+  fail "model self-test (see $build/model.log)"
+fi
+rm -rf "$build/cases"
+if ! python3 "$root/model/gen_vectors.py" --out "$build/cases" > "$build/gen.log" 2>&1; then
+  fail "vector generator (see $build/gen.log)"
+elif ! diff -r -q "$build/cases" "$root/tests/cases" > "$build/cases.diff"; then
+  fail "tests/cases differ from model/gen_vectors.py output (see $build/cases.diff)"
+fi
+
+cases=$root/tests/cases
+if [ $self_check = 1 ]; then
+  rm -rf "$build/corrupt"
+  python3 "$root/model/gen_vectors.py" --corrupt --out "$build/corrupt" > /dev/null || fail "corrupt vectors"
+  cases=$build/corrupt
+fi
+
+# BENCHES
+common="$rtl/common/nanay_pkg.sv"
+benches=(
+  "tb_pkg|"
+  "tb_srch_slice|$rtl/common/clock_gate.sv $rtl/common/sync_2ff.sv $rtl/common/reset_sync.sv $rtl/common/sram_wrap_256x32.sv $rtl/common/mbist_march.sv $rtl/common/mbist_engine.sv $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/slice/correlator_lane.sv $rtl/slice/slice_input.sv $rtl/slice/energy_unit.sv $rtl/slice/result_link.sv $rtl/slice/srch_slice.sv $root/tests/unit/sg13g2_slgcp_1.sv"
+  "tb_peak_sorter|$rtl/common/sram_wrap_256x32.sv $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/peak_sorter.sv"
+  "tb_finger_datapath|$rtl/common/sram_wrap_64x64.sv $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/finger_datapath.sv"
+  "tb_drc_estimator|$rtl/top/drc_estimator.sv"
+)
+
+for entry in "${benches[@]}"; do
+  bench=${entry%%|*}
+  sources=${entry#*|}
+  dir=$build/$bench
+  missing=""
+  for file in $common $sources "$root/tests/unit/$bench.sv"; do
+    [ -e "$file" ] || missing="$missing $file"
+  done
+  if [ -n "$missing" ]; then
+    fail "$bench: missing$missing"
+    continue
+  fi
+
+  rm -rf "$dir"
+  if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+       --top-module $bench -Mdir "$dir" -o tb -j $jobs \
+       $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
+    fail "$bench: build (see $build/$bench.build.log)"
+    continue
+  fi
+
+  # The finger datapath stops on its own assertion when two result groups touch, so the
+  # self-check spaces them to reach the comparison it is meant to show.
+  extra=""
+  if [ $self_check = 1 ] && [ $bench = tb_finger_datapath ]; then
+    extra=+spaced
+  fi
+
+  timeout 900 "$dir/tb" +cases="$cases" +verilator+seed+$seed $extra > "$build/$bench.log" 2>&1
+  status=$?
+  verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
+  if [ $self_check = 1 ]; then
+    if [[ $verdict == "UNIT FAIL"* ]]; then
+      echo "caught  $bench: $(grep -m1 MISMATCH "$build/$bench.log")"
+    else
+      fail "$bench: no mismatch reported on corrupt vectors (${verdict:-no verdict}, see $build/$bench.log)"
+    fi
+  elif [ $status -ne 0 ] || [[ $verdict != "UNIT PASS"* ]]; then
+    fail "$bench: exit $status, ${verdict:-no verdict} (see $build/$bench.log)"
+    grep -m3 -E "MISMATCH|%Error" "$build/$bench.log"
+  else
+    echo "$verdict"
+  fi
+done
+
+if [ $failures -ne 0 ]; then
+  echo "unit tests: $failures failed"
+  exit 1
+fi
+echo "unit tests: all passed"
