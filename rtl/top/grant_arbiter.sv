@@ -21,7 +21,6 @@ module grant_arbiter
   input  logic                 srch_base_load,
 
   input  logic                 synced,
-  input  logic [15:0]          wr_half,
   input  logic [15:0]          rd_half,
   input  logic                 rd_half_valid,
   output logic                 pass_req,
@@ -29,6 +28,8 @@ module grant_arbiter
   input  logic                 pass_started,
   input  logic                 pass_stale,
   input  logic                 pass_busy,
+  input  logic [7:0]           pass_left,
+  input  logic                 stream_full,
   input  logic                 room_west,
   input  logic                 room_east,
 
@@ -71,42 +72,70 @@ module grant_arbiter
 );
 
   localparam int TOTAL_LANES = SLICES * LANES;
-  localparam logic [7:0] LAST_LANE = 8'(TOTAL_LANES - 1);
+  localparam logic [7:0] ALL_LANES = 8'(TOTAL_LANES);
   localparam logic [3:0] SETTLE = 4'd10;      // room reflects the started pass after this
 
-  typedef enum logic [3:0] {
+  // A plan takes about one cycle per lane and its pass reads about six cycles after the last
+  // grant. The lead is counted in words of the running pass, which come three in four cycles
+  // while the stream carries a beat every cycle.
+  localparam logic [7:0] LEAD_SLOW = 8'(TOTAL_LANES + 6);
+  localparam logic [7:0] LEAD_FULL = 8'((TOTAL_LANES + 6) * 3 / 4);
+
+  typedef enum logic [2:0] {
     S_IDLE,
-    S_QUERY,
-    S_CHECK,
-    S_FJUMP,
-    S_FWRITE,
-    S_FGRANT,
-    S_SSTART,
-    S_SJUMP,
-    S_SGRANT,
+    S_PLAN,
+    S_WITHDRAW,
     S_READY,
     S_WAIT
   } state_t;
 
-  state_t state;
+  typedef enum logic [1:0] {
+    Q_ASK,
+    Q_HELD,
+    Q_DONE
+  } query_state_t;
+
+  typedef enum logic [1:0] {
+    G_IDLE,
+    G_JUMP,
+    G_GRANT,
+    G_WRITE
+  } finger_state_t;
+
+  typedef enum logic [1:0] {
+    E_START,
+    E_JUMP,
+    E_GRANT,
+    E_DONE
+  } search_state_t;
+
+  state_t        state;
+  query_state_t  qstate;
+  finger_state_t gstate;
+  search_state_t sstate;
 
   // PLAN STATE
   logic [15:0] plan_half;
-  logic [7:0]  lane;
-  logic [3:0]  finger;
-  logic [1:0]  sub;
-  logic [11:0] planned;                       // fingers granted in this plan
-  logic [11:0] forced_set;                    // fingers of a discarded plan
-  logic        forced;
-  logic        plan_evdo;
   logic        plan_empty;
+  logic [3:0]  qfinger;                       // finger being queried
+  logic [3:0]  gfinger;                       // finger being granted
+  logic [1:0]  sub;
+  logic [7:0]  low;                           // next finger lane
+  logic [7:0]  top;                           // lowest search lane granted so far
+  logic [7:0]  reach_low;                     // lanes below this one hold grants of the pass
+  logic [7:0]  reach_top;                     // and so do the lanes from this one up
+  logic [7:0]  withdraw_lane;
+  logic        withdraw_high;
+  logic        write_done;
+  logic [11:0] planned;                       // fingers granted in this plan
+  logic [11:0] pending;                       // granted, update not yet stored
+  logic [11:0] fresh;
+  logic [11:0] checked;                       // resolved for checked_half
+  logic [15:0] checked_half;
   logic [1:0]  since_grant;
   logic [3:0]  settle;
-  logic [11:0] pending;
-  logic [11:0] fresh;
 
   // FINGER WORK REGISTERS
-  logic        work_enable;
   logic        work_evdo;
   logic [5:0]  work_walsh;
   logic [6:0]  work_delay;                    // low bits of k - 1, the delay of sub 0
@@ -139,45 +168,107 @@ module grant_arbiter
 
   // DECISIONS
   logic [15:0] finger_age;
+  logic [11:0] checked_now;
+  logic        finger_skip;
+  logic        finger_due;
   logic        seq_ahead;
   logic [15:0] base_age;
-  logic        finger_due;
-  logic        finger_skip;
   logic        search_ok;
   logic        window_latch;
+  logic        lead_ok;
   logic        plan_start;
-  logic        stale_half;
-  logic        request_ok;
-  logic [15:0] retarget_half;
-  logic        last_hypothesis;
   logic        window_open;
+  logic        last_hypothesis;
+  logic        swapped;
+  logic        engine_free;
+  logic        replan;
+  logic [7:0]  lane_floor;
+  logic        finger_grant;
+  logic        search_grant;
+  logic        withdraw_grant;
+  logic        finger_last;
+  logic        handover;
+  logic        query_checked;
+  logic [11:0] checked_mark;
+  logic        query_next;
+  logic        fingers_done;
+  logic        plan_done;
+  logic        request_ok;
 
-  assign finger_age = plan_half - work_half;
+  assign checked_now = checked & {12{checked_half == plan_half}};
+  assign finger_skip = qstate == Q_ASK & ~fq_req & (pending[qfinger] | checked_now[qfinger] | ~ctrl_fingers);
+  assign finger_age = plan_half - fq_half;
+  assign finger_due = fq_enable & (~fq_evdo | ~plan_half[0]) & ~finger_age[15]
+                      & (fresh[qfinger] | finger_age != 16'd0);
+
   assign seq_ahead = 16'(plan_half - seq_half) >= 16'h8000;
   assign base_age = rd_half - base_half;
-
-  assign finger_skip = forced ? ~forced_set[finger] : (pending[finger] | ~ctrl_fingers);
-  assign finger_due = forced
-                      | (work_enable & (~work_evdo | ~plan_half[0]) & ~finger_age[15]
-                         & (fresh[finger] | finger_age != 16'd0));
-
   assign search_ok = window_active & (~window_evdo | ~plan_half[0]) & ~seq_ahead;
   assign window_latch = ~window_active & ctrl_search & outstanding <= 2'd1 & srch_count != 13'd0;
-  assign plan_start = state == S_IDLE & ~mbist_stop & synced & rd_half_valid & settle == 4'd0
-                      & room_west & room_east;
-  assign window_open = plan_start & window_latch;
   assign last_hypothesis = seq_h + 13'd1 == window_count;
 
-  assign stale_half = plan_half != rd_half & plan_half != wr_half;
-  assign request_ok = since_grant == 2'd3 & ~pass_busy & room_west & room_east & rd_half_valid
-                      & plan_half == rd_half;
-  assign retarget_half = (plan_evdo && rd_half[0] != plan_half[0]) ? rd_half + 16'd1 : rd_half;
+  // Planning starts once the running pass is close enough to its end that the plan just fits.
+  assign lead_ok = ~pass_busy | pass_left <= (stream_full ? LEAD_FULL : LEAD_SLOW);
+  assign plan_start = state == S_IDLE & ~mbist_stop & synced & rd_half_valid & settle == 4'd0
+                      & room_west & room_east & lead_ok;
+  assign window_open = plan_start & window_latch;
+
+  // A swap makes the plan useless. Grants stop at once, and the plan restarts for the new half
+  // when no finger handshake is open.
+  assign swapped = plan_half != rd_half;
+  assign engine_free = ~fq_req & ~fw_req;
+  assign replan = (state == S_PLAN || state == S_WITHDRAW || state == S_READY) && swapped
+                  && engine_free || state == S_WAIT && pass_stale;
+
+  // LANE SLOTS
+  // Fingers fill lanes upwards from 0 and search lanes downwards from the top. Search keeps
+  // four lanes free for every finger that may still be due.
+  always_comb begin
+    lane_floor = low;
+    if (gstate == G_JUMP || gstate == G_GRANT) begin
+      lane_floor = lane_floor + 8'(3'd4 - 3'(sub));
+    end
+    if (qstate != Q_DONE) begin
+      lane_floor = lane_floor + {2'd0, 4'd12 - qfinger, 2'd0};
+    end
+  end
+
+  assign finger_grant = state == S_PLAN & ~swapped & gstate == G_GRANT;
+  assign search_grant = state == S_PLAN & ~swapped & sstate == E_GRANT & ~finger_grant
+                        & top > lane_floor;
+  assign finger_last = finger_grant & sub == 2'd3;
+  assign handover = state == S_PLAN & ~swapped & qstate == Q_HELD & finger_due & gstate == G_IDLE;
+  assign query_next = state == S_PLAN & ~swapped
+                      & (finger_skip | qstate == Q_HELD & (~finger_due | handover));
+  assign query_checked = query_next & qstate == Q_HELD & ~finger_due;
+  assign fingers_done = qstate == Q_DONE & gstate == G_IDLE;
+  assign plan_done = fingers_done & (sstate == E_DONE | sstate == E_GRANT & top == low);
+
+  // WITHDRAWS
+  // Lanes of a discarded plan that the new plan leaves free lie between low and top, below
+  // reach_low or from reach_top up.
+  assign withdraw_grant = state == S_WITHDRAW & ~swapped & withdraw_lane < top
+                          & (withdraw_high | withdraw_lane < reach_low);
+
+  always_comb begin
+    checked_mark = '0;
+    if (finger_last) begin
+      checked_mark[gfinger] = 1'b1;
+    end
+    if (query_checked) begin
+      checked_mark[qfinger] = 1'b1;
+    end
+  end
+
+  assign request_ok = since_grant >= 2'd2 & room_west & room_east & rd_half_valid & ~swapped;
 
   // FSM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      forced <= 1'b0;
+      qstate <= Q_DONE;
+      gstate <= G_IDLE;
+      sstate <= E_DONE;
       fq_req <= 1'b0;
       fw_req <= 1'b0;
       grant_valid <= 1'b0;
@@ -188,10 +279,12 @@ module grant_arbiter
       outstanding <= 2'd0;
       pending <= '0;
       fresh <= '0;
+      checked <= '0;
+      checked_half <= 16'd0;
       since_grant <= 2'd0;
       settle <= 4'd0;
     end else begin
-      grant_valid <= 1'b0;
+      grant_valid <= finger_grant | search_grant | withdraw_grant;
       pass_req <= 1'b0;
       win_open <= 1'b0;
 
@@ -205,21 +298,101 @@ module grant_arbiter
         settle <= settle - 4'd1;
       end
 
+      outstanding <= outstanding + 2'(window_open) - 2'(list_done);
+
+      // finger bookkeeping
+      if (replan) begin
+        pending <= pending & ~planned;
+      end
+      if (finger_last) begin
+        pending[gfinger] <= 1'b1;
+        fresh[gfinger] <= 1'b0;
+      end
+      if (checked_mark != '0) begin
+        checked_half <= plan_half;
+        checked <= checked_now | checked_mark;
+      end
       if (upd_done) begin
         pending[upd_finger] <= 1'b0;
       end
       if (fng_load) begin
         pending[fng_load_finger] <= 1'b0;
         fresh[fng_load_finger] <= 1'b1;
+        checked[fng_load_finger] <= 1'b0;
       end
 
-      outstanding <= outstanding + 2'(window_open) - 2'(list_done);
+      // query engine
+      if (state == S_PLAN && qstate == Q_ASK && !finger_skip) begin
+        if (fq_req && fq_ack) begin
+          fq_req <= 1'b0;
+          qstate <= Q_HELD;
+        end else if (!swapped) begin
+          fq_req <= 1'b1;
+        end
+      end
+      if (query_next) begin
+        qstate <= qfinger == 4'd11 ? Q_DONE : Q_ASK;
+      end
 
+      // finger grant engine
+      if (fw_req && fw_ack) begin
+        fw_req <= 1'b0;
+      end
+      case (gstate)
+        G_IDLE: begin
+          if (handover) begin
+            gstate <= G_JUMP;
+          end
+        end
+        G_JUMP: begin
+          if (work_half == plan_half && !swapped) begin
+            fw_req <= 1'b1;
+            gstate <= G_GRANT;
+          end
+        end
+        G_GRANT: begin
+          if (finger_last) begin
+            gstate <= G_WRITE;
+          end
+        end
+        default: begin
+          if (write_done || fw_ack) begin
+            gstate <= G_IDLE;
+          end
+        end
+      endcase
+
+      // search engine
+      case (sstate)
+        E_START: begin
+          if (search_ok && seq_h != window_count) begin
+            sstate <= E_JUMP;
+          end else begin
+            sstate <= E_DONE;
+          end
+        end
+        E_JUMP: begin
+          if (seq_half == plan_half) begin
+            sstate <= E_GRANT;
+          end
+        end
+        E_GRANT: begin
+          if (search_grant && last_hypothesis) begin
+            window_active <= 1'b0;
+            sstate <= E_DONE;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // pass
       case (state)
         S_IDLE: begin
           if (plan_start) begin
-            state <= S_QUERY;
-            forced <= 1'b0;
+            state <= S_PLAN;
+            qstate <= Q_ASK;
+            sstate <= E_START;
             if (window_latch) begin
               window_active <= 1'b1;
               parity <= ~parity;
@@ -228,84 +401,22 @@ module grant_arbiter
           end
         end
 
-        S_QUERY: begin
-          if (finger_skip) begin
-            if (finger == 4'd11) begin
-              state <= S_SSTART;
-            end
-          end else if (fq_req && fq_ack) begin
-            fq_req <= 1'b0;
-            state <= S_CHECK;
-          end else begin
-            fq_req <= 1'b1;
+        S_PLAN: begin
+          if (plan_done && !swapped) begin
+            state <= S_WITHDRAW;
           end
         end
 
-        S_CHECK: begin
-          if (finger_due) begin
-            state <= S_FJUMP;
-          end else if (finger == 4'd11) begin
-            state <= S_SSTART;
-          end else begin
-            state <= S_QUERY;
-          end
-        end
-
-        S_FJUMP: begin
-          if (work_half == plan_half) begin
-            state <= S_FWRITE;
-            fw_req <= 1'b1;
-          end
-        end
-
-        S_FWRITE: begin
-          if (fw_ack) begin
-            fw_req <= 1'b0;
-            state <= S_FGRANT;
-          end
-        end
-
-        S_FGRANT: begin
-          grant_valid <= 1'b1;
-          if (sub == 2'd3) begin
-            pending[finger] <= 1'b1;
-            fresh[finger] <= 1'b0;
-            state <= finger == 4'd11 ? S_SSTART : S_QUERY;
-          end
-        end
-
-        S_SSTART: begin
-          if (search_ok && seq_h != window_count) begin
-            state <= S_SJUMP;
-          end else begin
-            state <= S_READY;
-          end
-        end
-
-        S_SJUMP: begin
-          if (seq_half == plan_half) begin
-            state <= S_SGRANT;
-          end
-        end
-
-        S_SGRANT: begin
-          grant_valid <= 1'b1;
-          if (last_hypothesis) begin
-            window_active <= 1'b0;
-          end
-          if (last_hypothesis || lane == LAST_LANE) begin
+        S_WITHDRAW: begin
+          if (withdraw_high && withdraw_lane >= top && !swapped) begin
             state <= S_READY;
           end
         end
 
         S_READY: begin
-          if (mbist_stop || (plan_empty && !forced)) begin
+          if (mbist_stop || (plan_empty && !swapped)) begin
             state <= S_IDLE;
             settle <= SETTLE;
-          end else if (stale_half) begin
-            state <= S_QUERY;
-            forced <= 1'b1;
-            window_active <= snap_active;
           end else if (request_ok) begin
             pass_req <= 1'b1;
             state <= S_WAIT;
@@ -316,10 +427,6 @@ module grant_arbiter
           if (pass_started) begin
             state <= S_IDLE;
             settle <= SETTLE;
-          end else if (pass_stale) begin
-            state <= S_QUERY;
-            forced <= 1'b1;
-            window_active <= snap_active;
           end
         end
 
@@ -327,6 +434,14 @@ module grant_arbiter
           state <= S_IDLE;
         end
       endcase
+
+      if (replan) begin
+        state <= S_PLAN;
+        qstate <= Q_ASK;
+        gstate <= G_IDLE;
+        sstate <= E_START;
+        window_active <= snap_active;
+      end
     end
   end
 
@@ -334,80 +449,82 @@ module grant_arbiter
   assign sched_idle = state == S_IDLE & ~pass_busy;
 
   // PLAN REGISTERS
-  // A discarded plan is reissued for a later half with the same fingers and hypotheses, so
-  // every lane that holds one of its grants is granted again. A plan with EV-DO lanes keeps
-  // the parity of its half.
   always_ff @(posedge clk) begin
-    case (state)
-      S_IDLE: begin
-        plan_half <= rd_half;
-        lane <= 8'd0;
-        finger <= 4'd0;
-        sub <= 2'd0;
-        planned <= '0;
-        plan_evdo <= 1'b0;
-        plan_empty <= 1'b1;
+    if (plan_start || replan) begin
+      plan_half <= rd_half;
+      qfinger <= 4'd0;
+      sub <= 2'd0;
+      low <= 8'd0;
+      top <= ALL_LANES;
+      planned <= '0;
+      plan_empty <= 1'b1;
+      withdraw_high <= 1'b0;
+    end else begin
+      if (query_next && qfinger != 4'd11) begin
+        qfinger <= qfinger + 4'd1;
       end
-      S_QUERY: begin
-        if (finger_skip && finger != 4'd11) begin
-          finger <= finger + 4'd1;
-        end
+      if (handover) begin
+        gfinger <= qfinger;
       end
-      S_CHECK: begin
-        if (!finger_due && finger != 4'd11) begin
-          finger <= finger + 4'd1;
-        end
-      end
-      S_FGRANT: begin
-        lane <= lane + 8'd1;
+      if (finger_grant) begin
         sub <= sub + 2'd1;
-        planned[finger] <= 1'b1;
-        plan_evdo <= plan_evdo | work_evdo;
-        plan_empty <= 1'b0;
-        if (sub == 2'd3 && finger != 4'd11) begin
-          finger <= finger + 4'd1;
-        end
-      end
-      S_SGRANT: begin
-        lane <= lane + 8'd1;
-        plan_evdo <= plan_evdo | window_evdo;
+        low <= low + 8'd1;
+        planned[gfinger] <= 1'b1;
         plan_empty <= 1'b0;
       end
-      S_READY, S_WAIT: begin
-        if ((state == S_READY && stale_half) || (state == S_WAIT && pass_stale)) begin
-          plan_half <= retarget_half;
-          lane <= 8'd0;
-          finger <= 4'd0;
-          sub <= 2'd0;
-          forced_set <= planned;
-          planned <= '0;
-          plan_evdo <= 1'b0;
+      if (search_grant) begin
+        top <= top - 8'd1;
+        plan_empty <= 1'b0;
+      end
+      if (state == S_PLAN) begin
+        withdraw_lane <= low;
+      end else if (withdraw_grant) begin
+        withdraw_lane <= withdraw_lane + 8'd1;
+      end else if (state == S_WITHDRAW && !withdraw_high) begin
+        withdraw_high <= 1'b1;
+        if (withdraw_lane < reach_top) begin
+          withdraw_lane <= reach_top;
         end
       end
-      default: begin
+    end
+
+    if (plan_start) begin
+      reach_low <= 8'd0;
+      reach_top <= ALL_LANES;
+    end else begin
+      if (finger_grant && low >= reach_low) begin
+        reach_low <= low + 8'd1;
       end
-    endcase
+      if (search_grant && top <= reach_top) begin
+        reach_top <= top - 8'd1;
+      end
+    end
+
+    if (gstate == G_JUMP) begin
+      write_done <= 1'b0;
+    end else if (fw_req && fw_ack) begin
+      write_done <= 1'b1;
+    end
   end
 
   // FINGER STATE
   always_ff @(posedge clk) begin
-    if (state == S_QUERY && fq_req && fq_ack) begin
-      work_enable <= fq_enable;
+    if (handover) begin
       work_evdo <= fq_evdo;
       work_walsh <= fq_walsh;
       work_delay <= fq_pos[8:2] - 7'd1;
       work_pn_i <= fq_pn_i;
       work_pn_q <= fq_pn_q;
       work_half <= fq_half;
-    end else if (state == S_FJUMP && work_half != plan_half) begin
+    end else if (gstate == G_JUMP && work_half != plan_half) begin
       work_pn_i <= pn_i_jump(work_pn_i);
       work_pn_q <= pn_q_jump(work_pn_q);
       work_half <= work_half + 16'd1;
     end
   end
 
-  assign fq_finger = finger;
-  assign fw_finger = finger;
+  assign fq_finger = qfinger;
+  assign fw_finger = gfinger;
   assign fw_pn_i = work_pn_i;
   assign fw_pn_q = work_pn_q;
   assign fw_half = plan_half;
@@ -452,27 +569,27 @@ module grant_arbiter
       seq_half <= base_half;
       seq_pn_i <= base_pn_i;
       seq_pn_q <= base_pn_q;
-    end else if (state == S_SSTART) begin
+    end else if (replan) begin
+      seq_h <= snap_h;
+      seq_half <= snap_half;
+      seq_pn_i <= snap_pn_i;
+      seq_pn_q <= snap_pn_q;
+    end else if (sstate == E_START) begin
       snap_active <= window_active;
       snap_h <= seq_h;
       snap_half <= seq_half;
       snap_pn_i <= seq_pn_i;
       snap_pn_q <= seq_pn_q;
-    end else if (state == S_SJUMP && seq_half != plan_half) begin
+    end else if (sstate == E_JUMP && seq_half != plan_half) begin
       seq_pn_i <= pn_i_jump(seq_pn_i);
       seq_pn_q <= pn_q_jump(seq_pn_q);
       seq_half <= seq_half + 16'd1;
-    end else if (state == S_SGRANT) begin
+    end else if (search_grant) begin
       seq_h <= seq_h + 13'd1;
       if (seq_h[0]) begin
         seq_pn_i <= pn_i_back(seq_pn_i);
         seq_pn_q <= pn_q_back(seq_pn_q);
       end
-    end else if ((state == S_READY && stale_half) || (state == S_WAIT && pass_stale)) begin
-      seq_h <= snap_h;
-      seq_half <= snap_half;
-      seq_pn_i <= snap_pn_i;
-      seq_pn_q <= snap_pn_q;
     end
   end
 
@@ -488,7 +605,7 @@ module grant_arbiter
   logic [6:0]  hyp_delay;
 
   assign sub_delay = work_delay + 7'(sub);
-  assign sub_back = 2'((2'(work_delay[0]) + 2'(sub)) >> 1);
+  assign sub_back = 2'((3'(work_delay[0]) + 3'(sub)) >> 1);
   assign hyp_delay = window_start + seq_h[6:0];
 
   always_comb begin
@@ -505,8 +622,8 @@ module grant_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_FGRANT) begin
-      grant_data[G_LANE +: 8] <= lane;
+    if (finger_grant) begin
+      grant_data[G_LANE +: 8] <= low;
       grant_data[G_MODE +: 2] <= work_evdo ? MODE_EVDO_FINGER : MODE_FINGER;
       grant_data[G_PN_I +: 15] <= sub_pn_i;
       grant_data[G_PN_Q +: 15] <= sub_pn_q;
@@ -514,17 +631,17 @@ module grant_arbiter
       grant_data[G_WALSH_CNT +: 6] <= 6'd0 - sub_delay[6:1];
       grant_data[G_PHASE] <= sub_delay[0];
       grant_data[G_SEGMENT +: 2] <= 2'd2;
-      grant_data[G_TAG +: 16] <= {10'd0, sub, finger};
+      grant_data[G_TAG +: 16] <= {10'd0, sub, gfinger};
       grant_data[G_NC_SHIFT +: 4] <= 4'd0;
     end else begin
-      grant_data[G_LANE +: 8] <= lane;
+      grant_data[G_LANE +: 8] <= withdraw_grant ? withdraw_lane : top - 8'd1;
       grant_data[G_MODE +: 2] <= window_evdo ? MODE_EVDO_SEARCH : MODE_SEARCH;
       grant_data[G_PN_I +: 15] <= seq_pn_i;
       grant_data[G_PN_Q +: 15] <= seq_pn_q;
       grant_data[G_WALSH +: 6] <= window_walsh;
       grant_data[G_WALSH_CNT +: 6] <= 6'd0 - hyp_delay[6:1];
       grant_data[G_PHASE] <= hyp_delay[0];
-      grant_data[G_SEGMENT +: 2] <= window_segment;
+      grant_data[G_SEGMENT +: 2] <= withdraw_grant ? 2'd3 : window_segment;
       grant_data[G_TAG +: 16] <= {parity, 3'd0, seq_h[11:0]};
       grant_data[G_NC_SHIFT +: 4] <= window_nc_shift;
     end

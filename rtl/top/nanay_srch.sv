@@ -246,6 +246,8 @@ module nanay_srch
   logic          pass_started;
   logic          pass_stale;
   logic          pass_busy;
+  logic [7:0]    pass_left;
+  logic          stream_full;
   logic          bcast_valid;
   logic          bcast_first;
   logic          bcast_last;
@@ -268,6 +270,8 @@ module nanay_srch
     .pass_started  (pass_started),
     .pass_stale    (pass_stale),
     .pass_busy     (pass_busy),
+    .pass_left     (pass_left),
+    .stream_full   (stream_full),
     .bcast_valid   (bcast_valid),
     .bcast_first   (bcast_first),
     .bcast_last    (bcast_last),
@@ -330,7 +334,6 @@ module nanay_srch
     .bin_thr         (bin_thr),
     .srch_base_load  (srch_base_load),
     .synced          (synced),
-    .wr_half         (wr_half),
     .rd_half         (rd_half),
     .rd_half_valid   (rd_half_valid),
     .pass_req        (pass_req),
@@ -338,6 +341,8 @@ module nanay_srch
     .pass_started    (pass_started),
     .pass_stale      (pass_stale),
     .pass_busy       (pass_busy),
+    .pass_left       (pass_left),
+    .stream_full     (stream_full),
     .room_west       (room_west),
     .room_east       (room_east),
     .win_open        (win_open),

@@ -19,6 +19,8 @@ module sample_buffer (
   output logic          pass_started,
   output logic          pass_stale,
   output logic          pass_busy,
+  output logic [7:0]    pass_left,
+  output logic          stream_full,
 
   output logic          bcast_valid,
   output logic          bcast_first,
@@ -98,7 +100,7 @@ module sample_buffer (
           // A sync out of place abandons the partial half. The next half starts at beat 512
           // and takes a fresh even number so that parity still marks the burst halves.
           writing <= 1'b0;
-              if (synced) begin
+          if (synced) begin
             wr_half <= wr_half + (wr_half[0] ? 16'd1 : 16'd2);
           end
         end else if (half_start && !writing) begin
@@ -110,7 +112,7 @@ module sample_buffer (
           rd_half_valid <= 1'b1;
           wr_half <= wr_half + 16'd1;
           wr_phys <= ~wr_phys;
-            end
+        end
       end
     end
   end
@@ -184,7 +186,7 @@ module sample_buffer (
           read_word <= 8'd0;
           pass_started <= 1'b1;
           req_pending <= 1'b0;
-        end else if (req_half != wr_half || !synced) begin
+        end else begin
           pass_stale <= 1'b1;
           req_pending <= 1'b0;
         end
@@ -212,6 +214,25 @@ module sample_buffer (
   end
 
   assign pass_busy = reading | read_now;
+  assign pass_left = reading ? 8'd255 - read_word : 8'd0;
+
+  // STREAM RATE
+  // Words four cycles apart mean a beat in every cycle, so a write takes every fourth read slot.
+  logic [2:0] word_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_age <= 3'd7;
+      stream_full <= 1'b0;
+    end else if (word_end) begin
+      word_age <= 3'd0;
+      stream_full <= word_age == 3'd3;
+    end else if (word_age != 3'd7) begin
+      word_age <= word_age + 3'd1;
+    end else begin
+      stream_full <= 1'b0;
+    end
+  end
 
   // SRAMS
   logic       mem_req;
