@@ -2,7 +2,7 @@
 package nanay_pkg;
 
   // SIZES
-  localparam int LANES = 32;                  // correlator lanes per slice
+  localparam int LANES = 24;                  // correlator lanes per slice, set from the first synthesis
   localparam int SLICES = 4;
   localparam int FINGERS = 12;
   localparam int GRANT_W = 75;

@@ -2,7 +2,7 @@
 module energy_unit
   import nanay_pkg::*;
 #(
-  parameter int CHAIN_W = 88
+  parameter int ENTRY_W = 82
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -12,10 +12,10 @@ module energy_unit
   input  logic                word_first,
   input  logic [7:0]          word_index,
 
-  output logic                chain_load,
-  output logic                chain_enable,
+  output logic                dump_load,
   output logic [1:0]          strobe_index,
-  input  logic [CHAIN_W-1:0]  chain_head,
+  input  logic [LANES-1:0][ENTRY_W-1:0] lane_entry,
+  input  logic [LANES-1:0][15:0]        lane_tag,
 
   output logic                own_room,
   output logic                own_valid,
@@ -86,14 +86,17 @@ module energy_unit
     end
   end
 
-  // STROBE AND CHAIN TIMING
+  // STROBE AND READOUT TIMING
   // The lanes load their dump registers two cycles after the strobe word, once the last
-  // accumulation has settled, and the chain then brings one lane per cycle to its head.
+  // accumulation has settled. The readout then selects one lane per cycle, and the head
+  // stage holds its rounded sums one cycle later.
   logic              strobe_1;
   logic              strobe_2;
   logic [1:0]        strobe_index_1;
   logic              strobe_slot_1;
   logic              strobe_slot_2;
+  logic              read_run;
+  logic [LANE_W-1:0] read_lane;
   logic              head_run;
   logic [LANE_W-1:0] head_lane;
   logic [1:0]        nc_index;
@@ -103,16 +106,18 @@ module energy_unit
     if (!rst_n) begin
       strobe_1 <= 1'b0;
       strobe_2 <= 1'b0;
+      read_run <= 1'b0;
       head_run <= 1'b0;
       final_wait <= 3'd0;
     end else begin
       strobe_1 <= word_valid && word_index[5:0] == 6'd63;
       strobe_2 <= strobe_1;
       if (strobe_2) begin
-        head_run <= 1'b1;
-      end else if (head_lane == LANE_W'(LANES - 1)) begin
-        head_run <= 1'b0;
+        read_run <= 1'b1;
+      end else if (read_lane == LANE_W'(LANES - 1)) begin
+        read_run <= 1'b0;
       end
+      head_run <= read_run;
       if (head_run && head_lane == LANE_W'(LANES - 1) && nc_index == 2'd3) begin
         final_wait <= 3'd6;
       end else if (final_wait != 3'd0) begin
@@ -127,28 +132,54 @@ module energy_unit
     strobe_slot_1 <= pass_slot;
     strobe_slot_2 <= strobe_slot_1;
     if (strobe_2) begin
-      head_lane <= '0;
+      read_lane <= '0;
       nc_index <= strobe_index;
       nc_slot <= strobe_slot_2;
-    end else if (head_run) begin
-      head_lane <= head_lane + LANE_W'(1);
+    end else if (read_run) begin
+      read_lane <= read_lane + LANE_W'(1);
     end
+    head_lane <= read_lane;
   end
 
-  assign chain_load = strobe_2;
-  assign chain_enable = strobe_2 | head_run;
+  assign dump_load = strobe_2;
   assign final_done = final_wait == 3'd1;
 
-  // HEAD ENTRY
-  logic        entry_valid;
-  logic        entry_dump;
-  logic        entry_finger;
-  logic        entry_first;
-  logic [3:0]  entry_shift;
-  logic [15:0] entry_tag;
-  logic [63:0] entry_sums;
+  // READOUT AND ROUNDING
+  // A lane holds u = (I + Q) / 2 and v = (I - Q) / 2 of each antenna as raw 18-bit sums. Here they
+  // become I = u + v and Q = u - v, rounded and saturated to 16 bits, once for all lanes.
+  logic [ENTRY_W-1:0] read_entry;
+  logic [1:0]         read_round;
+  logic               entry_valid;
+  logic               entry_dump;
+  logic               entry_finger;
+  logic               entry_first;
+  logic [3:0]         entry_shift;
+  logic [15:0]        entry_tag;
+  logic [63:0]        entry_sums;
 
-  assign {entry_valid, entry_dump, entry_finger, entry_first, entry_shift, entry_tag, entry_sums} = chain_head;
+  assign read_entry = lane_entry[read_lane];
+  assign read_round = read_entry[73:72];
+
+  function automatic logic [15:0] saturate16(input logic signed [19:0] value);
+    if (value > 20'sd32767) return 16'h7fff;
+    if (value < -20'sd32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    {entry_valid, entry_dump, entry_finger, entry_first, entry_shift} <= read_entry[81:74];
+    entry_tag <= lane_tag[read_lane];
+    for (int a = 0; a < 2; a++) begin
+      logic signed [19:0] u;
+      logic signed [19:0] v;
+      logic signed [19:0] half;
+      u = 20'(signed'(read_entry[36 * a +: 18]));
+      v = 20'(signed'(read_entry[36 * a + 18 +: 18]));
+      half = read_round == 2'd0 ? 20'sd0 : 20'sd1 <<< (read_round - 2'd1);
+      entry_sums[32 * a +: 16] <= saturate16((u + v + half) >>> read_round);
+      entry_sums[32 * a + 16 +: 16] <= saturate16((u - v + half) >>> read_round);
+    end
+  end
 
   // LANE MASKS
   logic [LANES-1:0] lane_granted [2];

@@ -39,17 +39,28 @@ module srch_slice
   output logic [3:0]   scan_out
 );
 
-  localparam int CHAIN_W = 88;
+  localparam int ENTRY_W = 82;
 
   // INPUT REGISTERS
-  logic       rst_n_sync;
-  logic [7:0] word_index;
+  logic             rst_n_sync;
+  logic [7:0]       lane_base;
+  logic [7:0]       word_index;
+  logic [LANES-1:0] grant_hit;
+  logic             word_valid;
+  logic [2:0]       segment_start;
+  logic             burst_start;
+  logic             in_burst;
+  logic [127:0]     word_data;
+
+  assign lane_base = 8'(slice_id) * 8'(LANES);
 
   slice_input u_slice_input (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .rst_n_sync     (rst_n_sync),
+    .lane_base      (lane_base),
     .bcast_in_valid (bcast_in_valid),
     .bcast_in_first (bcast_in_first),
     .bcast_in_last  (bcast_in_last),
@@ -62,36 +73,38 @@ module srch_slice
     .bcast_data     (bcast_out_data),
     .bcast_index    (word_index),
     .grant_valid    (grant_out_valid),
-    .grant_data     (grant_out_data)
+    .grant_data     (grant_out_data),
+    .grant_hit      (grant_hit),
+    .word_valid     (word_valid),
+    .segment_start  (segment_start),
+    .burst_start    (burst_start),
+    .in_burst       (in_burst),
+    .word_data      (word_data)
   );
 
   // LANES
-  logic [7:0]         lane_base;
-  logic               chain_load;
-  logic               chain_enable;
-  logic [1:0]         strobe_index;
-  logic [CHAIN_W-1:0] chain [LANES + 1];
-
-  assign lane_base = 8'(slice_id) * 8'(LANES);
-  assign chain[LANES] = '0;
+  logic                          dump_load;
+  logic [1:0]                    strobe_index;
+  logic [LANES-1:0][ENTRY_W-1:0] lane_entry;
+  logic [LANES-1:0][15:0]        lane_tag;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    correlator_lane #(.CHAIN_W(CHAIN_W)) u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n_sync),
-      .scan_en      (scan_en),
-      .lane_number  (lane_base + 8'(k)),
-      .word_valid   (bcast_out_valid),
-      .word_first   (bcast_out_first),
-      .word_index   (word_index),
-      .word_data    (bcast_out_data),
-      .grant_valid  (grant_out_valid),
-      .grant_data   (grant_out_data),
-      .chain_load   (chain_load),
-      .chain_enable (chain_enable),
-      .strobe_index (strobe_index),
-      .chain_in     (chain[k + 1]),
-      .chain_out    (chain[k])
+    correlator_lane #(.ENTRY_W(ENTRY_W)) u_lane (
+      .clk           (clk),
+      .rst_n         (rst_n_sync),
+      .scan_en       (scan_en),
+      .grant_hit     (grant_hit[k]),
+      .grant_data    (grant_out_data),
+      .pass_start    (bcast_out_first),
+      .word_valid    (word_valid),
+      .segment_start (segment_start),
+      .burst_start   (burst_start),
+      .in_burst      (in_burst),
+      .word_data     (word_data),
+      .dump_load     (dump_load),
+      .strobe_index  (strobe_index),
+      .dump_entry    (lane_entry[k]),
+      .tag           (lane_tag[k])
     );
   end
 
@@ -113,17 +126,17 @@ module srch_slice
   logic [31:0]         bist_wdata_b;
   logic [31:0]         bist_rdata_b;
 
-  energy_unit #(.CHAIN_W(CHAIN_W)) u_energy_unit (
+  energy_unit #(.ENTRY_W(ENTRY_W)) u_energy_unit (
     .clk          (clk),
     .rst_n        (rst_n_sync),
     .lane_base    (lane_base),
     .word_valid   (bcast_out_valid),
     .word_first   (bcast_out_first),
     .word_index   (word_index),
-    .chain_load   (chain_load),
-    .chain_enable (chain_enable),
+    .dump_load    (dump_load),
     .strobe_index (strobe_index),
-    .chain_head   (chain[0]),
+    .lane_entry   (lane_entry),
+    .lane_tag     (lane_tag),
     .own_room     (own_room),
     .own_valid    (own_valid),
     .own_ready    (own_ready),
