@@ -195,20 +195,19 @@ Throughput
 ----------
 
 The target is 4 x LANES hypotheses of a 512-chip dwell every 640 cycles with
-all twelve fingers tracking, 128 at LANES = 32.
+all twelve fingers tracking, 96 at LANES = 24.
 
 * With a beat every cycle a quarter of the cycles are buffer writes, so a
   pass takes (256 + 2) / 0.75 = 344 cycles.
 * A half lasts 1,024 cycles at that rate, so fingers are due about once in
-  every three passes. A finger pass leaves 128 - 48 = 80 lanes for search,
-  the others 128.
-* Over three passes (1,032 cycles) that is 80 + 2 x 128 = 336 hypotheses, or
-  393 cycles for 128. With windows of 128 hypotheses and one window per pass,
-  the finger pass's window needs a second pass, and the figure rises to about
-  516 cycles. Both lie inside 640.
+  every three passes. A finger pass leaves 96 - 48 = 48 lanes for search,
+  the others 96.
+* Over three passes (1,032 cycles) that is 48 + 2 x 96 = 240 hypotheses, or
+  413 cycles for 96. Replanning after a half swap and the lanes left idle at
+  the end of a window add to this, and the sustained run measures the sum.
 * At the air rate (a beat every 48 cycles) a pass takes about 260 cycles.
 * The sorter takes one result per cycle and link at a bin width of two or
-  more. The scan of 256 bins adds 256 cycles per window.
+  more. The scan of up to 128 bins adds at most 128 cycles per window.
 
 The testbench's sustained run measures the figure on the RTL and prints it
 as ``FIGURE dwell_cycles``.
