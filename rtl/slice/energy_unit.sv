@@ -427,8 +427,20 @@ module energy_unit
 
   assign return_data = return_2_lane[0] ? rdata_b : rdata_a;
   assign fifo_push = return_2_valid & !return_2_tag;
+  // MBIST takes the SRAMs from the middle of any traffic, so the unit stops
+  // for good once it starts: results in flight are lost until the next reset.
+  logic halted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halted <= 1'b0;
+    end else if (bist_mode_a || bist_mode_b) begin
+      halted <= 1'b1;
+    end
+  end
+
   assign fifo_pop = own_valid & own_ready;
-  assign own_valid = fifo_count != 3'd0;
+  assign own_valid = fifo_count != 3'd0 && !halted;
   assign own_data = fifo[fifo_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -485,6 +497,9 @@ module energy_unit
     end else if (drain_issue && !drain_mem) begin
       req_a = 1'b1;
     end
+    if (halted || bist_mode_a) begin
+      req_a = 1'b0;
+    end
 
     req_b = 1'b0;
     we_b = 1'b0;
@@ -501,6 +516,9 @@ module energy_unit
       addr_b = tail_addr;
     end else if (drain_issue && drain_mem) begin
       req_b = 1'b1;
+    end
+    if (halted || bist_mode_b) begin
+      req_b = 1'b0;
     end
   end
 

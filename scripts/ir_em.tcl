@@ -1,0 +1,172 @@
+source flow/common/settings.tcl
+source flow/common/libraries.tcl
+package require json
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
+  return $default
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "missing input: $path"
+  }
+  return $path
+}
+
+set level [setting IR_LEVEL]
+set def_file [need_file [setting IR_DEF [stage_file $level final.def]]]
+set power_file [need_file [setting IR_POWER]]
+set out [setting IR_OUT]
+set volts [setting IR_VOLTS 1.2]
+set scale [setting IR_SCALE 1.0]
+file mkdir $out
+
+read_lefs $level
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# INSTANCE POWER
+# Rows of the sign-off power table: instance, cell, internal, switching, leakage, total in watts.
+set watts [dict create]
+set stream [open $power_file]
+gets $stream header
+if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {
+  error "$power_file: unexpected header '$header'"
+}
+set number 1
+while {[gets $stream line] >= 0} {
+  incr number
+  set fields [split $line \t]
+  set total [lindex $fields end]
+  if {[llength $fields] < 3 || ![string is double -strict $total]} {
+    error "$power_file:$number: cannot read '$line'"
+  }
+  dict set watts [string map {\\ {}} [lindex $fields 0]] $total
+}
+close $stream
+
+# A hardened block draws its own run's power, given in milliwatts by master name.
+set block_mw [dict create]
+foreach entry [split [setting IR_BLOCK_MW none] ","] {
+  if {$entry eq "none"} {
+    continue
+  }
+  lassign [split $entry "="] master milliwatts
+  if {![string is double -strict $milliwatts]} {
+    error "IR_BLOCK_MW: cannot read '$entry'"
+  }
+  dict set block_mw $master $milliwatts
+}
+
+proc has_signals {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set total_w 0.0
+set missing {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $watts $name]} {
+    set power [dict get $watts $name]
+  } elseif {[dict exists $block_mw $master]} {
+    set power [expr {[dict get $block_mw $master] * 1e-3}]
+  } elseif {[[$inst getMaster] isBlock] || [has_signals $inst]} {
+    lappend missing $name
+    continue
+  } else {
+    continue
+  }
+  set power [expr {$power * $scale}]
+  set total_w [expr {$total_w + $power}]
+  psm::set_inst_power $inst [sta::cmd_scene] $power
+}
+if {[llength $missing] > 0} {
+  error "no power for [llength $missing] instances, such as [lrange $missing 0 4]"
+}
+puts [format "ir_em: %s, %.3f mW at %.2f times the given power, %.3f V" $level \
+  [expr {$total_w * 1e3}] $scale $volts]
+
+# SOURCES
+# The top is fed only at its taps. A slice is fed along its TopMetal1 pins, as at the top.
+proc tap_sources {path net_name} {
+  global strap_tm1_width
+  set sources {}
+  set stream [open [need_file $path]]
+  gets $stream header
+  if {$header ne "tap,net,layer,x_um,y_um"} {
+    error "$path: unexpected header '$header'"
+  }
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] tap net layer x y
+    if {![string is double -strict $x] || ![string is double -strict $y]} {
+      error "$path: cannot read '$line'"
+    }
+    if {$net eq $net_name} {
+      lappend sources [list $x $y $strap_tm1_width]
+    }
+  }
+  close $stream
+  return $sources
+}
+
+proc pin_sources {block net_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set sources {}
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set width [expr {double([$box getDX]) / $dbu}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      for {set y [expr {[$box yMin] / double($dbu) + $width / 2}]} {$y < [$box yMax] / double($dbu)} \
+        {set y [expr {$y + $width}]} {
+        lappend sources [list $x $y $width]
+      }
+    }
+  }
+  return $sources
+}
+
+foreach net_name {VDD VSS} {
+  if {$net_name eq "VDD"} {
+    set level_volts $volts
+  } else {
+    set level_volts 0
+  }
+  if {[info exists ::env(IR_TAPS)] && $::env(IR_TAPS) ne ""} {
+    set sources [tap_sources $::env(IR_TAPS) $net_name]
+  } else {
+    set sources [pin_sources $block $net_name]
+  }
+  if {[llength $sources] == 0} {
+    error "no sources for $net_name"
+  }
+  set vsrc [file join $out $net_name.vsrc]
+  set stream [open $vsrc w]
+  foreach source $sources {
+    puts $stream [join [concat $source $level_volts] ,]
+  }
+  close $stream
+  puts "ir_em: $net_name fed at [llength $sources] points"
+
+  foreach other {VDD VSS} {
+    set_pdnsim_net_voltage -net $other -voltage [expr {$other eq "VDD" ? $volts : 0}]
+  }
+  analyze_power_grid -net $net_name -vsrc $vsrc \
+    -voltage_file [file join $out $net_name.voltage.csv] \
+    -enable_em -em_outfile [file join $out $net_name.current.csv]
+}
