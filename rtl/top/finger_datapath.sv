@@ -92,7 +92,7 @@ module finger_datapath
   logic                fres_first;
   logic                fres_last;
   logic                group_open;
-  logic [3:0][1:0][31:0] bank;      // [sub][antenna] = {Q, I}
+  logic [7:0][31:0]    bank;        // by {sub, antenna}: {Q, I}
   logic                job_go;
 
   assign fres_kind = fres_data[R_KIND +: 2];
@@ -117,7 +117,7 @@ module finger_datapath
 
   always_ff @(posedge clk) begin
     if (fres_valid) begin
-      bank[fres_sub][fres_kind == KIND_FINGER_ANT1] <= fres_data[R_VALUE +: 32];
+      bank[{fres_sub, fres_kind == KIND_FINGER_ANT1}] <= fres_data[R_VALUE +: 32];
     end
   end
 
@@ -189,141 +189,164 @@ module finger_datapath
     end
   end
 
-  // UPDATE PIPELINE TIMING
-  // stage[k] is high k cycles after the last word of a group. Groups are at
-  // least eight cycles apart, so every stage register lives long enough.
-  logic [11:2]   stage_q;
-  logic [11:1]   stage;
+  // UPDATE ENGINE TIMING
+  // phase[k] is high k cycles after the last word of a group. Groups end at
+  // least eight cycles apart, and every register below is written in an
+  // interval of phases no longer than eight, so groups never meet in it.
+  logic [10:1]   phase_q;
+  logic [10:0]   phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_q <= '0;
+      phase_q <= '0;
     end else begin
-      stage_q <= stage[10:1];
+      phase_q <= phase[9:0];
     end
   end
 
-  assign stage = {stage_q, job_go};
+  assign phase = {phase_q, job_go};
 
-  // STAGE 1: CONTEXT AND DIFFERENCES
-  logic [3:0]                  ctx_finger;
-  logic                        ctx_drop;
-  logic [17:0]                 ctx_pos;
-  logic signed [23:0]          ctx_el;
-  logic                        ctx_enable;
-  logic                        ctx_evdo;
-  logic [5:0]                  ctx_walsh;
-  logic [3:0][15:0]            ctx_filt;      // i0, q0, i1, q1
-  logic [2:0][3:0][15:0]       base;          // [early, ontime, late][component]
-  logic [2:0][3:0][16:0]       delta;
+  // GROUP CONTEXT
+  // The next group's pre-reads come back no earlier than four cycles after
+  // its first word, so pre_loop is read up to phase 3 and pre_pilot up to
+  // phase 4. The loop context is taken at phase 3 and used up to phase 10.
+  logic [3:0]          job_finger;
+  logic                job_drop;
+  logic [3:0]          loop_finger;
+  logic                loop_drop;
+  logic [17:0]         loop_pos;
+  logic signed [23:0]  loop_el;
+  logic [7:0]          loop_mode;     // {walsh, evdo, enable}
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      ctx_finger <= form_finger;
-      ctx_drop <= form_drop;
-      ctx_pos <= pre_loop[17:0];
-      ctx_el <= pre_loop[41:18];
-      ctx_enable <= pre_loop[42];
-      ctx_evdo <= pre_loop[43];
-      ctx_walsh <= pre_loop[49:44];
-      ctx_filt <= pre_pilot;
-      for (int t = 0; t < 3; t++) begin
-        for (int c = 0; c < 4; c++) begin
-          base[t][c] <= bank[t][c >> 1][16*(c & 1) +: 16];
-          delta[t][c] <= 17'($signed(bank[t+1][c >> 1][16*(c & 1) +: 16]))
-                         - 17'($signed(bank[t][c >> 1][16*(c & 1) +: 16]));
-        end
-      end
+    if (phase[0]) begin
+      job_finger <= form_finger;
+      job_drop <= form_drop;
+    end
+    if (phase[3]) begin
+      loop_finger <= job_finger;
+      loop_drop <= job_drop;
+      loop_pos <= pre_loop[17:0];
+      loop_el <= pre_loop[41:18];
+      loop_mode <= pre_loop[49:42];
     end
   end
 
-  // STAGE 2: INTERPOLATION
+  // INTERPOLATION
+  // Step k (phase k, k < 6) interpolates between words k and k + 2, that is
+  // early, on-time and late for antenna 0, then antenna 1. Words arrive in
+  // the order of this index, so the next group writes word k no earlier than
+  // phase k and each word is read in time.
   // ((4-f)*a + f*b) >>> 2 is computed as (4a + f*(b-a)) >>> 2.
-  logic [2:0][3:0][15:0]       interp;        // [early, ontime, late][component]
+  logic [2:0]          step;
+  logic [1:0]          fraction;
+  logic [31:0]         near_word;
+  logic [31:0]         far_word;
+  logic [1:0][15:0]    interp;        // {Q, I}
+
+  assign step = {phase[4] | phase[5], phase[2] | phase[3], phase[1] | phase[3] | phase[5]};
+  assign fraction = (phase[4] | phase[5]) ? loop_pos[1:0] : pre_loop[1:0];
+  assign near_word = bank[step];
+  assign far_word = bank[step + 3'd2];
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      for (int t = 0; t < 3; t++) begin
-        for (int c = 0; c < 4; c++) begin
-          interp[t][c] <= 16'(($signed({base[t][c], 2'b00})
-                               + (ctx_pos[1] ? 19'($signed({delta[t][c], 1'b0})) : 19'sd0)
-                               + (ctx_pos[0] ? 19'($signed(delta[t][c])) : 19'sd0)) >>> 2);
-        end
-      end
+    for (int p = 0; p < 2; p++) begin
+      logic signed [16:0] delta;
+      delta = 17'($signed(far_word[16*p +: 16])) - 17'($signed(near_word[16*p +: 16]));
+      interp[p] <= 16'(($signed({near_word[16*p +: 16], 2'b00})
+                        + (fraction[1] ? 19'($signed({delta, 1'b0})) : 19'sd0)
+                        + (fraction[0] ? 19'($signed(delta)) : 19'sd0)) >>> 2);
     end
   end
 
-  // STAGE 3: INNOVATION
-  logic [3:0][16:0]            innovation;
+  // PILOT FILTER
+  // The on-time values of antenna 0 and 1 are in interp at phase 3 and 4.
+  logic                pilot_antenna;
+  logic [1:0][16:0]    innovation_now;
+  logic [1:0][1:0][16:0] innovation;  // [antenna][component]
+  logic [3:0][15:0]    pilot_next;    // i0, q0, i1, q1
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      for (int c = 0; c < 4; c++) begin
-        innovation[c] <= 17'($signed(interp[1][c])) - 17'($signed(ctx_filt[c]));
-      end
+  assign pilot_antenna = phase[4];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      innovation_now[p] = 17'($signed(interp[p]))
+                          - 17'($signed(pre_pilot[16 * (2 * pilot_antenna + p) +: 16]));
     end
   end
 
-  // STAGE 4: PILOT FILTER
-  logic [3:0][15:0]            filt_next;
-
   always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      for (int c = 0; c < 4; c++) begin
-        filt_next[c] <= 16'($signed(ctx_filt[c]) + ($signed(innovation[c]) >>> fng_alpha));
+    if (phase[3] || phase[4]) begin
+      for (int p = 0; p < 2; p++) begin
+        innovation[pilot_antenna][p] <= innovation_now[p];
+        pilot_next[2 * pilot_antenna + p] <= 16'($signed(pre_pilot[16 * (2 * pilot_antenna + p) +: 16])
+                                                 + ($signed(innovation_now[p]) >>> fng_alpha));
       end
     end
   end
 
   // SQUARERS
-  // Eight squarers in two stages: partial products of the high and low bytes,
-  // then their sum. Early and late go in at stage 3, on-time and innovation at 4.
-  logic [7:0][16:0]            square_in;
-  logic [7:0][17:0]            part_hh;
-  logic [7:0][17:0]            part_hl;
-  logic [7:0][15:0]            part_ll;
-  logic [7:0][32:0]            square;
+  // Two squarers in two stages: partial products of the high and low bytes,
+  // then the sum of both squares. Interpolated values go in at phase 1 to 6,
+  // the innovations at phase 7 and 8.
+  logic [1:0][16:0]    square_in;
+  logic [1:0][17:0]    part_hh;
+  logic [1:0][17:0]    part_hl;
+  logic [1:0][15:0]    part_ll;
+  logic [34:0]         square_pair;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      if (stage[4]) begin
-        square_in[c] = 17'($signed(interp[1][c]));
-        square_in[c+4] = innovation[c];
+    for (int p = 0; p < 2; p++) begin
+      if (phase[7] || phase[8]) begin
+        square_in[p] = innovation[phase[8]][p];
       end else begin
-        square_in[c] = 17'($signed(interp[0][c]));
-        square_in[c+4] = 17'($signed(interp[2][c]));
+        square_in[p] = 17'($signed(interp[p]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      part_hh[s] <= 18'($signed(square_in[s][16:8]) * $signed(square_in[s][16:8]));
-      part_hl[s] <= 18'($signed(square_in[s][16:8]) * $signed({1'b0, square_in[s][7:0]}));
-      part_ll[s] <= square_in[s][7:0] * square_in[s][7:0];
-      square[s] <= 33'(35'($signed({part_hh[s], 16'd0})) + 35'($signed({part_hl[s], 9'd0})) + 35'(part_ll[s]));
+    for (int p = 0; p < 2; p++) begin
+      part_hh[p] <= 18'($signed(square_in[p][16:8]) * $signed(square_in[p][16:8]));
+      part_hl[p] <= 18'($signed(square_in[p][16:8]) * $signed({1'b0, square_in[p][7:0]}));
+      part_ll[p] <= square_in[p][7:0] * square_in[p][7:0];
+    end
+    square_pair <= 35'($signed({part_hh[0], 16'd0})) + 35'($signed({part_hl[0], 9'd0})) + 35'(part_ll[0])
+                   + 35'($signed({part_hh[1], 16'd0})) + 35'($signed({part_hl[1], 9'd0})) + 35'(part_ll[1]);
+  end
+
+  // ENERGY ACCUMULATOR
+  // One adder serves three sums: early minus late energy (phase 3, 4, 7, 8),
+  // on-time energy (5, 6) and innovation energy (9, 10).
+  logic signed [34:0]  el_delta;
+  logic                acc_subtract;
+  logic [34:0]         acc_old;
+  logic [34:0]         acc_new;
+
+  assign acc_subtract = phase[7] | phase[8];
+
+  always_comb begin
+    acc_old = '0;
+    if (phase[4] || phase[7] || phase[8]) begin
+      acc_old = el_delta;
+    end else if (phase[6]) begin
+      acc_old = {1'b0, drc_upd_signal};
+    end else if (phase[10]) begin
+      acc_old = {1'b0, drc_upd_noise};
     end
   end
 
-  // STAGE 5 AND 6: ENERGY SUMS
-  logic [34:0]                 sum_low;
-  logic [34:0]                 sum_high;
-  logic [34:0]                 early_energy;
-  logic [34:0]                 late_energy;
-  logic signed [34:0]          el_delta;
-
-  assign sum_low = 35'(square[0]) + 35'(square[1]) + 35'(square[2]) + 35'(square[3]);
-  assign sum_high = 35'(square[4]) + 35'(square[5]) + 35'(square[6]) + 35'(square[7]);
+  assign acc_new = acc_old + (square_pair ^ {35{acc_subtract}}) + {34'd0, acc_subtract};
 
   always_ff @(posedge clk) begin
-    if (stage[5]) begin
-      early_energy <= sum_low;
-      late_energy <= sum_high;
+    if (phase[3] || phase[4] || phase[7] || phase[8]) begin
+      el_delta <= acc_new;
     end
-    if (stage[6]) begin
-      el_delta <= $signed(early_energy) - $signed(late_energy);
-      drc_upd_signal <= sum_low[33:0];
-      drc_upd_noise <= sum_high[33:0];
+    if (phase[5] || phase[6]) begin
+      drc_upd_signal <= acc_new[33:0];
+    end
+    if (phase[9] || phase[10]) begin
+      drc_upd_noise <= acc_new[33:0];
     end
   end
 
@@ -331,33 +354,29 @@ module finger_datapath
     if (!rst_n) begin
       drc_upd_valid <= 1'b0;
     end else begin
-      drc_upd_valid <= stage[6] & ctx_evdo & ~ctx_drop;
+      drc_upd_valid <= phase[10] & loop_mode[1] & ~loop_drop;
     end
   end
 
-  // STAGE 7 AND 8: LOOP ACCUMULATOR
-  logic signed [34:0]          el_step;
-  logic signed [35:0]          el_wide;
-  logic signed [23:0]          el_sum;
+  // LOOP ACCUMULATOR
+  logic signed [34:0]  el_step;
+  logic signed [35:0]  el_wide;
+  logic signed [23:0]  el_sum;
 
-  assign el_wide = 36'(ctx_el) + 36'(el_step);
+  assign el_step = el_delta >>> fng_el_shift;
+  assign el_wide = 36'(loop_el) + 36'(el_step);
 
   always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      el_step <= el_delta >>> fng_el_shift;
-    end
-    if (stage[8]) begin
-      if (el_wide > 36'sd8388607) begin
-        el_sum <= 24'sh7FFFFF;
-      end else if (el_wide < -36'sd8388608) begin
-        el_sum <= 24'sh800000;
-      end else begin
-        el_sum <= el_wide[23:0];
-      end
+    if (el_wide > 36'sd8388607) begin
+      el_sum <= 24'sh7FFFFF;
+    end else if (el_wide < -36'sd8388608) begin
+      el_sum <= 24'sh800000;
+    end else begin
+      el_sum <= el_wide[23:0];
     end
   end
 
-  // STAGE 9: THRESHOLD, POSITION AND PN STEP
+  // THRESHOLD, POSITION AND PN STEP
   // The stored PN states belong to chip delay (k-1) >> 1, so they take one
   // step whenever a move of p changes that delay.
   logic signed [24:0]  el_threshold;
@@ -366,34 +385,24 @@ module finger_datapath
   logic [17:0]         pos_next;
   logic [14:0]         chip_old;
   logic [14:0]         chip_new;
+  logic [3:0]          wr_finger;
+  logic                wr_step;
+  logic                wr_back;
+  logic [63:0]         wr_loop;
 
   assign el_threshold = $signed({9'd0, fng_el_thr, 8'd0});
   assign move_early = 25'($signed(el_sum)) > el_threshold;
   assign move_late = 25'($signed(el_sum)) < -el_threshold;
-  assign pos_next = move_early ? ctx_pos - 18'd1 : (move_late ? ctx_pos + 18'd1 : ctx_pos);
-  assign chip_old = 15'((ctx_pos[17:2] - 16'd1) >> 1);
+  assign pos_next = move_early ? loop_pos - 18'd1 : (move_late ? loop_pos + 18'd1 : loop_pos);
+  assign chip_old = 15'((loop_pos[17:2] - 16'd1) >> 1);
   assign chip_new = 15'((pos_next[17:2] - 16'd1) >> 1);
 
-  logic [3:0]    wr_finger;
-  logic          wr_drop;
-  logic          wr_step;
-  logic          wr_back;
-  logic [63:0]   wr_loop;
-  logic [63:0]   wr_pilot;
+  assign wr_finger = loop_finger;
+  assign wr_step = chip_new != chip_old;
+  assign wr_back = move_late;
+  assign wr_loop = {14'd0, loop_mode, (move_early | move_late) ? 24'd0 : el_sum, pos_next};
 
-  always_ff @(posedge clk) begin
-    if (stage[9]) begin
-      wr_finger <= ctx_finger;
-      wr_drop <= ctx_drop;
-      wr_step <= chip_new != chip_old;
-      wr_back <= move_late;
-      wr_loop <= {14'd0, ctx_walsh, ctx_evdo, ctx_enable,
-                  (move_early | move_late) ? 24'd0 : el_sum, pos_next};
-      wr_pilot <= filt_next;
-    end
-  end
-
-  // STAGE 10 AND 11: STATE WRITE
+  // STATE WRITE
   // A dropped update writes nothing and makes no report or DRC input. It
   // still sends upd_done unless the arbiter has written the finger back
   // again since the load, because the arbiter may have marked the finger
@@ -403,16 +412,16 @@ module finger_datapath
   logic          stored;
   logic          skipped;
 
-  assign write_pilot = stage[10] & ~wr_drop;
-  assign write_loop = stage[11] & ~wr_drop;
+  assign write_pilot = phase[9] & ~loop_drop;
+  assign write_loop = phase[10] & ~loop_drop;
   assign stored = write_loop;
-  assign skipped = stage[11] & wr_drop;
+  assign skipped = phase[10] & loop_drop;
 
   // PN STEP ENGINE
   logic [1:0]    step_state;        // 0 idle, 1 read out, 2 write
   logic [3:0]    step_finger;
   logic [3:0]    step_pick;
-  logic [63:0]   step_word;
+  logic [45:0]   step_word;         // PN words are zero above the half
   logic          step_want;
   logic          grant_step;
 
@@ -444,7 +453,7 @@ module finger_datapath
       step_finger <= step_pick;
     end
     if (tag_back == TAG_STEP) begin
-      step_word <= sram_rdata;
+      step_word[45:30] <= sram_rdata[45:30];
       if (step_back[step_finger]) begin
         step_word[14:0] <= pn_i_back(sram_rdata[14:0]);
         step_word[29:15] <= pn_q_back(sram_rdata[29:15]);
@@ -467,7 +476,7 @@ module finger_datapath
   logic          grant_query;
   logic          write_busy;
   logic [3:0]    write_finger;
-  logic [63:0]   write_word;
+  logic [45:0]   write_word;
   logic          grant_write;
   logic          write_stale;
   logic          query_split;
@@ -539,7 +548,7 @@ module finger_datapath
     end
     if (!write_busy && !fw_ack && fw_req) begin
       write_finger <= fw_finger;
-      write_word <= {18'd0, fw_half, fw_pn_q, fw_pn_i};
+      write_word <= {fw_half, fw_pn_q, fw_pn_i};
     end
   end
 
@@ -555,16 +564,16 @@ module finger_datapath
   logic          load_pending;
   logic [1:0]    load_word;
   logic [3:0]    load_finger;
-  logic [63:0]   load_loop;
-  logic [63:0]   load_pn;
+  logic [7:0]    load_mode;         // {walsh, evdo, enable}
+  logic [17:0]   load_pos;
+  logic [45:0]   load_pn;
   logic          load_blocked;
   logic          load_want;
   logic          grant_load;
-  logic          ctx_active;
 
-  assign ctx_active = stage[11:1] != '0;
-  assign load_blocked = (group_open && form_finger == load_finger)
-                        || (ctx_active && ctx_finger == load_finger)
+  assign load_blocked = ((group_open || phase[0]) && form_finger == load_finger)
+                        || (phase[3:1] != '0 && job_finger == load_finger)
+                        || (phase[10:4] != '0 && loop_finger == load_finger)
                         || step_pending[load_finger];
   assign load_want = load_pending && (load_word != 2'd0 || (!load_blocked && !query_split));
 
@@ -586,8 +595,9 @@ module finger_datapath
   always_ff @(posedge clk) begin
     if (fng_load) begin
       load_finger <= fng_load_finger;
-      load_loop <= {14'd0, fng_load_walsh, fng_load_evdo, fng_load_enable, 24'd0, fng_load_pos};
-      load_pn <= {18'd0, fng_load_half, fng_load_pn_q, fng_load_pn_i};
+      load_mode <= {fng_load_walsh, fng_load_evdo, fng_load_enable};
+      load_pos <= fng_load_pos;
+      load_pn <= {fng_load_half, fng_load_pn_q, fng_load_pn_i};
     end
   end
 
@@ -793,7 +803,7 @@ module finger_datapath
       sram_req = 1'b1;
       sram_we = 1'b1;
       sram_addr = {wr_finger, WORD_PILOT};
-      sram_wdata = wr_pilot;
+      sram_wdata = pilot_next;
     end else if (write_loop) begin
       sram_req = 1'b1;
       sram_we = 1'b1;
@@ -810,7 +820,7 @@ module finger_datapath
       if (step_state == 2'd2) begin
         sram_we = 1'b1;
         sram_addr = {step_finger, WORD_PN};
-        sram_wdata = step_word;
+        sram_wdata = {18'd0, step_word};
       end else begin
         sram_addr = {step_pick, WORD_PN};
         read_tag = TAG_STEP;
@@ -820,7 +830,13 @@ module finger_datapath
       sram_req = 1'b1;
       sram_we = 1'b1;
       sram_addr = {load_finger, load_word};
-      sram_wdata = (load_word == 2'd0) ? load_loop : ((load_word == 2'd1) ? 64'd0 : load_pn);
+      if (load_word == 2'd0) begin
+        sram_wdata = {14'd0, load_mode, 24'd0, load_pos};
+      end else if (load_word == 2'd1) begin
+        sram_wdata = '0;
+      end else begin
+        sram_wdata = {18'd0, load_pn};
+      end
     end else if (query_want) begin
       grant_query = 1'b1;
       sram_req = 1'b1;
@@ -831,7 +847,7 @@ module finger_datapath
       sram_req = !write_stale;
       sram_we = 1'b1;
       sram_addr = {write_finger, WORD_PN};
-      sram_wdata = write_word;
+      sram_wdata = {18'd0, write_word};
     end else if (report_want) begin
       grant_report = 1'b1;
       sram_req = 1'b1;
@@ -869,7 +885,12 @@ module finger_datapath
   assign bist_rdata = sram_rdata;
 
   // PROTOCOL CHECKS
+  // word_needed marks the bank words that the engine has still to read.
   logic          checks_on;
+  logic [7:0]    word_needed;
+
+  assign word_needed = {phase[4:0] != '0, phase[3:0] != '0, phase[4:0] != '0, phase[3:0] != '0,
+                        phase[2:0] != '0, phase[1:0] != '0, phase[0], 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -887,8 +908,14 @@ module finger_datapath
         else $error("finger_datapath: result group started before the last one was taken");
       assert (!fres_valid || !group_open || fres_finger == form_finger)
         else $error("finger_datapath: result groups interleaved");
-      assert (!(fres_last && stage[7:1] != '0))
+      assert (!(fres_last && phase[6:0] != '0))
         else $error("finger_datapath: result groups less than eight cycles apart");
+      assert (!(fres_valid && word_needed[{fres_sub, fres_kind == KIND_FINGER_ANT1}]))
+        else $error("finger_datapath: result word overwritten before the engine read it");
+      assert (!(tag_back == TAG_PRE_LOOP && phase[2:0] != '0))
+        else $error("finger_datapath: loop pre-read returned while the engine still reads the last one");
+      assert (!(tag_back == TAG_PRE_PILOT && phase[3:0] != '0))
+        else $error("finger_datapath: pilot pre-read returned while the engine still reads the last one");
       assert (!(fng_load && load_pending))
         else $error("finger_datapath: software load while the last one is pending");
       assert (!(step_state == 2'd0 && grant_step && stored && wr_step && wr_finger == step_pick))

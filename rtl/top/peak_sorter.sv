@@ -46,12 +46,14 @@ module peak_sorter
 
   // INPUT QUEUES
   // Two entries per link, so ready can come from a register at full rate.
+  // The energy is compressed before it is queued.
   logic [1:0]          in_valid;
   logic [1:0][57:0]    in_data;
   logic [1:0]          in_ready;
   logic [1:0][1:0]     queue_count;
-  logic [1:0][44:0]    queue_head;      // {parity, h, value}
-  logic [1:0][44:0]    queue_tail;
+  logic [1:0][28:0]    queue_head;      // {parity, h, c}
+  logic [1:0][28:0]    queue_tail;
+  logic [1:0][28:0]    queue_entry;
   logic [1:0]          pop;
   logic [1:0]          push;
 
@@ -65,7 +67,7 @@ module peak_sorter
   logic [1:0]          hyp_valid;
   logic [1:0]          hyp_parity;
   logic [1:0][11:0]    hyp_h;
-  logic [1:0][31:0]    hyp_value;
+  logic [1:0][15:0]    hyp_c;
   logic [1:0]          cmp_valid;
   logic [1:0]          cmp_keep;
   logic [1:0][11:0]    cmp_h;
@@ -93,7 +95,9 @@ module peak_sorter
     logic head_ok;
 
     assign push[l] = in_valid[l] & in_ready[l];
-    assign head_parity = queue_head[l][44];
+    assign queue_entry[l] = {in_data[l][R_TAG+15], in_data[l][R_TAG +: 12],
+                             compress_energy(in_data[l][R_VALUE +: 32])};
+    assign head_parity = queue_head[l][28];
     assign head_ok = (queue_count[l] != 2'd0) && win_valid[head_parity] && !collected[head_parity];
     assign pop[l] = head_ok & (~hyp_valid[l] | cmp_advance[l]);
 
@@ -109,12 +113,12 @@ module peak_sorter
 
     always_ff @(posedge clk) begin
       if (push[l] && (queue_count[l] == 2'd0 || (queue_count[l] == 2'd1 && pop[l]))) begin
-        queue_head[l] <= {in_data[l][R_TAG+15], in_data[l][R_TAG +: 12], in_data[l][R_VALUE +: 32]};
+        queue_head[l] <= queue_entry[l];
       end else if (pop[l]) begin
         queue_head[l] <= queue_tail[l];
       end
       if (push[l]) begin
-        queue_tail[l] <= {in_data[l][R_TAG+15], in_data[l][R_TAG +: 12], in_data[l][R_VALUE +: 32]};
+        queue_tail[l] <= queue_entry[l];
       end
     end
 
@@ -135,23 +139,21 @@ module peak_sorter
       end
     end
 
-    logic [15:0] energy;
     logic [6:0]  bin_wide;
 
-    assign energy = compress_energy(hyp_value[l]);
     assign bin_wide = 7'(hyp_h[l] >> win_shift_q[hyp_parity[l]]);
 
     always_ff @(posedge clk) begin
       if (pop[l]) begin
         hyp_parity[l] <= head_parity;
-        hyp_h[l] <= queue_head[l][43:32];
-        hyp_value[l] <= queue_head[l][31:0];
+        hyp_h[l] <= queue_head[l][27:16];
+        hyp_c[l] <= queue_head[l][15:0];
       end
       if (cmp_advance[l] && hyp_valid[l]) begin
-        cmp_keep[l] <= energy >= win_floor_q[hyp_parity[l]];
+        cmp_keep[l] <= hyp_c[l] >= win_floor_q[hyp_parity[l]];
         cmp_h[l] <= hyp_h[l];
         cmp_bin[l] <= {hyp_parity[l], bin_wide};
-        cmp_c[l] <= energy;
+        cmp_c[l] <= hyp_c[l];
       end
     end
 
@@ -319,16 +321,18 @@ module peak_sorter
   end
 
   // BIN VALID FLAGS
-  // The engine and the scan never touch the same half, so both may act in one cycle.
+  // The engine and the scan never touch the same half, so both may act in one
+  // cycle. The scan looks at each flag once, so the half is cleared as a whole
+  // when its scan is done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_used <= '0;
     end else begin
+      if (scan_done) begin
+        bin_used[128 * scan_parity +: 128] <= '0;
+      end
       if (engine_start && !pick_used) begin
         bin_used[pick_bin] <= 1'b1;
-      end
-      if (scan_read) begin
-        bin_used[scan_bin] <= 1'b0;
       end
     end
   end
@@ -384,7 +388,7 @@ module peak_sorter
       pipe_clear[p] = 1'b1;
       table_clear[p] = !(engine_state != 2'd0 && engine_bin[7] == 1'(p));
       for (int l = 0; l < 2; l++) begin
-        if (pop[l] && queue_head[l][44] == 1'(p)) begin
+        if (pop[l] && queue_head[l][28] == 1'(p)) begin
           pop_count[p] = pop_count[p] + 2'd1;
         end
         if ((hyp_valid[l] && hyp_parity[l] == 1'(p)) || (cmp_valid[l] && cmp_bin[l][7] == 1'(p))) begin
@@ -433,9 +437,10 @@ module peak_sorter
   end
 
   // SORTED LIST
-  // Insertion keeps the list in falling order of {c, -h}. Bin h ranges do not
-  // overlap, so no two entries compare equal.
-  logic [15:0]         list_valid;
+  // Insertion keeps the list in falling order of {c, -h}. The scan inserts in
+  // rising order of h, because bin h ranges do not overlap, so an entry of
+  // equal c stays above the new one and only c is compared. The list is sent
+  // by rank and not shifted.
   logic [15:0][15:0]   list_c;
   logic [15:0][11:0]   list_h;
   logic [15:0]         list_above;
@@ -456,29 +461,17 @@ module peak_sorter
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      list_above[i] = list_valid[i]
-                      && ((list_c[i] > insert_c) || (list_c[i] == insert_c && list_h[i] < insert_h));
+      list_above[i] = 5'(i) < list_count && list_c[i] >= insert_c;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_valid <= '0;
       list_count <= '0;
     end else if (!scanning && !list_busy) begin
-      list_valid <= '0;
       list_count <= '0;
-    end else if (insert) begin
-      for (int i = 0; i < 16; i++) begin
-        if (!list_above[i]) begin
-          list_valid[i] <= (i == 0) ? 1'b1 : (list_above[i-1] || list_valid[i-1]);
-        end
-      end
-      if (list_count != 5'd16) begin
-        list_count <= list_count + 5'd1;
-      end
-    end else if (send_load) begin
-      list_valid <= {1'b0, list_valid[15:1]};
+    end else if (insert && list_count != 5'd16) begin
+      list_count <= list_count + 5'd1;
     end
   end
 
@@ -494,11 +487,6 @@ module peak_sorter
             list_h[i] <= list_h[i-1];
           end
         end
-      end
-    end else if (send_load) begin
-      for (int i = 0; i < 15; i++) begin
-        list_c[i] <= list_c[i+1];
-        list_h[i] <= list_h[i+1];
       end
     end
   end
@@ -548,7 +536,7 @@ module peak_sorter
       if (send_empty) begin
         peak_data <= {1'b1, 36'd0};
       end else begin
-        peak_data <= {send_left == 5'd1, send_rank, list_c[0], send_start + {4'd0, list_h[0]}};
+        peak_data <= {send_left == 5'd1, send_rank, list_c[send_rank], send_start + {4'd0, list_h[send_rank]}};
       end
     end
   end
@@ -568,13 +556,17 @@ module peak_sorter
     if (checks_on) begin
       assert (!(win_open && win_valid[win_parity]))
         else $error("peak_sorter: a window opened while its parity is in use");
-      assert (!(pop[0] && received[queue_head[0][44]] == win_count_q[queue_head[0][44]])
-              && !(pop[1] && received[queue_head[1][44]] == win_count_q[queue_head[1][44]]))
+      assert (!(pop[0] && received[queue_head[0][28]] == win_count_q[queue_head[0][28]])
+              && !(pop[1] && received[queue_head[1][28]] == win_count_q[queue_head[1][28]]))
         else $error("peak_sorter: more results than hypotheses in a window");
       assert (!(engine_start && scan_read))
         else $error("peak_sorter: scan and engine on the port together");
       assert (!(sram_req && sram_busy))
         else $error("peak_sorter: bin access during the BIST switch");
+      for (int i = 0; i < 16; i++) begin
+        assert (!(insert && 5'(i) < list_count && list_c[i] == insert_c && list_h[i] >= insert_h))
+          else $error("peak_sorter: list insertion not in rising order of h");
+      end
     end
   end
 
