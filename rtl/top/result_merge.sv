@@ -93,10 +93,16 @@ module result_merge
                           & head_data[l][R_TAG + 4 +: 2] == 2'd3;
   end
 
+  // The finger datapath reads a group's state in the cycle after its last
+  // word, so a new group waits two idle cycles after the previous one ends.
+  logic [1:0] finger_rest;
+
   always_comb begin
     finger_take = 2'b00;
     if (owned) begin
       finger_take[owner] = head_valid[owner] & is_finger[owner];
+    end else if (finger_rest != 2'd0) begin
+      finger_take = 2'b00;
     end else if (head_valid[favour] && is_finger[favour]) begin
       finger_take[favour] = 1'b1;
     end else if (head_valid[~favour] && is_finger[~favour]) begin
@@ -112,12 +118,18 @@ module result_merge
     if (!rst_n) begin
       owned <= 1'b0;
       owner <= 1'b0;
+      finger_rest <= 2'd0;
       favour <= 1'b0;
       fres_valid <= 1'b0;
       srt_w_valid <= 1'b0;
       srt_e_valid <= 1'b0;
     end else begin
       fres_valid <= |finger_take;
+      if (finger_take != 2'b00 && group_end[finger_take[1]]) begin
+        finger_rest <= 2'd2;
+      end else if (finger_rest != 2'd0) begin
+        finger_rest <= finger_rest - 2'd1;
+      end
       if (finger_take != 2'b00) begin
         owner <= finger_take[1];
         owned <= ~group_end[finger_take[1]];

@@ -1,0 +1,115 @@
+NUM_THREADS ?= 4
+BUILD ?= build
+export NUM_THREADS
+export BUILD_DIR = $(BUILD)
+
+STAGES = floorplan pdn place cts route finish
+VIEW_SCRIPT ?= views
+VIEW_STAGE ?= finish
+ECO_FROM ?= finish
+
+# The slice's last netlist: that of its latest layout stage, else the synthesized one.
+SLICE_LAST_DB = $(lastword $(wildcard $(foreach stage,$(STAGES) eco,$(BUILD)/srch_slice/$(stage).odb)))
+SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_slice/synth.v)
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: test unit eqcheck-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
+
+# CONTENT STAMPS
+# A stamp holds the sums of a stage's inputs and its command line, and is rewritten only when
+# they change. Stages depend on their stamp alone, so dates never rebuild them.
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.tmp
+@echo '$(STAMP_COMMAND)' >> $@.tmp
+@cmp -s $@.tmp $@ && rm -f $@.tmp || mv -f $@.tmp $@
+endef
+
+RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.f 2>/dev/null)
+FLOW_COMMON = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+
+# SYNTHESIS
+synth-slice: $(BUILD)/srch_slice/synth.v
+synth-top: $(BUILD)/nanay_srch/synth.v
+
+$(BUILD)/srch_slice/synth.sha256 $(BUILD)/nanay_srch/synth.sha256: STAMP_COMMAND = $(SYNTH)
+$(BUILD)/srch_slice/synth.sha256 $(BUILD)/nanay_srch/synth.sha256: $(BUILD)/%/synth.sha256: \
+  $(RTL) constraints/%/func.sdc constraints/%/common.sdc tools/synth.tcl FORCE
+	$(content_stamp)
+
+# LAYOUT
+SLICE_VIEWS = $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_fast.lib
+input_floorplan_srch_slice = $(BUILD)/srch_slice/synth.v
+input_floorplan_nanay_srch = $(BUILD)/nanay_srch/synth.v $(SLICE_VIEWS)
+before_pdn = floorplan
+before_place = pdn
+before_cts = place
+before_route = cts
+before_finish = route
+
+# stage_rules LEVEL SHORT: a stamp, a database and a target for each stage of the level.
+define stage_rules
+$(foreach stage,$(STAGES),
+$(BUILD)/$(1)/$(stage).sha256: STAMP_COMMAND = $(PNR) flow/$(1)/$(stage).tcl
+$(BUILD)/$(1)/$(stage).sha256: $(if $(before_$(stage)),$(BUILD)/$(1)/$(before_$(stage)).odb,$(input_floorplan_$(1))) \
+  flow/$(1)/$(stage).tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/$(stage).odb: $(BUILD)/$(1)/$(stage).sha256
+	$(call layout_stage,$(1),$(stage))
+
+$(stage)-$(2): $(BUILD)/$(1)/$(stage).odb
+)
+endef
+
+$(eval $(call stage_rules,srch_slice,slice))
+$(eval $(call stage_rules,nanay_srch,top))
+
+# SLICE VIEWS FOR THE TOP
+# The top can start early from placed views: make abstract-slice VIEW_SCRIPT=abstract VIEW_STAGE=place
+abstract-slice: $(SLICE_VIEWS)
+
+$(BUILD)/srch_slice/views.sha256: STAMP_COMMAND = $(PNR) flow/srch_slice/$(VIEW_SCRIPT).tcl $(VIEW_STAGE)
+$(BUILD)/srch_slice/views.sha256: $(BUILD)/srch_slice/$(VIEW_STAGE).odb flow/srch_slice/$(VIEW_SCRIPT).tcl \
+  $(FLOW_COMMON) $(wildcard constraints/srch_slice/*.sdc) FORCE
+	$(content_stamp)
+
+$(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_fast.lib: $(BUILD)/srch_slice/srch_slice_%.lib: \
+  $(BUILD)/srch_slice/views.sha256
+	$(call layout_view,$(VIEW_SCRIPT),$*,$(VIEW_STAGE))
+
+$(BUILD)/srch_slice/srch_slice.lef: $(BUILD)/srch_slice/srch_slice_slow.lib
+
+# ECO
+# eco_rules LEVEL SHORT: a round on the stage named by ECO_FROM.
+define eco_rules
+$(BUILD)/$(1)/eco.sha256: STAMP_COMMAND = $(PNR) flow/$(1)/eco.tcl $(ECO_FROM)
+$(BUILD)/$(1)/eco.sha256: $(BUILD)/$(1)/$(ECO_FROM).odb flow/$(1)/eco.tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha256
+	$(call layout_eco,$(1),$(ECO_FROM))
+
+eco-$(2): $(BUILD)/$(1)/eco.odb
+endef
+
+$(eval $(call eco_rules,srch_slice,slice))
+$(eval $(call eco_rules,nanay_srch,top))
+
+# PICTURES
+STAGE ?= place
+picture-slice picture-top: picture-%:
+	LEVEL=$(if $(filter slice,$*),srch_slice,nanay_srch) STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl
+
+# TESTS
+test:
+	@echo "make test: the CI checks are not defined yet" >&2
+	@exit 1
+
+unit:
+	@test -x tests/unit/run.sh || { echo "make unit: tests/unit/run.sh is missing or not executable" >&2; exit 1; }
+	tests/unit/run.sh

@@ -1,0 +1,7 @@
+set clk_period 8.477
+set ring_clk_period 50.0
+set tck_period 100.0
+set test_mode 0
+set scan_en 0
+
+source [file join [file dirname [info script]] common.sdc]

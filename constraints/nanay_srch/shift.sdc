@@ -1,0 +1,7 @@
+set clk_period 40.0
+set ring_clk_period 40.0
+set tck_period 100.0
+set test_mode 1
+set scan_en 1
+
+source [file join [file dirname [info script]] common.sdc]
