@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test unit eqcheck-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test model-test unit eqcheck-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -29,7 +29,7 @@ define content_stamp
 endef
 
 RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.f 2>/dev/null)
-FLOW_COMMON = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+FLOW_COMMON = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) flow/common/merge_gds.py
 
 # SYNTHESIS
 synth-slice: $(BUILD)/srch_slice/synth.v
@@ -67,6 +67,13 @@ endef
 
 $(eval $(call stage_rules,srch_slice,slice))
 $(eval $(call stage_rules,nanay_srch,top))
+
+# The top's tree and timing read the routed slice views, and its GDS merge the slice's GDS.
+$(BUILD)/nanay_srch/cts.sha256 $(BUILD)/nanay_srch/route.sha256 $(BUILD)/nanay_srch/finish.sha256: $(SLICE_VIEWS)
+$(BUILD)/nanay_srch/finish.sha256 $(BUILD)/nanay_srch/eco.sha256: $(BUILD)/srch_slice/finish.odb
+
+# An ECO round can read sign-off's parasitics: make eco-slice ECO_PARASITICS=DIR
+$(BUILD)/srch_slice/eco.sha256 $(BUILD)/nanay_srch/eco.sha256: STAMP_COMMAND += $(ECO_PARASITICS)
 
 # SLICE VIEWS FOR THE TOP
 # The top can start early from placed views: make abstract-slice VIEW_SCRIPT=abstract VIEW_STAGE=place
@@ -106,9 +113,24 @@ picture-slice picture-top: picture-%:
 	  openroad -no_init -exit flow/common/picture.tcl
 
 # TESTS
-test:
-	@echo "make test: the CI checks are not defined yet" >&2
-	@exit 1
+# CONTINUOUS INTEGRATION
+# The README's test command. Each sign-off run gets its own folder, since a run empties it.
+CI = $(BUILD)/ci
+SIGNOFF = signoff run -j $(NUM_THREADS)
+CI_FUNCTION = lock,design,bench
+
+test: model-test
+	$(SIGNOFF) signoff/nanay_srch.toml --only $(CI_FUNCTION) --out $(CI)/nanay_srch_function
+	$(SIGNOFF) signoff/srch_slice.toml --only $(CI_FUNCTION) --out $(CI)/srch_slice_function
+	$(MAKE) place-slice
+	$(MAKE) eqcheck-slice
+	python3 scripts/check_floorplan.py --build $(BUILD) srch_slice
+	$(SIGNOFF) signoff/srch_slice.toml --early $(BUILD)/srch_slice/place.def --out $(CI)/srch_slice_early
+	$(MAKE) synth-top
+	$(SIGNOFF) signoff/nanay_srch.toml --early $(BUILD)/nanay_srch/synth.v --out $(CI)/nanay_srch_early
+
+model-test:
+	python3 model/test_model.py
 
 unit:
 	@test -x tests/unit/run.sh || { echo "make unit: tests/unit/run.sh is missing or not executable" >&2; exit 1; }

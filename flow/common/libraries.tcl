@@ -60,3 +60,10 @@ proc write_stage {level stage} {
   write_db [stage_file $level $stage.odb]
   write_def [stage_file $level $stage.def]
 }
+
+# An endpoint without a constraint, a clock-less register or a loop stops the flow.
+proc require_constrained {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+    error "constraints leave endpoints or registers untimed"
+  }
+}

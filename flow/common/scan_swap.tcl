@@ -37,6 +37,23 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates it infers low; scan must open them.
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL" || [$net getName] ne [$scan_enable getName]} {
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr opened
+  }
+}
+puts "scan swap: $opened inferred clock gates opened by scan_en"
+
 puts "scan swap: $swapped registers"
 foreach clock [lsort [array names left_plain]] {
   puts "scan swap: $left_plain($clock) registers on '$clock' left out"

@@ -20,6 +20,7 @@ set level_srams(nanay_srch) {
 }
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 set thread_count 4
+if {[info exists ::env(NUM_THREADS)]} { set thread_count $::env(NUM_THREADS) }
 
 # FLOORPLAN
 set site CoreSite
@@ -48,7 +49,7 @@ set top_track_pitch 2.28
 
 # POWER GRID
 set rail_width 0.44
-set strap_m5_width 2.8                 ;# fits between two rails with spacing to the rails' via pads
+set strap_m5_width 2.4                 ;# between two rails, clear of the rails' via pads by the Metal5 spacing
 set strap_m5_pitch 30.24               ;# eight rows, one VDD and one VSS strap
 set strap_tm1_width 10.0
 set strap_tm1_step 50.0                ;# VDD to the next VSS strap

@@ -13,6 +13,10 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that the far neighbour sees one known load.
+buffer_ports
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 
@@ -57,6 +61,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+require_constrained
 write_stage $level place
 
 # REPORTS

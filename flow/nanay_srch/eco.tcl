@@ -1,0 +1,2 @@
+set level nanay_srch
+source flow/common/eco.tcl

@@ -1,0 +1,2 @@
+set level srch_slice
+source flow/common/eco.tcl
