@@ -29,7 +29,7 @@ layout_stage = LEVEL=$(1) STAGE=$(2) $(PNR) -threads $(NUM_THREADS) -log $(BUILD
 layout_view = LEVEL=srch_slice CORNER=$(2) VIEW_STAGE=$(3) ABSTRACT_STAGE=$(3) $(PNR) -threads $(NUM_THREADS) -log $(BUILD)/srch_slice/$(1)_$(2).log flow/srch_slice/$(1).tcl
 
 # An ECO round on a finished level: eco LEVEL FROM
-layout_eco = LEVEL=$(1) ECO_FROM=$(2) $(PNR) -threads $(NUM_THREADS) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
+layout_eco = LEVEL=$(1) ECO_FROM=$(2) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)) $(PNR) -threads $(NUM_THREADS) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
 
 # Netlist of a layout stage, for the equivalence check
 $(foreach stage,$(STAGES) eco,$(BUILD)/srch_slice/$(stage).v): %.v: %.odb
