@@ -41,7 +41,8 @@ $(BUILD)/srch_slice/synth.sha256 $(BUILD)/nanay_srch/synth.sha256: $(BUILD)/%/sy
 	$(content_stamp)
 
 # LAYOUT
-SLICE_VIEWS = $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_fast.lib
+SLICE_VIEWS = $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_typ.lib \
+  $(BUILD)/srch_slice/srch_slice_fast.lib
 input_floorplan_srch_slice = $(BUILD)/srch_slice/synth.v
 input_floorplan_nanay_srch = $(BUILD)/nanay_srch/synth.v $(SLICE_VIEWS)
 before_pdn = floorplan
@@ -84,7 +85,8 @@ $(BUILD)/srch_slice/views.sha256: $(BUILD)/srch_slice/$(VIEW_STAGE).odb flow/src
   $(FLOW_COMMON) $(wildcard constraints/srch_slice/*.sdc) FORCE
 	$(content_stamp)
 
-$(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_fast.lib: $(BUILD)/srch_slice/srch_slice_%.lib: \
+$(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_typ.lib $(BUILD)/srch_slice/srch_slice_fast.lib: \
+  $(BUILD)/srch_slice/srch_slice_%.lib: \
   $(BUILD)/srch_slice/views.sha256
 	$(call layout_view,$(VIEW_SCRIPT),$*,$(VIEW_STAGE))
 

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/nanay_srch/synth.v"
-def = "build/nanay_srch/final.def"
-gds = "build/nanay_srch/final.gds"
+def = "build/nanay_srch/finish.def"
+gds = "build/nanay_srch/nanay_srch.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +22,7 @@ sdc = ["constraints/nanay_srch/mbist.sdc"]
 [[macro]]
 name = "srch_slice"
 lef = "build/srch_slice/srch_slice.lef"
-gds = "build/srch_slice/final.gds"
+gds = "build/srch_slice/srch_slice.gds"
 lib = { slow = "build/srch_slice/srch_slice_slow.lib", typical = "build/srch_slice/srch_slice_typ.lib", fast = "build/srch_slice/srch_slice_fast.lib" }
 
 [[timing.port]]

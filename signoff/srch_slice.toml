@@ -3,8 +3,14 @@ design = "designs/srch_slice.json"
 
 [files]
 synth = "build/srch_slice/synth.v"
-def = "build/srch_slice/final.def"
-gds = "build/srch_slice/final.gds"
+def = "build/srch_slice/finish.def"
+gds = "build/srch_slice/srch_slice.gds"
+
+# The slice is fed at its centre tap alone: VDD on the centre strap, VSS one strap
+# pitch east, under the chip's straps 6 um either side of the die's long centerline.
+[power]
+sources.VDD = [["TopMetal1", 698.88, 695.85]]
+sources.VSS = [["TopMetal1", 748.88, 683.85]]
 
 [[mode]]
 name = "func"

@@ -12,6 +12,8 @@ set corner_name(slow) slow_1p08V_125C
 set corner_name(fast) fast_1p32V_m40C
 set sram_corner_name(slow) slow_1p08V_125C
 set sram_corner_name(fast) fast_1p32V_m55C
+set corner_name(typ) typ_1p20V_25C           ;# for the slice's typical view only
+set sram_corner_name(typ) typ_1p20V_25C
 set level_srams(srch_slice) {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set level_srams(nanay_srch) {
   RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 # One corner a session, because a view written with several corners loaded takes the slow
 # corner's clock-to-output at the fast one, which hides hold misses at the top.
 set corner $::env(CORNER)
-if {$corner ni $corners} {
+if {![info exists corner_name($corner)]} {
   error "unknown corner $corner"
 }
 if {[info exists ::env(VIEW_STAGE)]} {
