@@ -29,7 +29,10 @@ define content_stamp
 endef
 
 RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.f 2>/dev/null)
-FLOW_COMMON = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) flow/common/merge_gds.py
+# Hand-off and ECO pieces feed only the stages that source them, so that a change there
+# does not redo the layout.
+FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl
+FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF),$(wildcard flow/common/*.tcl))
 
 # SYNTHESIS
 synth-slice: $(BUILD)/srch_slice/synth.v
@@ -72,6 +75,7 @@ $(eval $(call stage_rules,nanay_srch,top))
 # The top's tree and timing read the routed slice views, and its GDS merge the slice's GDS.
 $(BUILD)/nanay_srch/cts.sha256 $(BUILD)/nanay_srch/route.sha256 $(BUILD)/nanay_srch/finish.sha256: $(SLICE_VIEWS)
 $(BUILD)/nanay_srch/finish.sha256 $(BUILD)/nanay_srch/eco.sha256: $(BUILD)/srch_slice/finish.odb
+$(BUILD)/srch_slice/finish.sha256 $(BUILD)/nanay_srch/finish.sha256: $(FLOW_HANDOFF)
 
 # An ECO round can read sign-off's parasitics: make eco-slice ECO_PARASITICS=DIR
 $(BUILD)/srch_slice/eco.sha256 $(BUILD)/nanay_srch/eco.sha256: STAMP_COMMAND += $(ECO_PARASITICS)
@@ -96,7 +100,7 @@ $(BUILD)/srch_slice/srch_slice.lef: $(BUILD)/srch_slice/srch_slice_slow.lib
 # eco_rules LEVEL SHORT: a round on the stage named by ECO_FROM.
 define eco_rules
 $(BUILD)/$(1)/eco.sha256: STAMP_COMMAND = $(PNR) flow/$(1)/eco.tcl $(ECO_FROM)
-$(BUILD)/$(1)/eco.sha256: $(BUILD)/$(1)/$(ECO_FROM).odb flow/$(1)/eco.tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+$(BUILD)/$(1)/eco.sha256: $(BUILD)/$(1)/$(ECO_FROM).odb flow/$(1)/eco.tcl $(FLOW_COMMON) $(FLOW_HANDOFF) $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha256

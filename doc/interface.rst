@@ -48,7 +48,11 @@ Every valid/ready link moves a word in each cycle in which valid and ready
 are both high at the rising edge of ``clk``. Valid never depends on ready.
 While ``rst_n`` is low, ``finger_valid``, ``peak_valid`` and ``drc_valid`` are
 0, and ``sample_valid`` is ignored. While ``ring_rst_n`` is low,
-``ring_out_valid`` is 0 and ``ring_in_valid`` is ignored. ``scan_out`` is 0
+``ring_out_valid`` is 0 and ``ring_in_valid`` is ignored. Both resets are
+released through two-stage synchronizers, so the logic behind them leaves
+reset with the second rising edge of its clock after the reset input rises.
+A transfer in those two cycles is ignored like one during reset; the first
+cycle after a reset ends is the third cycle after the reset input rises. ``scan_out`` is 0
 in the RTL (the chains are stitched in the layout). ``test_mode`` and
 ``scan_en`` are 0 in functional use.
 

@@ -61,6 +61,19 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the core reset is released through the slice's own two-stage synchronizer"
+
+# The slice is tested where it stands, so the top's SRAMs are in its bench too.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,6 +26,9 @@ proc merge_gds {level stage} {
     lappend lefs [stage_file srch_slice srch_slice.lef]
     lappend gds [stage_file srch_slice srch_slice.gds]
   }
+  # The reader takes relative LEF paths from the DEF's folder, so every path goes in whole.
+  set lefs [lmap file $lefs {file normalize $file}]
+  set gds [lmap file $gds {file normalize $file}]
   foreach file [concat $lefs $gds] {
     if {![file exists $file]} {
       error "GDS merge: missing $file"

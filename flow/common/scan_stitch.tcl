@@ -77,11 +77,27 @@ proc stitch_chain {block index links} {
     set net [output_net $block [$output getInst] [[$output getMTerm] getName]]
   }
 
-  # The RTL ties scan_out low. The port now takes the chain's last output instead.
+  # The RTL ties scan_out low. The port now takes the chain's last output instead,
+  # through its port buffer where placement has put one.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
-  $port disconnect
-  $port connect $net
+  set buffer NULL
+  if {$old ne "NULL"} {
+    foreach pin [$old getITerms] {
+      if {[$pin isOutputSignal] && [string match sg13g2_buf* [[[$pin getInst] getMaster] getName]]} {
+        set buffer [$pin getInst]
+      }
+    }
+  }
+  if {$buffer ne "NULL"} {
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    $port disconnect
+    $port connect $net
+  }
   if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
     foreach pin [$old getITerms] {
       set tie [$pin getInst]
