@@ -62,7 +62,9 @@
   "spec": "doc/interface.rst",
   "model": "model/nanay_model.py",
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -359,7 +359,7 @@ address   name             reset    fields
 0x03      SRCH_PN_I        1        [14:0] base I state
 0x04      SRCH_PN_Q        1        [14:0] base Q state
 0x05      SRCH_HALF        0        half of the base state
-0x06      SRCH_CFG         0x0020   [1:0] segment, [2] evdo, [8:3] walsh, [15:12] nc_shift
+0x06      SRCH_CFG         0x0020   [1:0] segment (3 is taken as 2), [2] evdo, [8:3] walsh, [15:12] nc_shift
 0x07      BIN_CFG          0x0001   [2:0] BIN_SHIFT, [15:8] reserved
 0x08      BIN_THR          1        threshold on c
 0x10      FNG_POS_LO       0        p[15:0]

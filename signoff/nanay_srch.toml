@@ -7,6 +7,16 @@ synth = "build/nanay_srch/synth.v"
 def = "build/nanay_srch/finish.def"
 gds = "build/nanay_srch/nanay_srch.gds"
 
+# The five tap pairs of the chip's TopMetal2 straps, as the floorplan lists them.
+[power]
+sources.VDD = [["TopMetal1", 708.880, 714.750], ["TopMetal1", 2126.640, 714.750], ["TopMetal1", 3544.400, 714.750], ["TopMetal1", 4962.160, 714.750], ["TopMetal1", 6379.920, 714.750]]
+sources.VSS = [["TopMetal1", 758.880, 702.750], ["TopMetal1", 2176.640, 702.750], ["TopMetal1", 3594.400, 702.750], ["TopMetal1", 5012.160, 702.750], ["TopMetal1", 6429.920, 702.750]]
+
+# Over 10,000 cells the release runs the kit's main DRC rules alone; we run the same
+# set, because the extra rules take hours at this size.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nanay_srch/func.sdc"]

@@ -12,6 +12,11 @@ gds = "build/srch_slice/srch_slice.gds"
 sources.VDD = [["TopMetal1", 698.88, 695.85]]
 sources.VSS = [["TopMetal1", 748.88, 683.85]]
 
+# Over 10,000 cells the release runs the kit's main DRC rules alone; we run the same
+# set, because the extra rules take hours at this size.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srch_slice/func.sdc"]

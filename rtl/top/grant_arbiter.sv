@@ -557,7 +557,8 @@ module grant_arbiter
     if (window_open) begin
       window_start <= srch_start[6:0];
       window_count <= srch_count;
-      window_segment <= srch_segment;
+      // Segment code 3 withdraws a lane in a grant, so a window set to 3 takes 512 chips.
+      window_segment <= srch_segment == 2'd3 ? 2'd2 : srch_segment;
       window_evdo <= srch_evdo;
       window_walsh <= srch_walsh;
       window_nc_shift <= srch_nc_shift;

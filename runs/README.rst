@@ -1,0 +1,78 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ns at the stage reached
+(setup at slow_1p08V_125C, hold at fast_1p32V_m40C, the flow's own
+extraction), overflow is global-route overflow, DRC the router's markers,
+area the placed cell area. The records beside this table give the report
+lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-01
+     - e55a9b7
+     - slice, LANES 32
+     - synthesis
+     - -1.84
+     - -1,940
+     - --
+     - --
+     - --
+     - 1,589,323
+     - ``synth-01-first-count.rst``
+   * - synth-02a
+     - 09b1f74
+     - slice, LANES 24
+     - synthesis
+     - -1.27
+     - not recorded
+     - --
+     - --
+     - --
+     - 861,281
+     - ``synth-02-lane-diet.rst``
+   * - pnr-01
+     - 0c195a5
+     - slice
+     - finish
+     - +0.448
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,070,187
+     - ``pnr-01-slice.rst``
+   * - signoff-01
+     - 0c195a5
+     - slice
+     - sign-off, stopped in DRC
+     - pass
+     - --
+     - pass
+     - --
+     - --
+     - --
+     - ``pnr-01-slice.rst``
+   * - pnr-02
+     - a549b4a
+     - slice
+     - finish
+     - +0.458
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,069,835
+     - ``pnr-02-slice.rst``

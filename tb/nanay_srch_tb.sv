@@ -1,0 +1,857 @@
+`timescale 1ns/1ps
+// Top-level testbench of the searcher.
+module nanay_srch_tb;
+  import srch_bench_pkg::*;
+
+  // REGISTER MAP
+  // The dwell figure counts cycles per 4 x LANES search hypotheses.
+  localparam int DWELL_HYPOTHESES = 4 * nanay_pkg::LANES;
+
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] SRCH_START = 8'h01;
+  localparam logic [7:0] SRCH_COUNT = 8'h02;
+  localparam logic [7:0] SRCH_PN_I = 8'h03;
+  localparam logic [7:0] SRCH_PN_Q = 8'h04;
+  localparam logic [7:0] SRCH_HALF = 8'h05;
+  localparam logic [7:0] SRCH_CFG = 8'h06;
+  localparam logic [7:0] BIN_CFG = 8'h07;
+  localparam logic [7:0] BIN_THR = 8'h08;
+  localparam logic [7:0] FNG_POS_LO = 8'h10;
+  localparam logic [7:0] FNG_POS_HI = 8'h11;
+  localparam logic [7:0] FNG_PN_I = 8'h12;
+  localparam logic [7:0] FNG_PN_Q = 8'h13;
+  localparam logic [7:0] FNG_HALF = 8'h14;
+  localparam logic [7:0] FNG_CMD = 8'h15;
+  localparam logic [7:0] FNG_CFG = 8'h16;
+  localparam logic [7:0] DRC_NOISE = 8'h18;
+  localparam logic [7:0] DRC_THR = 8'h20;
+  localparam logic [7:0] HALF_COUNT = 8'h30;
+  localparam logic [7:0] STATUS = 8'h31;
+
+  localparam logic [3:0] IR_IDCODE = 4'h2;
+  localparam logic [3:0] IR_MBIST_GO = 4'h8;
+  localparam logic [3:0] IR_MBIST_RES = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam logic [31:0] IDCODE = 32'h0A5E_C0DF;
+
+  // CLOCKS
+  real  period_ns = 8.477;
+  logic clk = 0;
+  logic ring_clk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
+  always #25 ring_clk = ~ring_clk;
+
+  // DESIGN
+  logic        rst_n = 0;
+  logic        ring_rst_n = 0;
+  logic        sample_valid;
+  logic        sample_sync;
+  logic [31:0] sample_data;
+  logic        finger_valid;
+  logic        finger_ready;
+  logic [85:0] finger_data;
+  logic        peak_valid;
+  logic        peak_ready;
+  logic [36:0] peak_data;
+  logic        drc_valid;
+  logic        drc_ready;
+  logic [23:0] drc_data;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        tck;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        test_mode;
+  logic        scan_en;
+  logic [8:0]  scan_in;
+  logic [8:0]  scan_out;
+
+  nanay_srch dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sample_valid   (sample_valid),
+    .sample_sync    (sample_sync),
+    .sample_data    (sample_data),
+    .finger_valid   (finger_valid),
+    .finger_ready   (finger_ready),
+    .finger_data    (finger_data),
+    .peak_valid     (peak_valid),
+    .peak_ready     (peak_ready),
+    .peak_data      (peak_data),
+    .drc_valid      (drc_valid),
+    .drc_ready      (drc_ready),
+    .drc_data       (drc_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH UNITS
+  pilot_source u_source (
+    .clk          (clk),
+    .sample_valid (sample_valid),
+    .sample_sync  (sample_sync),
+    .sample_data  (sample_data)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  jtag_driver u_jtag (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  srch_reference u_ref (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample_valid (sample_valid),
+    .sample_sync  (sample_sync),
+    .sample_data  (sample_data),
+    .finger_valid (finger_valid),
+    .finger_ready (finger_ready),
+    .finger_data  (finger_data),
+    .peak_valid   (peak_valid),
+    .peak_ready   (peak_ready),
+    .peak_data    (peak_data),
+    .drc_valid    (drc_valid),
+    .drc_ready    (drc_ready),
+    .drc_data     (drc_data)
+  );
+
+  // READY CONTROL
+  bit          peak_hold;
+  bit          finger_hold;
+  bit          drc_hold;
+  bit          peak_random;
+  logic [31:0] ready_rng;
+
+  initial begin
+    peak_hold = 0;
+    finger_hold = 0;
+    drc_hold = 0;
+    peak_random = 0;
+    ready_rng = 32'h9e37_79b9;
+    peak_ready = 0;
+    finger_ready = 0;
+    drc_ready = 0;
+  end
+
+  always @(posedge clk) begin
+    ready_rng = {ready_rng[30:0], ready_rng[31] ^ ready_rng[21] ^ ready_rng[1] ^ ready_rng[0]};
+    peak_ready <= !peak_hold && (!peak_random || ready_rng[3]);
+    finger_ready <= !finger_hold;
+    drc_ready <= !drc_hold;
+  end
+
+  // REPORTING
+  int    errors;
+  string test;
+  longint watchdog_ns;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL %0t %s: %s", $time, test, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_ref.errors + u_ring.errors + u_jtag.errors;
+  endfunction
+
+  task automatic finish_test();
+    int total;
+    total = total_errors();
+    $display("summary %s: lists %0d, finger reports %0d (%0d skipped), DRC reports %0d (%0d nonzero), ring accesses %0d (%0d retries)",
+             test, u_ref.lists_checked, u_ref.finger_reports, u_ref.finger_skips, u_ref.drc_reports,
+             u_ref.drc_nonzero, u_ring.accesses, u_ring.retries);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  initial begin
+    errors = 0;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    watchdog_ns = test == "airrate" ? 3_000_000 : 1_500_000;
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog after %0d ns in %s", watchdog_ns, test);
+    $finish;
+  end
+
+  // Stop early when the checks run away.
+  always @(posedge clk) begin
+    if (total_errors() >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  end
+
+  // HELPERS
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_halves(input int n);
+    while (u_ref.halves < n) @(posedge clk);
+  endtask
+
+  task automatic wait_lists(input int n, input int limit);
+    int start;
+    start = u_ref.lists_checked;
+    for (int k = 0; k < limit && u_ref.lists_checked < start + n; k++) @(posedge clk);
+    if (u_ref.lists_checked < start + n)
+      fail($sformatf("only %0d of %0d peak lists within %0d cycles", u_ref.lists_checked - start, n, limit));
+  endtask
+
+  // Scan inputs at their functional values; the core and ring resets are low from time 0.
+  initial begin
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  task automatic power_up();
+    #300;
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    cycles(20);
+  endtask
+
+  task automatic core_reset(input int hold_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    cycles(hold_cycles);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  // CONFIGURATION
+  int ctrl_value;
+  int cfg_start;
+  int cfg_count;
+  int cfg_segment;
+  int cfg_evdo;
+  int cfg_nc_shift;
+  int cfg_bin_shift;
+  int cfg_thr;
+  int finger_target [12];
+
+  initial begin
+    ctrl_value = 0;
+    for (int f = 0; f < 12; f++) finger_target[f] = 0;
+  end
+
+  function automatic longint search_code_pos(input int start);
+    return 256 - (start >> 1);
+  endfunction
+
+  task automatic configure_search(input int start, input int count, input int segment, input int evdo,
+                                  input int nc_shift, input int bin_shift, input int thr);
+    longint pos;
+    cfg_start = start;
+    cfg_count = count;
+    cfg_segment = segment;
+    cfg_evdo = evdo;
+    cfg_nc_shift = nc_shift;
+    cfg_bin_shift = bin_shift;
+    cfg_thr = thr;
+    pos = search_code_pos(start);
+    u_ring.write(SRCH_START, 16'(start));
+    u_ring.write(SRCH_COUNT, 16'(count));
+    u_ring.write(SRCH_PN_I, {1'b0, state_i(pos)});
+    u_ring.write(SRCH_PN_Q, {1'b0, state_q(pos)});
+    u_ring.write(SRCH_HALF, 16'h0);
+    u_ring.write(SRCH_CFG, 16'(segment | (evdo << 2) | (nc_shift << 12)));
+    u_ring.write(BIN_CFG, 16'(bin_shift));
+    u_ring.write(BIN_THR, 16'(thr));
+  endtask
+
+  task automatic set_ctrl(input bit search, input bit fingers, input bit drc);
+    ctrl_value = search | (fingers << 1) | (drc << 2);
+    u_ring.write(CTRL, 16'(ctrl_value));
+    u_ref.ctrl(fingers, drc);
+    if (search)
+      u_ref.search_on(cfg_start, cfg_count, cfg_segment, cfg_evdo, cfg_nc_shift, cfg_bin_shift, cfg_thr,
+                      0, search_code_pos(cfg_start));
+  endtask
+
+  // Stops the search and waits until the window in flight has left.
+  task automatic search_pause(input int quiet);
+    u_ring.write(CTRL, 16'(ctrl_value & ~1));
+    ctrl_value = ctrl_value & ~1;
+    while (peak_valid || u_ref.in_list || u_ref.cycle - u_ref.list_end_time < quiet) @(posedge clk);
+    cycles(quiet);
+  endtask
+
+  // The PN states are those of chip delay (k-1)>>1 at chip 0 of half 0.
+  task automatic load_finger(input int f, input int pos, input bit evdo, input int target);
+    int k;
+    longint code;
+    k = pos >> 2;
+    code = 256 - ((k - 1) >> 1);
+    u_ring.write(FNG_POS_LO, 16'(pos));
+    u_ring.write(FNG_POS_HI, 16'(pos >> 16));
+    u_ring.write(FNG_PN_I, {1'b0, state_i(code)});
+    u_ring.write(FNG_PN_Q, {1'b0, state_q(code)});
+    u_ring.write(FNG_HALF, 16'h0);
+    u_ring.write(FNG_CMD, 16'(f | (1 << 4) | (evdo << 5)));
+    u_ref.load_finger(f, pos, evdo, 0);
+    finger_target[f] = target;
+  endtask
+
+  task automatic configure_fingers(input int alpha, input int el_shift, input int el_thr_field);
+    u_ring.write(FNG_CFG, 16'(alpha | (el_shift << 4) | (el_thr_field << 8)));
+    u_ref.finger_config(alpha, el_shift, el_thr_field);
+  endtask
+
+  task automatic configure_drc(input int noise, input int base, input int step);
+    int thr [16];
+    u_ring.write(DRC_NOISE, 16'(noise));
+    for (int n = 0; n < 16; n++) begin
+      thr[n] = base + step * n;
+      u_ring.write(DRC_THR + 8'(n), 16'(thr[n]));
+    end
+    u_ref.drc_config(noise, thr);
+  endtask
+
+  // MULTIPATH SCENE
+  // Three paths; fingers start a few eighth-chips off the centre 4D+2 of each path.
+  localparam int PATHS = 3;
+  int path_delay [PATHS] = '{20, 47, 86};
+
+  task automatic multipath_scene(input int noise);
+    u_source.paths = 0;
+    u_source.set_path(0, path_delay[0], 24, 10, -14, 20);
+    u_source.set_path(1, path_delay[1], 16, -12, 18, 8);
+    u_source.set_path(2, path_delay[2], -10, 8, 9, -12);
+    u_source.noise = noise;
+  endtask
+
+  task automatic load_fingers(input int evdo_mask, input int spread);
+    int offsets [4] = '{-5, 3, 6, -2};
+    int p;
+    int target;
+    for (int f = 0; f < 12; f++) begin
+      p = f / 4;
+      target = 4 * path_delay[p] + 2;
+      load_finger(f, target + (offsets[f % 4] * spread) / 6, evdo_mask[f], target);
+    end
+  endtask
+
+  task automatic start_stream(input int gap);
+    u_source.beat_gap = gap;
+    u_source.restart();
+    u_source.running = 1;
+  endtask
+
+  task automatic check_half_count();
+    logic [15:0] value;
+    int written_first;
+    int written_last;
+    written_first = u_ref.half_written();
+    u_ring.read(HALF_COUNT, value);
+    written_last = u_ref.half_written();
+    if (int'(value) < written_first - 1 || int'(value) > written_last)
+      fail($sformatf("HALF_COUNT reads %0d while halves %0d to %0d were written", value, written_first, written_last));
+  endtask
+
+  // TAP HELPERS
+  task automatic read_idcode(input string when);
+    logic [31:0] value;
+    u_jtag.instruction(IR_IDCODE);
+    u_jtag.scan_dr(32, 32'h0, value);
+    if (value !== IDCODE) fail($sformatf("IDCODE %h %s", value, when));
+  endtask
+
+  task automatic mbist_go();
+    logic [31:0] value;
+    u_jtag.instruction(IR_MBIST_GO);
+    u_jtag.scan_dr(1, 32'h1, value);
+  endtask
+
+  task automatic mbist_result(output logic [15:0] result);
+    logic [31:0] value;
+    u_jtag.scan_dr(16, 32'h0, value);
+    result = value[15:0];
+  endtask
+
+  task automatic mbist_wait_pass(input string which);
+    logic [15:0] result;
+    int polls;
+    u_jtag.instruction(IR_MBIST_RES);
+    result = '0;
+    for (polls = 0; polls < 2000 && !result[0]; polls++) mbist_result(result);
+    if (!result[0]) fail($sformatf("%s MBIST not done after %0d polls", which, polls));
+    else if (result[9:1] != 0) fail($sformatf("%s MBIST failed: MBIST_RES %h", which, result));
+    else $display("%s MBIST passed after %0d polls, MBIST_RES %h", which, polls, result);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int figure_lists;
+    longint figure_start;
+    int figure_first;
+    longint figure_end;
+    int figure_last;
+    power_up();
+    u_ring.foreign(8'h44, 16'hbeef);
+    u_ring.check_read(SRCH_COUNT, 16'd128, 16'hffff);
+    u_ring.check_read(SRCH_CFG, 16'h0020, 16'hffff);
+    u_ring.check_read(FNG_CFG, 16'h0404, 16'hffff);
+    u_ring.check_read(STATUS, 16'h0000, 16'h0001);
+    multipath_scene(12);
+    configure_search(0, 128, 1, 0, 0, 1, 24000);
+    configure_fingers(2, 4, 4);
+    load_fingers(12'b1000_1000_1100, 6);
+    configure_drc(16'h4000, 300, 150);
+    set_ctrl(1, 1, 1);
+    u_source.pause_cycles = 24;
+    u_source.pause_mask = 32'b1_0010_0100;
+    start_stream(1);
+
+    // STEADY STATE
+    wait_halves(2);
+    u_ring.check_read(STATUS, 16'h0001, 16'h0003);
+    check_half_count();
+    while (u_ref.in_list || peak_valid) @(posedge clk);
+    figure_start = u_ref.list_end_time;
+    figure_first = u_ref.lists;
+    wait_halves(12);
+    check_half_count();
+    figure_end = u_ref.list_end_time;
+    figure_last = u_ref.lists;
+    wait_halves(13);
+    u_source.running = 0;
+    cycles(3000);
+
+    // RESULTS
+    figure_lists = figure_last - figure_first;
+    if (figure_lists < 4) fail($sformatf("only %0d lists in the measured span", figure_lists));
+    else $display("FIGURE dwell_cycles %0d",
+                  ((figure_end - figure_start) * DWELL_HYPOTHESES + (figure_lists * cfg_count) / 2)
+                  / (figure_lists * cfg_count));
+    u_ref.finger_final(finger_target, 2);
+    if (u_ref.halves < 11) fail($sformatf("only %0d halves", u_ref.halves));
+    if (u_ref.drc_reports < 3) fail($sformatf("only %0d DRC reports", u_ref.drc_reports));
+    if (u_ref.drc_nonzero < 1) fail("no DRC report with a nonzero index");
+  endtask
+
+  task automatic test_overflow();
+    power_up();
+    u_source.paths = 0;
+    u_source.set_path(0, 100, 127, 0, 127, 0);
+    u_source.noise = 0;
+    configure_search(88, 32, 0, 0, 0, 0, 1);
+    set_ctrl(1, 0, 0);
+    start_stream(1);
+    wait_lists(3, 20000);
+    if (u_ref.saturated_peaks == 0) fail("no saturated noncoherent sum at amplitude 127 with nc_shift 0");
+
+    search_pause(600);
+    u_source.set_path(0, 100, 100, 0, 100, 0);
+    configure_search(88, 32, 0, 0, 1, 0, 1);
+    set_ctrl(1, 0, 0);
+    wait_lists(3, 20000);
+
+    search_pause(600);
+    u_source.set_path(0, 100, 127, 0, 127, 0);
+    configure_search(88, 32, 0, 0, 2, 0, 1);
+    set_ctrl(1, 0, 0);
+    wait_lists(3, 20000);
+
+    search_pause(600);
+    u_source.set_path(0, 100, -127, 0, 100, -100);
+    configure_search(88, 32, 2, 0, 0, 0, 1);
+    set_ctrl(1, 0, 0);
+    wait_lists(3, 20000);
+
+    // Segment code 3 is taken as 512 chips.
+    search_pause(600);
+    configure_search(88, 32, 3, 0, 1, 0, 1);
+    set_ctrl(1, 0, 0);
+    wait_lists(3, 20000);
+    u_source.running = 0;
+  endtask
+
+  // A beat every 48 cycles while the odd half 1 is the newest complete half.
+  task automatic test_airrate();
+    longint quiet_from;
+    int lists_odd;
+    power_up();
+    multipath_scene(12);
+    configure_search(0, 64, 1, 0, 0, 1, 24000);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 8; f++) begin
+      int p;
+      p = f % PATHS;
+      load_finger(f, 4 * path_delay[p] + 2 + (f < 4 ? 1 : -1), f >= 4, 4 * path_delay[p] + 2);
+    end
+    configure_drc(16'h4000, 300, 150);
+    set_ctrl(1, 1, 1);
+    start_stream(1);
+
+    // 1x search on half 0, then EV-DO search on the same half
+    wait_halves(1);
+    u_source.beat_gap = 8;
+    wait_lists(1, 20000);
+    search_pause(1000);
+    configure_search(0, 64, 1, 1, 0, 1, 24000);
+    set_ctrl(1, 1, 1);
+    wait_lists(2, 20000);
+    if (u_ref.halves != 1) fail("half 1 completed before the EV-DO search ran on half 0");
+    u_source.beat_gap = 1;
+
+    // Odd half 1 newest for 320 beats at the air rate
+    wait_halves(2);
+    u_source.beat_gap = 48;
+    quiet_from = u_ref.cycle + 3000;
+    while (u_ref.cycle < quiet_from) @(posedge clk);
+    lists_odd = u_ref.lists;
+    while (u_source.beat < 512 + 2 * 1024 + 320) @(posedge clk);
+    if (u_ref.lists != lists_odd) fail("EV-DO search list while only an odd half was readable");
+    u_source.beat_gap = 1;
+    wait_halves(3);
+    wait_lists(2, 20000);
+    wait_halves(5);
+    u_source.running = 0;
+    cycles(3000);
+    u_ref.finger_final(finger_target, 3);
+  endtask
+
+  task automatic test_backpressure();
+    int last_slot;
+    power_up();
+    multipath_scene(12);
+    configure_search(0, 128, 2, 0, 2, 2, 22000);
+    configure_fingers(3, 4, 4);
+    load_fingers(12'b1000_1000_1000, 6);
+    configure_drc(16'h2000, 200, 160);
+    set_ctrl(1, 1, 1);
+    start_stream(1);
+
+    fork
+      // Peak link held over several windows
+      begin
+        wait_halves(2);
+        peak_hold = 1;
+        wait_halves(5);
+        cycles(300);
+        peak_hold = 0;
+      end
+
+      // Finger link held over several updates
+      begin
+        wait_halves(6);
+        finger_hold = 1;
+        wait_halves(9);
+        cycles(500);
+        finger_hold = 0;
+      end
+
+      // DRC link held over two slot boundaries and released mid-slot
+      begin
+        wait_halves(7);
+        drc_hold = 1;
+        last_slot = u_ref.drc_last_slot;
+        wait_halves(15);
+        drc_hold = 0;
+        cycles(200);
+        if (u_ref.drc_last_slot < last_slot + 2) fail("no DRC slot skipped while drc_ready was low");
+      end
+
+      // Random stalls on the peak link
+      begin
+        wait_halves(12);
+        peak_random = 1;
+        wait_halves(16);
+        peak_random = 0;
+      end
+    join
+    u_source.running = 0;
+    cycles(4000);
+    u_ref.finger_final(finger_target, 2);
+    if (u_ref.finger_skips == 0) fail("no finger report was replaced while finger_ready was low");
+  endtask
+
+  // A read whose header reaches the node at the first ring_clk edge after the reset
+  // ends, which is the third edge after ring_rst_n rises (two synchronizer stages).
+  task automatic first_access_after_ring_reset();
+    logic [15:0] value;
+    logic [1:0] status;
+    bit answered;
+    repeat (2) @(posedge ring_clk);
+    u_ring.access(2'd2, SRCH_COUNT, 16'h0, 4'h5, status, value, answered);
+    if (!answered) fail("access in the first ring_clk cycle after ring_rst_n was not answered");
+    cycles(40);
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    logic [1:0] status;
+    bit answered;
+    bit done;
+    power_up();
+    multipath_scene(12);
+    configure_search(0, 64, 1, 0, 0, 1, 24000);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
+    set_ctrl(1, 1, 0);
+    start_stream(1);
+    wait_halves(2);
+    wait_lists(1, 20000);
+
+    // CORE RESET ACROSS A WRITE
+    done = 0;
+    fork
+      begin
+        u_ring.write(DRC_NOISE, 16'h5a5a);
+        done = 1;
+      end
+    join_none
+    wait (ring_in_valid);
+    wait (!ring_in_valid);
+    @(posedge ring_clk);
+    #7;
+    rst_n = 0;
+
+    // A slot start sent in reset must be ignored.
+    #100;
+    u_source.restart();
+    cycles(4);
+    u_source.sync_enable = 0;
+    #300;
+    u_ring.access(2'd2, CTRL, 16'h0, 4'h5, status, value, answered);
+    if (!answered || status != 2'd2) fail($sformatf("read during core reset returned status %0d", status));
+    #300;
+    @(negedge ring_clk);
+    rst_n = 1;
+    u_ring.read(CTRL, value);
+    if (value != 16'h0) fail($sformatf("CTRL reads %h after core reset", value));
+    wait (done);
+    u_ring.read(DRC_NOISE, value);
+    if (value != 16'h0 && value != 16'h5a5a) fail($sformatf("DRC_NOISE reads %h after a write across reset", value));
+    u_ring.check_read(SRCH_COUNT, 16'd128, 16'hffff);
+    u_ring.check_read(BIN_THR, 16'd1, 16'hffff);
+
+    // CORE RESET ACROSS A READ
+    u_ring.write(SRCH_COUNT, 16'd64);
+    done = 0;
+    fork
+      begin
+        u_ring.read(SRCH_COUNT, value);
+        done = 1;
+      end
+    join_none
+    wait (ring_in_valid);
+    wait (!ring_in_valid);
+    repeat (2) @(posedge ring_clk);
+    #11;
+    rst_n = 0;
+    #250;
+    rst_n = 1;
+    wait (done);
+    if (value != 16'd64 && value != 16'd128) fail($sformatf("SRCH_COUNT read across reset gave %h", value));
+    u_ring.check_read(SRCH_COUNT, 16'd128, 16'hffff);
+
+    // Beats and syncs sent in reset were ignored.
+    cycles(200);
+    u_ring.check_read(STATUS, 16'h0000, 16'h0001);
+
+    // SEARCH AGAIN
+    configure_search(0, 64, 1, 0, 0, 1, 24000);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
+    set_ctrl(1, 1, 0);
+    u_source.restart();
+    wait_halves(2);
+    wait_lists(2, 20000);
+
+    // RING RESET BETWEEN HEADER AND DATA
+    u_ring.write(DRC_NOISE, 16'h1111);
+    fork
+      u_ring.access(2'd1, DRC_NOISE, 16'h2222, 4'h5, status, value, answered);
+    join_none
+    wait (ring_in_valid);
+    @(posedge ring_clk);
+    #7;
+    ring_rst_n = 0;
+    repeat (3) @(posedge ring_clk);
+    #5;
+    ring_rst_n = 1;
+    wait (!u_ring.busy);
+    first_access_after_ring_reset();
+    u_ring.read(DRC_NOISE, value);
+    if (value != 16'h1111) fail($sformatf("write cut by ring reset after its header was performed: %h", value));
+
+    // RING RESET DURING THE HANDSHAKE
+    fork
+      u_ring.access(2'd1, DRC_NOISE, 16'h3333, 4'h5, status, value, answered);
+    join_none
+    wait (ring_in_valid);
+    wait (!ring_in_valid);
+    @(posedge ring_clk);
+    #7;
+    ring_rst_n = 0;
+    repeat (2) @(posedge ring_clk);
+    #3;
+    u_ring.access(2'd1, DRC_NOISE, 16'h4444, 4'h5, status, value, answered);
+    if (answered) fail("access answered while ring_rst_n was low");
+    @(posedge ring_clk);
+    #5;
+    ring_rst_n = 1;
+    first_access_after_ring_reset();
+    u_ring.read(DRC_NOISE, value);
+    if (value != 16'h1111 && value != 16'h3333) fail($sformatf("DRC_NOISE %h after a ring reset in a write", value));
+    u_ring.check_read(SRCH_COUNT, 16'd64, 16'hffff);
+    u_ring.check_read(CTRL, 16'h0003, 16'hffff);
+    wait_lists(2, 20000);
+
+    // TAP RESET IN A SCAN
+    u_jtag.reset_stopped();
+    u_jtag.move(0);
+    read_idcode("before the TAP reset");
+    fork
+      begin
+        logic [31:0] value32;
+        u_jtag.scan_dr(32, 32'h0, value32);
+      end
+    join_none
+    repeat (14) @(posedge tck);
+    #20;
+    u_jtag.trst_n = 0;
+    #60;
+    u_jtag.trst_n = 1;
+    disable fork;
+    @(negedge tck);
+    begin
+      logic [31:0] value32;
+      u_jtag.move(0);
+      u_jtag.scan_dr(32, 32'h0, value32);
+      if (value32 !== IDCODE) fail($sformatf("IDCODE %h from Test-Logic-Reset after trst_n", value32));
+    end
+    u_jtag.stop_clock();
+    wait_lists(2, 20000);
+    u_source.running = 0;
+    cycles(2000);
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] value32;
+    logic [15:0] result;
+    power_up();
+
+    // TAP FROM THE FIRST EDGE
+    u_jtag.reset_stopped();
+    u_jtag.move(0);
+    u_jtag.scan_dr(32, 32'h0, value32);
+    if (value32 !== IDCODE) fail($sformatf("IDCODE %h after Test-Logic-Reset", value32));
+    read_idcode("after IR scan");
+    u_jtag.instruction(IR_BYPASS);
+    u_jtag.scan_dr(8, 32'h5b, value32);
+    if (value32[7:0] !== 8'hb6) fail($sformatf("BYPASS returned %h for 5b", value32[7:0]));
+
+    // FIRST RUN, MID-PASS
+    multipath_scene(12);
+    configure_search(0, 64, 1, 0, 0, 1, 24000);
+    set_ctrl(1, 0, 0);
+    start_stream(1);
+    wait_halves(2);
+    wait_lists(2, 20000);
+    while (!(peak_valid && peak_ready)) @(posedge clk);
+    cycles(90);
+    mbist_go();
+    u_ref.freeze();
+    u_ring.check_read(STATUS, 16'h0002, 16'h0002);
+    mbist_wait_pass("first");
+
+    // SEARCH AFTER A CORE RESET
+    core_reset(10);
+    u_source.sync_enable = 0;
+    cycles(20);
+    configure_search(0, 64, 1, 0, 0, 1, 24000);
+    set_ctrl(1, 0, 0);
+    u_source.restart();
+    wait_halves(2);
+    wait_lists(2, 20000);
+
+    // SECOND RUN WITH A TAP RESET
+    mbist_go();
+    u_ref.freeze();
+    u_jtag.instruction(IR_MBIST_RES);
+    mbist_result(result);
+    if (result[0]) fail("MBIST done written_first the TAP reset could be applied");
+    #20;
+    u_jtag.trst_n = 0;
+    #150;
+    u_jtag.trst_n = 1;
+    @(negedge tck);
+    u_jtag.move(0);
+    u_jtag.scan_dr(32, 32'h0, value32);
+    if (value32 !== IDCODE) fail($sformatf("IDCODE %h after trst_n mid-march", value32));
+    mbist_wait_pass("second");
+    core_reset(10);
+    u_source.sync_enable = 0;
+    cycles(20);
+    configure_search(0, 64, 1, 0, 0, 1, 24000);
+    set_ctrl(1, 0, 0);
+    u_source.restart();
+    wait_halves(2);
+    wait_lists(2, 20000);
+    u_source.running = 0;
+    u_jtag.stop_clock();
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int bad;
+    bad = init_codes();
+    if (bad != 0) $display("BENCH FAIL code tables: %0d inconsistencies", bad);
+    u_ref.verbose = $test$plusargs("verbose");
+    #1;
+    case (test)
+      "workload": test_workload();
+      "overflow": test_overflow();
+      "airrate": test_airrate();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (bad != 0) errors++;
+    finish_test();
+  end
+
+endmodule
