@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test model-test unit eqcheck-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test model-test unit handoff eqcheck-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -31,7 +31,7 @@ endef
 RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.f 2>/dev/null)
 # Hand-off and ECO pieces feed only the stages that source them, so that a change there
 # does not redo the layout.
-FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl
+FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl flow/common/views.tcl
 FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF),$(wildcard flow/common/*.tcl))
 
 # SYNTHESIS
@@ -86,7 +86,7 @@ abstract-slice: $(SLICE_VIEWS)
 
 $(BUILD)/srch_slice/views.sha256: STAMP_COMMAND = $(PNR) flow/srch_slice/$(VIEW_SCRIPT).tcl $(VIEW_STAGE)
 $(BUILD)/srch_slice/views.sha256: $(BUILD)/srch_slice/$(VIEW_STAGE).odb flow/srch_slice/$(VIEW_SCRIPT).tcl \
-  $(FLOW_COMMON) $(wildcard constraints/srch_slice/*.sdc) FORCE
+  $(FLOW_COMMON) $(FLOW_HANDOFF) $(wildcard constraints/srch_slice/*.sdc) FORCE
 	$(content_stamp)
 
 $(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_typ.lib $(BUILD)/srch_slice/srch_slice_fast.lib: \
@@ -95,6 +95,31 @@ $(BUILD)/srch_slice/srch_slice_slow.lib $(BUILD)/srch_slice/srch_slice_typ.lib $
 	$(call layout_view,$(VIEW_SCRIPT),$*,$(VIEW_STAGE))
 
 $(BUILD)/srch_slice/srch_slice.lef: $(BUILD)/srch_slice/srch_slice_slow.lib
+
+# HAND-OFF
+# The top's own views for the chip, one corner a session like the slice's.
+TOP_VIEWS = $(BUILD)/nanay_srch/nanay_srch_slow.lib $(BUILD)/nanay_srch/nanay_srch_typ.lib \
+  $(BUILD)/nanay_srch/nanay_srch_fast.lib
+HANDOFF = $(BUILD)/handoff
+
+$(BUILD)/nanay_srch/views.sha256: STAMP_COMMAND = $(PNR) flow/nanay_srch/views.tcl finish
+$(BUILD)/nanay_srch/views.sha256: $(BUILD)/nanay_srch/finish.odb flow/nanay_srch/views.tcl \
+  $(FLOW_COMMON) $(FLOW_HANDOFF) $(wildcard constraints/nanay_srch/*.sdc) FORCE
+	$(content_stamp)
+
+$(TOP_VIEWS): $(BUILD)/nanay_srch/nanay_srch_%.lib: $(BUILD)/nanay_srch/views.sha256
+	$(call layout_level_view,nanay_srch,$*,finish)
+
+handoff: $(TOP_VIEWS) $(SLICE_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc
+	cp $(BUILD)/nanay_srch/nanay_srch.gds $(BUILD)/nanay_srch/nanay_srch.lef $(TOP_VIEWS) $(HANDOFF)
+	cp $(BUILD)/nanay_srch/nanay_srch.v $(BUILD)/nanay_srch/nanay_srch_slow.spef \
+	  $(BUILD)/nanay_srch/nanay_srch_fast.spef $(HANDOFF)
+	cp $(BUILD)/srch_slice/srch_slice.v $(BUILD)/srch_slice/srch_slice_slow.spef \
+	  $(BUILD)/srch_slice/srch_slice_fast.spef $(HANDOFF)
+	cp constraints/nanay_srch/*.sdc $(HANDOFF)/sdc
+	ls -l $(HANDOFF)
 
 # ECO
 # eco_rules LEVEL SHORT: a round on the stage named by ECO_FROM.

@@ -160,7 +160,7 @@ proc port_names {patterns} {
       }
     }
   }
-  return $names
+  return [lsort -dictionary $names]
 }
 set port_east [expr {$west + $finger_width + 2 * $sram_halo}]
 set_io_pin_constraint -pin_names [port_names {sample_* clk rst_n}] \
@@ -171,6 +171,10 @@ set_io_pin_constraint -pin_names [port_names {drc_*}] \
   -region right:[format "%.2f-%.2f" [expr {$north - 150}] $north]
 set_io_pin_constraint -pin_names [port_names {ring_* tck tms tdi tdo trst_n test_mode scan_*}] \
   -region left:*
+# Each bus keeps bit order, so the neighbours get a pin order they can follow.
+foreach bus {sample_data finger_data peak_data drc_data ring_in_data ring_out_data scan_in scan_out} {
+  set_io_pin_constraint -group -order -pin_names [port_names "${bus}\\\[*"]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # SCAN REGISTERS

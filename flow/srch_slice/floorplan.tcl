@@ -111,7 +111,11 @@ foreach {side patterns} $ports_by_side {
       }
     }
   }
+  # Buses go in bit order, the same on both side edges, so that the channel between two
+  # slices is crossed by straight wires in R0 and MY alike.
+  set names [lsort -dictionary $names]
   set_io_pin_constraint -pin_names $names -region $edge:$range
+  set_io_pin_constraint -group -order -pin_names $names
   lappend placed {*}$names
 }
 set names {}

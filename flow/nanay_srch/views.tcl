@@ -1,0 +1,1 @@
+source flow/common/views.tcl
