@@ -28,6 +28,9 @@ layout_stage = LEVEL=$(1) STAGE=$(2) $(PNR) -threads $(NUM_THREADS) -log $(BUILD
 # Each corner's view is written in a session of its own: view SCRIPT CORNER STAGE
 layout_view = LEVEL=srch_slice CORNER=$(2) VIEW_STAGE=$(3) ABSTRACT_STAGE=$(3) $(PNR) -threads $(NUM_THREADS) -log $(BUILD)/srch_slice/$(1)_$(2).log flow/srch_slice/$(1).tcl
 
+# The top's views for the chip: view LEVEL CORNER STAGE
+layout_level_view = LEVEL=$(1) CORNER=$(2) VIEW_STAGE=$(3) $(PNR) -threads $(NUM_THREADS) -log $(BUILD)/$(1)/views_$(2).log flow/$(1)/views.tcl
+
 # An ECO round on a finished level: eco LEVEL FROM
 layout_eco = LEVEL=$(1) ECO_FROM=$(2) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)) $(PNR) -threads $(NUM_THREADS) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
 
