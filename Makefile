@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test model-test unit handoff eqcheck-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test model-test unit handoff equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -154,7 +154,7 @@ test: model-test
 	$(SIGNOFF) signoff/nanay_srch.toml --only $(CI_FUNCTION) --out $(CI)/nanay_srch_function
 	$(SIGNOFF) signoff/srch_slice.toml --only $(CI_FUNCTION) --out $(CI)/srch_slice_function
 	$(MAKE) place-slice
-	$(MAKE) eqcheck-slice
+	$(MAKE) equiv-slice
 	python3 scripts/check_floorplan.py --build $(BUILD) srch_slice
 	$(SIGNOFF) signoff/srch_slice.toml --early $(BUILD)/srch_slice/place.def --out $(CI)/srch_slice_early
 	$(MAKE) synth-top
