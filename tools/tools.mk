@@ -50,7 +50,7 @@ $(EQ_WORK)/in/ref.v: $(BUILD)/srch_slice/synth.v
 	$(REF) --top srch_slice --lib $(SLOW_LIB) --lib $(SLICE_SRAM_LIB) --remove-port scan_out \
 	  --findings $(@D)/ref.findings --threads $(NUM_THREADS) -o $@ -f rtl/files.f
 
-eqcheck-slice: $(EQ_WORK)/in/ref.v $(SLICE_NETLIST)
+equiv-slice: $(EQ_WORK)/in/ref.v $(SLICE_NETLIST)
 	python3 tools/eqcheck_job.py --top srch_slice --clock clk --netlist $(SLICE_NETLIST) \
 	  --work $(EQ_WORK) --hints $(BUILD)/srch_slice/hints --lib $(SLOW_LIB) --lib $(SLICE_SRAM_LIB) \
 	  --threads $(NUM_THREADS) $(if $(filter %synth.v,$(SLICE_NETLIST)),,--scan)
