@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test model-test unit handoff equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test model-test unit handoff signoff own-checks equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -159,6 +159,36 @@ test: model-test
 	$(SIGNOFF) signoff/srch_slice.toml --early $(BUILD)/srch_slice/place.def --out $(CI)/srch_slice_early
 	$(MAKE) synth-top
 	$(SIGNOFF) signoff/nanay_srch.toml --early $(BUILD)/nanay_srch/synth.v --out $(CI)/nanay_srch_early
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off run of each (the slice first, since the
+# top's levels check reads its verdict), then the project's own checks.
+OWN = $(BUILD)/own
+
+signoff: handoff
+	$(SIGNOFF) signoff/srch_slice.toml
+	$(SIGNOFF) signoff/nanay_srch.toml
+	$(MAKE) own-checks
+
+own-checks:
+	mkdir -p $(OWN)
+	python3 scripts/check_floorplan.py --build $(BUILD) srch_slice
+	python3 scripts/check_floorplan.py --build $(BUILD) nanay_srch --def $(BUILD)/nanay_srch/finish.def
+	python3 scripts/check_taps.py --def $(BUILD)/nanay_srch/finish.def --lef $(BUILD)/srch_slice/srch_slice.lef \
+	  --taps $(BUILD)/nanay_srch/taps.csv
+	python3 scripts/ir_per_tap.py --top $(BUILD)/signoff/nanay_srch --slice $(BUILD)/signoff/srch_slice \
+	  --top-def $(BUILD)/nanay_srch/finish.def --slice-def $(BUILD)/srch_slice/finish.def \
+	  --taps $(BUILD)/nanay_srch/taps.csv
+	FLAT_TOP_OUT=$(BUILD)/signoff/nanay_srch FLAT_SLICE_OUT=$(BUILD)/signoff/srch_slice FLAT_LOG_DIR=$(OWN) \
+	  sta -no_init -exit scripts/flat_timing.tcl
+	python3 scripts/check_clocks.py --level srch_slice --def $(BUILD)/srch_slice/finish.def \
+	  --out $(OWN)/srch_slice_clocks.rpt
+	python3 scripts/check_clocks.py --level nanay_srch --def $(BUILD)/nanay_srch/finish.def \
+	  --out $(OWN)/nanay_srch_clocks.rpt
+	SCAN_WORK=$(OWN)/scan_slice tests/scan/run.sh $(BUILD)/srch_slice/srch_slice.v srch_slice
+	SCAN_WORK=$(OWN)/scan_top tests/scan/run.sh $(BUILD)/nanay_srch/nanay_srch.v nanay_srch \
+	  $(BUILD)/srch_slice/srch_slice.v
+	tests/reset_x/run.sh $(OWN)/reset_x
 
 model-test:
 	python3 model/test_model.py
