@@ -56,7 +56,12 @@
     "seconds": 40,
     "instance": "dut.u_slice1",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=mbist",
+      "+test=backpressure",
+      "+test=airrate",
+      "+test=overflow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,6 +12,42 @@ gds = "build/nanay_srch/nanay_srch.gds"
 sources.VDD = [["TopMetal1", 708.880, 714.750], ["TopMetal1", 2126.640, 714.750], ["TopMetal1", 3544.400, 714.750], ["TopMetal1", 4962.160, 714.750], ["TopMetal1", 6379.920, 714.750]]
 sources.VSS = [["TopMetal1", 758.880, 702.750], ["TopMetal1", 2176.640, 702.750], ["TopMetal1", 3594.400, 702.750], ["TopMetal1", 5012.160, 702.750], ["TopMetal1", 6429.920, 702.750]]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "the core reset is released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "the ring reset is released through a two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func", "mbist"]
+reason = "each slice releases the core reset through its own two-stage synchronizer, checked at the slice's level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_req", "u_config_regs.cfg_ack", "u_config_regs.cfg_ready", "u_jtag_tap.mbist_go", "u_mbist_engine.any_fail", "u_mbist_engine.result_done", "u_mbist_engine.unit_fail"]
+reason = "the ring's four-phase request and acknowledge, the core-ready level and the MBIST request and result each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_addr", "u_ring_node.cfg_wdata", "u_ring_node.cfg_we"]
+reason = "the access is held in ring_clk registers that never change while the request is high, and taken on clk only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.cfg_rdata"]
+reason = "the read data is held on clk from before the acknowledge rises and taken on ring_clk only after the acknowledge has passed its synchronizer"
+
 # Over 10,000 cells the release runs the kit's main DRC rules alone; we run the same
 # set, because the extra rules take hours at this size.
 [decks]
@@ -68,6 +104,6 @@ output_pct = [0, 30]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"

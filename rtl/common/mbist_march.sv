@@ -174,7 +174,7 @@ module mbist_march #(
   end
 
   // CHECKS
-  request_in_mode: assert property (@(posedge clk)
+  request_in_mode: assert property (@(posedge clk) disable iff (!rst_n)
     bist_req |-> bist_mode)
     else $error("mbist_march: request without bist_mode");
 

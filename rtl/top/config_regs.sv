@@ -276,7 +276,7 @@ module config_regs (
   end
 
   // CHECKS
-  serve_once: assert property (@(posedge clk)
+  serve_once: assert property (@(posedge clk) disable iff (!rst_n)
     cfg_ack |-> !perform)
     else $error("config_regs: access served twice in one handshake");
 

@@ -171,11 +171,11 @@ module ring_node (
 
   assign in_handshake = (state == REQUEST) | (state == PAUSE) | (state == RELEASE);
 
-  hold_stable: assert property (@(posedge ring_clk)
+  hold_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
     in_handshake && $past(in_handshake) |-> $stable({cfg_addr, cfg_we, cfg_wdata}))
     else $error("ring_node: holding register changed during a handshake");
 
-  request_only_when_held: assert property (@(posedge ring_clk)
+  request_only_when_held: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
     cfg_req |-> state == REQUEST)
     else $error("ring_node: request outside the REQUEST state");
 

@@ -243,7 +243,7 @@ module top_mbist (
   assign mbist_result = {unit_fail, any_fail, result_done};
 
   // CHECKS
-  start_when_stopped: assert property (@(posedge clk)
+  start_when_stopped: assert property (@(posedge clk) disable iff (!rst_n)
     march_start |-> mbist_stop && $past(sched_idle))
     else $error("top_mbist: march started while passes may still run");
 
