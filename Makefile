@@ -148,10 +148,11 @@ picture-slice picture-top: picture-%:
 # The README's test command. Each sign-off run gets its own folder, since a run empties it.
 CI = $(BUILD)/ci
 SIGNOFF = signoff run -j $(NUM_THREADS)
+# The top's mutants and coverage draw from every module, the slice's included.
 CI_FUNCTION = lock,design,bench
 
 test: model-test
-	$(SIGNOFF) signoff/nanay_srch.toml --only $(CI_FUNCTION) --out $(CI)/nanay_srch_function
+	$(SIGNOFF) signoff/nanay_srch.toml --only $(CI_FUNCTION),coverage,mutants --out $(CI)/nanay_srch_function
 	$(SIGNOFF) signoff/srch_slice.toml --only $(CI_FUNCTION) --out $(CI)/srch_slice_function
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
