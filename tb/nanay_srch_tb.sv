@@ -47,8 +47,8 @@ module nanay_srch_tb;
   always #25 ring_clk = ~ring_clk;
 
   // DESIGN
-  logic        rst_n = 0;
-  logic        ring_rst_n = 0;
+  logic        rst_n = 1;
+  logic        ring_rst_n = 1;
   logic        sample_valid;
   logic        sample_sync;
   logic [31:0] sample_data;
@@ -234,11 +234,15 @@ module nanay_srch_tb;
       fail($sformatf("only %0d of %0d peak lists within %0d cycles", u_ref.lists_checked - start, n, limit));
   endtask
 
-  // Scan inputs at their functional values; the core and ring resets are low from time 0.
+  // Scan inputs at their functional values. The core and ring resets fall at 1 ns, so that
+  // every asynchronous reset acts before the first clock edge, whatever the start state.
   initial begin
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
+    #1;
+    rst_n = 0;
+    ring_rst_n = 0;
   end
 
   task automatic power_up();
@@ -267,10 +271,14 @@ module nanay_srch_tb;
   int cfg_nc_shift;
   int cfg_bin_shift;
   int cfg_thr;
+  int search_walsh;
+  int finger_walsh;
   int finger_target [12];
 
   initial begin
     ctrl_value = 0;
+    search_walsh = 0;
+    finger_walsh = 0;
     for (int f = 0; f < 12; f++) finger_target[f] = 0;
   end
 
@@ -294,7 +302,7 @@ module nanay_srch_tb;
     u_ring.write(SRCH_PN_I, {1'b0, state_i(pos)});
     u_ring.write(SRCH_PN_Q, {1'b0, state_q(pos)});
     u_ring.write(SRCH_HALF, 16'h0);
-    u_ring.write(SRCH_CFG, 16'(segment | (evdo << 2) | (nc_shift << 12)));
+    u_ring.write(SRCH_CFG, 16'(segment | (evdo << 2) | (search_walsh << 3) | (nc_shift << 12)));
     u_ring.write(BIN_CFG, 16'(bin_shift));
     u_ring.write(BIN_THR, 16'(thr));
   endtask
@@ -305,7 +313,7 @@ module nanay_srch_tb;
     u_ref.ctrl(fingers, drc);
     if (search)
       u_ref.search_on(cfg_start, cfg_count, cfg_segment, cfg_evdo, cfg_nc_shift, cfg_bin_shift, cfg_thr,
-                      0, search_code_pos(cfg_start));
+                      0, search_code_pos(cfg_start), search_walsh);
   endtask
 
   // Stops the search and waits until the window in flight has left.
@@ -327,8 +335,8 @@ module nanay_srch_tb;
     u_ring.write(FNG_PN_I, {1'b0, state_i(code)});
     u_ring.write(FNG_PN_Q, {1'b0, state_q(code)});
     u_ring.write(FNG_HALF, 16'h0);
-    u_ring.write(FNG_CMD, 16'(f | (1 << 4) | (evdo << 5)));
-    u_ref.load_finger(f, pos, evdo, 0);
+    u_ring.write(FNG_CMD, 16'(f | (1 << 4) | (evdo << 5) | (finger_walsh << 6)));
+    u_ref.load_finger(f, pos, evdo, 0, finger_walsh);
     finger_target[f] = target;
   endtask
 
@@ -834,6 +842,64 @@ module nanay_srch_tb;
     u_jtag.stop_clock();
   endtask
 
+  // Pilot under a Walsh cover, searched and tracked with the same index.
+  task automatic test_walsh();
+    power_up();
+    multipath_scene(12);
+    u_source.walsh = 43;
+    search_walsh = 43;
+    finger_walsh = 43;
+    configure_search(0, 128, 1, 0, 0, 1, 24000);
+    configure_fingers(2, 4, 4);
+    load_fingers(12'b1000_1000_1100, 6);
+    configure_drc(16'h4000, 300, 150);
+    set_ctrl(1, 1, 1);
+    start_stream(1);
+    wait_halves(6);
+    wait_lists(1, 20000);
+
+    // EV-DO search on 128-chip segments
+    search_pause(600);
+    configure_search(0, 64, 0, 1, 1, 1, 20000);
+    set_ctrl(1, 1, 1);
+    wait_halves(12);
+    wait_lists(2, 20000);
+    u_source.running = 0;
+    cycles(3000);
+    u_ref.finger_final(finger_target, 2);
+    if (u_ref.finger_reports < 60) fail($sformatf("only %0d finger reports", u_ref.finger_reports));
+  endtask
+
+  // Six paths 16 half-chips apart, all moved by one half-chip in each half. Without noise the
+  // two hypotheses of a path tie and the earlier one is listed, so within 16 halves every
+  // hypothesis of the 96, and so every lane, is once the best of its bin.
+  task automatic test_lanes();
+    power_up();
+    u_source.paths = 0;
+    for (int p = 0; p < 6; p++) u_source.set_path(p, 16 * p, 12 - p, 5 + p, p - 8, 10 - p);
+    u_source.noise = 0;
+    u_source.walsh = 43;
+    u_source.rotate_step = 1;
+    u_source.rotate_span = 16;
+    search_walsh = 43;
+    configure_search(0, 96, 1, 0, 2, 3, 1);
+    set_ctrl(1, 0, 0);
+    start_stream(1);
+    wait_halves(17);
+    wait_lists(1, 20000);
+
+    // 128-chip segments under another cover
+    search_pause(600);
+    u_source.walsh = 22;
+    search_walsh = 22;
+    configure_search(0, 96, 0, 0, 3, 3, 1);
+    set_ctrl(1, 0, 0);
+    wait_halves(u_ref.halves + 17);
+    wait_lists(1, 20000);
+    u_source.running = 0;
+    if (u_ref.lists_checked < 40) fail($sformatf("only %0d lists", u_ref.lists_checked));
+  endtask
+
   // SEQUENCE
   initial begin
     int bad;
@@ -848,6 +914,8 @@ module nanay_srch_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "mbist": test_mbist();
+      "walsh": test_walsh();
+      "lanes": test_lanes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (bad != 0) errors++;
