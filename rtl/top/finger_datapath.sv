@@ -469,6 +469,7 @@ module finger_datapath
   // request held until its acknowledge is served once.
   logic          query_busy;
   logic [3:0]    query_finger;
+  logic [FINGERS-1:0] loaded;
   logic          query_need_loop;
   logic          query_need_pn;
   logic [1:0]    query_back;
@@ -537,7 +538,7 @@ module finger_datapath
     end
     if (tag_back == TAG_QUERY_LOOP) begin
       fq_pos <= sram_rdata[17:0];
-      fq_enable <= sram_rdata[42];
+      fq_enable <= sram_rdata[42] & loaded[query_finger];
       fq_evdo <= sram_rdata[43];
       fq_walsh <= sram_rdata[49:44];
     end
@@ -576,6 +577,16 @@ module finger_datapath
                         || (phase[10:4] != '0 && loop_finger == load_finger)
                         || step_pending[load_finger];
   assign load_want = load_pending && (load_word != 2'd0 || (!load_blocked && !query_split));
+
+  // The SRAM keeps no reset value, so a finger counts as enabled only once software has
+  // loaded it since the last reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= '0;
+    end else if (fng_load) begin
+      loaded[fng_load_finger] <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
