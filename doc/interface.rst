@@ -266,7 +266,8 @@ loads a finger through ``FNG_POS``, ``FNG_PN_I``, ``FNG_PN_Q``, ``FNG_HALF``
 and ``FNG_CMD``; the PN states are those for chip delay (k-1) >> 1 at chip 0
 of half ``FNG_HALF``.
 
-A 1x finger is due in every half, an EV-DO finger only in even halves. A
+After a core reset every finger is disabled until software loads it. A 1x
+finger is due in every half, an EV-DO finger only in even halves. A
 finger is granted only once its previous update is stored. For each antenna,
 with S[j] the complex sum of sub-lane j, the finger datapath forms::
 
