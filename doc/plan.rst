@@ -285,14 +285,19 @@ Supply enters only at five VDD and five VSS taps from the chip's TopMetal2
 straps along the long centerline, the VDD strap just north of it and the VSS
 strap just south. We never draw on TopMetal2.
 
-* In a slice: Metal1 followpins, Metal5 horizontal straps that also cross the
-  SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, which are the
-  slice's supply pins. The TopMetal1 straps alternate VDD and VSS at one
-  pitch with a VDD strap on the slice's vertical centerline, so the pattern
-  is the same in R0 and MY.
+* In a slice: Metal1 followpins, Metal5 horizontal straps (2.6 um every
+  15.12 um, four rows) that also cross the SRAMs' Metal4 supply pins, Metal4
+  vertical straps 30 um either side of each TopMetal1 strap of the same net,
+  and TopMetal1 vertical straps (10 um, 50 um apart), which are the slice's
+  supply pins. The TopMetal1 straps alternate VDD and VSS with a VDD strap on
+  the slice's vertical centerline and the pattern mirrored about it, so it is
+  the same in R0 and MY. Near the single centre tap the Metal1 rails carry
+  part of the current sideways, which is what sets the Metal5 pitch.
 * The top bay has a grid of the same kind. The top copies each slice's
-  TopMetal1 supply pins as its own wires and joins neighbouring bays across
-  the channels, so that VDD and VSS are each one net.
+  TopMetal1 supply pins as its own wires, carries them across the north and
+  south die-edge channels with via stacks down to the rows there, and joins
+  neighbouring bays across the channels, so that VDD and VSS are each one
+  net.
 * Tap pair k lands in bay k: the VDD tap on the bay's centre strap at x =
   (2k+1)W/10, the VSS tap one strap pitch east of it. Each slice is fed at its
   own centre, and the top bay at its centre.

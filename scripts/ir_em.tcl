@@ -79,10 +79,11 @@ set missing {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
-  if {[dict exists $watts $name]} {
-    set power [dict get $watts $name]
-  } elseif {[dict exists $block_mw $master]} {
+  # The sign-off table gives a hardened block zero, since its timing view has no power.
+  if {[dict exists $block_mw $master]} {
     set power [expr {[dict get $block_mw $master] * 1e-3}]
+  } elseif {[dict exists $watts $name]} {
+    set power [dict get $watts $name]
   } elseif {[[$inst getMaster] isBlock] || [has_signals $inst]} {
     lappend missing $name
     continue
@@ -100,7 +101,7 @@ puts [format "ir_em: %s, %.3f mW at %.2f times the given power, %.3f V" $level \
   [expr {$total_w * 1e3}] $scale $volts]
 
 # SOURCES
-# The top is fed only at its taps. A slice is fed along its TopMetal1 pins, as at the top.
+# The top is fed only at its taps.
 proc tap_sources {path net_name} {
   global strap_tm1_width
   set sources {}
@@ -122,23 +123,19 @@ proc tap_sources {path net_name} {
   return $sources
 }
 
-proc pin_sources {block net_name} {
+# Without a tap list the level is a slice, fed at its centre tap pair alone: VDD on the centre
+# strap, VSS one step east, or west where the slice stands mirrored (IR_MIRROR).
+proc centre_sources {block net_name} {
+  global strap_tm1_width strap_tm1_step tap_offset_y
   set dbu [$block getDbUnitsPerMicron]
-  set sources {}
-  foreach bpin [[$block findBTerm $net_name] getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-        continue
-      }
-      set width [expr {double([$box getDX]) / $dbu}]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      for {set y [expr {[$box yMin] / double($dbu) + $width / 2}]} {$y < [$box yMax] / double($dbu)} \
-        {set y [expr {$y + $width}]} {
-        lappend sources [list $x $y $width]
-      }
-    }
+  set die [$block getDieArea]
+  set x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+  set y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+  if {$net_name eq "VDD"} {
+    return [list [list $x [expr {$y + $tap_offset_y}] $strap_tm1_width]]
   }
-  return $sources
+  set side [expr {[setting IR_MIRROR 0] ? -1 : 1}]
+  return [list [list [expr {$x + $side * $strap_tm1_step}] [expr {$y - $tap_offset_y}] $strap_tm1_width]]
 }
 
 foreach net_name {VDD VSS} {
@@ -150,7 +147,7 @@ foreach net_name {VDD VSS} {
   if {[info exists ::env(IR_TAPS)] && $::env(IR_TAPS) ne ""} {
     set sources [tap_sources $::env(IR_TAPS) $net_name]
   } else {
-    set sources [pin_sources $block $net_name]
+    set sources [centre_sources $block $net_name]
   }
   if {[llength $sources] == 0} {
     error "no sources for $net_name"

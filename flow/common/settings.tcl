@@ -51,8 +51,10 @@ set top_track_pitch 2.28
 
 # POWER GRID
 set rail_width 0.44
-set strap_m5_width 2.4                 ;# between two rails, clear of the rails' via pads by the Metal5 spacing
-set strap_m5_pitch 30.24               ;# eight rows, one VDD and one VSS strap
+set strap_m5_width 2.6                 ;# between two rails, clear of the rails' via pads by the Metal5 spacing
+set strap_m5_pitch 15.12               ;# four rows, one VDD and one VSS strap
+set strap_m4_width 1.2
+set strap_m4_offset 30.0               ;# from the TopMetal1 strap of the same net
 set strap_tm1_width 10.0
 set strap_tm1_step 50.0                ;# VDD to the next VSS strap
 set tap_offset_y 6.0                   ;# chip straps' centres from the die's long centerline

@@ -173,7 +173,7 @@ set_io_pin_constraint -pin_names [port_names {ring_* tck tms tdi tdo trst_n test
   -region left:*
 # Each bus keeps bit order, so the neighbours get a pin order they can follow.
 foreach bus {sample_data finger_data peak_data drc_data ring_in_data ring_out_data scan_in scan_out} {
-  set_io_pin_constraint -group -order -pin_names [port_names "${bus}\\\[*"]
+  set_io_pin_constraint -group -order -pin_names [port_names [list "${bus}*"]]
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

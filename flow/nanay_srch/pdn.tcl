@@ -77,7 +77,26 @@ add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_pg_pins
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
+# EDGE CHANNEL KEEPOUT
+# The core grid's TopMetal1 would leave short straps in the north and south channels under
+# each slice, out of line with the slice's straps and fed by nothing above. TopMetal1 is kept
+# out there, and the slice's straps are carried across those channels after pdngen. The warning
+# that the channel rails have no via up is expected, since the second pass adds those vias.
+set keepouts {}
+foreach inst $slices {
+  set bbox [$inst getBBox]
+  foreach {y0 y1} [list [$die yMin] [$bbox yMin] [$bbox yMax] [$die yMax]] {
+    set keepout [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+      [$bbox xMin] $y0 [$bbox xMax] $y1]
+    lappend keepouts $keepout
+  }
+}
+
 pdngen
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # SLICE COPIES AND JOINS
 # Each slice's TopMetal1 pins are drawn again as the top's own wires, where the chip's taps
@@ -125,14 +144,30 @@ foreach net_name {VDD VSS} {
   }
   set swire [odb::dbSWire_create $net ROUTED]
   foreach inst $slices {
+    set bbox [$inst getBBox]
     foreach box [slice_pin_boxes $inst $net_name TopMetal1] {
+      lassign $box x0 y0 x1 y1
       odb::dbSBox_create $swire [$tech findLayer TopMetal1] {*}$box STRIPE
+      if {$y0 == [$bbox yMin] && $y1 == [$bbox yMax]} {
+        odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x0 [$die yMin] $x1 $y0 STRIPE
+        odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x0 $y1 $x1 [$die yMax] STRIPE
+      }
     }
   }
   foreach box $joins {
     odb::dbSBox_create $swire [$tech findLayer Metal5] {*}$box STRIPE
   }
 }
+
+# EDGE CHANNEL VIAS
+# The rows in the north and south channels under the slices are fed from the carried straps.
+# A second pass takes every shape drawn so far as given and adds only the missing stacks from
+# the rails up to TopMetal1.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name channels -existing
+add_pdn_connect -grid channels -layers {Metal1 TopMetal1}
+pdngen
 
 # GRID CHECKS
 check_power_grid -net VDD

@@ -26,29 +26,44 @@ set sram_bottom [expr {double([[[lindex $srams 0] getBBox] yMin]) / $dbu}]
 
 # CORE GRID
 # TopMetal1 alternates VDD and VSS one step apart with VDD on the centerline, so that the
-# slice looks the same mirrored. Those straps are the slice's supply pins.
+# slice looks the same mirrored. Those straps are the slice's supply pins. The pattern starts
+# with the VSS strap one step west of the first VDD strap, because pdngen only steps east and
+# would otherwise leave out the mirror of the easternmost VSS strap.
 set_voltage_domain -name CORE -power VDD -ground VSS
 set tm1_pitch [expr {2 * $strap_tm1_step}]
-set tm1_offset [strap_offset $center_x $core_x $tm1_pitch]
+set tm1_offset [strap_offset [expr {$center_x - $strap_tm1_step}] $core_x $tm1_pitch]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $tm1_pitch \
-  -spacing [expr {$strap_tm1_step - $strap_tm1_width}] -offset $tm1_offset -starts_with POWER \
+  -spacing [expr {$strap_tm1_step - $strap_tm1_width}] -offset $tm1_offset -starts_with GROUND \
   -extend_to_boundary
+# Metal4 straps stand 30 um either side of each TopMetal1 strap of their own net, so that a
+# rail runs at most 40 um between two via stacks of its net.
+foreach {net_name strap_x} [list VDD $center_x VSS [expr {$center_x + $strap_tm1_step}]] {
+  foreach side {-1 1} {
+    set m4_offset [strap_offset [expr {$strap_x + $side * $strap_m4_offset}] $core_x $tm1_pitch]
+    add_pdn_stripe -grid core -layer Metal4 -width $strap_m4_width -pitch $tm1_pitch \
+      -offset $m4_offset -nets $net_name
+  }
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
 
 # METAL5 MESH
 # Metal5 runs parallel to the rails, so it is a grid of its own, built after the rails' via
 # stacks. Each strap lies midway between two rails, clear of those stacks' pads. The pitch of
-# eight rows puts a VDD strap over the 38.8 um of the SRAMs' VDD! pins wherever they are.
+# four rows puts a VDD strap over the 38.8 um of the SRAMs' VDD! pins wherever they are. It is
+# that dense because the slice is fed at one tap pair, and the rails carry whatever share of
+# the current spreading sideways from the tap that Metal5 leaves them.
 define_pdn_grid -name mesh -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid mesh -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
   -offset [strap_offset [expr {$core_y + $row_height / 2}] $core_y $strap_m5_pitch] \
   -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid mesh -layer TopMetal1 -width $strap_tm1_width -pitch $tm1_pitch \
-  -spacing [expr {$strap_tm1_step - $strap_tm1_width}] -offset $tm1_offset -starts_with POWER \
+  -spacing [expr {$strap_tm1_step - $strap_tm1_width}] -offset $tm1_offset -starts_with GROUND \
   -extend_to_boundary
 add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
+add_pdn_connect -grid mesh -layers {Metal4 Metal5}
 
 # SRAM GRID
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_pg_pins
@@ -59,6 +74,12 @@ pdngen
 # GRID CHECKS
 require_strap $block VDD TopMetal1 x $center_x
 require_strap $block VSS TopMetal1 x [expr {$center_x + $strap_tm1_step}]
+foreach net_name {VDD VSS} {
+  foreach sbox [supply_shapes $block $net_name TopMetal1] {
+    set mirror [expr {2 * $center_x - ([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
+    require_strap $block $net_name TopMetal1 x $mirror
+  }
+}
 require_strap $block VDD Metal5 y [expr {$sram_bottom + $strap_m5_width}] \
   [expr {$sram_bottom + 38.825 - $strap_m5_width}]
 check_power_grid -net VDD
