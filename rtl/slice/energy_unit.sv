@@ -144,6 +144,13 @@ module energy_unit
   assign dump_load = strobe_2;
   assign final_done = final_wait == 3'd1;
 
+  // A new dump must never land while the last one is still being read out.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(strobe_2 && read_run)) else $error("energy_unit: dump loaded during the readout");
+    end
+  end
+
   // READOUT AND ROUNDING
   // A lane holds u = (I + Q) / 2 and v = (I - Q) / 2 of each antenna as raw 18-bit sums. Here they
   // become I = u + v and Q = u - v, rounded and saturated to 16 bits, once for all lanes.
