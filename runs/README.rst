@@ -67,12 +67,56 @@ lines, the cause and the fix.
      - ``pnr-01-slice.rst``
    * - pnr-02
      - a549b4a
-     - slice
+     - slice, top
      - finish
-     - +0.458
+     - +0.458, +1.029
      - 0
-     - +0.083
+     - +0.083, +0.090
      - 0
      - 0
-     - 1,069,835
-     - ``pnr-02-slice.rst``
+     - 1,069,835 (slice)
+     - ``signoff-02-slice.rst``
+   * - signoff-02
+     - a549b4a
+     - slice
+     - sign-off, 24 checks passed
+     - +0.350
+     - 0
+     - +0.063
+     - --
+     - 0
+     - 970,858
+     - ``signoff-02-slice.rst``
+   * - signoff-top-01
+     - a549b4a
+     - top
+     - sign-off, stopped in DRC
+     - pass
+     - 0
+     - pass
+     - --
+     - 0
+     - --
+     - ``signoff-top-01.rst``
+   * - grid-01
+     - b369252
+     - slice, top
+     - finish, IR and density
+     - +0.421, +1.003
+     - 0
+     - +0.048, +0.068
+     - 0
+     - 0
+     - --
+     - ``grid-01.rst``
+   * - pnr-03
+     - b369252
+     - slice, top
+     - finish and hand-off views
+     - +0.421, +0.976
+     - 0
+     - +0.048, +0.027
+     - 0
+     - 0
+     - 1,077,472 (slice)
+     - this table
