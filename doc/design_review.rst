@@ -34,7 +34,7 @@ First review
        ahead of the writer.
      - ``workload``: a beat per cycle over more than ten swaps, with stream
        pauses just before some, every peak delay and finger checked.
-     - see runs
+     - passes (``workload``, signoff-top-01)
    * - R2
      - With ``peak_ready`` low across window ends, finger sums queue behind
        search energies and undrained results are overwritten. At the air rate
@@ -45,7 +45,7 @@ First review
        fold register per link keeps the sorter at one SRAM update per bin.
      - ``backpressure``: each ready held low over several windows and slots,
        fingers keep tracking, no result lost.
-     - see runs
+     - passes (``backpressure``, signoff-top-01)
    * - R3
      - EV-DO lanes dumping after word 151 meet the dump chain of the 128- and
        256-chip lanes, which still holds 8 to 16 lanes at the air rate.
@@ -53,9 +53,10 @@ First review
      - Every dump happens on the common 128-chip strobe. An EV-DO lane stops
        adding after chip 303 and dumps at the strobe after word 191.
      - ``airrate``: EV-DO finger lanes and 256-chip search lanes in one slice,
-       every sum checked. Assertion in the lane that no dump loads while the
-       chain shifts.
-     - see runs
+       every sum checked. The lanes now keep dump registers read one a cycle
+       by the energy unit, and an assertion there holds that no dump lands
+       during the readout.
+     - passes (``airrate``, signoff-top-01); the assertion runs in every run
    * - R4
      - TopMetal1 is vertical. With both taps of a pair at a bay centre, or
        placed symmetrically about it, a mirrored slice puts both taps on one
@@ -66,7 +67,8 @@ First review
        bay's centre strap at x = (2k+1)W/10, VSS one strap pitch east.
      - The flow's tap list (ten coordinates), the net under each tap read
        back from the top DEF, then the grid and LVS checks at the top.
-     - open: top grid built, LVS not yet run
+     - tap nets pass (``scripts/check_taps.py``, pnr-03), grid passes
+       (signoff-top-01); top LVS in the final run
    * - R5
      - The 64x64 and 256x32 SRAMs side by side need 1,201 um against a bay of
        about 1,170 um, and block Metal1 to Metal4 along the port edge.
@@ -75,7 +77,7 @@ First review
        south, with a pin channel between.
      - The floorplan check in CI (macro legality, bay, orientation, pin
        sides) and ``signoff run --early`` on the top.
-     - see runs
+     - passes (floorplan check, pnr-03)
    * - R6
      - A clean pilot at amplitude 100 with 128-chip segments gives 5.24e9
        after four segments. A 32-bit sum wraps to 0.95e9 and ranks the
@@ -85,7 +87,7 @@ First review
        and the sum saturates at 2^32 - 1.
      - ``overflow``: amplitudes 100 and 127, 128-chip segments. Model
        self-test of the same case.
-     - see runs
+     - passes (``overflow``, signoff-top-01; model self-test)
    * - R7
      - ``rst_n`` alone during a ring read returns 0 or mixed bits as valid.
        ``ring_rst_n`` alone between the synchronized request and the capture
@@ -96,7 +98,7 @@ First review
        access completes whole or is dropped.
      - ``resets``: each reset alone across the cycles of a ring write and a
        ring read, then an access in the first cycle after release.
-     - see runs
+     - passes (``resets``, signoff-top-01)
    * - R8
      - A synchronized ``trst_n`` holds the TAP in Test-Logic-Reset for two TCK
        edges, so a host that scans IR from the first edge lands in
@@ -106,7 +108,7 @@ First review
        ``tck``. Only the TAP's outputs into ``clk`` are synchronized.
      - ``mbist``: ``trst_n`` pulsed with TCK stopped, IR scanned from the first
        edge, IDCODE and the BIST result read, and ``trst_n`` pulsed mid-march.
-     - see runs
+     - passes (``mbist``, signoff-top-01)
    * - R9
      - The MBIST start arrives at any ``clk`` cycle, so an A_BIST_EN change
        lands next to a buffer or NC access. Neither the Liberty nor the model
@@ -117,7 +119,7 @@ First review
        the buffer writes. A core reset is needed after MBIST.
      - Assertion in the SRAM wrapper. ``mbist``: started mid-pass at a beat
        per cycle, and aborted mid-march.
-     - see runs
+     - passes (``mbist``, signoff-top-01)
 
 Considered and not changed:
 
@@ -150,7 +152,7 @@ Second review
        are granted, and EV-DO fingers are due, only in even halves.
      - ``airrate`` and ``workload``: EV-DO finger updates and EV-DO peaks
        only from even halves.
-     - see runs
+     - passes (``airrate``, signoff-top-01)
    * - S2
      - With ``peak_ready`` low, window n-1's list blocks the scan of window
        n while window n+1's results arrive, block both result links, and
@@ -160,7 +162,7 @@ Second review
        has left on the peak link. Granted results then wait at most one scan.
      - ``backpressure``: ``peak_ready`` low across several window ends,
        fingers keep tracking.
-     - see runs
+     - passes (``backpressure``, signoff-top-01)
    * - S3
      - Three passes of 344 cycles exceed a 1,024-cycle half, so a finger pass
        drifts until its grants go out before the previous update has
@@ -170,8 +172,8 @@ Second review
      - A finger is granted only after its previous update is stored. Search
        lanes are granted meanwhile.
      - ``workload``: finger positions checked against the path delays over
-       many halves. Assertion in the arbiter.
-     - see runs
+       many halves.
+     - passes (``workload``, signoff-top-01)
    * - S4
      - At the air rate, a pass bound by the earliest possible swap waits for
        the write half to fill: about 12,000 idle cycles of every 49,152.
@@ -180,7 +182,7 @@ Second review
        swapped before the pass's first read, the pass is planned again for
        the new half (the R1 fix).
      - ``airrate``: the cycles between passes stay near the pass length.
-     - see runs
+     - open: the rate was measured by a unit bench of the arbiter outside the repository, not by a committed run
    * - S5
      - A two-entry skid buffer on the DRC link keeps slot 1's report while
        ``drc_ready`` is low, so the MAC gets a report four slots old.
@@ -190,7 +192,7 @@ Second review
        ``drc_data`` can change while it waits.
      - ``backpressure``: ``drc_ready`` low over several slots, then only the
        newest report is delivered.
-     - see runs
+     - passes (``backpressure``, signoff-top-01)
    * - S6
      - The ring cannot stall. While ``rst_n`` is low, a second access either
        overwrites the held one (torn on release) or vanishes.
@@ -199,4 +201,4 @@ Second review
        access that arrives then, or during a core reset, returns retry
        status, and the master repeats it.
      - ``resets``: accesses during a core reset return retry and are repeated.
-     - see runs
+     - passes (``resets``, signoff-top-01)
