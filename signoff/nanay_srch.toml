@@ -104,6 +104,6 @@ output_pct = [0, 30]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"

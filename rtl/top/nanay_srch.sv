@@ -56,8 +56,12 @@ module nanay_srch
     .rst_n_out (ring_core_rst_n)
   );
 
-  // Chains are stitched in the layout.
-  assign scan_out = '0;
+  // SCAN CHAINS
+  // Chains 0 to 3 run through slices 1 and 0, chains 4 to 7 through slices 2 and 3. The
+  // top's own registers are stitched in behind them in the layout.
+  logic [3:0] slice_scan_out [4];
+
+  assign scan_out = {1'b0, slice_scan_out[3], slice_scan_out[0]};
 
   // REGISTER RING AND CONFIGURATION
   logic          cfg_req;
@@ -450,8 +454,8 @@ module nanay_srch
     .mbist_fail       (slice_mbist_fail[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          (slice_scan_out[1]),
+    .scan_out         (slice_scan_out[0])
   );
 
   srch_slice u_slice1 (
@@ -483,8 +487,8 @@ module nanay_srch
     .mbist_fail       (slice_mbist_fail[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (slice_scan_out[1])
   );
 
   srch_slice u_slice2 (
@@ -516,8 +520,8 @@ module nanay_srch
     .mbist_fail       (slice_mbist_fail[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (slice_scan_out[2])
   );
 
   srch_slice u_slice3 (
@@ -549,8 +553,8 @@ module nanay_srch
     .mbist_fail       (slice_mbist_fail[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          (slice_scan_out[2]),
+    .scan_out         (slice_scan_out[3])
   );
 
   // RESULTS
