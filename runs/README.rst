@@ -119,4 +119,15 @@ lines, the cause and the fix.
      - 0
      - 0
      - 1,077,472 (slice)
-     - this table
+     - ``pnr-04.rst``
+   * - pnr-04
+     - 4bf5894
+     - top
+     - finish and hand-off views
+     - +0.979
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - --
+     - ``pnr-04.rst``
