@@ -61,7 +61,10 @@
       "+test=mbist",
       "+test=backpressure",
       "+test=airrate",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=walsh",
+      "+test=lanes",
+      "+test=mbistsearch"
     ]
   },
   "spec": "doc/interface.rst",

@@ -337,6 +337,19 @@ module peak_sorter
     end
   end
 
+  // MBIST HALT
+  // MBIST can start while results are still on their way here, so the sorter stops for
+  // good at its start and drops them; a core reset follows MBIST anyway.
+  logic          halted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halted <= 1'b0;
+    end else if (bist_mode) begin
+      halted <= 1'b1;
+    end
+  end
+
   // SRAM ACCESS
   always_comb begin
     sram_req = 1'b0;
@@ -354,6 +367,9 @@ module peak_sorter
       sram_addr = engine_bin;
     end else if (scan_read) begin
       sram_req = 1'b1;
+    end
+    if (halted || bist_mode) begin
+      sram_req = 1'b0;
     end
   end
 
@@ -520,7 +536,9 @@ module peak_sorter
           send_rank <= send_rank + 4'd1;
         end
       end
-      if (send_load) begin
+      if (halted) begin
+        peak_valid <= 1'b0;
+      end else if (send_load) begin
         peak_valid <= 1'b1;
       end else if (peak_ready) begin
         peak_valid <= 1'b0;
@@ -548,7 +566,7 @@ module peak_sorter
     if (!rst_n) begin
       checks_on <= 1'b0;
     end else begin
-      checks_on <= 1'b1;
+      checks_on <= !(halted || bist_mode);
     end
   end
 
