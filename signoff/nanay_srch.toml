@@ -15,9 +15,9 @@ sources.VSS = [["TopMetal1", 758.880, 702.750], ["TopMetal1", 2176.640, 702.750]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.stage"]
+to = ["u_reset_sync.stage", "u_drc_reset_sync.stage"]
 modes = ["func", "mbist"]
-reason = "the core reset is released through a two-stage synchronizer"
+reason = "the core reset is released through two-stage synchronizers, one in the top bay and one beside the DRC relay at the east edge"
 
 [[crossing]]
 scheme = "reset"

@@ -684,9 +684,20 @@ module nanay_srch
     .rep_data       (rep_data)
   );
 
+  // The relay sits at the east edge, 3.5 mm from the core's reset synchronizer, so it
+  // releases the core reset through a synchronizer of its own, as each slice does.
+  logic drc_rst_n;
+
+  reset_sync u_drc_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (drc_rst_n)
+  );
+
   drc_relay u_drc_relay (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (drc_rst_n),
     .rep_valid (rep_valid),
     .rep_data  (rep_data),
     .drc_valid (drc_valid),
