@@ -791,6 +791,12 @@ module nanay_srch_tb;
     u_jtag.scan_dr(8, 32'h5b, value32);
     if (value32[7:0] !== 8'hb6) fail($sformatf("BYPASS returned %h for 5b", value32[7:0]));
 
+    // Five TMS ones reach Test-Logic-Reset from any state, which selects IDCODE.
+    repeat (5) u_jtag.move(1);
+    u_jtag.move(0);
+    u_jtag.scan_dr(32, 32'h0, value32);
+    if (value32 !== IDCODE) fail($sformatf("IDCODE %h after Test-Logic-Reset by TMS", value32));
+
     // FIRST RUN, MID-PASS
     multipath_scene(12);
     configure_search(0, 64, 1, 0, 0, 1, 24000);
@@ -830,16 +836,36 @@ module nanay_srch_tb;
     u_jtag.scan_dr(32, 32'h0, value32);
     if (value32 !== IDCODE) fail($sformatf("IDCODE %h after trst_n mid-march", value32));
     mbist_wait_pass("second");
+
+    // RUN CUT BY A CORE RESET
+    // The reset comes while the slices' marches have ones in their upper addresses. The next
+    // run starts from a memory that is not all zeros and must still pass.
+    core_reset(10);
+    cycles(20);
+    mbist_go();
+    cycles(1300);
+    core_reset(10);
+    u_jtag.instruction(IR_MBIST_RES);
+    mbist_result(result);
+    if (result[0]) fail($sformatf("MBIST_RES %h after a core reset cut the run", result));
+    mbist_go();
+    mbist_wait_pass("third");
+
+    // Fingers and search after the cut run, so every SRAM must be back on its functional port.
     core_reset(10);
     u_source.sync_enable = 0;
     cycles(20);
     configure_search(0, 64, 1, 0, 0, 1, 24000);
-    set_ctrl(1, 0, 0);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
+    set_ctrl(1, 1, 0);
     u_source.restart();
-    wait_halves(2);
+    wait_halves(4);
     wait_lists(2, 20000);
     u_source.running = 0;
     u_jtag.stop_clock();
+    cycles(3000);
+    u_ref.finger_final(finger_target, 2);
   endtask
 
   // Pilot under a Walsh cover, searched and tracked with the same index.
@@ -870,10 +896,12 @@ module nanay_srch_tb;
     if (u_ref.finger_reports < 60) fail($sformatf("only %0d finger reports", u_ref.finger_reports));
   endtask
 
-  // Six paths 16 half-chips apart, all moved by one half-chip in each half. Without noise the
-  // two hypotheses of a path tie and the earlier one is listed, so within 16 halves every
-  // hypothesis of the 96, and so every lane, is once the best of its bin.
+  // Six paths 16 half-chips apart, all moved by one half-chip in each half. A path at delay D
+  // is seen in full by hypotheses D and D+1, which share a two-hypothesis bin when D is even
+  // (then they tie without noise and D is listed) and fall in two bins when D is odd. So within
+  // 16 halves every hypothesis of the 96, and with it every lane, is listed at least once.
   task automatic test_lanes();
+    int reset_offsets [] = '{120, 170, 220, 270};
     power_up();
     u_source.paths = 0;
     for (int p = 0; p < 6; p++) u_source.set_path(p, 16 * p, 12 - p, 5 + p, p - 8, 10 - p);
@@ -882,7 +910,7 @@ module nanay_srch_tb;
     u_source.rotate_step = 1;
     u_source.rotate_span = 16;
     search_walsh = 43;
-    configure_search(0, 96, 1, 0, 2, 3, 1);
+    configure_search(0, 96, 1, 0, 2, 1, 1);
     set_ctrl(1, 0, 0);
     start_stream(1);
     wait_halves(17);
@@ -892,12 +920,58 @@ module nanay_srch_tb;
     search_pause(600);
     u_source.walsh = 22;
     search_walsh = 22;
-    configure_search(0, 96, 0, 0, 3, 3, 1);
+    configure_search(0, 96, 0, 0, 3, 1, 1);
     set_ctrl(1, 0, 0);
     wait_halves(u_ref.halves + 17);
     wait_lists(1, 20000);
+
+    // CORE RESETS IN THE DRAINS
+    // Each reset falls at another point of a pass's drain, where the slices still hold results.
+    // None of them may reach the windows searched after it.
+    search_walsh = 43;
+    u_source.walsh = 43;
+    foreach (reset_offsets[n]) begin
+      while (!(peak_valid && peak_ready)) @(posedge clk);
+      cycles(reset_offsets[n]);
+      core_reset(4);
+      u_source.sync_enable = 0;
+      configure_search(0, 96, 2, 0, 1, 1, 1);
+      set_ctrl(1, 0, 0);
+      u_source.restart();
+      wait_halves(1);
+      wait_lists(3, 20000);
+    end
     u_source.running = 0;
     if (u_ref.lists_checked < 40) fail($sformatf("only %0d lists", u_ref.lists_checked));
+  endtask
+
+  // MBIST from the middle of a search that uses every lane, then a search after a core reset.
+  task automatic test_mbistsearch();
+    power_up();
+    u_jtag.reset_stopped();
+    u_jtag.move(0);
+    u_source.paths = 0;
+    for (int p = 0; p < 6; p++) u_source.set_path(p, 16 * p, 12 - p, 5 + p, p - 8, 10 - p);
+    u_source.noise = 0;
+    configure_search(0, 96, 1, 0, 2, 1, 1);
+    set_ctrl(1, 0, 0);
+    start_stream(1);
+    wait_halves(2);
+    wait_lists(2, 20000);
+    while (!(peak_valid && peak_ready)) @(posedge clk);
+    mbist_go();
+    u_ref.freeze();
+    mbist_wait_pass("mid-search");
+    core_reset(10);
+    u_source.sync_enable = 0;
+    cycles(20);
+    configure_search(0, 96, 1, 0, 2, 1, 1);
+    set_ctrl(1, 0, 0);
+    u_source.restart();
+    wait_halves(2);
+    wait_lists(4, 20000);
+    u_source.running = 0;
+    u_jtag.stop_clock();
   endtask
 
   // SEQUENCE
@@ -916,6 +990,7 @@ module nanay_srch_tb;
       "mbist": test_mbist();
       "walsh": test_walsh();
       "lanes": test_lanes();
+      "mbistsearch": test_mbistsearch();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (bad != 0) errors++;

@@ -8,7 +8,7 @@ module pilot_source (
 );
   import srch_bench_pkg::*;
 
-  localparam int MAX_PATHS = 4;
+  localparam int MAX_PATHS = 12;
 
   // CONTROLS
   bit      running;
@@ -21,6 +21,9 @@ module pilot_source (
   int      gain_re [MAX_PATHS][2];
   int      gain_im [MAX_PATHS][2];
   int      noise;                     // peak noise per component
+  int      walsh;                     // Walsh cover of every path, 0 for none
+  int      rotate_step;               // delay added per half, in half-chips
+  int      rotate_span;               // halves per rotation cycle
   longint  beat;                      // beats since the last timeline start
   longint  beats_sent;
   int      wait_count;
@@ -35,6 +38,9 @@ module pilot_source (
     pause_mask = 0;
     paths = 0;
     noise = 0;
+    walsh = 0;
+    rotate_step = 0;
+    rotate_span = 1;
     beat = 0;
     beats_sent = 0;
     wait_count = 0;
@@ -86,23 +92,32 @@ module pilot_source (
     return v;
   endfunction
 
+  // Delays move by rotate_step at the start of every half, over rotate_span halves.
+  function automatic int rotation(input longint b);
+    if (b < 512) return 0;
+    return rotate_step * int'(((b - 512) / 1024) % rotate_span);
+  endfunction
+
   // SAMPLE OF ONE BEAT
+  // The Walsh count of a chip is its position modulo 64, so chip 0 of every half has count 0.
   function automatic logic [31:0] make_beat(input longint b);
     int acc_i [2];
     int acc_q [2];
     longint chip;
     int pi;
     int pq;
+    int walsh_chip;
     logic [31:0] word;
     for (int a = 0; a < 2; a++) begin
       acc_i[a] = 0;
       acc_q[a] = 0;
     end
     for (int p = 0; p < paths; p++) begin
-      chip = (b - path_delay[p] + 64'sd65536) >>> 1;
+      chip = (b - path_delay[p] - rotation(b) + 64'sd65536) >>> 1;
       chip = chip - 32768;
-      pi = chip_i(chip) ? -1 : 1;
-      pq = chip_q(chip) ? -1 : 1;
+      walsh_chip = walsh_sign(walsh, chip);
+      pi = chip_i(chip) ? -walsh_chip : walsh_chip;
+      pq = chip_q(chip) ? -walsh_chip : walsh_chip;
       for (int a = 0; a < 2; a++) begin
         acc_i[a] += gain_re[p][a] * pi - gain_im[p][a] * pq;
         acc_q[a] += gain_re[p][a] * pq + gain_im[p][a] * pi;

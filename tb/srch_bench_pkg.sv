@@ -52,6 +52,13 @@ package srch_bench_pkg;
     return s;
   endfunction
 
+  // Walsh chip of index w at the chip of code position pos, as +1 or -1.
+  function automatic int walsh_sign(input int w, input longint pos);
+    logic [5:0] count;
+    count = 6'(pos & 63);
+    return ^(6'(w) & count) ? -1 : 1;
+  endfunction
+
   // CODE TABLES
   // Returns the number of inconsistencies between the tables and the step rules.
   function automatic int init_codes();

@@ -52,6 +52,7 @@ module srch_reference (
   int     ep_nc_shift [EPOCHS];
   int     ep_bin_shift [EPOCHS];
   int     ep_thr [EPOCHS];
+  int     ep_walsh [EPOCHS];
   int     ep_half [EPOCHS];
   longint ep_pos [EPOCHS];
   longint ep_time [EPOCHS];
@@ -78,6 +79,7 @@ module srch_reference (
   int     fng_el_thr;
   bit     f_enabled [FINGERS];
   bit     f_evdo [FINGERS];
+  int     f_walsh [FINGERS];
   int     f_first [FINGERS];
   int     f_pos [FINGERS];
   int     f_filt [FINGERS][4];
@@ -180,7 +182,7 @@ module srch_reference (
   // pos is the code position programmed for delay start at chip 0 of half base_half.
   function automatic void search_on(input int start, input int count, input int segment, input int evdo,
                                     input int nc_shift, input int bin_shift, input int thr,
-                                    input int base_half, input longint pos);
+                                    input int base_half, input longint pos, input int walsh);
     if (epochs == EPOCHS) begin
       fail("too many search epochs");
       return;
@@ -192,6 +194,7 @@ module srch_reference (
     ep_nc_shift[epochs] = nc_shift;
     ep_bin_shift[epochs] = bin_shift;
     ep_thr[epochs] = thr < 1 ? 1 : thr;
+    ep_walsh[epochs] = walsh;
     ep_half[epochs] = base_half;
     ep_pos[epochs] = pos;
     ep_time[epochs] = cycle;
@@ -205,9 +208,10 @@ module srch_reference (
     fng_el_thr = el_thr_field << 8;
   endfunction
 
-  function automatic void load_finger(input int f, input int pos, input bit evdo, input int half);
+  function automatic void load_finger(input int f, input int pos, input bit evdo, input int half, input int walsh);
     f_enabled[f] = 1;
     f_evdo[f] = evdo;
+    f_walsh[f] = walsh;
     f_first[f] = half;
     f_pos[f] = pos;
     f_el[f] = 0;
@@ -255,6 +259,7 @@ module srch_reference (
     int pq;
     int si;
     int sq;
+    int walsh_chip;
     delay = (ep_start[e] + h) & 16'hffff;
     phase = delay & 1;
     pos = ep_pos[e] + 512 * longint'(half - ep_half[e]) - (h >> 1);
@@ -278,8 +283,9 @@ module srch_reference (
     for (int n = 0; n < 512; n++) begin
       if (n >= first && n <= last) begin
         word = hist[slot][2 * n + phase];
-        pi = chip_i(pos + n) ? -1 : 1;
-        pq = chip_q(pos + n) ? -1 : 1;
+        walsh_chip = walsh_sign(ep_walsh[e], pos + n);
+        pi = chip_i(pos + n) ? -walsh_chip : walsh_chip;
+        pq = chip_q(pos + n) ? -walsh_chip : walsh_chip;
         for (int a = 0; a < 2; a++) begin
           si = sample_i(word, a);
           sq = sample_q(word, a);
@@ -491,6 +497,7 @@ module srch_reference (
     int pq;
     int si;
     int sq;
+    int walsh_chip;
     logic [31:0] word;
     slot = half % HIST;
     k = f_pos[f] >> 2;
@@ -507,8 +514,9 @@ module srch_reference (
       end
       for (int n = first; n <= last; n++) begin
         word = hist[slot][2 * n + (delay & 1)];
-        pi = chip_i(pos + n) ? -1 : 1;
-        pq = chip_q(pos + n) ? -1 : 1;
+        walsh_chip = walsh_sign(f_walsh[f], pos + n);
+        pi = chip_i(pos + n) ? -walsh_chip : walsh_chip;
+        pq = chip_q(pos + n) ? -walsh_chip : walsh_chip;
         for (int a = 0; a < 2; a++) begin
           si = sample_i(word, a);
           sq = sample_q(word, a);
