@@ -131,3 +131,14 @@ lines, the cause and the fix.
      - 0
      - --
      - ``pnr-04.rst``
+   * - signoff-03
+     - a47e10c
+     - slice
+     - sign-off: PASS
+     - +0.293
+     - 0
+     - +0.055
+     - --
+     - 0
+     - 978,495
+     - ``signoff-03.rst``

@@ -1,0 +1,15 @@
+name,figure,value
+srch_slice,bench_dwell_cycles,520
+srch_slice,cell_area_um2,978495
+srch_slice,core_area_um2,1.90475e+06
+srch_slice,die_area_um2,1.92849e+06
+srch_slice,excepted_endpoints,464
+srch_slice,exceptions,4
+srch_slice,hold_slack_ns,0.054699
+srch_slice,max_delays_ns,48.477
+srch_slice,period_ns,8.477
+srch_slice,power_mw,35.1343
+srch_slice,setup_slack_ns,0.293113
+srch_slice,synth_cells,42708
+srch_slice,timed_endpoints,55142
+srch_slice,wire_length_um,3.50932e+06
