@@ -64,7 +64,8 @@
       "+test=overflow",
       "+test=walsh",
       "+test=lanes",
-      "+test=mbistsearch"
+      "+test=mbistsearch",
+      "+test=longwindow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -272,18 +272,20 @@ module nanay_srch_tb;
   int cfg_bin_shift;
   int cfg_thr;
   int search_walsh;
+  int search_base_half;
   int finger_walsh;
   int finger_target [12];
 
   initial begin
     ctrl_value = 0;
     search_walsh = 0;
+    search_base_half = 0;
     finger_walsh = 0;
     for (int f = 0; f < 12; f++) finger_target[f] = 0;
   end
 
   function automatic longint search_code_pos(input int start);
-    return 256 - (start >> 1);
+    return 256 + 512 * longint'(search_base_half) - (start >> 1);
   endfunction
 
   task automatic configure_search(input int start, input int count, input int segment, input int evdo,
@@ -301,7 +303,7 @@ module nanay_srch_tb;
     u_ring.write(SRCH_COUNT, 16'(count));
     u_ring.write(SRCH_PN_I, {1'b0, state_i(pos)});
     u_ring.write(SRCH_PN_Q, {1'b0, state_q(pos)});
-    u_ring.write(SRCH_HALF, 16'h0);
+    u_ring.write(SRCH_HALF, 16'(search_base_half));
     u_ring.write(SRCH_CFG, 16'(segment | (evdo << 2) | (search_walsh << 3) | (nc_shift << 12)));
     u_ring.write(BIN_CFG, 16'(bin_shift));
     u_ring.write(BIN_THR, 16'(thr));
@@ -313,7 +315,7 @@ module nanay_srch_tb;
     u_ref.ctrl(fingers, drc);
     if (search)
       u_ref.search_on(cfg_start, cfg_count, cfg_segment, cfg_evdo, cfg_nc_shift, cfg_bin_shift, cfg_thr,
-                      0, search_code_pos(cfg_start), search_walsh);
+                      search_base_half, search_code_pos(cfg_start), search_walsh);
   endtask
 
   // Stops the search and waits until the window in flight has left.
@@ -797,6 +799,18 @@ module nanay_srch_tb;
     u_jtag.scan_dr(32, 32'h0, value32);
     if (value32 !== IDCODE) fail($sformatf("IDCODE %h after Test-Logic-Reset by TMS", value32));
 
+    // MBIST_GO left without a DR scan
+    // The last bit shifted under BYPASS is a one. Selecting MBIST_GO and then another
+    // instruction passes no Update-DR of MBIST_GO, so no run may start.
+    u_jtag.instruction(IR_BYPASS);
+    u_jtag.scan_dr(1, 32'h1, value32);
+    u_jtag.instruction(IR_MBIST_GO);
+    u_jtag.instruction(IR_IDCODE);
+    u_jtag.instruction(IR_MBIST_RES);
+    mbist_result(result);
+    if (result[0]) fail($sformatf("MBIST_RES %h without an Update-DR of MBIST_GO", result));
+    u_ring.check_read(STATUS, 16'h0000, 16'h0002);
+
     // FIRST RUN, MID-PASS
     multipath_scene(12);
     configure_search(0, 64, 1, 0, 0, 1, 24000);
@@ -974,6 +988,40 @@ module nanay_srch_tb;
     u_jtag.stop_clock();
   endtask
 
+  // A window of 640 hypotheses in 80 bins of eight, with its strongest paths beyond h = 511.
+  task automatic test_longwindow();
+    int delays [6] = '{521, 545, 569, 590, 613, 635};
+    power_up();
+    u_source.paths = 0;
+    for (int p = 0; p < 6; p++) u_source.set_path(p, delays[p], 14 - p, 4 + p, p - 9, 11 - p);
+    u_source.set_path(6, 37, 6, -5, 4, 7);
+    u_source.set_path(7, 301, -5, 6, 7, 3);
+    u_source.noise = 3;
+    configure_search(0, 640, 1, 0, 2, 3, 1);
+    configure_fingers(2, 4, 4);
+    load_finger(0, 4 * delays[0] + 3, 0, 4 * delays[0] + 2);
+    load_finger(1, 4 * delays[3] + 1, 0, 4 * delays[3] + 2);
+    set_ctrl(1, 1, 0);
+    start_stream(1);
+    wait_halves(2);
+    wait_lists(3, 40000);
+
+    // BASE HALF AHEAD
+    // The base state is given for a half that is still to come. No hypothesis may be
+    // measured before that half, and the window runs once it is readable. The fingers
+    // must be served in every half meanwhile.
+    search_pause(5000);
+    search_base_half = (u_ref.half_written() + 3) | 16;
+    configure_search(0, 192, 1, 0, 2, 1, 1);
+    set_ctrl(1, 1, 0);
+    wait_lists(2, 1100 * (search_base_half - u_ref.half_written() + 6));
+    if (u_ref.halves <= search_base_half) fail($sformatf("list before base half %0d completed", search_base_half));
+    search_base_half = 0;
+    u_source.running = 0;
+    cycles(3000);
+    u_ref.finger_final(finger_target, 2);
+  endtask
+
   // SEQUENCE
   initial begin
     int bad;
@@ -991,6 +1039,7 @@ module nanay_srch_tb;
       "walsh": test_walsh();
       "lanes": test_lanes();
       "mbistsearch": test_mbistsearch();
+      "longwindow": test_longwindow();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (bad != 0) errors++;

@@ -21,7 +21,7 @@ module srch_reference (
   localparam int HIST = 16;                 // halves kept
   localparam int MAXH = 200;                // halves per session
   localparam int MAXS = 64;                 // slots per session
-  localparam int MAX_COUNT = 256;           // hypotheses per window
+  localparam int MAX_COUNT = 1024;          // hypotheses per window
   localparam int EPOCHS = 8;
   localparam int FINGERS = 12;
   localparam int PENDING = 512;
