@@ -25,16 +25,16 @@ sign-off runs of this state, made from a clean worktree of commit a47e10c.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | met in every mode at both levels (slice +0.350 ns in signoff-02) | signoff-03, signoff-top-02, a47e10c |
-| hold at fast_1p32V_m40C | 0.05 ns uncertainty | met in every mode at both levels | signoff-03, signoff-top-02, a47e10c |
+| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | met in every mode at both levels; slice +0.293 ns, flat across both +0.293 ns | signoff-03, signoff-top-02, a47e10c |
+| hold at fast_1p32V_m40C | 0.05 ns uncertainty | met in every mode at both levels; slice +0.055 ns, flat +0.041 ns | signoff-03, signoff-top-02, a47e10c |
 | dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | bench, signoff-top-02, a47e10c |
 | grant to lane, port flops included | 4 cycles | 2 (inner slices), 3 (outer) by construction | `doc/plan.rst` |
 | slice size | 17,000 cells planned, 51,000 accepted | 42,710 cells at LANES = 24 | synth-02a, 09b1f74 |
 | top size | 14,000 cells planned, 42,000 accepted | 31,257 cells | pnr-04, 4bf5894 |
 | slice utilization | 52% to start | 51.9% at the floorplan, 57% routed | pnr-03, b369252 |
 | outline | 5:1, channels at most 30 um | 7,088.80 x 1,417.50 um (5.00:1), channels 20.16 um | pnr-04, 4bf5894 |
-| static IR drop, slice share at 1 x power | 0.9% | 0.51% (signoff-02); 0.38% by the own script after grid-01 | signoff-02, grid-01 |
-| static IR drop, top share at 1 x power | 0.7% | 0.20% VDD, 0.17% VSS by the own script | grid-01, b369252 |
+| static IR drop, slice share at 1 x power | 0.9% | 0.39% (4.7 mV) at 35.1 mW | signoff-03, a47e10c |
+| static IR drop, top share at 1 x power | 0.7% | 0.17% on VDD and on VSS (2.0 mV) | signoff-top-02, a47e10c |
 | static IR drop, both levels at 1.25 x | 2% per rail | 0.73% VDD, 0.69% VSS | grid-01, b369252 |
 | current density at 1.25 x | 70% of the LEF DC limit | 68.7% slice (Metal1 beside the tap), 30.8% top | grid-01, b369252 |
 | router markers, antennas | none | 0 and 0 at both levels | pnr-04, 4bf5894 |
@@ -42,27 +42,35 @@ sign-off runs of this state, made from a clean worktree of commit a47e10c.
 
 ## Status
 
+The slice `srch_slice` is signed off: SIGNOFF PASS in run signoff-03 at commit
+a47e10c. The top `nanay_srch` is not signed off yet.
+
 Closed:
 
-* RTL (frozen, below), reference model and testbench: the nine runs of the
-  testbench pass on the RTL, with 100% line and branch coverage at the top.
-* Both levels synthesize, place, route and stream to GDS from a clean
-  checkout, with no router marker and no antenna violation; `make handoff`
-  collects the views for the chip.
-* Slice sign-off passed slack, clocks, constraints, crossings, routing, DRC,
-  LVS, equivalence, the RTL check, power, IR and mutants in signoff-02 and
-  signoff-03; the top passed slack, clocks, crossings, equivalence, routing,
-  electrical and the bench in signoff-top-02.
+* Slice sign-off, every check, with static IR drop of 0.39% against its 0.9%
+  share and 90% of mutants caught (signoff-03).
+* At the top, in signoff-top-02: slack in every mode and corner, clocks,
+  constraints and exceptions, crossings, equivalence, the RTL check,
+  routing, electrical rules, power, static IR drop on both nets against the
+  top's 0.7% share, the bench, coverage and gate simulation from every start.
+* Own checks on the final layouts: flat timing across both levels (setup
+  +0.293 ns, hold +0.041 ns; grant, broadcast and result paths positive),
+  scan shift through all thirteen chains, the net under each of the ten tap
+  landings, floorplan and scan targets, the four-state reset run.
+* Both levels build from a clean checkout to GDS with no router marker or
+  antenna violation, and `make handoff` collects the views for the chip.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure and reason):
 
-* See `signoff/pending` and `runs/signoff-03.rst` for the final runs'
-  remaining items. The top's mutants stand at 25 of 30 and 11 of 20 control
-  mutants caught, below the bars of 26 and 14.
+* Top mutants in control logic: 12 of 20 caught, the bar is 14 (all
+  mutants: 28 of 30, passing).
+* Top DRC did not finish within the session, and the top's LVS read the
+  slice's verdict before the slice's run had ended, so the top's `levels`
+  check is open too.
 * The slice is 2.5 times its planned cells at the smallest allowed LANES.
-* Per-tap VSS currents at the top cannot be read from the solver's output
-  by `scripts/ir_per_tap.py` (VDD is read); the top's VSS drop per tap rests
-  on the sign-off IR check alone.
+* The air-rate pass rate of the review's case S4 is measured outside the
+  repository only, and per-tap VSS currents at the top are not readable by
+  `scripts/ir_per_tap.py`.
 
 RTL freeze: declared at commit a47e10c. Later RTL changes need a reason from
 a report, a review or a failing test.
