@@ -67,8 +67,8 @@ First review
        bay's centre strap at x = (2k+1)W/10, VSS one strap pitch east.
      - The flow's tap list (ten coordinates), the net under each tap read
        back from the top DEF, then the grid and LVS checks at the top.
-     - tap nets pass (``scripts/check_taps.py``, pnr-03), grid passes
-       (signoff-top-01); top LVS in the final run
+     - passes: tap nets (``scripts/check_taps.py``, pnr-04), grid and IR
+       (signoff-top-02), LVS at the top (signoff-top-lvs)
    * - R5
      - The 64x64 and 256x32 SRAMs side by side need 1,201 um against a bay of
        about 1,170 um, and block Metal1 to Metal4 along the port edge.

@@ -142,3 +142,25 @@ lines, the cause and the fix.
      - 0
      - 978,495
      - ``signoff-03.rst``
+   * - signoff-top-02
+     - a47e10c
+     - top
+     - sign-off, DRC unfinished; lvs, mutants open
+     - pass
+     - 0
+     - pass
+     - --
+     - 0
+     - --
+     - ``signoff-03.rst``
+   * - signoff-top-lvs
+     - a47e10c
+     - top
+     - lvs and levels after the slice's PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``signoff-03.rst``

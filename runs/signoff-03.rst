@@ -43,6 +43,38 @@ MBIST-during-search runs.
 Top
 ---
 
-Run ``signoff-top-02`` shares the commit. See the table in
-``runs/README.rst`` for its verdict and ``signoff/pending`` for what it
-leaves open.
+Run ``signoff-top-02`` shares the commit and ran beside the slice's run, at
+seven cores:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   ERROR lvs          error inside/srch_slice: nothing shows that this macro is clean
+   FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+                      fail control: 60 % (at least 70), 12 of 20 caught
+
+=============================  =============================
+figure                         value
+=============================  =============================
+static IR drop                 0.17% on VDD and VSS (2.0 mV), limit 0.7%
+=============================  =============================
+
+* ``lvs``: the top reads the slice's own DRC and LVS verdict from the
+  slice's sign-off run, which was still running. Run ``signoff-top-lvs``,
+  made after the slice's PASS on the same GDS and RTL, gives
+  ``PASS lvs 13 of 13`` and ``PASS levels 1 of 1``. ``make signoff`` runs
+  the slice first, so the two runs no longer overlap.
+* ``mutants``: with the bench of commit ``25737bb`` (the longwindow run and
+  the TAP checks), a mutants run of the top catches 28 of 30 (bar 26) and
+  12 of 20 control mutants (bar 14). The control survivors are listed in
+  ``signoff/pending``.
+* ``drc``: the tiled DRC deck of the 10 mm2 top was still running when the
+  session closed, after more than 60 minutes on a machine shared with the
+  slice's run and a mutants run. It is the top's next run.

@@ -64,9 +64,10 @@ Open (each stands in `signoff/pending` with its figure and reason):
 
 * Top mutants in control logic: 12 of 20 caught, the bar is 14 (all
   mutants: 28 of 30, passing).
-* Top DRC did not finish within the session, and the top's LVS read the
-  slice's verdict before the slice's run had ended, so the top's `levels`
-  check is open too.
+* Top DRC did not finish within the session. The top's LVS, which read
+  the slice's verdict while the slice's run was still going, passes with
+  the `levels` check in a run made after the slice's PASS
+  (signoff-top-lvs).
 * The slice is 2.5 times its planned cells at the smallest allowed LANES.
 * The air-rate pass rate of the review's case S4 is measured outside the
   repository only, and per-tap VSS currents at the top are not readable by
