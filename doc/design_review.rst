@@ -182,7 +182,15 @@ Second review
        swapped before the pass's first read, the pass is planned again for
        the new half (the R1 fix).
      - ``airrate``: the cycles between passes stay near the pass length.
-     - open: the rate was measured by a unit bench of the arbiter outside the repository, not by a committed run
+       The unit bench ``tb_grant_arbiter_rate`` (``make unit``) runs the
+       sample buffer and the arbiter at a beat per cycle and at the air rate,
+       with swaps landing inside plans, and fails on a mean below 4 x LANES
+       hypotheses per 640 cycles or on passes more than 640 cycles apart.
+     - passes: 151 hypotheses per 640 cycles at the air rate, 116 at a beat
+       per cycle, passes at most 388 and 465 cycles apart. The worst single
+       stretch of 640 cycles holds 79, where a window's short last pass
+       meets a swap. No withdrawing grant occurs in this bench (every finger
+       is 1x)
    * - S5
      - A two-entry skid buffer on the DRC link keeps slot 1's report while
        ``drc_ready`` is low, so the MAC gets a report four slots old.

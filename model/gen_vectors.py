@@ -77,31 +77,39 @@ def finger_grants(first_lane, mode, base, position, finger, walsh=0, walsh_cnt=0
 
 def slice_passes(pick, slice_id):
     lanes = m_lanes()
+    if lanes < 24 or lanes % 4:
+        raise SystemExit("slice passes need LANES of 24 or more, in fours, not %d" % lanes)
     first = slice_id * lanes
     passes = []
 
-    # pass 0: pilot at 37 half-chips, every lane kind
+    # pass 0: pilot at 37 half-chips, every lane kind, the last lane idle
+    # Two search lanes are granted again at the end, one withdrawn and one with another hypothesis.
     base = (0x2A5C, 0x1F00)
     samples = m.pilot_half(*base, 4 * 37, amplitudes=(100, 100), sigma=3.0, seed=11)
+    searches = lanes - 16
     grants = []
-    for index in range(16):
-        h = 30 + index
+    for index in range(searches):
+        h = 37 - searches // 2 + index
         states = m.hypothesis_states(*base, 0, h)
         grants.append(lane_grant(first + index, m.MODE_SEARCH, states, 0, 0, h & 1, 0,
                                  m.search_tag(h, 0), index % 3))
-    grants += finger_grants(first + 16, m.MODE_FINGER, base, 4 * 37 + 1, 5)
-    grants += finger_grants(first + 20, m.MODE_EVDO_FINGER, base, 4 * 36 + 3, 9)
+    grants += finger_grants(first + searches, m.MODE_FINGER, base, 4 * 37 + 1, 5)
+    grants += finger_grants(first + searches + 4, m.MODE_EVDO_FINGER, base, 4 * 36 + 3, 9)
     for index in range(4):
         h = 36 + index
         states = m.hypothesis_states(*base, 0, h)
-        grants.append(lane_grant(first + 24 + index, m.MODE_EVDO_SEARCH, states, 0, 0, h & 1, 0,
+        grants.append(lane_grant(first + searches + 8 + index, m.MODE_EVDO_SEARCH, states, 0, 0, h & 1, 0,
                                  m.search_tag(h, 1), index))
     for index, (segment, walsh, count) in enumerate(((1, 0, 0), (3, 0, 17), (1, 9, 60))):
         h = 37
         states = m.hypothesis_states(*base, 0, h)
-        grants.append(lane_grant(first + 28 + index, m.MODE_SEARCH, states, walsh, count, h & 1, segment,
+        grants.append(lane_grant(first + searches + 12 + index, m.MODE_SEARCH, states, walsh, count, h & 1, segment,
                                  m.search_tag(h + 100 * index, 0), 0))
-    passes.append(dict(samples=samples, grants=grants, foreign=[m.grant_word((first + lanes) % 256, 0, 1, 1, 0, 0, 0, 0, 7, 0)]))
+    late = [m.grant_word(first + 1, m.MODE_SEARCH, 0x1234, 0x4321, 0, 0, 0, 3, m.search_tag(4000, 0), 0)]
+    states = m.hypothesis_states(*base, 0, 37)
+    late.append(lane_grant(first + 2, m.MODE_SEARCH, states, 0, 0, 1, 1, m.search_tag(437, 0), 2))
+    passes.append(dict(samples=samples, grants=grants, late=late,
+                       foreign=[m.grant_word((first + lanes) % 256, 0, 1, 1, 0, 0, 0, 0, 7, 0)]))
 
     # pass 1: amplitude 127 with a turned antenna, grants sent during pass 0
     base = (0x0BEE, 0x5A5A)
@@ -145,7 +153,7 @@ def slice_passes(pick, slice_id):
     for index in range(6):
         h = 158 + index
         states = m.hypothesis_states(*base, 0, h)
-        grants.append(lane_grant(first + 20 + index, m.MODE_SEARCH, states, 0, 0, h & 1, 0,
+        grants.append(lane_grant(first + 16 + index, m.MODE_SEARCH, states, 0, 0, h & 1, 0,
                                  m.search_tag(h, 1), 1))
     passes.append(dict(samples=samples, grants=pick.shuffle(grants), foreign=[], overlap=True))
 
@@ -163,15 +171,15 @@ def slice_passes(pick, slice_id):
     lines = ["S %d" % slice_id]
     for number, entry in enumerate(passes):
         lines.append("P %d" % int(entry.get("overlap", False)))
-        for grant in entry["grants"] + entry["foreign"]:
+        granted = entry["grants"] + entry.get("late", [])
+        for grant in granted + entry["foreign"]:
             lines.append("G %019x" % grant)
         for word in m.broadcast_words(entry["samples"]):
             lines.append("W %032x" % word)
         for word in entry.get("outer", []):
             lines.append("I %015x" % word)
-        for grant in entry["grants"]:
-            for result in m.lane_results(entry["samples"], grant):
-                lines.append("R %015x" % result)
+        for result in m.pass_results(entry["samples"], granted):
+            lines.append("R %015x" % result)
         for word in entry.get("outer", []):
             lines.append("R %015x" % word)
     lines.append("E")
@@ -207,11 +215,12 @@ def peak_windows(pick):
         ties[h] = 7_000_000
     window(0xFFF0, 128, 2, 3000, ties)
     window(0x0200, 96, 1, 0xF000, [energy_draw(pick, 0.5) for _ in range(96)])
-    window(0x0040, 512, 1, 1, [energy_draw(pick, 0.1) for _ in range(512)], order="random")
+    window(0x0040, 512, 2, 1, [energy_draw(pick, 0.1) for _ in range(512)], order="random")
     window(0x0ABC, 8, 3, 1, [123456] * 8)
     window(0x0000, 32, 0, 0, [h % 2 for h in range(32)])
-    window(0x1000, 2048, 3, 4000, [energy_draw(pick, 0.05) for _ in range(2048)])
+    window(0x1000, 2048, 4, 4000, [energy_draw(pick, 0.05) for _ in range(2048)])
     window(0x2000, 40, 0, 1, [1 << 32 - 1 - h // 3 for h in range(40)])
+    window(0xF800, 4096, 5, 1, [energy_draw(pick, 0.02) for _ in range(4096)], order="random")
 
     lines = []
     for number, entry in enumerate(windows):
@@ -264,10 +273,11 @@ def finger_updates(pick):
     lines = []
     config = (2, 6, 4)
 
-    def load(finger, position, evdo):
+    def load(finger, position, evdo, enable=True):
         fingers[finger] = m.FingerState(position, evdo)
-        lines.append("L %x 1 %d 0 %05x %04x %04x %04x" % (finger, int(evdo), position, 0x1111 * finger & 0x7FFF,
-                                                         0x0F0F ^ finger, finger))
+        lines.append("L %x %d %d %x %05x %04x %04x %04x" % (finger, int(enable), int(evdo), 7 * finger + 3 & 0x3F,
+                                                           position, 0x1111 * finger & 0x7FFF, 0x0F0F ^ finger,
+                                                           finger))
 
     def update(finger, sums):
         state = fingers[finger]
@@ -305,6 +315,9 @@ def finger_updates(pick):
         sums = [[tuple((pick.below(2) * 65535 - 32768) if extreme else pick.below(65536) - 32768 for _ in range(2))
                  for _ in range(2)] for _ in range(4)]
         update(finger, sums)
+
+    # a finger loaded disabled
+    load(11, 4 * 90, False, enable=False)
     lines.append("E")
     return lines
 

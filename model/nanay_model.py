@@ -22,6 +22,7 @@ U32_MAX = (1 << 32) - 1
 EL_MAX = (1 << 23) - 1
 EL_MIN = -(1 << 23)
 POSITION_MASK = (1 << 18) - 1
+MAX_BINS = 128
 
 
 # BIT HELPERS
@@ -320,6 +321,17 @@ def lane_results(samples, grant):
     ]
 
 
+def pass_results(samples, grants):
+    """Result words of a pass. A later grant for a lane replaces an earlier one, and segment 3 leaves it idle."""
+    final = {}
+    for grant in grants:
+        final[grant_fields(grant)["lane"]] = grant
+    results = []
+    for grant in final.values():
+        results += lane_results(samples, grant)
+    return results
+
+
 # ENERGY COMPRESSION
 def compress(energy):
     energy = min(max(energy, 0), U32_MAX)
@@ -348,10 +360,12 @@ def peak_list(results, start, bin_shift, bin_thr):
     threshold = max(bin_thr, 1)
     bins = {}
     for h, energy in results:
+        index = h >> bin_shift
+        if index >= MAX_BINS:
+            raise ValueError("hypothesis %d falls in bin %d, beyond the %d bins of a window" % (h, index, MAX_BINS))
         c = compress(energy)
         if c < threshold:
             continue
-        index = h >> bin_shift
         if index not in bins or _better((c, h), bins[index]):
             bins[index] = (c, h)
     best = sorted(bins.values(), key=lambda entry: (-entry[0], entry[1]))[:16]

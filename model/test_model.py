@@ -156,6 +156,31 @@ def test_sorter():
     check("list falls", [m.peak_fields(w)["delay"] for w in words], list(range(39, 23, -1)))
     check("delay wraps", m.peak_fields(m.peak_list([(4, 9999)], 0xFFFE, 0, 1)[0])["delay"], 2)
 
+    # a window holds at most 128 bins
+    check("128 bins fit", len(m.peak_list([(h, 5000) for h in range(512)], 0, 2, 1)), 16)
+    try:
+        m.peak_list([(h, 5000) for h in range(514)], 0, 2, 1)
+        refused = False
+    except ValueError:
+        refused = True
+    check("bin 128 refused", refused, True)
+
+
+# GRANTS OF A PASS
+def test_grants():
+    base_i, base_q = 0x2A5C, 0x1F00
+    samples = m.pilot_half(base_i, base_q, 4 * 37, amplitudes=(100, 100))
+    pn_i, pn_q = m.hypothesis_states(base_i, base_q, 0, 37)
+
+    def grant(lane, segment, tag):
+        return m.grant_word(lane, m.MODE_SEARCH, pn_i, pn_q, 0, 0, 1, segment, tag, 1)
+
+    results = m.pass_results(samples, [grant(3, 0, 1), grant(4, 0, 2), grant(3, 1, 5), grant(4, 3, 0)])
+    fields = [m.result_fields(word) for word in results]
+    check("later grant replaces the earlier one", [(f["lane"], f["tag"]) for f in fields], [(3, 5)])
+    check("replacing grant's segment used", fields[0]["value"], 2 * (2 * 25600 ** 2 >> 1))
+    check("withdraw alone returns nothing", m.pass_results(samples, [grant(7, 3, 9)]), [])
+
 
 # FINGER AND DRC
 def test_finger():
@@ -225,6 +250,7 @@ def main():
     test_dump()
     test_clean_pilot(args.inject_fault)
     test_sorter()
+    test_grants()
     test_finger()
 
     print("MODEL FAIL" if failures else "MODEL PASS", f"({failures} failed)")

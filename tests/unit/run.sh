@@ -3,7 +3,7 @@
 set -u
 
 # With --self-check every bench runs on vectors holding one wrong expected value, and the run
-# passes only if each bench reports it.
+# passes only if each bench reports it. The rate bench runs on a bad case of its own instead.
 self_check=0
 if [ "${1:-}" = "--self-check" ]; then
   self_check=1
@@ -82,14 +82,7 @@ for entry in "${benches[@]}"; do
     continue
   fi
 
-  # The finger datapath stops on its own assertion when two result groups touch, so the
-  # self-check spaces them to reach the comparison it is meant to show.
-  extra=""
-  if [ $self_check = 1 ] && [ $bench = tb_finger_datapath ]; then
-    extra=+spaced
-  fi
-
-  timeout 900 "$dir/tb" +cases="$cases" +verilator+seed+$seed $extra > "$build/$bench.log" 2>&1
+  timeout 900 "$dir/tb" +cases="$cases" +verilator+seed+$seed > "$build/$bench.log" 2>&1
   status=$?
   verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
   if [ $self_check = 1 ]; then
@@ -105,6 +98,46 @@ for entry in "${benches[@]}"; do
     echo "$verdict"
   fi
 done
+
+# ARBITER PASS RATE
+# The rate bench runs the arbiter behind the sample buffer and needs no vectors. For the
+# self-check it holds passes back before every swap, and both rate checks must report it.
+bench=tb_grant_arbiter_rate
+sources="$rtl/common/sram_wrap_512x64.sv $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/sample_buffer.sv $rtl/top/grant_arbiter.sv"
+dir=$build/$bench
+missing=""
+for file in $common $sources "$root/tests/unit/$bench.sv"; do
+  [ -e "$file" ] || missing="$missing $file"
+done
+rm -rf "$dir"
+if [ -n "$missing" ]; then
+  fail "$bench: missing$missing"
+elif ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+     --top-module $bench -Mdir "$dir" -o tb -j $jobs \
+     $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
+  fail "$bench: build (see $build/$bench.build.log)"
+else
+  extra=""
+  if [ $self_check = 1 ]; then
+    extra=+wait_swap
+  fi
+  timeout 300 "$dir/tb" $extra > "$build/$bench.log" 2>&1
+  status=$?
+  verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
+  if [ $self_check = 1 ]; then
+    if [[ $verdict == "UNIT FAIL"* ]] && grep -q "MISMATCH .*: mean .* below" "$build/$bench.log" \
+       && grep -q "MISMATCH .*air rate: passes .* apart, more than" "$build/$bench.log"; then
+      echo "caught  $bench: $(grep -m1 "air rate: passes" "$build/$bench.log")"
+    else
+      fail "$bench: held passes not reported (${verdict:-no verdict}, see $build/$bench.log)"
+    fi
+  elif [ $status -ne 0 ] || [[ $verdict != "UNIT PASS"* ]]; then
+    fail "$bench: exit $status, ${verdict:-no verdict} (see $build/$bench.log)"
+    grep -m3 -E "MISMATCH|%Error" "$build/$bench.log"
+  else
+    echo "$verdict"
+  fi
+fi
 
 if [ $failures -ne 0 ]; then
   echo "unit tests: $failures failed"

@@ -38,6 +38,11 @@ module tb_finger_datapath;
   logic          finger_valid;
   logic          finger_ready;
   logic [85:0]   finger_data;
+  logic          fq_req = 1'b0;
+  logic [3:0]    fq_finger = '0;
+  logic          bist_mode = 1'b0;
+  logic          bist_req = 1'b0;
+  logic [5:0]    bist_addr = '0;
   logic [63:0]   bist_rdata;
 
   always #5 clk = ~clk;
@@ -47,14 +52,14 @@ module tb_finger_datapath;
     .fng_alpha, .fng_el_shift, .fng_el_thr, .ctrl_fingers (1'b1),
     .fng_load, .fng_load_finger, .fng_load_enable, .fng_load_evdo, .fng_load_walsh, .fng_load_pos,
     .fng_load_pn_i, .fng_load_pn_q, .fng_load_half,
-    .fq_req (1'b0), .fq_finger (4'd0), .fq_ack, .fq_enable, .fq_evdo, .fq_walsh, .fq_pos, .fq_pn_i, .fq_pn_q,
+    .fq_req, .fq_finger, .fq_ack, .fq_enable, .fq_evdo, .fq_walsh, .fq_pos, .fq_pn_i, .fq_pn_q,
     .fq_half,
     .fw_req (1'b0), .fw_finger (4'd0), .fw_pn_i (15'd0), .fw_pn_q (15'd0), .fw_half (16'd0), .fw_ack,
     .upd_done, .upd_finger,
     .fres_valid, .fres_data,
     .drc_upd_valid, .drc_upd_signal, .drc_upd_noise,
     .finger_valid, .finger_ready, .finger_data,
-    .bist_mode (1'b0), .bist_req (1'b0), .bist_we (1'b0), .bist_addr (6'd0), .bist_wdata (64'd0), .bist_rdata
+    .bist_mode, .bist_req, .bist_we (1'b1), .bist_addr, .bist_wdata ({64{1'b1}}), .bist_rdata
   );
 
   // VECTORS
@@ -130,7 +135,7 @@ module tb_finger_datapath;
   int            replaced;
   int            drc_seen;
   logic [11:0]   outstanding;
-  logic [85:0]   report_queue [16][$];
+  logic [86:0]   report_queue [16][$];      // {optional, report}
   logic [67:0]   drc_queue [$];
 
   task automatic fail(input string text);
@@ -151,17 +156,18 @@ module tb_finger_datapath;
   end
 
   // A waiting report may be replaced by a newer one of the same finger, so reports must follow the
-  // model's sequence for that finger, possibly skipping entries.
+  // model's sequence for that finger, possibly skipping entries. A report that may still wait at a
+  // load carries the loaded state, which is queued as an optional entry.
   always @(posedge clk) begin
     if (rst_n && finger_valid && finger_ready) begin
       automatic int f = int'(finger_data[3:0]);
       automatic int hit = -1;
       for (int i = 0; i < report_queue[f].size(); i++) begin
-        if (hit < 0 && report_queue[f][i] === finger_data) hit = i;
+        if (hit < 0 && report_queue[f][i][85:0] === finger_data) hit = i;
       end
       if (hit < 0) begin
         if (report_queue[f].size() == 0) fail($sformatf("report %0d: unexpected %s", reports, describe(finger_data)));
-        else fail($sformatf("report %0d: rtl %s, model %s", reports, describe(finger_data), describe(report_queue[f][0])));
+        else fail($sformatf("report %0d: rtl %s, model %s", reports, describe(finger_data), describe(report_queue[f][0][85:0])));
       end else begin
         replaced += hit;
         repeat (hit + 1) void'(report_queue[f].pop_front());
@@ -208,19 +214,58 @@ module tb_finger_datapath;
     repeat (4) @(negedge clk);
   endtask
 
+  // A finger's reports are all in once only optional entries are left in its queue.
+  function automatic int report_missing(input int f);
+    for (int i = 0; i < report_queue[f].size(); i++) if (!report_queue[f][i][86]) return i;
+    return -1;
+  endfunction
+
   function automatic bit queues_empty();
-    for (int f = 0; f < 16; f++) if (report_queue[f].size() != 0) return 0;
+    for (int f = 0; f < 16; f++) if (report_missing(f) >= 0) return 0;
     return drc_queue.size() == 0;
   endfunction
 
-  // +spaced keeps one idle cycle between result groups and lets every report leave before a load
-  bit spaced = $test$plusargs("spaced");
+  // The arbiter's query holds its request until the acknowledge.
+  task automatic query(input int f);
+    fq_finger = 4'(f);
+    fq_req = 1'b1;
+    for (int c = 0; c < 200 && !fq_ack; c++) @(negedge clk);
+    fq_req = 1'b0;
+    if (!fq_ack) fail($sformatf("query of finger %0d not answered", f));
+    @(negedge clk);
+  endtask
+
+  // STATE SRAM FILL AND SECOND RESET
+  // MBIST leaves the state SRAM holding anything, so every word is set to ones through the BIST port
+  // before a second core reset. No finger may count as enabled until software loads it.
+  task automatic fill_and_reset();
+    bist_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    for (int a = 0; a < 64; a++) begin
+      bist_req = 1'b1;
+      bist_addr = 6'(a);
+      @(negedge clk);
+    end
+    bist_req = 1'b0;
+    bist_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+    for (int f = 0; f < FINGERS; f++) begin
+      query(f);
+      if (fq_pos !== '1) fail($sformatf("finger %0d: state SRAM not filled, position %h", f, fq_pos));
+      if (fq_enable !== 1'b0) fail($sformatf("finger %0d enabled after reset before any load", f));
+    end
+  endtask
 
   initial begin
     outstanding = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
+    fill_and_reset();
 
     for (int s = 0; s < steps; s++) begin
       case (step_kind[s])
@@ -231,18 +276,25 @@ module tb_finger_datapath;
         end
         "L": begin
           wait_idle();
-          if (spaced) while (!queues_empty()) @(negedge clk);
           {fng_load_half, fng_load_pn_q, fng_load_pn_i, fng_load_pos, fng_load_walsh, fng_load_evdo,
-           fng_load_enable, fng_load_finger} = step_args[s][77:0];
+           fng_load_enable, fng_load_finger} = step_args[s][75:0];
+          if (report_missing(int'(fng_load_finger)) >= 0)
+            report_queue[fng_load_finger].push_back({1'b1, 64'd0, fng_load_pos, fng_load_finger});
           fng_load = 1'b1;
           @(negedge clk);
           fng_load = 1'b0;
           repeat (8) @(negedge clk);
+          query(int'(fng_load_finger));
+          if ({fq_enable, fq_evdo, fq_walsh, fq_pos, fq_pn_i, fq_pn_q, fq_half}
+              !== {fng_load_enable, fng_load_evdo, fng_load_walsh, fng_load_pos, fng_load_pn_i, fng_load_pn_q,
+                   fng_load_half})
+            fail($sformatf("finger %0d after its load: enable %b evdo %b walsh %0d position %h pn %h %h half %h",
+                           fng_load_finger, fq_enable, fq_evdo, fq_walsh, fq_pos, fq_pn_i, fq_pn_q, fq_half));
         end
         default: begin
           automatic int f = int'(step_args[s][3:0]);
           while (outstanding[f]) @(negedge clk);
-          report_queue[f].push_back(step_report[s]);
+          report_queue[f].push_back({1'b0, step_report[s]});
           if (step_has_drc[s]) drc_queue.push_back(step_drc[s]);
           outstanding[f] = 1'b1;
           for (int w = 0; w < 8; w++) begin
@@ -252,7 +304,8 @@ module tb_finger_datapath;
             @(negedge clk);
             fres_valid = 1'b0;
           end
-          repeat (int'(spaced) + $urandom_range(0, 2)) @(negedge clk);
+          // The result merge leaves two idle cycles after each group.
+          repeat (2 + $urandom_range(0, 2)) @(negedge clk);
         end
       endcase
     end
@@ -265,7 +318,8 @@ module tb_finger_datapath;
 
     if (outstanding != '0) fail($sformatf("updates never done: %b", outstanding));
     for (int f = 0; f < 16; f++) begin
-      if (report_queue[f].size() != 0) fail($sformatf("finger %0d: last report missing, model %s", f, describe(report_queue[f][$])));
+      if (report_missing(f) >= 0)
+        fail($sformatf("finger %0d: report missing, model %s", f, describe(report_queue[f][report_missing(f)][85:0])));
     end
     if (drc_queue.size() != 0) fail($sformatf("%0d DRC inputs missing", drc_queue.size()));
     if (steps == 0 || reports == 0) fail("no vectors or no reports");

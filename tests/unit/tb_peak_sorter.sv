@@ -2,7 +2,7 @@
 module tb_peak_sorter;
 
   localparam int MAX_WINDOWS = 16;
-  localparam int MAX_RESULTS = 4096;
+  localparam int MAX_RESULTS = 8192;
   localparam int MAX_PEAKS = 256;
 
   logic          clk = 1'b0;
@@ -48,7 +48,8 @@ module tb_peak_sorter;
   int            window_taken [MAX_WINDOWS];
   int            link_count [2];
   logic [57:0]   link_data [2][MAX_RESULTS];
-  int            link_window [2][MAX_RESULTS];
+  int            link_next [2][MAX_WINDOWS];    // next result of each window on each link
+  int            link_stop [2][MAX_WINDOWS];
   int            peak_count;
   logic [36:0]   peak_word [MAX_PEAKS];
   int            peak_window [MAX_PEAKS];
@@ -81,13 +82,17 @@ module tb_peak_sorter;
           window_count[windows] = count;
           window_shift[windows] = shift;
           window_thr[windows] = thr;
+          for (int l = 0; l < 2; l++) begin
+            link_next[l][windows] = link_count[l];
+            link_stop[l][windows] = link_count[l];
+          end
           windows++;
         end
         "R": begin
           void'($sscanf(line, "R %d %h", link, data));
           link_data[link][link_count[link]] = data;
-          link_window[link][link_count[link]] = windows - 1;
           link_count[link]++;
+          link_stop[link][windows - 1] = link_count[link];
           window_results[windows - 1]++;
         end
         "L": begin
@@ -103,7 +108,7 @@ module tb_peak_sorter;
   end
 
   // WINDOW OPENING
-  // Window n opens after the list of window n-2 has left and every result of window n-1 was taken.
+  // Window n opens once the list of window n-2 has left, while results of window n-1 may still come.
   int lists_done;
   int opened;
 
@@ -113,8 +118,7 @@ module tb_peak_sorter;
       opened <= 0;
     end else begin
       win_open <= 1'b0;
-      if (!win_open && opened < windows && lists_done >= opened - 1
-          && (opened == 0 || window_taken[opened - 1] == window_results[opened - 1])) begin
+      if (!win_open && opened < windows && lists_done >= opened - 1) begin
         win_open <= 1'b1;
         win_parity <= window_parity[opened];
         win_start <= window_start[opened];
@@ -127,34 +131,47 @@ module tb_peak_sorter;
   end
 
   // RESULT LINKS
-  int pointer [2];
+  // Each link mixes the results of the open windows at random.
+  int sent_window [2];
+  int mixed;                                    // results sent while the previous window had some left
+
+  function automatic bit results_left(input int w);
+    return link_next[0][w] < link_stop[0][w] || link_next[1][w] < link_stop[1][w];
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
       srt_w_valid <= 1'b0;
       srt_e_valid <= 1'b0;
-      pointer[0] <= 0;
-      pointer[1] <= 0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        automatic int p = pointer[l];
         automatic logic valid = (l == 0) ? srt_w_valid : srt_e_valid;
         automatic logic ready = (l == 0) ? srt_w_ready : srt_e_ready;
-        if (valid && ready) begin
-          window_taken[link_window[l][p]]++;
-          p++;
-        end
+        automatic int pick = -1;
+        automatic int choices = 0;
+        automatic logic next;
+        if (valid && ready) window_taken[sent_window[l]]++;
         if (!valid || ready) begin
-          automatic logic next = p < link_count[l] && link_window[l][p] < opened && $urandom_range(0, 99) < 80;
+          for (int w = 0; w < windows; w++) begin
+            if (w < opened && link_next[l][w] < link_stop[l][w]) begin
+              choices++;
+              if ($urandom_range(1, choices) == 1) pick = w;
+            end
+          end
+          next = pick >= 0 && $urandom_range(0, 99) < 80;
+          if (next) begin
+            sent_window[l] = pick;
+            if (pick > 0 && results_left(pick - 1)) mixed++;
+          end
           if (l == 0) begin
             srt_w_valid <= next;
-            if (next) srt_w_data <= link_data[l][p];
+            if (next) srt_w_data <= link_data[l][link_next[l][pick]];
           end else begin
             srt_e_valid <= next;
-            if (next) srt_e_data <= link_data[l][p];
+            if (next) srt_e_data <= link_data[l][link_next[l][pick]];
           end
+          if (next) link_next[l][pick]++;
         end
-        pointer[l] <= p;
       end
     end
   end
@@ -185,6 +202,9 @@ module tb_peak_sorter;
       end
 
       if (peak_valid && peak_ready) begin
+        if (taken < peak_count && window_taken[peak_window[taken]] != window_results[peak_window[taken]])
+          fail($sformatf("window %0d entry %0d sent after %0d of its %0d results", peak_window[taken], taken,
+                         window_taken[peak_window[taken]], window_results[peak_window[taken]]));
         if (taken >= peak_count) begin
           fail($sformatf("extra peak entry %h", peak_data));
         end else if (peak_data !== peak_word[taken]) begin
@@ -214,7 +234,8 @@ module tb_peak_sorter;
     repeat (50) @(posedge clk);
     if (lists_done != windows) fail($sformatf("timeout: %0d of %0d lists done, %0d of %0d entries", lists_done, windows, taken, peak_count));
     if (taken != peak_count) fail($sformatf("%0d entries taken, model has %0d", taken, peak_count));
-    if (errors == 0) $display("UNIT PASS tb_peak_sorter: %0d windows, %0d entries", windows, taken);
+    if (mixed == 0) fail("no window's results mixed with those of the window before");
+    if (errors == 0) $display("UNIT PASS tb_peak_sorter: %0d windows, %0d entries, %0d results mixed with the window before", windows, taken, mixed);
     else $display("UNIT FAIL tb_peak_sorter: %0d errors", errors);
     $finish;
   end
