@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test model-test unit handoff signoff own-checks equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test test-function test-slice test-top model-test unit handoff signoff own-checks equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -151,13 +151,22 @@ SIGNOFF = signoff run -j $(NUM_THREADS)
 # The top's mutants and coverage draw from every module, the slice's included.
 CI_FUNCTION = lock,design,bench
 
+# The three groups share no file, so that `make -j3 test` runs them side by side.
 test: model-test
+	$(MAKE) test-function test-slice test-top
+
+test-function:
 	$(SIGNOFF) signoff/nanay_srch.toml --only $(CI_FUNCTION),coverage,mutants --out $(CI)/nanay_srch_function
 	$(SIGNOFF) signoff/srch_slice.toml --only $(CI_FUNCTION) --out $(CI)/srch_slice_function
+	tests/unit/run.sh $(CI)/unit
+
+test-slice:
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	python3 scripts/check_floorplan.py --build $(BUILD) srch_slice
 	$(SIGNOFF) signoff/srch_slice.toml --early $(BUILD)/srch_slice/place.def --out $(CI)/srch_slice_early
+
+test-top:
 	$(MAKE) synth-top
 	$(SIGNOFF) signoff/nanay_srch.toml --early $(BUILD)/nanay_srch/synth.v --out $(CI)/nanay_srch_early
 

@@ -80,12 +80,14 @@ a report, a review or a failing test.
 
 The test command, which `.ci/run` calls:
 
-    make test
+    make -j3 test
 
-It runs the model's self-test, the testbench on the RTL through the sign-off
-command (lock, design and bench at both levels), the slice's flow through
-placement, the equivalence check of its placed netlist, the floorplan check,
-and the early sign-off checks of both levels.
+It runs the model's self-test, then three groups side by side: the
+testbench on the RTL through the sign-off command (lock, design and bench
+at both levels, coverage and mutants at the top) with the unit benches;
+the slice's flow through placement, the equivalence check of its placed
+netlist, the floorplan check and the slice's early sign-off checks; and the
+top's synthesis with its early checks.
 
 Other targets:
 
