@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test test-function test-slice test-top model-test unit handoff signoff own-checks equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff own-checks equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -151,12 +151,15 @@ SIGNOFF = signoff run -j $(NUM_THREADS)
 # The top's mutants and coverage draw from every module, the slice's included.
 CI_FUNCTION = lock,design,bench
 
-# The three groups share no file, so that `make -j3 test` runs them side by side.
+# The four groups share no file, so that `make -j4 test` runs them side by side. Mutants are
+# left to the sign-off run, where they take about 25 minutes of the top's run.
 test: model-test
-	$(MAKE) test-function test-slice test-top
+	$(MAKE) test-function test-slice-function test-slice test-top
 
 test-function:
-	$(SIGNOFF) signoff/nanay_srch.toml --only $(CI_FUNCTION),coverage,mutants --out $(CI)/nanay_srch_function
+	$(SIGNOFF) signoff/nanay_srch.toml --only $(CI_FUNCTION),coverage --out $(CI)/nanay_srch_function
+
+test-slice-function:
 	$(SIGNOFF) signoff/srch_slice.toml --only $(CI_FUNCTION) --out $(CI)/srch_slice_function
 	tests/unit/run.sh $(CI)/unit
 

@@ -12,6 +12,7 @@ fi
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-/var/cache/nanay/unit}
+mkdir -p "$build" && build=$(cd "$build" && pwd) || { echo "UNIT FAIL cannot make $build"; exit 1; }
 seed=${SEED:-1}
 jobs=${JOBS:-4}
 rtl=$root/rtl

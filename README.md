@@ -80,14 +80,15 @@ a report, a review or a failing test.
 
 The test command, which `.ci/run` calls:
 
-    make -j3 test
+    make -j4 test
 
-It runs the model's self-test, then three groups side by side: the
-testbench on the RTL through the sign-off command (lock, design and bench
-at both levels, coverage and mutants at the top) with the unit benches;
-the slice's flow through placement, the equivalence check of its placed
-netlist, the floorplan check and the slice's early sign-off checks; and the
-top's synthesis with its early checks.
+It runs the model's self-test, then four groups side by side: the testbench
+on the RTL through the sign-off command at the top (lock, design, bench,
+coverage); the same at the slice with the unit benches; the slice's flow
+through placement, the equivalence check of its placed netlist, the
+floorplan check and the slice's early sign-off checks; and the top's
+synthesis with its early checks. Mutants are left to the full sign-off run
+(`make signoff`), where the top's take about 25 minutes.
 
 Other targets:
 
