@@ -86,7 +86,8 @@
       "+test=walsh",
       "+test=lanes",
       "+test=mbistsearch",
-      "+test=longwindow"
+      "+test=longwindow",
+      "+test=replan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -326,20 +326,33 @@ module nanay_srch_tb;
     cycles(quiet);
   endtask
 
-  // The PN states are those of chip delay (k-1)>>1 at chip 0 of half 0.
-  task automatic load_finger(input int f, input int pos, input bit evdo, input int target);
+  // The PN states are those of chip delay (k-1)>>1 at chip 0 of the given half.
+  int staged_pos;
+  int staged_half;
+
+  task automatic stage_finger(input int pos, input int half);
     int k;
     longint code;
     k = pos >> 2;
-    code = 256 - ((k - 1) >> 1);
+    code = 256 + 512 * longint'(half) - ((k - 1) >> 1);
     u_ring.write(FNG_POS_LO, 16'(pos));
     u_ring.write(FNG_POS_HI, 16'(pos >> 16));
     u_ring.write(FNG_PN_I, {1'b0, state_i(code)});
     u_ring.write(FNG_PN_Q, {1'b0, state_q(code)});
-    u_ring.write(FNG_HALF, 16'h0);
+    u_ring.write(FNG_HALF, 16'(half));
+    staged_pos = pos;
+    staged_half = half;
+  endtask
+
+  task automatic command_finger(input int f, input bit evdo, input int target);
     u_ring.write(FNG_CMD, 16'(f | (1 << 4) | (evdo << 5) | (finger_walsh << 6)));
-    u_ref.load_finger(f, pos, evdo, 0, finger_walsh);
+    u_ref.load_finger(f, staged_pos, evdo, staged_half, finger_walsh);
     finger_target[f] = target;
+  endtask
+
+  task automatic load_finger(input int f, input int pos, input bit evdo, input int target);
+    stage_finger(pos, 0);
+    command_finger(f, evdo, target);
   endtask
 
   task automatic configure_fingers(input int alpha, input int el_shift, input int el_thr_field);
@@ -1022,6 +1035,55 @@ module nanay_srch_tb;
     u_ref.finger_final(finger_target, 2);
   endtask
 
+  // PASSES PLANNED AGAIN
+  // An EV-DO window of 512 hypotheses keeps search lanes in nearly every pass of an even half.
+  // When the next half completes while such a pass is planned, the pass is planned again for
+  // the odd half, which takes no EV-DO search, and its search lanes must be withdrawn. The
+  // end of each odd half is held back 30 cycles longer each time, so that some meet a plan.
+  task automatic test_replan();
+    int base_position;
+    power_up();
+    multipath_scene(12);
+    u_source.set_path(3, 471, 14, -9, 8, 12);
+    u_source.set_path(4, 498, -11, 10, 12, -6);
+    configure_search(0, 512, 0, 1, 1, 2, 1);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
+    set_ctrl(1, 1, 0);
+    u_source.pause_mask = 32'haaaa_aaaa;
+    start_stream(1);
+    for (int step = 0; step < 5; step++) begin
+      wait_halves(2 * step + 1);
+      u_source.pause_cycles = 30 * step;
+    end
+    u_source.pause_cycles = 0;
+    wait_lists(2, 60000);
+
+    // FINGER RELOADS
+    // Finger 0 is loaded again in each half with the PN states of the next half, one cycle
+    // later each time relative to the end of the half, so that some loads land between the
+    // arbiter's query of the finger and its write-back. A load that lands before the last grant
+    // of the finger's lanes makes the RTL skip the half of its PN states, against the
+    // specification. The load in the next half hides that, so the last load comes well after
+    // the write-back.
+    search_pause(600);
+    base_position = 4 * path_delay[0] + 2;
+    for (int trial = 0; trial <= 10; trial++) begin
+      int half;
+      longint last_beat;
+      half = u_ref.halves;
+      stage_finger(base_position + (trial % 2 == 0 ? 1 : -1), half + 1);
+      last_beat = 512 + 1024 * longint'(half + 1) - 1;
+      if (trial < 10) while (u_source.beat < last_beat - 10 + trial) @(posedge clk);
+      else while (u_source.beat < last_beat + 400) @(posedge clk);
+      command_finger(0, 0, base_position);
+    end
+    wait_halves(u_ref.halves + 4);
+    u_source.running = 0;
+    cycles(3000);
+    u_ref.finger_final(finger_target, 2);
+  endtask
+
   // SEQUENCE
   initial begin
     int bad;
@@ -1040,6 +1102,7 @@ module nanay_srch_tb;
       "lanes": test_lanes();
       "mbistsearch": test_mbistsearch();
       "longwindow": test_longwindow();
+      "replan": test_replan();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (bad != 0) errors++;

@@ -26,6 +26,7 @@ module srch_reference (
   localparam int FINGERS = 12;
   localparam int PENDING = 512;
   localparam int LATENCY = 1500;            // cycles from a half's last beat to its finger updates
+  localparam int LOAD_OVERLAP = 200;        // cycles a load may wait for its finger's update pipeline
   localparam longint SUM_MAX = 64'hffff_ffff;
 
   int     errors;
@@ -87,6 +88,10 @@ module srch_reference (
   int     f_updated [FINGERS];              // half of the last update, -1 for none
   int     f_reported [FINGERS];             // half of the last report
   int     f_reports [FINGERS];
+  int     f_load_pos [FINGERS];             // position of the last load
+  longint f_load_time [FINGERS];
+  bit     f_load_open [FINGERS];            // loaded in a running stream, no update reported since
+  int     f_old_reported [FINGERS];         // last report before the load
   longint last_stall;                       // last cycle with finger_ready low
   int     h_pos [FINGERS][MAXH];
   int     h_filt [FINGERS][MAXH][4];
@@ -150,6 +155,7 @@ module srch_reference (
       f_updated[f] = -1;
       f_reported[f] = -1;
       f_reports[f] = 0;
+      f_load_open[f] = 0;
       for (int h = 0; h < MAXH; h++) h_valid[f][h] = 0;
     end
   endfunction
@@ -208,7 +214,10 @@ module srch_reference (
     fng_el_thr = el_thr_field << 8;
   endfunction
 
+  // A load in a running stream takes effect from half on, the half of its PN states. Updates
+  // of the old state that are still to leave may be dropped.
   function automatic void load_finger(input int f, input int pos, input bit evdo, input int half, input int walsh);
+    f_load_open[f] = f_enabled[f] && halves > 0;
     f_enabled[f] = 1;
     f_evdo[f] = evdo;
     f_walsh[f] = walsh;
@@ -216,8 +225,12 @@ module srch_reference (
     f_pos[f] = pos;
     f_el[f] = 0;
     for (int n = 0; n < 4; n++) f_filt[f][n] = 0;
-    f_updated[f] = -1;
-    f_reported[f] = -1;
+    for (int h = half; h < MAXH; h++) h_valid[f][h] = 0;
+    f_old_reported[f] = f_reported[f];
+    f_updated[f] = half - 1;
+    f_reported[f] = half - 1;
+    f_load_pos[f] = pos;
+    f_load_time[f] = cycle;
   endfunction
 
   function automatic void drc_config(input int noise, input int thr [16]);
@@ -611,6 +624,22 @@ module srch_reference (
         break;
       end
     end
+    // A report that leaves after a load and before the next update carries the loaded state.
+    // One of the old state may still leave while the load waits for the finger's pipeline.
+    if (found < 0 && f_load_open[f]) begin
+      if (pos == f_load_pos[f] && filt[0] == 0 && filt[1] == 0 && filt[2] == 0 && filt[3] == 0) begin
+        if (verbose) $display("finger %0d report of its load: p %0d", f, pos);
+        return;
+      end
+      if (cycle - f_load_time[f] < LOAD_OVERLAP)
+        for (int h = f_old_reported[f] + 1; h < f_first[f] && h < MAXH; h++)
+          if (h_valid[f][h] && h_pos[f][h] == pos && h_filt[f][h][0] == filt[0] && h_filt[f][h][1] == filt[1] &&
+              h_filt[f][h][2] == filt[2] && h_filt[f][h][3] == filt[3]) begin
+            if (verbose) $display("finger %0d report of half %0d before its load: p %0d", f, h, pos);
+            f_old_reported[f] = h;
+            return;
+          end
+    end
     if (found < 0) begin
       fail($sformatf("finger %0d report p=%0d pilot %0d %0d %0d %0d matches no update after half %0d",
                      f, pos, filt[0], filt[1], filt[2], filt[3], f_reported[f]));
@@ -630,6 +659,7 @@ module srch_reference (
     if (verbose) $display("finger %0d report of half %0d: p %0d", f, found, pos);
     f_reported[f] = found;
     f_reports[f]++;
+    f_load_open[f] = 0;
   endfunction
 
   // Every update reported and each finger within tolerance of its target position.
