@@ -130,6 +130,7 @@ module grant_arbiter
   logic [11:0] planned;                       // fingers granted in this plan
   logic [11:0] pending;                       // granted, update not yet stored
   logic [11:0] fresh;
+  logic [11:0] reloaded;                      // loaded since its last query started
   logic [11:0] checked;                       // resolved for checked_half
   logic [15:0] checked_half;
   logic [1:0]  since_grant;
@@ -187,9 +188,12 @@ module grant_arbiter
   logic        search_grant;
   logic        withdraw_grant;
   logic        finger_last;
+  logic        finger_booked;
   logic        handover;
   logic        query_checked;
   logic [11:0] checked_mark;
+  logic        query_start;
+  logic        requery;
   logic        query_next;
   logic        fingers_done;
   logic        plan_done;
@@ -237,9 +241,17 @@ module grant_arbiter
   assign search_grant = state == S_PLAN & ~swapped & sstate == E_GRANT & ~finger_grant
                         & top > lane_floor;
   assign finger_last = finger_grant & sub == 2'd3;
-  assign handover = state == S_PLAN & ~swapped & qstate == Q_HELD & finger_due & gstate == G_IDLE;
+
+  // A load that lands during a query may or may not be in the state read, so the finger is
+  // queried again. A load after the handover is not in it, so the datapath drops the pass and
+  // the finger is left as the load set it, due in the load's half.
+  assign finger_booked = finger_last & ~reloaded[gfinger];
+  assign query_start = state == S_PLAN & ~swapped & qstate == Q_ASK & ~finger_skip & ~fq_req;
+  assign requery = state == S_PLAN & ~swapped & qstate == Q_HELD & reloaded[qfinger];
+  assign handover = state == S_PLAN & ~swapped & qstate == Q_HELD & ~reloaded[qfinger] & finger_due
+                    & gstate == G_IDLE;
   assign query_next = state == S_PLAN & ~swapped
-                      & (finger_skip | qstate == Q_HELD & (~finger_due | handover));
+                      & (finger_skip | qstate == Q_HELD & ~reloaded[qfinger] & (~finger_due | handover));
   assign query_checked = query_next & qstate == Q_HELD & ~finger_due;
   assign fingers_done = qstate == Q_DONE & gstate == G_IDLE;
   assign plan_done = fingers_done & (sstate == E_DONE | sstate == E_GRANT & top == low);
@@ -252,7 +264,7 @@ module grant_arbiter
 
   always_comb begin
     checked_mark = '0;
-    if (finger_last) begin
+    if (finger_booked) begin
       checked_mark[gfinger] = 1'b1;
     end
     if (query_checked) begin
@@ -279,6 +291,7 @@ module grant_arbiter
       outstanding <= 2'd0;
       pending <= '0;
       fresh <= '0;
+      reloaded <= '0;
       checked <= '0;
       checked_half <= 16'd0;
       since_grant <= 2'd0;
@@ -304,9 +317,12 @@ module grant_arbiter
       if (replan) begin
         pending <= pending & ~planned;
       end
-      if (finger_last) begin
+      if (finger_booked) begin
         pending[gfinger] <= 1'b1;
         fresh[gfinger] <= 1'b0;
+      end
+      if (query_start) begin
+        reloaded[qfinger] <= 1'b0;
       end
       if (checked_mark != '0) begin
         checked_half <= plan_half;
@@ -318,6 +334,7 @@ module grant_arbiter
       if (fng_load) begin
         pending[fng_load_finger] <= 1'b0;
         fresh[fng_load_finger] <= 1'b1;
+        reloaded[fng_load_finger] <= 1'b1;
         checked[fng_load_finger] <= 1'b0;
       end
 
@@ -332,6 +349,9 @@ module grant_arbiter
       end
       if (query_next) begin
         qstate <= qfinger == 4'd11 ? Q_DONE : Q_ASK;
+      end
+      if (requery) begin
+        qstate <= Q_ASK;
       end
 
       // finger grant engine
@@ -440,7 +460,9 @@ module grant_arbiter
         qstate <= Q_ASK;
         gstate <= G_IDLE;
         sstate <= E_START;
-        window_active <= snap_active;
+        if (sstate != E_START) begin
+          window_active <= snap_active;
+        end
       end
     end
   end
@@ -570,7 +592,9 @@ module grant_arbiter
       seq_half <= base_half;
       seq_pn_i <= base_pn_i;
       seq_pn_q <= base_pn_q;
-    end else if (replan) begin
+    // The snapshot is only taken in the first cycle of a plan, so a replan in that cycle
+    // keeps the position, which is still the one the plan started from.
+    end else if (replan && sstate != E_START) begin
       seq_h <= snap_h;
       seq_half <= snap_half;
       seq_pn_i <= snap_pn_i;
