@@ -87,7 +87,9 @@
       "+test=lanes",
       "+test=mbistsearch",
       "+test=longwindow",
-      "+test=replan"
+      "+test=replan",
+      "+test=replanstart",
+      "+test=reload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1063,9 +1063,9 @@ module nanay_srch_tb;
     // Finger 0 is loaded again in each half with the PN states of the next half, one cycle
     // later each time relative to the end of the half, so that some loads land between the
     // arbiter's query of the finger and its write-back. A load that lands before the last grant
-    // of the finger's lanes makes the RTL skip the half of its PN states, against the
-    // specification. The load in the next half hides that, so the last load comes well after
-    // the write-back.
+    // of the finger's lanes makes the RTL skip the update of the half given with the load, which
+    // the specification does not allow. The load in the next half hides that skip, so the last
+    // load lands 400 cycles after the end of its half, well after the write-back.
     search_pause(600);
     base_position = 4 * path_delay[0] + 2;
     for (int trial = 0; trial <= 10; trial++) begin
@@ -1082,6 +1082,70 @@ module nanay_srch_tb;
     u_source.running = 0;
     cycles(3000);
     u_ref.finger_final(finger_target, 2);
+  endtask
+
+  // SWAP IN THE FIRST CYCLE OF A PLAN
+  // Windows of two passes, with strong paths in the hypotheses of both. Each half ends after a
+  // pause that grows by one cycle every second half. From a pause of about five cycles on, the
+  // swap lands in a plan at an offset that follows the pause, so the sweep brings it into the
+  // first cycle of a plan, once in each pass of a window. A pass planned again there must not
+  // grant the hypotheses of the pass before it again, or the window gets more results than
+  // hypotheses and its list leaves without its last pass.
+  task automatic test_replanstart();
+    int half;
+    power_up();
+    multipath_scene(12);
+    u_source.set_path(3, 131, 14, -9, 8, 12);
+    u_source.set_path(4, 171, -11, 10, 12, -6);
+    configure_search(0, 192, 1, 0, 1, 2, 1);
+    set_ctrl(1, 0, 0);
+    u_source.pause_mask = 32'hffff_ffff;
+    start_stream(1);
+    half = 0;
+    for (int step = 0; step < 20; step++) begin
+      half++;
+      wait_halves(half);
+      u_source.pause_cycles = 1 + step / 2;
+      if (u_ref.lists > 0 && u_ref.cycle - u_ref.list_end_time > 3000) begin
+        fail($sformatf("no peak list for %0d cycles while the search runs", u_ref.cycle - u_ref.list_end_time));
+        break;
+      end
+    end
+    u_source.pause_cycles = 0;
+    wait_lists(2, 5000);
+    u_source.running = 0;
+    if (u_ref.lists_checked < 20) fail($sformatf("only %0d lists", u_ref.lists_checked));
+  endtask
+
+  // FINGER LOADS IN A RUNNING STREAM
+  // Fingers 0, 1 and 2 are loaded again in turn, one in each half, with the PN states of the
+  // half being written. Each load comes one cycle later after the swap than the one before, so
+  // that some land between the arbiter's query of the finger and the last grant of its lanes.
+  // The finger's next update must be the one of the load's half, and it is reported before the
+  // finger is loaded again.
+  task automatic test_reload();
+    power_up();
+    multipath_scene(12);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
+    set_ctrl(0, 1, 0);
+    start_stream(1);
+    wait_halves(2);
+    for (int trial = 0; trial < 18; trial++) begin
+      int f;
+      int half;
+      f = trial % 3;
+      half = u_ref.halves + 1;
+      stage_finger(4 * path_delay[f] + 2 + (trial % 2 == 0 ? 1 : -1), half);
+      wait_halves(half);
+      cycles(trial);
+      command_finger(f, 0, 4 * path_delay[f] + 2);
+    end
+    wait_halves(u_ref.halves + 3);
+    u_source.running = 0;
+    cycles(3000);
+    u_ref.finger_final(finger_target, 2);
+    if (u_ref.finger_reports < 60) fail($sformatf("only %0d finger reports", u_ref.finger_reports));
   endtask
 
   // SEQUENCE
@@ -1103,6 +1167,8 @@ module nanay_srch_tb;
       "mbistsearch": test_mbistsearch();
       "longwindow": test_longwindow();
       "replan": test_replan();
+      "replanstart": test_replanstart();
+      "reload": test_reload();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (bad != 0) errors++;

@@ -165,7 +165,7 @@ module srch_reference (
     cycle = 0;
     armed = 0;
     reset_edges = 0;
-    verbose = 0;
+    verbose = $test$plusargs("verbose");
     lists_checked = 0;
     saturated_peaks = 0;
     finger_reports = 0;
@@ -214,9 +214,14 @@ module srch_reference (
     fng_el_thr = el_thr_field << 8;
   endfunction
 
-  // A load in a running stream takes effect from half on, the half of its PN states. Updates
-  // of the old state that are still to leave may be dropped.
+  // A load in a running stream takes effect from half on, the half of its PN states, and the
+  // finger's next update is the one of that half. Updates of the old state that are still to
+  // leave may be dropped.
   function automatic void load_finger(input int f, input int pos, input bit evdo, input int half, input int walsh);
+    if (f_load_open[f] && f_first[f] < halves && cycle - done_time[f_first[f]] > LATENCY &&
+        last_stall < done_time[f_first[f]])
+      fail($sformatf("finger %0d loaded again with no report of its update of half %0d, the half of its last load",
+                     f, f_first[f]));
     f_load_open[f] = f_enabled[f] && halves > 0;
     f_enabled[f] = 1;
     f_evdo[f] = evdo;
@@ -641,13 +646,18 @@ module srch_reference (
           end
     end
     if (found < 0) begin
-      fail($sformatf("finger %0d report p=%0d pilot %0d %0d %0d %0d matches no update after half %0d",
-                     f, pos, filt[0], filt[1], filt[2], filt[3], f_reported[f]));
+      if (f_load_open[f])
+        fail($sformatf("finger %0d report p=%0d pilot %0d %0d %0d %0d after its load is not the update of half %0d",
+                       f, pos, filt[0], filt[1], filt[2], filt[3], f_first[f]));
+      else
+        fail($sformatf("finger %0d report p=%0d pilot %0d %0d %0d %0d matches no update after half %0d",
+                       f, pos, filt[0], filt[1], filt[2], filt[3], f_reported[f]));
       for (int h = f_reported[f] + 1; h < halves && h < MAXH; h++)
         if (h_valid[f][h])
           $display("    half %0d: p=%0d pilot %0d %0d %0d %0d", h, h_pos[f][h], h_filt[f][h][0],
                    h_filt[f][h][1], h_filt[f][h][2], h_filt[f][h][3]);
       f_reported[f] = f_updated[f];
+      f_load_open[f] = 0;
       return;
     end
     // A report can only be replaced while the link is stalled.
