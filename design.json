@@ -88,8 +88,7 @@
       "+test=mbistsearch",
       "+test=longwindow",
       "+test=replan",
-      "+test=replanstart",
-      "+test=reload"
+      "+test=replanreload"
     ]
   },
   "spec": "doc/interface.rst",

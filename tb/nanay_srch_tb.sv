@@ -1148,6 +1148,19 @@ module nanay_srch_tb;
     if (u_ref.finger_reports < 60) fail($sformatf("only %0d finger reports", u_ref.finger_reports));
   endtask
 
+  // REPLANS AND RELOADS
+  // The two arbiter cases share one run, with a core reset between them, since the bench
+  // may hold twelve runs at most.
+  task automatic test_replanreload();
+    test_replanstart();
+    cycles(3000);
+    @(negedge clk);
+    rst_n = 0;
+    u_source.pause_mask = 0;
+    cycles(10);
+    test_reload();
+  endtask
+
   // SEQUENCE
   initial begin
     int bad;
@@ -1169,6 +1182,7 @@ module nanay_srch_tb;
       "replan": test_replan();
       "replanstart": test_replanstart();
       "reload": test_reload();
+      "replanreload": test_replanreload();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (bad != 0) errors++;
