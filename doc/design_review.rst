@@ -210,3 +210,56 @@ Second review
        status, and the master repeats it.
      - ``resets``: accesses during a core reset return retry and are repeated.
      - passes (``resets``, signoff-top-01)
+
+Found in verification
+---------------------
+
+These faults were found by benches of the top after the RTL freeze, and
+are the reasons for the freeze's later RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - A half completes in the first cycle of a plan, the cycle in which the
+       arbiter takes its snapshot of the search position. The replan
+       restores the previous plan's snapshot, the pass grants hypotheses
+       already measured, and the window gets more results than hypotheses.
+     - high
+     - A replan in a plan's first cycle keeps the search position and the
+       window flags, which still hold the plan's start.
+     - ``replanreload``, first part: the end of a half swept against the
+       start of planning, every window's list checked.
+     - passes (``replanreload``, signoff-top-06); fails on the arbiter
+       before commit 3e29dbe
+   * - V2
+     - Software loads a finger between the arbiter's query of it and the
+       last grant of its lanes. The datapath drops the pass as stale, but
+       the grant clears the finger's due flag, so the finger skips the half
+       given with the load and updates one half late.
+     - medium
+     - Each finger has a reloaded flag. A load during a query makes the
+       arbiter query the finger again, and a load after the handover leaves
+       the finger due and not pending.
+     - ``replanreload``, second part: fingers 0 to 2 loaded in turn 0 to
+       17 cycles after each swap, each finger's next update checked against
+       the load's half.
+     - passes (``replanreload``, signoff-top-06); fails on the arbiter
+       before commit 3e29dbe
+   * - V3
+     - A load that waits in the datapath (its finger's previous update is
+       still in the pipeline) while the arbiter queries the finger. The
+       query reads the old state, its write-back goes stale, and the
+       arbiter cannot see it, so the finger would skip the load's half.
+     - low
+     - None yet. Holding a query's first read while a load of the same
+       finger waits in the datapath would close it.
+     - No bench reaches it. A probe counted no such query in any run.
+     - open: found by analysis of the V2 fix, not seen in simulation

@@ -164,3 +164,102 @@ lines, the cause and the fix.
      - --
      - --
      - ``signoff-03.rst``
+   * - signoff-04
+     - 918f6dd
+     - slice
+     - sign-off on the rebuilt layout: PASS
+     - +0.293
+     - 0
+     - +0.055
+     - --
+     - 0
+     - 978,495
+     - ``signoff-04.rst``
+   * - signoff-top-03
+     - 918f6dd
+     - top
+     - sign-off, every check run; drc and lvs clean, control mutants open
+     - +0.802
+     - 0
+     - +0.041
+     - --
+     - 0
+     - 639,991
+     - ``signoff-04.rst``
+   * - signoff-05
+     - 517a19e
+     - slice
+     - sign-off with the replan run: PASS
+     - +0.293
+     - 0
+     - +0.055
+     - --
+     - 0
+     - 978,495
+     - ``signoff-04.rst``
+   * - signoff-top-04
+     - 517a19e
+     - top
+     - sign-off with the replan run: PASS
+     - +0.802
+     - 0
+     - +0.041
+     - --
+     - 0
+     - 639,991
+     - ``signoff-04.rst``
+   * - pnr-05
+     - 3e29dbe
+     - top
+     - finish and hand-off views, arbiter fix
+     - +0.962
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - --
+     - ``signoff-04.rst``
+   * - signoff-06
+     - 4ba8ed7
+     - slice
+     - sign-off with the fixed arbiter in the bench: PASS
+     - +0.293
+     - 0
+     - +0.055
+     - --
+     - 0
+     - 978,495
+     - ``signoff-04.rst``
+   * - signoff-top-05
+     - 4ba8ed7
+     - top
+     - stopped after the design check: 13 bench runs, at most 12
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``signoff-04.rst``
+   * - signoff-07
+     - 3600937
+     - slice
+     - final sign-off: PASS
+     - +0.293
+     - 0
+     - +0.055
+     - --
+     - 0
+     - 978,495
+     - ``signoff-04.rst``, ``signoff-07-slice.txt``
+   * - signoff-top-06
+     - 3600937
+     - top
+     - final sign-off: PASS
+     - +0.962
+     - 0
+     - +0.053
+     - --
+     - 0
+     - 641,133
+     - ``signoff-04.rst``, ``signoff-top-06.txt``

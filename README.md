@@ -12,6 +12,8 @@ register ring node and the TAP with its memory BIST.
 
 ![The slice srch_slice, routed: two 256x32 SRAMs along the north edge, lanes below](runs/slice.png)
 
+![The top nanay_srch, routed: four slices, the centre bay with the two sample buffer SRAMs at the south edge and the finger state and peak bin SRAMs at the north edge](runs/top.png)
+
 The specification is in `doc/plan.rst` (structure, clocking, floorplan, power
 grid and their budgets) and `doc/interface.rst` (ports, registers, protocols),
 the review findings in `doc/design_review.rst`, and the notes for chip
@@ -20,61 +22,76 @@ integration in `doc/integration.rst`.
 ## Targets and results
 
 Figures come from the runs named, at the commit given; `runs/README.rst` lists
-every run and its record. "signoff-03" and "signoff-top-02" are the final
-sign-off runs of this state, made from a clean worktree of commit a47e10c.
+every run and its record. "signoff-07" and "signoff-top-06" are the final
+sign-off runs of this state, made from a clean worktree of commit 3600937.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | met in every mode at both levels; slice +0.293 ns, flat across both +0.293 ns | signoff-03, signoff-top-02, a47e10c |
-| hold at fast_1p32V_m40C | 0.05 ns uncertainty | met in every mode at both levels; slice +0.055 ns, flat +0.041 ns | signoff-03, signoff-top-02, a47e10c |
-| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | bench, signoff-top-02, a47e10c |
+| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | met in every mode at both levels; slice +0.293 ns, top +0.962 ns, flat across both +0.293 ns | signoff-07, signoff-top-06, own checks, 3600937 |
+| hold at fast_1p32V_m40C | 0.05 ns uncertainty | met in every mode at both levels; slice +0.055 ns, top +0.053 ns, flat +0.053 ns | signoff-07, signoff-top-06, own checks, 3600937 |
+| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | bench, signoff-top-06, 3600937 |
+| arbiter pass rate (review case S4) | 4 x LANES hypotheses per 640 cycles | 151 at the air rate, 116 at a beat per cycle | `make unit`, fd4e27e |
 | grant to lane, port flops included | 4 cycles | 2 (inner slices), 3 (outer) by construction | `doc/plan.rst` |
-| slice size | 17,000 cells planned, 51,000 accepted | 42,710 cells at LANES = 24 | synth-02a, 09b1f74 |
-| top size | 14,000 cells planned, 42,000 accepted | 31,257 cells | pnr-04, 4bf5894 |
-| slice utilization | 52% to start | 51.9% at the floorplan, 57% routed | pnr-03, b369252 |
-| outline | 5:1, channels at most 30 um | 7,088.80 x 1,417.50 um (5.00:1), channels 20.16 um | pnr-04, 4bf5894 |
-| static IR drop, slice share at 1 x power | 0.9% | 0.39% (4.7 mV) at 35.1 mW | signoff-03, a47e10c |
-| static IR drop, top share at 1 x power | 0.7% | 0.17% on VDD and on VSS (2.0 mV) | signoff-top-02, a47e10c |
-| static IR drop, both levels at 1.25 x | 2% per rail | 0.73% VDD, 0.69% VSS | grid-01, b369252 |
-| current density at 1.25 x | 70% of the LEF DC limit | 68.7% slice (Metal1 beside the tap), 30.8% top | grid-01, b369252 |
-| router markers, antennas | none | 0 and 0 at both levels | pnr-04, 4bf5894 |
-| scan shift through every chain | all chains | 4 slice chains, 9 top chains pass | pnr-04, 4bf5894 |
+| slice size | 17,000 cells planned, 51,000 accepted | 42,708 cells at LANES = 24 | signoff-07, 3600937 |
+| top size | 14,000 cells planned, 42,000 accepted | 31,412 cells | signoff-top-06, 3600937 |
+| slice utilization | 52% to start | 51.9% at the floorplan, 56.6% routed | signoff-07, 3600937 |
+| outline | 5:1, channels at most 30 um | 7,088.80 x 1,417.50 um (5.00:1), channels 20.16 um | own checks, 3600937 |
+| static IR drop, slice share at 1 x power | 0.9% | 0.39% (4.7 mV) at 35.1 mW | signoff-07, 3600937 |
+| static IR drop, top share at 1 x power | 0.7% | 0.20% on VDD (2.4 mV), 0.19% on VSS, at 191.5 mW in all | signoff-top-06, 3600937 |
+| static IR drop, both levels at 1.25 x | 2% per rail | 0.75% VDD, 0.73% VSS | own checks, 3600937 |
+| current density at 1.25 x | 70% of the LEF DC limit | 69.9% slice (Metal1 rail beside the VSS tap), 37.8% top | own checks, 3600937 |
+| DRC, LVS, antennas | none | 0 at both levels | signoff-07, signoff-top-06, 3600937 |
+| scan shift through every chain | all chains | 4 slice chains, 9 top chains pass | own checks, 3600937 |
+| mutants caught | 85% of all, 70% of control | slice 90% and 90%, top 90% and 70% (14 of 20 control) | signoff-07, signoff-top-06, 3600937 |
 
 ## Status
 
-The slice `srch_slice` is signed off: SIGNOFF PASS in run signoff-03 at commit
-a47e10c. The top `nanay_srch` is not signed off yet.
+Both levels are signed off: SIGNOFF PASS for `srch_slice` in run signoff-07
+and for `nanay_srch` in run signoff-top-06, both at commit 3600937.
 
 Closed:
 
-* Slice sign-off, every check, with static IR drop of 0.39% against its 0.9%
-  share and 90% of mutants caught (signoff-03).
-* At the top, in signoff-top-02: slack in every mode and corner, clocks,
-  constraints and exceptions, crossings, equivalence, the RTL check,
-  routing, electrical rules, power, static IR drop on both nets against the
-  top's 0.7% share, the bench, coverage and gate simulation from every start.
-* Own checks on the final layouts: flat timing across both levels (setup
-  +0.293 ns, hold +0.041 ns; grant, broadcast and result paths positive),
-  scan shift through all thirteen chains, the net under each of the ten tap
-  landings, floorplan and scan targets, the four-state reset run.
+* Both levels pass every check of the sign-off command in one full run
+  each, the slice first, at commit 3600937: timing in func, shift and
+  mbist at the slow, typical and fast corners, clocks, constraints and
+  exceptions, crossings, equivalence, the RTL check, DRC and LVS on the
+  merged GDS, antennas, electrical rules, power and static IR drop, the
+  bench, coverage, mutants and gate simulation from every start.
+* Own checks on the final layouts (`make own-checks`): flat timing across
+  both levels, scan shift through all thirteen chains, the net under each
+  of the ten tap landings, IR drop and current density per tap on both
+  nets, floorplan and scan targets, clocks, the four-state reset run.
+* Two grant arbiter faults found by benches after the RTL freeze are fixed
+  and covered by the run `replanreload` (design review, Found in
+  verification, V1 and V2).
 * Both levels build from a clean checkout to GDS with no router marker or
   antenna violation, and `make handoff` collects the views for the chip.
+* CI runs the test command in a clean clone with an empty home folder in
+  21 minutes.
 
 Open (each stands in `signoff/pending` with its figure and reason):
 
-* Top mutants in control logic: 12 of 20 caught, the bar is 14 (all
-  mutants: 28 of 30, passing).
-* Top DRC did not finish within the session. The top's LVS, which read
-  the slice's verdict while the slice's run was still going, passes with
-  the `levels` check in a run made after the slice's PASS
-  (signoff-top-lvs).
 * The slice is 2.5 times its planned cells at the smallest allowed LANES.
-* The air-rate pass rate of the review's case S4 is measured outside the
-  repository only, and per-tap VSS currents at the top are not readable by
-  `scripts/ir_per_tap.py`.
+* A finger load that waits in the finger datapath while the arbiter
+  queries that finger would make the finger skip the load's half (design
+  review V3). It was found by analysis, no bench reaches it, and it is
+  not fixed.
+
+Weaknesses that pass their checks:
+
+* The slice's Metal1 rail beside its VSS tap carries 69.9% of its DC
+  limit at 1.25 times the power, against the 70% limit.
+* The flow's RC model uses one rule set for both corners; sign-off scales
+  it by 1.12 and 0.88 for max and min RC.
+* The worst single stretch of 640 cycles in the arbiter's rate bench holds
+  79 hypotheses, where a window's short last pass meets a swap; the bar
+  holds on the mean.
+* The 656 slice-to-slice pins in the 20 um channels get no antenna diode,
+  since the channels hold no rows.
 
 RTL freeze: declared at commit a47e10c. Later RTL changes need a reason from
-a report, a review or a failing test.
+a report, a review or a failing test; the only one since is the grant
+arbiter fix of commit 3e29dbe (design review V1 and V2).
 
 ## Building and testing
 
