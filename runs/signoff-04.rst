@@ -165,5 +165,10 @@ scan, taps, clocks, outline, reset   pass (top chains 0 to 8, ten tap landings,
                                     no control output unknown after reset)
 ==================================  ============================================
 
+The kit's antenna deck, with every diode left out of the ratios, was run by
+hand on the final top GDS (``build/nanay_srch/nanay_srch.gds``, 63 minutes
+on one core) and reports no marker, so the slice-to-slice pins in the
+channels, which have no diode, stay under the limit.
+
 Not run on the final commit: the slice's own scan and clock checks, whose
 layout is the same file as in ``signoff-04``, where they pass.

@@ -52,12 +52,14 @@ and for `nanay_srch` in run signoff-top-06, both at commit 3600937.
 Closed:
 
 * Both levels pass every check of the sign-off command in one full run
-  each, the slice first, at commit 3600937: timing in func, shift and
+  each at commit 3600937: timing in func, shift and
   mbist at the slow, typical and fast corners, clocks, constraints and
   exceptions, crossings, equivalence, the RTL check, DRC and LVS on the
   merged GDS, antennas, electrical rules, power and static IR drop, the
   bench, coverage, mutants and gate simulation from every start.
-* Own checks on the final layouts (`make own-checks`): flat timing across
+* Own checks on the final layouts (the scripts of `make own-checks`; the
+  slice's scan and clock checks ran on the same slice layout in
+  signoff-04's state): flat timing across
   both levels, scan shift through all thirteen chains, the net under each
   of the ten tap landings, IR drop and current density per tap on both
   nets, floorplan and scan targets, clocks, the four-state reset run.
@@ -67,7 +69,7 @@ Closed:
 * Both levels build from a clean checkout to GDS with no router marker or
   antenna violation, and `make handoff` collects the views for the chip.
 * CI runs the test command in a clean clone with an empty home folder in
-  21 minutes.
+  24 minutes (commit 7abf77f).
 
 Open (each stands in `signoff/pending` with its figure and reason):
 
@@ -87,7 +89,9 @@ Weaknesses that pass their checks:
   79 hypotheses, where a window's short last pass meets a swap; the bar
   holds on the mean.
 * The 656 slice-to-slice pins in the 20 um channels get no antenna diode,
-  since the channels hold no rows.
+  since the channels hold no rows. The kit's antenna deck run by hand on
+  the final top GDS with diodes not counted (63 minutes, not a make
+  target) reports no marker.
 
 RTL freeze: declared at commit a47e10c. Later RTL changes need a reason from
 a report, a review or a failing test; the only one since is the grant
