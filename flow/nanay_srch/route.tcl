@@ -102,9 +102,41 @@ repair_antennas $antenna_diode -ratio_margin 30
 check_placement -verbose
 
 # DETAILED ROUTE
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "route: the router wrote no marker report $report"
+  }
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
-puts "route: $antennas antenna violations"
+set markers [router_markers $reports/route_drc.rpt]
+puts "route: $markers markers, $antennas antenna violations"
+
+# The router checks antennas only once its markers are gone, so a marker that it leaves
+# behind leaves every antenna unrepaired too. Repair and routing then repeat on the routed
+# database, with a time limit, since a patch in a crowded spot can restart without end.
+for {set round 1} {$markers > 0 || $antennas > 0} {incr round} {
+  if {$round > 3} {
+    error "route: $markers markers and $antennas antenna violations left after three more rounds"
+  }
+  repair_antennas $antenna_diode -ratio_margin 30
+  file delete -force $reports/route_drc.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1 -droute_time_limit 1200
+  set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+  set markers [router_markers $reports/route_drc.rpt]
+  puts "route round $round: $markers markers, $antennas antenna violations"
+}
 
 # The database and DEF come before extraction, which drops the router's patches.
 write_stage $level route
