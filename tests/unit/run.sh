@@ -11,7 +11,7 @@ if [ "${1:-}" = "--self-check" ]; then
 fi
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${1:-/var/cache/nanay/unit}
+build=${1:-$root/build/unit}
 mkdir -p "$build" && build=$(cd "$build" && pwd) || { echo "UNIT FAIL cannot make $build"; exit 1; }
 seed=${SEED:-1}
 jobs=${JOBS:-4}
