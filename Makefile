@@ -196,9 +196,9 @@ own-checks:
 	FLAT_TOP_OUT=$(BUILD)/signoff/nanay_srch FLAT_SLICE_OUT=$(BUILD)/signoff/srch_slice FLAT_LOG_DIR=$(OWN) \
 	  sta -no_init -exit scripts/flat_timing.tcl
 	python3 scripts/check_clocks.py --level srch_slice --def $(BUILD)/srch_slice/finish.def \
-	  --out $(OWN)/srch_slice_clocks.rpt
+	  --spef $(BUILD)/srch_slice/srch_slice_slow.spef --out $(OWN)/srch_slice_clocks.rpt
 	python3 scripts/check_clocks.py --level nanay_srch --def $(BUILD)/nanay_srch/finish.def \
-	  --out $(OWN)/nanay_srch_clocks.rpt
+	  --spef $(BUILD)/nanay_srch/nanay_srch_slow.spef --out $(OWN)/nanay_srch_clocks.rpt
 	SCAN_WORK=$(OWN)/scan_slice tests/scan/run.sh $(BUILD)/srch_slice/srch_slice.v srch_slice
 	SCAN_WORK=$(OWN)/scan_top tests/scan/run.sh $(BUILD)/nanay_srch/nanay_srch.v nanay_srch \
 	  $(BUILD)/srch_slice/srch_slice.v

@@ -123,6 +123,19 @@ The three clocks are asynchronous to each other. Setup uncertainty is 250 ps
 and hold uncertainty 50 ps on every clock. Setup is signed off at
 slow_1p08V_125C and hold at fast_1p32V_m40C as well, with 5% OCV.
 
+Each clock tree is judged on the routed layout at slow_1p08V_125C, with the
+flow's extraction, and at the top with the slices' own trees counted from
+their views. The spread from the earliest to the latest sink of a clock must
+be at most 0.5 ns in the slice and 0.75 ns at the top, and the insertion
+delay to the latest sink at most 2.0 ns in the slice and 3.0 ns at the top.
+Timing is signed off with propagated clocks, so the spread is not a timing
+margin. The bar catches a tree that has lost its balance, such as a sink far
+from its leaf buffer or a missing buffer level. The insertion delay is what
+the chip's tree balances against, and at 5% OCV each nanosecond of it costs
+50 ps of the chip's budget across the block's ports. The bars were set after
+the first full pass, which gave 0.39 ns and 0.48 ns of spread and 1.61 ns
+and 2.32 ns of insertion delay.
+
 Each domain has its own active-low reset, asserted asynchronously.
 ``rst_n`` and ``ring_rst_n`` are released through two-stage synchronizers,
 and each slice has its own ``rst_n`` synchronizer so that no recovery path

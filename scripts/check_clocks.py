@@ -5,8 +5,9 @@ import re
 import subprocess
 import sys
 
-SPREAD_PCT = 2.0
-SPREAD_NS = 0.300
+# Spread and insertion delay bars of each level, in ns at the slow corner
+LIMITS = {"srch_slice": {"spread": 0.5, "insertion": 2.0},
+          "nanay_srch": {"spread": 0.75, "insertion": 3.0}}
 
 REPORT = """source flow/common/settings.tcl
 source flow/common/libraries.tcl
@@ -21,7 +22,7 @@ report_clock_properties
 puts "CLOCK SKEW"
 report_clock_skew -digits 3
 puts "CLOCK LATENCY"
-report_clock_latency -digits 3
+report_clock_latency -include_internal_latency -digits 3
 puts "END CLOCKS"
 """
 
@@ -115,17 +116,25 @@ def main():
         make_report(args, path)
     clocks = parse(open(path).read())
 
+    if args.level not in LIMITS:
+        raise ReportError(f"no clock limits for level {args.level}")
+    limits = LIMITS[args.level]
     failures = []
-    print(f"{'clock':<10} {'period':>7} {'lat_min':>8} {'lat_max':>8} {'spread':>7} {'allowed':>7} {'setup_skew':>10}")
+    print(f"{'clock':<10} {'period':>7} {'lat_min':>8} {'lat_max':>8} {'spread':>7} {'setup_skew':>10}")
     for name, clock in clocks.items():
         if "latency_min" not in clock or "setup_skew" not in clock:
             failures.append(f"{name}: no latency or skew in the report (no registers on it?)")
             continue
-        allowed = max(SPREAD_PCT / 100 * clock["period"], SPREAD_NS)
         print(f"{name:<10} {clock['period']:>7.3f} {clock['latency_min']:>8.3f} {clock['latency_max']:>8.3f} "
-              f"{clock['spread']:>7.3f} {allowed:>7.3f} {clock['setup_skew']:>10.3f}")
-    print(f"note: 'allowed' is the larger of {SPREAD_PCT}% of the period and {SPREAD_NS * 1e3:.0f} ps; "
-          "signoff judges it on port registers only, so the spread here is a figure, not a check")
+              f"{clock['spread']:>7.3f} {clock['setup_skew']:>10.3f}")
+        if clock["spread"] > limits["spread"]:
+            failures.append(f"{name}: spread {clock['spread']:.3f} ns over {limits['spread']} ns")
+        if clock["latency_max"] > limits["insertion"]:
+            failures.append(f"{name}: insertion delay {clock['latency_max']:.3f} ns over {limits['insertion']} ns")
+    print(f"limits: spread {limits['spread']} ns, insertion delay {limits['insertion']} ns; "
+          "latencies count the slices' own clock tree at the top")
+    if not args.report and not args.spef:
+        print("note: placement estimates, not extracted parasitics")
     for failure in failures:
         print(f"FAIL: {failure}")
     print("check_clocks: " + ("FAIL" if failures else "PASS"))
