@@ -1148,9 +1148,46 @@ module nanay_srch_tb;
     if (u_ref.finger_reports < 60) fail($sformatf("only %0d finger reports", u_ref.finger_reports));
   endtask
 
+  // LOADS BEHIND AN UPDATE
+  // With the search off, passes are planned again every few tens of cycles, so a finger that
+  // software loads is considered for a pass soon after the load. Fingers 0 to 3 are loaded in
+  // turn, one in each half, with the PN states of the half being written. Finger f reports its
+  // update of the half about 535 + 12f cycles after the half's last beat, and its results arrive
+  // in the 25 cycles before. A load reaches the core about 15 cycles after its ring write
+  // starts, so most writes below land while that update is still being formed or stored, and
+  // the load has to wait for it. The finger's next update must still be the one of the load's
+  // half.
+  task automatic test_reloadbusy();
+    int reports;
+    reports = u_ref.finger_reports;
+    power_up();
+    multipath_scene(12);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
+    set_ctrl(0, 1, 0);
+    start_stream(1);
+    wait_halves(2);
+    for (int trial = 0; trial < 20; trial++) begin
+      int f;
+      int half;
+      f = trial % 4;
+      half = u_ref.halves + 1;
+      stage_finger(4 * path_delay[f % PATHS] + 2 + (trial % 8 < 4 ? 1 : -1), half);
+      wait_halves(half);
+      cycles(488 + 12 * f + trial / 4);
+      command_finger(f, 0, 4 * path_delay[f % PATHS] + 2);
+    end
+    wait_halves(u_ref.halves + 3);
+    u_source.running = 0;
+    cycles(3000);
+    u_ref.finger_final(finger_target, 2);
+    reports = u_ref.finger_reports - reports;
+    if (reports < 80) fail($sformatf("only %0d finger reports", reports));
+  endtask
+
   // REPLANS AND RELOADS
-  // The two arbiter cases share one run, with a core reset between them, since the bench
-  // may hold twelve runs at most.
+  // The arbiter cases share one run, with a core reset between them, since the bench may hold
+  // twelve runs at most.
   task automatic test_replanreload();
     test_replanstart();
     cycles(3000);
@@ -1159,6 +1196,10 @@ module nanay_srch_tb;
     u_source.pause_mask = 0;
     cycles(10);
     test_reload();
+    @(negedge clk);
+    rst_n = 0;
+    cycles(10);
+    test_reloadbusy();
   endtask
 
   // SEQUENCE
@@ -1182,6 +1223,7 @@ module nanay_srch_tb;
       "replan": test_replan();
       "replanstart": test_replanstart();
       "reload": test_reload();
+      "reloadbusy": test_reloadbusy();
       "replanreload": test_replanreload();
       default: fail($sformatf("unknown test %s", test));
     endcase
