@@ -481,11 +481,15 @@ module finger_datapath
   logic          grant_write;
   logic          write_stale;
   logic          query_split;
+  logic          load_hit;
 
   assign write_stale = stale[write_finger];
   assign query_split = query_busy & ~query_need_loop & query_need_pn;
 
-  assign query_want = query_need_loop | query_need_pn;
+  // A query's first read waits for a load of its finger, since a load that waits in the
+  // pipeline behind the finger's last update is already known to the arbiter, which then
+  // expects the query to read the loaded state.
+  assign query_want = (query_need_loop | query_need_pn) & ~(query_need_loop & load_hit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,11 +576,15 @@ module finger_datapath
   logic          load_want;
   logic          grant_load;
 
+  // The first word of a group is not in form_finger yet, so it blocks a load of its finger
+  // by its own tag.
   assign load_blocked = ((group_open || phase[0]) && form_finger == load_finger)
+                        || (fres_valid && fres_finger == load_finger)
                         || (phase[3:1] != '0 && job_finger == load_finger)
                         || (phase[10:4] != '0 && loop_finger == load_finger)
                         || step_pending[load_finger];
   assign load_want = load_pending && (load_word != 2'd0 || (!load_blocked && !query_split));
+  assign load_hit = load_pending && load_finger == query_finger;
 
   // The SRAM keeps no reset value, so a finger counts as enabled only once software has
   // loaded it since the last reset.
