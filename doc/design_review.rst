@@ -214,8 +214,9 @@ Second review
 Found in verification
 ---------------------
 
-These faults were found by benches of the top after the RTL freeze, and
-are the reasons for the freeze's later RTL changes.
+These faults were found after the RTL freeze, by benches of the top, or
+for V3 by analysis that a bench then confirmed. They are the reasons for the
+freeze's later RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +257,26 @@ are the reasons for the freeze's later RTL changes.
    * - V3
      - A load that waits in the datapath (its finger's previous update is
        still in the pipeline) while the arbiter queries the finger. The
-       query reads the old state, its write-back goes stale, and the
-       arbiter cannot see it, so the finger would skip the load's half.
-     - low
-     - None yet. Holding a query's first read while a load of the same
-       finger waits in the datapath would close it.
-     - No bench reaches it. A probe counted no such query in any run.
-     - open: found by analysis of the V2 fix, not seen in simulation
+       query reads the state from before the load, its write-back goes
+       stale, and the arbiter cannot see it, so the finger skips the load's
+       half.
+     - medium
+     - A query's first read waits while a load of the same finger is
+       pending in the datapath.
+     - ``replanreload``, third part: fingers 0 to 3 loaded in turn, one in
+       each half, while the finger's update of that half is still arriving
+       or being stored, each finger's next update checked against the
+       load's half.
+     - passes (``replanreload``, signoff-top-08); fails on the datapath
+       before commit 47db7a8
+   * - V4
+     - A load written in the cycle of its finger's first result word. That
+       word is not yet in the datapath's finger register, so the load is not
+       blocked, the update is formed from the loaded position and the old
+       pilot, and the dropped pass that follows leaves the arbiter's pending
+       flag set. The finger never updates again until a core reset.
+     - high
+     - A result word of the load's finger blocks the load by its own tag.
+     - ``replanreload``, third part, as V3.
+     - passes (``replanreload``, signoff-top-08); fails on the datapath
+       before commit 47db7a8
