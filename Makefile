@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff own-checks equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff own-checks own-checks-fail equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -203,6 +203,10 @@ own-checks:
 	SCAN_WORK=$(OWN)/scan_top tests/scan/run.sh $(BUILD)/nanay_srch/nanay_srch.v nanay_srch \
 	  $(BUILD)/srch_slice/srch_slice.v
 	tests/reset_x/run.sh $(OWN)/reset_x
+
+# Each own check on a copy of its good input with one fault put in; every check must fail.
+own-checks-fail:
+	OWN_FAIL_WORK=$(OWN)_fail BUILD_DIR=$(BUILD) tests/own_checks/run.sh
 
 model-test:
 	python3 model/test_model.py

@@ -1,0 +1,165 @@
+Own checks on bad inputs
+========================
+
+We ran each of the seven own checks of the sign-off target on a copy of a
+good input with one fault put into it, and on an input that is missing.
+``tests/own_checks/run.sh`` (``make own-checks-fail``) makes every copy under
+``OWN_FAIL_WORK`` (``build/own_fail`` by default) and runs the check there.
+A case passes only if the check exits non-zero and prints the line that
+names the fault. The good inputs are the final layouts and sign-off folders
+of both levels, the ones that ``signoff-08`` and ``signoff-top-08`` passed
+(commit ``38d5c85``), and ``make own-checks`` passes on them.
+
+Cases
+-----
+
+The 18 cases took 637 s on four threads, with flat timing beside the
+single-thread cases and the clock and scan cases after it, on a machine
+shared with other runs. The first runs, on the layouts of commit ``3600937``
+before the clock check had bars, gave the same table except for
+``clocks_sink``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - failing line
+     - result
+   * - ``floorplan_slice``
+     - slice ``place.def``, SRAM ``u_sram_b`` turned to FS
+     - ``SRAM u_energy_unit.u_sram_b.u_sram is FS, not N (pins south)``
+     - pass
+   * - ``floorplan_top``
+     - top ``finish.def``, ``u_slice1`` 12 um east
+     - ``channel of 32.16 um`` (20.16 um on the good layout)
+     - pass
+   * - ``floorplan_missing``
+     - no DEF
+     - ``No such file or directory``, exit 1
+     - pass
+   * - ``taps_moved``
+     - ``taps.csv``, VDD tap 0 50 um east, onto the VSS strap
+     - ``tap 0 VDD at (758.88, 714.75): the landing meets ['VSS']``
+     - pass
+   * - ``taps_missing``
+     - no ``taps.csv``
+     - ``check_taps: FAIL: missing input``, exit 2
+     - pass
+   * - ``ir_drop``
+     - top ``VDD.voltage.csv``, every drop times 8
+     - ``VDD: top and slice drop 2.548% at 1.25x over 2.0%`` (0.750%)
+     - pass
+   * - ``ir_density``
+     - slice ``VSS.current.csv``, every current times 1.1
+     - ``VSS: slice Metal1 at (780.5, 684.2) carries 77% of its DC limit``
+       (69.9%)
+     - pass
+   * - ``ir_missing``
+     - top sign-off folder without ``report.json``
+     - ``ir_per_tap: FAIL: missing input``, exit 2
+     - pass
+   * - ``flat_period``
+     - ``func.sdc`` copy, ``clk`` at 6.5 ns instead of 8.477 ns
+     - ``slow grant: setup slack -0.216 ns`` (+1.761 ns)
+     - pass
+   * - ``flat_missing``
+     - empty slice sign-off folder
+     - ``slow: the timing session failed``
+     - pass
+   * - ``clocks_cut``
+     - top ``finish.def``, ``ring_clk`` port cut from its root buffer
+     - ``ring_clk: no latency or skew in the report``
+     - pass
+   * - ``clocks_sink``
+     - slice ``finish.def``, one ``clk`` sink moved 1.1 mm
+     - ``clk: spread 0.728 ns over 0.5 ns`` (0.432 ns on placement
+       estimates); the insertion delay bar fails too (2.126 ns)
+     - pass
+   * - ``clocks_truncated``
+     - report of ``clocks_cut`` without its last line
+     - ``the report has no clock latency section``, exit 2
+     - pass
+   * - ``scan_cut``
+     - slice netlist, SCD of ``acc[0][0]`` tied to its own D net
+     - ``chain 1: net g_lane[0].u_lane.dump_entry[18] leads to 0 scan inputs``
+     - pass
+   * - ``scan_enable``
+     - slice netlist, SCE of ``acc[0][0]`` tied low
+     - ``scan: FAIL, 1 chains`` (chain 1, 30 errors in 65 bits)
+     - pass
+   * - ``scan_missing``
+     - no netlist
+     - ``scan: FAIL: missing netlist``
+     - pass
+   * - ``reset_removed``
+     - RTL copy, reset of ``finger_valid`` removed
+     - ``finger_valid 500 805`` (unknown in all 500 samples)
+     - pass
+   * - ``reset_no_simulator``
+     - no simulator command
+     - ``reset_x: FAIL: SIM is not set``
+     - pass
+
+Moving ``u_slice1`` also narrows the top bay as the check measures it, so the
+same run flags the 64x64 and 256x32 SRAMs as outside the bay. With the
+shorter period the ``results`` group fails as well (-0.062 ns), and so does
+the worst path of all (-1.684 ns), while hold at the fast corner is unchanged.
+
+The clock check had no bar
+--------------------------
+
+In the first runs ``scripts/check_clocks.py`` printed each clock's latency
+spread next to an allowed figure but failed only when a clock had no
+latency or skew in the report. A slice register moved 1.1 mm from its leaf
+buffer raised the slice spread from 0.432 ns to 0.728 ns, and the check
+still passed:
+
+.. code-block:: text
+
+   clock       period  lat_min  lat_max  spread allowed setup_skew
+   clk          8.480    1.398    2.126   0.728   0.300      1.334
+   check_clocks: PASS
+
+The plan gave no bar, and at the top each slice's clock pin counted without
+the slice's own tree. The plan now sets bars at the slow corner (spread
+0.5 ns in the slice and 0.75 ns at the top, insertion delay 2.0 ns and
+3.0 ns), the check counts the slices' internal latency from their views,
+and ``make own-checks`` reads the flow's extracted parasitics. The final
+layouts read 0.389 ns and 1.612 ns in the slice, 0.497 ns and 2.303 ns at
+the top. ``clocks_sink`` judges the moved register on placement estimates,
+since the good layout's SPEF does not follow the move, and now fails.
+
+Other observations
+------------------
+
+* An outline one row taller (1,421.28 um) passes the floorplan check, with
+  aspect 4.99 and the widest channel 22.68 um. It keeps to the 5:1 outline
+  (checked to 0.1) and the 30 um channels, so it is not listed as a miss.
+* ``scripts/check_floorplan.py`` ends with a Python traceback on a missing
+  file instead of a FAIL line. The exit status is 1.
+* In ``tests/scan/run.sh`` the failures of chain tracing and of the bench
+  stop the script at the pipe (``set -e`` with ``pipefail``), so its own
+  ``scan: FAIL: see ...`` lines for those two steps are never printed. The
+  exit status is non-zero, and the tracer or the bench prints the fault.
+* ``scripts/flat_timing.tcl`` sets no time limit on its corner sessions.
+  ``run.sh`` puts a limit around every check (``OWN_FAIL_TIMEOUT``, 600 s by
+  default), and a check that times out fails its case.
+
+The harness itself was also seen to fail. With ``check_taps.py`` weakened in a
+scratch copy of the tree so that it ignored a landing on the wrong net,
+``taps_moved`` still exited 1, because no VDD shape lay under the landing
+point. The case failed because the landing line was missing, and the run
+ended with ``own_checks: FAIL, 1 of 2 cases``.
+
+Not run
+-------
+
+* The top's scan bench on a bad netlist (about 7 minutes). It is the same
+  script and bench as the slice's.
+* A slice SPEF with scaled loads for flat timing. The shorter period was
+  used instead, and it fails setup only. No hold failure was made.
+* A utilization fault in the slice floorplan, the current density of a via
+  array and the check of a taps file with the wrong header.
+* The clock check on a bad SPEF. ``clocks_sink`` runs it on placement
+  estimates, while ``make own-checks`` reads the extracted parasitics.

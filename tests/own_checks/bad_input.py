@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+
+
+class EditError(Exception):
+    pass
+
+
+def replace_once(text, old, new, where):
+    count = text.count(old)
+    if count != 1:
+        raise EditError(f"{where}: '{old.strip()[:70]}' found {count} times, not once")
+    return text.replace(old, new)
+
+
+# DEF
+def move(args):
+    text = open(args.source).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    pattern = re.compile(rf"^(\s*-\s+{re.escape(args.name)}\s+\S+\s+\+\s+(?:FIXED|PLACED)\s*\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)",
+                         re.M)
+    found = pattern.findall(text)
+    if len(found) != 1:
+        raise EditError(f"{args.source}: component {args.name} found {len(found)} times, not once")
+
+    def shifted(match):
+        x = int(match.group(2)) + round(args.dx * units)
+        y = int(match.group(3)) + round(args.dy * units)
+        orientation = args.orient or match.group(5)
+        return f"{match.group(1)}{x} {y}{match.group(4)}{orientation}"
+
+    open(args.target, "w").write(pattern.sub(shifted, text))
+
+
+# TAP TABLE
+def tap(args):
+    with open(args.source) as stream:
+        reader = csv.DictReader(stream)
+        fields, rows = reader.fieldnames, list(reader)
+    chosen = [row for row in rows if row["tap"] == args.tap and row["net"] == args.net]
+    if len(chosen) != 1:
+        raise EditError(f"{args.source}: tap {args.tap} {args.net} found {len(chosen)} times")
+    chosen[0]["x_um"] = args.x
+    with open(args.target, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=fields, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+# SOLVER OUTPUT
+def drop(args):
+    """Scales every instance's drop from the supply, so that VDD sags and VSS rises."""
+    rows = 0
+    with open(args.source) as source, open(args.target, "w", newline="") as target:
+        reader, writer = csv.reader(source), csv.writer(target, lineterminator="\n")
+        writer.writerow(next(reader))
+        for row in reader:
+            volts = float(row[5])
+            if args.net == "VDD":
+                row[5] = f"{args.supply - args.factor * (args.supply - volts):.9g}"
+            else:
+                row[5] = f"{args.factor * volts:.9g}"
+            writer.writerow(row)
+            rows += 1
+    if rows == 0:
+        raise EditError(f"{args.source}: no rows")
+
+
+def current(args):
+    rows = 0
+    with open(args.source) as source, open(args.target, "w", newline="") as target:
+        reader, writer = csv.reader(source), csv.writer(target, lineterminator="\n")
+        writer.writerow(next(reader))
+        for row in reader:
+            row[6] = f"{args.factor * float(row[6]):.9g}"
+            writer.writerow(row)
+            rows += 1
+    if rows == 0:
+        raise EditError(f"{args.source}: no rows")
+
+
+# TEXT
+def text_edit(args):
+    text = open(args.source).read()
+    old = args.old.encode().decode("unicode_escape")
+    new = args.new.encode().decode("unicode_escape")
+    open(args.target, "w").write(replace_once(text, old, new, args.source))
+
+
+# NETLIST
+def pin(args):
+    """Ties one pin of one instance to another net."""
+    text = open(args.source).read()
+    head = re.compile(rf"^\s*\S+\s+{re.escape(args.instance)}\s*\(", re.M)
+    starts = [match.end() for match in head.finditer(text)]
+    if len(starts) != 1:
+        raise EditError(f"{args.source}: instance {args.instance} found {len(starts)} times, not once")
+    end = text.index(");", starts[0])
+    body = text[starts[0]:end]
+    connection = re.compile(rf"\.{re.escape(args.pin)}\((.*?)\)(?=\s*[,)]|\s*$)", re.S)
+    if len(connection.findall(body)) != 1:
+        raise EditError(f"{args.source}: {args.instance} has no single pin {args.pin}")
+    body = connection.sub(lambda match: f".{args.pin}({args.net})", body)
+    open(args.target, "w").write(text[:starts[0]] + body + text[end:])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="copies of good inputs with one fault each")
+    sub = parser.add_subparsers(dest="command", required=True)
+
+    command = sub.add_parser("move", help="move a DEF component, and set its orientation")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("name")
+    command.add_argument("--dx", type=float, default=0.0, help="um")
+    command.add_argument("--dy", type=float, default=0.0, help="um")
+    command.add_argument("--orient")
+    command.set_defaults(run=move)
+
+    command = sub.add_parser("tap", help="move a tap landing along x")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("tap")
+    command.add_argument("net")
+    command.add_argument("x")
+    command.set_defaults(run=tap)
+
+    command = sub.add_parser("drop", help="scale the drop of a NET.voltage.csv")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("net", choices=["VDD", "VSS"])
+    command.add_argument("factor", type=float)
+    command.add_argument("--supply", type=float, default=1.2)
+    command.set_defaults(run=drop)
+
+    command = sub.add_parser("current", help="scale the currents of a NET.current.csv")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("factor", type=float)
+    command.set_defaults(run=current)
+
+    command = sub.add_parser("text", help="replace one exact piece of text (backslash escapes allowed)")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("old")
+    command.add_argument("new")
+    command.set_defaults(run=text_edit)
+
+    command = sub.add_parser("pin", help="tie a pin of a netlist instance to another net")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("instance")
+    command.add_argument("pin")
+    command.add_argument("net")
+    command.set_defaults(run=pin)
+
+    args = parser.parse_args()
+    args.run(args)
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (EditError, OSError, ValueError, StopIteration) as error:
+        print(f"bad_input: {error}", file=sys.stderr)
+        sys.exit(1)

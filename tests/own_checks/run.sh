@@ -1,0 +1,239 @@
+#!/bin/bash
+# Usage: SIM="simulator command" tests/own_checks/run.sh [CASE ...]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=${BUILD_DIR:-build}
+work=${OWN_FAIL_WORK:-build/own_fail}
+limit=${OWN_FAIL_TIMEOUT:-600}
+bad="python3 tests/own_checks/bad_input.py"
+check="timeout --kill-after=10 $limit"
+top_signoff=$build/signoff/nanay_srch
+slice_signoff=$build/signoff/srch_slice
+
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+results=$work/results.txt
+rm -f "$work"/*.row
+
+# GOOD INPUTS
+for file in "$build/srch_slice/floorplan.def" "$build/srch_slice/place.def" "$build/srch_slice/finish.def" \
+            "$build/srch_slice/srch_slice.lef" "$build/srch_slice/srch_slice.v" "$build/nanay_srch/finish.def" \
+            "$build/nanay_srch/taps.csv" "$top_signoff/report.json" "$slice_signoff/report.json" \
+            "$top_signoff/ir/VDD.voltage.csv" "$slice_signoff/ir/VSS.current.csv" \
+            constraints/nanay_srch/func.sdc constraints/nanay_srch/common.sdc rtl/files.f; do
+  [ -f "$file" ] || { echo "own_checks: FAIL: missing good input $file"; exit 1; }
+done
+
+# CASES
+# Each case makes its bad input in its own folder and then runs the check on it, so the check's
+# exit status is the case's.
+
+floorplan_slice() {
+  mkdir -p "$1/srch_slice"
+  ln -s "$(realpath "$build/srch_slice/floorplan.def")" "$1/srch_slice/floorplan.def"
+  $bad move "$build/srch_slice/place.def" "$1/srch_slice/place.def" u_energy_unit.u_sram_b.u_sram --orient FS
+  $check python3 scripts/check_floorplan.py --build "$1" srch_slice
+}
+
+floorplan_top() {
+  $bad move "$build/nanay_srch/finish.def" "$1/finish.def" u_slice1 --dx 12
+  $check python3 scripts/check_floorplan.py --build "$build" nanay_srch --def "$1/finish.def"
+}
+
+floorplan_missing() {
+  $check python3 scripts/check_floorplan.py --build "$build" nanay_srch --def "$1/finish.def"
+}
+
+taps_moved() {
+  $bad tap "$build/nanay_srch/taps.csv" "$1/taps.csv" 0 VDD 758.880
+  $check python3 scripts/check_taps.py --def "$build/nanay_srch/finish.def" --lef "$build/srch_slice/srch_slice.lef" \
+    --taps "$1/taps.csv"
+}
+
+taps_missing() {
+  $check python3 scripts/check_taps.py --def "$build/nanay_srch/finish.def" --lef "$build/srch_slice/srch_slice.lef" \
+    --taps "$1/taps.csv"
+}
+
+# ir_copy LEVEL_FOLDER TARGET NAME: links the solver's four files except the one named.
+ir_copy() {
+  mkdir -p "$2"
+  for file in VDD.voltage.csv VDD.current.csv VSS.voltage.csv VSS.current.csv; do
+    [ "$file" = "$3" ] || ln -s "$(realpath "$1/ir/$file")" "$2/$file"
+  done
+}
+
+ir_drop() {
+  ir_copy "$top_signoff" "$1/top_ir" VDD.voltage.csv
+  $bad drop "$top_signoff/ir/VDD.voltage.csv" "$1/top_ir/VDD.voltage.csv" VDD 8
+  $check python3 scripts/ir_per_tap.py --top "$top_signoff" --slice "$slice_signoff" --top-ir "$1/top_ir" \
+    --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" --taps "$build/nanay_srch/taps.csv"
+}
+
+ir_density() {
+  ir_copy "$slice_signoff" "$1/slice_ir" VSS.current.csv
+  $bad current "$slice_signoff/ir/VSS.current.csv" "$1/slice_ir/VSS.current.csv" 1.1
+  $check python3 scripts/ir_per_tap.py --top "$top_signoff" --slice "$slice_signoff" --slice-ir "$1/slice_ir" \
+    --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" --taps "$build/nanay_srch/taps.csv"
+}
+
+ir_missing() {
+  $check python3 scripts/ir_per_tap.py --top "$1" --slice "$slice_signoff" \
+    --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" --taps "$build/nanay_srch/taps.csv"
+}
+
+flat_period() {
+  $bad text constraints/nanay_srch/func.sdc "$1/func.sdc" "set clk_period 8.477" "set clk_period 6.5"
+  cp constraints/nanay_srch/common.sdc "$1/common.sdc"
+  FUNC_SDC=$1/func.sdc FLAT_TOP_OUT=$top_signoff FLAT_SLICE_OUT=$slice_signoff FLAT_LOG_DIR=$1 \
+    $check sta -no_init -exit scripts/flat_timing.tcl
+}
+
+flat_missing() {
+  FLAT_TOP_OUT=$top_signoff FLAT_SLICE_OUT=$1 FLAT_LOG_DIR=$1 $check sta -no_init -exit scripts/flat_timing.tcl
+}
+
+clocks_cut() {
+  $bad text "$build/nanay_srch/finish.def" "$1/finish.def" "( PIN ring_clk ) ( clkbuf_0_ring_clk A )" "( PIN ring_clk )"
+  $check python3 scripts/check_clocks.py --level nanay_srch --def "$1/finish.def" --out "$1/clocks.rpt"
+}
+
+# A slice register moved 1.1 mm from its leaf buffer, judged on placement estimates, since the
+# SPEF of the good layout does not follow the move.
+clocks_sink() {
+  $bad move "$build/srch_slice/finish.def" "$1/finish.def" 'g_lane\[0\].u_lane.pending_mode\[1\]$_DFF_P_' --dx 780 --dy -770
+  $check python3 scripts/check_clocks.py --level srch_slice --def "$1/finish.def" --out "$1/clocks.rpt"
+}
+
+# The report of clocks_cut without its last line, as a session that died while it wrote
+# the latencies would leave it.
+clocks_truncated() {
+  sed -e '/^END CLOCKS$/,$d' "$work/clocks_cut/clocks.rpt" > "$1/clocks.rpt"
+  grep -q '^CLOCK LATENCY$' "$1/clocks.rpt"
+  $check python3 scripts/check_clocks.py --level nanay_srch --report "$1/clocks.rpt"
+}
+
+scan_cut() {
+  $bad pin "$build/srch_slice/srch_slice.v" "$1/srch_slice.v" '\g_lane[0].u_lane.acc[0][0]$_DFF_P_' SCD _07194_
+  SCAN_WORK=$1/work $check tests/scan/run.sh "$1/srch_slice.v" srch_slice
+}
+
+scan_enable() {
+  $bad pin "$build/srch_slice/srch_slice.v" "$1/srch_slice.v" '\g_lane[0].u_lane.acc[0][0]$_DFF_P_' SCE "1'b0"
+  SCAN_WORK=$1/work $check tests/scan/run.sh "$1/srch_slice.v" srch_slice
+}
+
+scan_missing() {
+  SCAN_WORK=$1/work $check tests/scan/run.sh "$1/srch_slice.v" srch_slice
+}
+
+# The bench script derives the RTL from its own place, so it runs through a link in a copy of
+# the tree whose RTL lacks one reset.
+reset_removed() {
+  mkdir -p "$1/tree/tests/reset_x" "$1/tree/tests/scan"
+  cp -r rtl "$1/tree/rtl"
+  ln -s "$root/tests/reset_x/run.sh" "$1/tree/tests/reset_x/run.sh"
+  ln -s "$root/tests/reset_x/reset_x_tb.sv" "$1/tree/tests/reset_x/reset_x_tb.sv"
+  ln -s "$root/tests/scan/gates.sv" "$1/tree/tests/scan/gates.sv"
+  $bad text rtl/top/finger_datapath.sv "$1/tree/rtl/top/finger_datapath.sv" \
+    "      report_last <= 4'(NF - 1);\n      finger_valid <= 1'b0;\n" "      report_last <= 4'(NF - 1);\n"
+  $check "$1/tree/tests/reset_x/run.sh" "$1/work"
+}
+
+reset_no_simulator() {
+  env -u SIM $check tests/reset_x/run.sh "$1/work"
+}
+
+# RUNNER
+# run_case NAME PATTERN [miss]: the case passes when its check exits non-zero and prints a line
+# that matches PATTERN. A listed miss is a bad input the check is known to let through. It is
+# reported and does not fail the run until the check catches it.
+run_case() {
+  local name=$1 pattern=$2 listed=${3:-}
+  if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $name "* ]]; then
+    return 0
+  fi
+  local dir=$work/$name log=$work/$name.log start=$SECONDS status line verdict
+  rm -rf "$dir" "$work/$name.row"
+  mkdir -p "$dir"
+  set +e
+  (set -e; "$name" "$dir") > "$log" 2>&1
+  status=$?
+  set -e
+  line=$(grep -E -m1 -- "$pattern" "$log" || true)
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    verdict=PASS
+    [ -z "$listed" ] || { verdict=FAIL; line="caught now, take it off the listed misses: $line"; }
+  elif [ -n "$listed" ]; then
+    verdict=MISS
+    line="exit $status, no line matches '$pattern' (listed miss)"
+  else
+    verdict=FAIL
+    [ $status -ne 124 ] || line="timed out after $limit s"
+    [ -n "$line" ] || line="no line matches '$pattern'"
+  fi
+  printf '%-20s %4s %5s  %-7s  %s\n' "$name" "$status" $((SECONDS - start)) "$verdict" "${line:0:150}" \
+    | tee "$work/$name.row"
+}
+
+selected=("$@")
+order=()
+started=$SECONDS
+
+# Flat timing runs on one thread beside the single-thread cases. The cases that take four
+# threads (clocks, scan) wait until it has finished.
+order+=(flat_period)
+run_case flat_period 'FAIL: slow grant: setup slack -[0-9.]+ ns' &
+flat=$!
+
+order+=(floorplan_slice floorplan_top floorplan_missing)
+run_case floorplan_slice 'FAIL: srch_slice: SRAM u_energy_unit.u_sram_b.u_sram is FS, not N'
+run_case floorplan_top 'FAIL: nanay_srch: channel of 32\.16 um'
+run_case floorplan_missing 'No such file or directory'
+
+order+=(taps_moved taps_missing)
+run_case taps_moved "FAIL: tap 0 VDD at \(758\.88, 714\.75\): the landing meets \['VSS'\]"
+run_case taps_missing 'check_taps: FAIL: missing input'
+
+order+=(ir_drop ir_density ir_missing)
+run_case ir_drop 'FAIL: VDD: top and slice drop [0-9.]+% at 1\.25x over 2\.0%'
+run_case ir_density 'FAIL: VSS: slice Metal1 at .* carries [0-9]+% of its DC limit at 1\.25x, limit 70%'
+run_case ir_missing 'ir_per_tap: FAIL: missing input: .*report\.json'
+
+order+=(reset_removed reset_no_simulator)
+run_case reset_removed 'finger_valid +[1-9][0-9]* '
+run_case reset_no_simulator 'reset_x: FAIL: SIM is not set'
+
+order+=(flat_missing)
+run_case flat_missing 'FAIL: slow: the timing session failed'
+wait "$flat"
+
+order+=(clocks_cut clocks_sink clocks_truncated)
+run_case clocks_cut 'FAIL: ring_clk: no latency or skew in the report'
+run_case clocks_sink 'FAIL: clk: spread [0-9.]+ ns over 0\.5 ns'
+run_case clocks_truncated 'check_clocks: FAIL: the report has no clock latency section'
+
+order+=(scan_cut scan_enable scan_missing)
+run_case scan_cut 'scan: FAIL: srch_slice chain [0-9]+: net g_lane\[0\]\.u_lane\.dump_entry\[18\] leads to 0 scan inputs'
+run_case scan_enable 'scan: FAIL, 1 chains'
+run_case scan_missing 'scan: FAIL: missing netlist'
+
+# TABLE
+{
+  printf '%-20s %4s %5s  %-7s  %s\n' case exit sec verdict line
+  for name in "${order[@]}"; do
+    [ ! -f "$work/$name.row" ] || cat "$work/$name.row"
+  done
+} > "$results"
+failed=$(awk 'NR > 1 && $4 == "FAIL"' "$results" | wc -l)
+ran=$(($(wc -l < "$results") - 1))
+echo
+cat "$results"
+echo "$ran cases in $((SECONDS - started)) s, table in $results"
+if [ "$ran" -eq 0 ] || [ "$failed" -ne 0 ]; then
+  echo "own_checks: FAIL, $failed of $ran cases"
+  exit 1
+fi
+echo "own_checks: PASS"
