@@ -263,3 +263,58 @@ lines, the cause and the fix.
      - 0
      - 641,133
      - ``signoff-04.rst``, ``signoff-top-06.txt``
+   * - pnr-06
+     - 952f2ca with a first V3 hold, not committed
+     - top
+     - finish; one router marker, 189 antenna violations, then clean after one more round
+     - +0.791
+     - 0
+     - +0.085
+     - 0
+     - 1, then 0
+     - --
+     - ``signoff-05.rst``
+   * - signoff-top-07
+     - 952f2ca with a first V3 hold, not committed
+     - top
+     - sign-off: FAIL on levels (slice verdict older than the RTL) and record (setup moved 0.19 ns); all other checks pass
+     - +0.775
+     - 0
+     - +0.063
+     - --
+     - 0
+     - 642,770
+     - ``signoff-05.rst``
+   * - pnr-07
+     - 38d5c85
+     - top
+     - finish and hand-off views, V3 and V4 fixed
+     - +0.983
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - --
+     - ``signoff-05.rst``
+   * - signoff-08
+     - 38d5c85
+     - slice
+     - final sign-off: PASS
+     - +0.293
+     - 0
+     - +0.055
+     - --
+     - 0
+     - 978,495
+     - ``signoff-05.rst``, ``signoff-08-slice.txt``
+   * - signoff-top-08
+     - 38d5c85
+     - top
+     - final sign-off: PASS
+     - +0.979
+     - 0
+     - +0.037
+     - --
+     - 0
+     - 644,774
+     - ``signoff-05.rst``, ``signoff-top-08.txt``

@@ -1,18 +1,18 @@
 name,figure,value
 nanay_srch,bench_dwell_cycles,520
-nanay_srch,cell_area_um2,641133
+nanay_srch,cell_area_um2,644774
 nanay_srch,core_area_um2,9.96681e+06
 nanay_srch,die_area_um2,1.00484e+07
 nanay_srch,excepted_endpoints,6384
 nanay_srch,exceptions,14
-nanay_srch,hold_slack_ns,0.052947
+nanay_srch,hold_slack_ns,0.037234
 nanay_srch,max_delays_ns,98.477
 nanay_srch,period_ns,8.477
-nanay_srch,power_mw,191.451
-nanay_srch,setup_slack_ns,0.961912
-nanay_srch,synth_cells,31412
+nanay_srch,power_mw,191.843
+nanay_srch,setup_slack_ns,0.979129
+nanay_srch,synth_cells,31315
 nanay_srch,timed_endpoints,42453
-nanay_srch,wire_length_um,2.83544e+06
+nanay_srch,wire_length_um,2.90094e+06
 srch_slice,bench_dwell_cycles,520
 srch_slice,cell_area_um2,978495
 srch_slice,core_area_um2,1.90475e+06
