@@ -8,7 +8,8 @@ row gives the failing case found, its severity, the fix now in the
 specification (or why there is none) and the test or run that covers it.
 The runs named are those of the top-level testbench (``+test=NAME``) and of
 the flow. The status column says what those runs show on the current
-design; ``runs/README.rst`` lists the runs themselves.
+design; ``runs/README.rst`` lists the runs themselves. The run named is
+the first that passed; every bench run passes again in signoff-top-08.
 
 First review
 ------------
