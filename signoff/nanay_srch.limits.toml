@@ -85,3 +85,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_dwell_cycles"
 max = 640
+
+[[goal]]
+figure = "die_area_um2"
+max = 10048400
