@@ -6,7 +6,8 @@ handset modem. It keeps 1,024 chips of chipx2 samples from two antennas,
 correlates them in 128 lanes against PN hypotheses, and turns the sums into
 search peaks, filtered finger pilots with their timing, and one DRC index per
 EV-DO slot. It is built in IHP SG13G2 at 117.96 MHz, 96 times the chip rate
-(period 8.477 ns), from about 82,000 cells and 12 SRAMs.
+(period 8.477 ns), from about 203,000 cells and 12 SRAMs (the corrected
+size plan below).
 
 What is seen at the ports and registers is given in the interface note
 (``doc/interface.rst``). This note gives the structure, the clocking, the
@@ -95,6 +96,41 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper in
 from the first synthesis count to come nearest 17,000 cells a slice, in the
 accepted range of 24 to 40 and a multiple of four so that a finger's four
 lanes fit in one slice.
+
+Size plan
+~~~~~~~~~
+
+The requirements' cell counts are estimates. The first synthesis showed a
+lane at 1,348 cells (290 registers) and the rest of the slice at about 8,800
+cells, so even the smallest LANES gives a slice of about 43,000 cells. LANES
+is 24, and the plan of record takes the measured sizes at that count as the
+corrected plan. No function is cut for size and nothing is added to reach
+one. The locked ceilings are unchanged: the size check accepts 1.5 times
+34,000 cells a slice and 1.5 times 28,000 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirements' estimate
+     - first count that set LANES
+     - corrected plan
+     - measured
+   * - ``srch_slice``
+     - 17,000
+     - 42,900 at LANES = 24 (synth-02a; 105,667 at 32 in synth-01)
+     - 43,000
+     - see the README, from the sign-off run's synthesized count
+   * - ``nanay_srch`` top logic
+     - 14,000
+     - 31,420 (first full pass, commit 3600937)
+     - 31,000
+     - see the README
+   * - whole block (four slices and the top)
+     - 82,000
+     - 203,020
+     - 203,000
+     - see the README
 
 Clocks, resets and modes
 ------------------------
