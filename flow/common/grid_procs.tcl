@@ -47,3 +47,43 @@ proc require_strap {block net_name layer_name axis low {high {}}} {
   }
   error "no $net_name strap on $layer_name centred at $axis = $low to $high"
 }
+
+# Removes the via stacks from the Metal1 rails up to a TopMetal1 strap, with their Metal5 pads,
+# and returns how many shapes went. They are all narrower than a Metal5 strap, whose own vias to
+# the strap stay.
+proc remove_rail_stacks {block net_name strap_x} {
+  global strap_tm1_width strap_m5_width
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {round(($strap_x - $strap_tm1_width / 2.0) * $dbu)}]
+  set x1 [expr {round(($strap_x + $strap_tm1_width / 2.0) * $dbu)}]
+  set rail_height [expr {round($strap_m5_width * $dbu) - 1}]
+  set removed 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] < $x0 || [$sbox xMax] > $x1} {
+        continue
+      }
+      if {[$sbox yMax] - [$sbox yMin] <= $rail_height} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+# Fails if any via or pad narrower than a Metal5 strap still stands under the strap.
+proc require_no_rail_stack {block net_name strap_x} {
+  global strap_tm1_width strap_m5_width
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [expr {round(($strap_x - $strap_tm1_width / 2.0) * $dbu)}]
+  set x1 [expr {round(($strap_x + $strap_tm1_width / 2.0) * $dbu)}]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 \
+            && [$sbox yMax] - [$sbox yMin] < round($strap_m5_width * $dbu)} {
+        error "$net_name strap at x = $strap_x still has a via stack down to the rails"
+      }
+    }
+  }
+}

@@ -71,6 +71,22 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen
 
+# NO RAIL STACKS UNDER THE TAPS
+# The chip's straps land on the centre VDD strap and on the VSS strap one step east, or one
+# step west where the slice stands mirrored. A stack from such a strap down to the rails is held
+# at the landing's voltage, so the rails beside it carry current sideways to the cells around
+# and the rail next to the VSS landing reached 70% of its DC limit. The three straps feed the
+# rails only through Metal5 and the Metal4 straps 30 um either side.
+set tap_straps [list VDD $center_x VSS [expr {$center_x + $strap_tm1_step}] \
+  VSS [expr {$center_x - $strap_tm1_step}]]
+foreach {net_name strap_x} $tap_straps {
+  set removed [remove_rail_stacks $block $net_name $strap_x]
+  puts "pdn: removed $removed rail vias and pads under the $net_name strap at x = $strap_x"
+  if {$removed == 0} {
+    error "no rail stack found under the $net_name strap at x = $strap_x"
+  }
+}
+
 # GRID CHECKS
 require_strap $block VDD TopMetal1 x $center_x
 require_strap $block VSS TopMetal1 x [expr {$center_x + $strap_tm1_step}]
@@ -82,6 +98,9 @@ foreach net_name {VDD VSS} {
 }
 require_strap $block VDD Metal5 y [expr {$sram_bottom + $strap_m5_width}] \
   [expr {$sram_bottom + 38.825 - $strap_m5_width}]
+foreach {net_name strap_x} $tap_straps {
+  require_no_rail_stack $block $net_name $strap_x
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
