@@ -1,8 +1,7 @@
 # CORNERS
-# Repair sees both corners at once. Extraction takes the platform's rules, as sign-off does for
-# this kit, and sign-off spreads them by about 11 % to its slow and fast corners. The same rules
-# serve both corners here, so the setup margin below leaves room for that spread. The rules in
-# the PDK's librelane folder give about 2.3 times this capacitance and are not used.
+# Repair sees both corners at once. Extraction takes the platform's rules, which are the ones
+# that sign-off reads for this kit, with the capacitance spread to the slow and fast corners as
+# sign-off spreads it.
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # MARGINS
@@ -29,6 +28,22 @@ proc read_tree_constraints {level} {
   read_constraints $level
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
+  sram_hold_uncertainty
+}
+
+# The SRAMs' hold arcs are about 0.33 ns at the fast corner, and the router and sign-off's own
+# extraction took up to 0.06 ns off the repaired slack of a path into one. The flow alone
+# gives their clock pins 0.05 ns more hold uncertainty, so that repair leaves 0.15 ns there.
+proc sram_hold_uncertainty {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/A_CLK]
+    }
+  }
+  if {[llength $pins] > 0} {
+    set_clock_uncertainty -hold 0.10 $pins
+  }
 }
 
 proc set_route_layers {level} {
@@ -43,12 +58,14 @@ proc set_route_layers {level} {
 }
 
 # EXTRACTION
-# One extraction serves both corners, and each corner still gets a file of its own.
+# One extraction serves both corners, and each corner gets a file of its own with its
+# capacitance scale.
 proc extract_corners {prefix} {
   global corners rc_rules
   extract_parasitics -ext_model_file $rc_rules
   foreach corner $corners {
     write_spef ${prefix}_$corner.spef
+    scale_spef_capacitance ${prefix}_$corner.spef $corner
   }
   foreach corner $corners {
     read_spef -corner $corner ${prefix}_$corner.spef

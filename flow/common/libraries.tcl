@@ -28,6 +28,7 @@ proc read_libraries {level {names {}}} {
     set names $corners
   }
   define_corners {*}$names
+  set ::loaded_corners $names
   foreach corner $names {
     read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner_name($corner).lib
     foreach sram $level_srams($level) {
@@ -51,9 +52,51 @@ proc read_constraints {level} {
   read_sdc $sdc
 }
 
+# WIRE CAPACITANCE PER CORNER
+# Sign-off extracts once and scales the capacitance by 1.12 at the slow corner and 0.88 at the
+# fast one. The flow does the same, in its estimates and in its extracted parasitics, so that
+# repair sees the wires that sign-off will.
+array set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc read_wire_values {} {
-  global platform_dir
+  global platform_dir wire_cap_scale
   source $platform_dir/setRC.tcl
+  set stream [open $platform_dir/setRC.tcl]
+  set lines [split [read $stream] \n]
+  close $stream
+  foreach corner $::loaded_corners {
+    foreach line $lines {
+      set index [lsearch -exact $line -capacitance]
+      if {$index < 0 || [lindex $line 0] ni {set_layer_rc set_wire_rc}} {
+        continue
+      }
+      set value [expr {[lindex $line $index+1] * $wire_cap_scale($corner)}]
+      {*}[lreplace $line $index+1 $index+1 $value] -corner $corner
+    }
+  }
+}
+
+# Rewrites the capacitance unit in the header of an extracted SPEF for the corner.
+proc scale_spef_capacitance {path corner} {
+  global wire_cap_scale
+  set input [open $path]
+  set output [open $path.tmp w]
+  set found 0
+  for {set count 0} {$count < 40 && [gets $input line] >= 0} {incr count} {
+    if {[regexp {^\*C_UNIT\s+1\s+(\S+)} $line -> unit]} {
+      set line "*C_UNIT $wire_cap_scale($corner) $unit"
+      set found 1
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if {!$found} {
+    file delete $path.tmp
+    error "$path: no *C_UNIT 1 line in its header"
+  }
+  file rename -force $path.tmp $path
 }
 
 proc write_stage {level stage} {

@@ -52,6 +52,7 @@ set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $rc_rules
 write_spef [stage_file $level views_$corner.spef]
+scale_spef_capacitance [stage_file $level views_$corner.spef] $corner
 read_spef -corner $corner [stage_file $level views_$corner.spef]
 puts [format "views %s: setup %.3f ns, hold %.3f ns" $corner \
   [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
