@@ -1,6 +1,5 @@
 source flow/common/settings.tcl
 source flow/common/libraries.tcl
-package require json
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -26,6 +25,18 @@ set out [setting IR_OUT]
 set volts [setting IR_VOLTS 1.2]
 set scale [setting IR_SCALE 1.0]
 file mkdir $out
+
+# A mirrored slice differs only in its VSS tap, so its run can solve VSS alone.
+set nets [setting IR_NETS "VDD VSS"]
+foreach net_name $nets {
+  if {$net_name ni {VDD VSS}} {
+    error "IR_NETS: unknown net '$net_name'"
+  }
+}
+file delete [file join $out run.txt]
+foreach net_name $nets {
+  file delete [file join $out $net_name.voltage.csv] [file join $out $net_name.current.csv]
+}
 
 read_lefs $level
 read_def $def_file
@@ -138,7 +149,7 @@ proc centre_sources {block net_name} {
   return [list [list [expr {$x + $side * $strap_tm1_step}] [expr {$y - $tap_offset_y}] $strap_tm1_width]]
 }
 
-foreach net_name {VDD VSS} {
+foreach net_name $nets {
   if {$net_name eq "VDD"} {
     set level_volts $volts
   } else {
@@ -167,3 +178,20 @@ foreach net_name {VDD VSS} {
     -voltage_file [file join $out $net_name.voltage.csv] \
     -enable_em -em_outfile [file join $out $net_name.current.csv]
 }
+
+# RUN RECORD
+# Written last, so that it stands only beside complete results. The per-tap tables check it
+# against the layout and power they are read with, since a solve of another DEF or at another
+# scale leaves files of the same form.
+set record [open [file join $out run.txt] w]
+puts $record "level $level"
+puts $record "def [file normalize $def_file]"
+puts $record "def_sha256 [lindex [exec sha256sum $def_file] 0]"
+puts $record "power [file normalize $power_file]"
+puts $record [format "power_mw %.6f" [expr {$total_w * 1e3}]]
+puts $record "scale $scale"
+puts $record "volts $volts"
+puts $record "mirror [setting IR_MIRROR 0]"
+puts $record "taps [setting IR_TAPS none]"
+puts $record "nets $nets"
+close $record

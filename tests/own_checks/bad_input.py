@@ -82,6 +82,23 @@ def current(args):
         raise EditError(f"{args.source}: no rows")
 
 
+def column(args):
+    """Drops one named column from every line."""
+    rows = 0
+    with open(args.source) as source, open(args.target, "w", newline="") as target:
+        reader, writer = csv.reader(source), csv.writer(target, lineterminator="\n")
+        header = next(reader)
+        if header.count(args.name) != 1:
+            raise EditError(f"{args.source}: column '{args.name}' found {header.count(args.name)} times, not once")
+        index = header.index(args.name)
+        writer.writerow(header[:index] + header[index + 1:])
+        for row in reader:
+            writer.writerow(row[:index] + row[index + 1:])
+            rows += 1
+    if rows == 0:
+        raise EditError(f"{args.source}: no rows")
+
+
 # TEXT
 def text_edit(args):
     text = open(args.source).read()
@@ -105,6 +122,70 @@ def pin(args):
         raise EditError(f"{args.source}: {args.instance} has no single pin {args.pin}")
     body = connection.sub(lambda match: f".{args.pin}({args.net})", body)
     open(args.target, "w").write(text[:starts[0]] + body + text[end:])
+
+
+# HAND-OFF VIEWS
+def swap_pins(args):
+    """Swaps the places of two DEF pins."""
+    text = open(args.source).read()
+    places = {}
+    for name in (args.first, args.second):
+        pattern = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+\+\s+NET\b[^;]*?\+\s+(?:PLACED|FIXED)\s*)(\(\s*-?\d+\s+-?\d+\s*\)\s*\S+)",
+                             re.M | re.S)
+        found = list(pattern.finditer(text))
+        if len(found) != 1:
+            raise EditError(f"{args.source}: pin {name} found {len(found)} times, not once")
+        places[name] = found[0]
+    first, second = places[args.first], places[args.second]
+    edits = sorted([(first.span(2), second.group(2)), (second.span(2), first.group(2))], reverse=True)
+    for (start, end), place in edits:
+        text = text[:start] + place + text[end:]
+    open(args.target, "w").write(text)
+
+
+def lef_pin(args):
+    """Drops one PIN block from a LEF macro."""
+    lines = open(args.source).read().split("\n")
+    starts = [index for index, line in enumerate(lines) if line.split() == ["PIN", args.pin]]
+    if len(starts) != 1:
+        raise EditError(f"{args.source}: PIN {args.pin} found {len(starts)} times, not once")
+    end = next((index for index in range(starts[0], len(lines)) if lines[index].split() == ["END", args.pin]), None)
+    if end is None:
+        raise EditError(f"{args.source}: PIN {args.pin} has no END")
+    open(args.target, "w").write("\n".join(lines[:starts[0]] + lines[end + 1:]))
+
+
+def lib_arc(args):
+    """Drops every timing group of one type from one pin of a Liberty file."""
+    text = open(args.source).read()
+    head = re.search(rf'^\s*pin\s*\(\s*"?{re.escape(args.pin)}"?\s*\)\s*\{{', text, re.M)
+    if not head:
+        raise EditError(f"{args.source}: no pin {args.pin}")
+    depth, index = 1, head.end()
+    while depth:
+        if index >= len(text):
+            raise EditError(f"{args.source}: pin {args.pin} has no closing brace")
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    body = text[head.end():index]
+    kept, removed, position = [], 0, 0
+    for group in re.finditer(r"^\s*timing\s*\(\s*\)\s*\{", body, re.M):
+        if group.start() < position:
+            continue
+        depth, end = 1, group.end()
+        while depth:
+            depth += {"{": 1, "}": -1}.get(body[end], 0)
+            end += 1
+        if re.search(rf"timing_type\s*:\s*{re.escape(args.timing_type)}\s*;", body[group.end():end]):
+            kept.append(body[position:group.start()])
+            removed += 1
+        else:
+            kept.append(body[position:end])
+        position = end
+    kept.append(body[position:])
+    if removed == 0:
+        raise EditError(f"{args.source}: pin {args.pin} has no {args.timing_type} arc")
+    open(args.target, "w").write(text[:head.end()] + "".join(kept) + text[index:])
 
 
 def main():
@@ -142,6 +223,12 @@ def main():
     command.add_argument("factor", type=float)
     command.set_defaults(run=current)
 
+    command = sub.add_parser("column", help="drop a named column of a CSV file")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("name")
+    command.set_defaults(run=column)
+
     command = sub.add_parser("text", help="replace one exact piece of text (backslash escapes allowed)")
     command.add_argument("source")
     command.add_argument("target")
@@ -156,6 +243,26 @@ def main():
     command.add_argument("pin")
     command.add_argument("net")
     command.set_defaults(run=pin)
+
+    command = sub.add_parser("swap", help="swap the places of two DEF pins")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("first")
+    command.add_argument("second")
+    command.set_defaults(run=swap_pins)
+
+    command = sub.add_parser("lef-pin", help="drop a pin from a LEF macro")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("pin")
+    command.set_defaults(run=lef_pin)
+
+    command = sub.add_parser("lib-arc", help="drop the timing groups of one type from a Liberty pin")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("pin")
+    command.add_argument("timing_type")
+    command.set_defaults(run=lib_arc)
 
     args = parser.parse_args()
     args.run(args)

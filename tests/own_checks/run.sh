@@ -11,6 +11,7 @@ bad="python3 tests/own_checks/bad_input.py"
 check="timeout --kill-after=10 $limit"
 top_signoff=$build/signoff/nanay_srch
 slice_signoff=$build/signoff/srch_slice
+slice_mirror=${SLICE_MIRROR_DIR:-$build/own/slice_my}
 
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -84,6 +85,37 @@ ir_missing() {
     --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" --taps "$build/nanay_srch/taps.csv"
 }
 
+# The tap table on the mirrored slice solve, once with its current column dropped and once
+# without its VSS voltages. The good solve is checked here rather than with the inputs above,
+# since own-checks makes it and a tree without it should fail these two cases alone.
+tap_table() {
+  $check python3 scripts/tap_table.py --top "$top_signoff" --slice "$slice_signoff" --slice-mirror "$1/slice_my" \
+    --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" \
+    --taps "$build/nanay_srch/taps.csv" --out "$1/power_taps.rst"
+}
+
+mirror_copy() {
+  for file in run.txt VSS.voltage.csv VSS.current.csv; do
+    [ -f "$slice_mirror/$file" ] || { echo "own_checks: FAIL: missing good input $slice_mirror/$file"; return 1; }
+  done
+  mkdir -p "$1/slice_my"
+}
+
+table_column() {
+  mirror_copy "$1"
+  ln -s "$(realpath "$slice_mirror/run.txt")" "$1/slice_my/run.txt"
+  ln -s "$(realpath "$slice_mirror/VSS.voltage.csv")" "$1/slice_my/VSS.voltage.csv"
+  $bad column "$slice_mirror/VSS.current.csv" "$1/slice_my/VSS.current.csv" Current
+  tap_table "$1"
+}
+
+table_net() {
+  mirror_copy "$1"
+  ln -s "$(realpath "$slice_mirror/run.txt")" "$1/slice_my/run.txt"
+  ln -s "$(realpath "$slice_mirror/VSS.current.csv")" "$1/slice_my/VSS.current.csv"
+  tap_table "$1"
+}
+
 flat_period() {
   $bad text constraints/nanay_srch/func.sdc "$1/func.sdc" "set clk_period 8.477" "set clk_period 6.5"
   cp constraints/nanay_srch/common.sdc "$1/common.sdc"
@@ -146,6 +178,38 @@ reset_no_simulator() {
   env -u SIM $check tests/reset_x/run.sh "$1/work"
 }
 
+# HAND-OFF VIEWS
+# The top's slow view without the setup arc of drc_ready, and its LEF without one pin.
+views_arc() {
+  $bad lib-arc "$build/nanay_srch/nanay_srch_slow.lib" "$1/nanay_srch_slow.lib" drc_ready setup_rising
+  $check python3 scripts/check_views.py --lef "$build/nanay_srch/nanay_srch.lef" --lib "$1/nanay_srch_slow.lib" \
+    --netlist "$build/nanay_srch/nanay_srch.v" --work "$1/views"
+}
+
+views_pin() {
+  $bad lef-pin "$build/nanay_srch/nanay_srch.lef" "$1/nanay_srch.lef" 'drc_data[3]'
+  $check python3 scripts/check_views.py --lef "$1/nanay_srch.lef" --lib "$build/nanay_srch/nanay_srch_slow.lib" \
+    --netlist "$build/nanay_srch/nanay_srch.v" --work "$1/views"
+}
+
+views_missing() {
+  $check python3 scripts/check_views.py --lef "$build/nanay_srch/nanay_srch.lef" --lib "$1/nanay_srch_slow.lib" \
+    --netlist "$build/nanay_srch/nanay_srch.v" --work "$1/views"
+}
+
+# The note is written from the good layout and checked against it before the swap, because
+# the committed note may differ from the layout for other reasons.
+pins_swapped() {
+  python3 scripts/pin_order.py "$build/nanay_srch/finish.def" "$build/nanay_srch/taps.csv" "$1/pin_order.rst"
+  $check python3 scripts/pin_order.py --check "$build/nanay_srch/finish.def" --note "$1/pin_order.rst"
+  $bad swap "$build/nanay_srch/finish.def" "$1/finish.def" 'sample_data[3]' 'sample_data[4]'
+  $check python3 scripts/pin_order.py --check "$1/finish.def" --note "$1/pin_order.rst"
+}
+
+pins_missing() {
+  $check python3 scripts/pin_order.py --check "$1/finish.def"
+}
+
 # RUNNER
 # run_case NAME PATTERN [miss]: the case passes when its check exits non-zero and prints a line
 # that matches PATTERN. A listed miss is a bad input the check is known to let through. It is
@@ -202,6 +266,10 @@ run_case ir_drop 'FAIL: VDD: top and slice drop [0-9.]+% at 1\.25x over 2\.0%'
 run_case ir_density 'FAIL: VSS: slice Metal1 at .* carries [0-9]+% of its DC limit at 1\.25x, limit 70%'
 run_case ir_missing 'ir_per_tap: FAIL: missing input: .*report\.json'
 
+order+=(table_column table_net)
+run_case table_column 'tap_table: FAIL: .*slice_my/VSS\.current\.csv: unexpected header'
+run_case table_net 'tap_table: FAIL: missing input: .*slice_my/VSS\.voltage\.csv'
+
 order+=(reset_removed reset_no_simulator)
 run_case reset_removed 'finger_valid +[1-9][0-9]* '
 run_case reset_no_simulator 'reset_x: FAIL: SIM is not set'
@@ -219,6 +287,13 @@ order+=(scan_cut scan_enable scan_missing)
 run_case scan_cut 'scan: FAIL: srch_slice chain [0-9]+: net g_lane\[0\]\.u_lane\.dump_entry\[18\] leads to 0 scan inputs'
 run_case scan_enable 'scan: FAIL, 1 chains'
 run_case scan_missing 'scan: FAIL: missing netlist'
+
+order+=(views_arc views_pin views_missing pins_swapped pins_missing)
+run_case views_arc 'check_views: FAIL: drc_ready: input without a setup arc'
+run_case views_pin 'check_views: FAIL: drc_data\[3\]: netlist port without a LEF pin'
+run_case views_missing 'check_views: FAIL: missing input: .*nanay_srch_slow\.lib'
+run_case pins_swapped 'pin_order: FAIL: moved along their edge: sample_data\[3\], sample_data\[4\]'
+run_case pins_missing 'pin_order: FAIL: .*No such file'
 
 # TABLE
 {
