@@ -110,16 +110,34 @@ $(BUILD)/nanay_srch/views.sha256: $(BUILD)/nanay_srch/finish.odb flow/nanay_srch
 $(TOP_VIEWS): $(BUILD)/nanay_srch/nanay_srch_%.lib: $(BUILD)/nanay_srch/views.sha256
 	$(call layout_level_view,nanay_srch,$*,finish)
 
-handoff: $(TOP_VIEWS) $(SLICE_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sdc
-	cp $(BUILD)/nanay_srch/nanay_srch.gds $(BUILD)/nanay_srch/nanay_srch.lef $(TOP_VIEWS) $(HANDOFF)
-	cp $(BUILD)/nanay_srch/nanay_srch.v $(BUILD)/nanay_srch/nanay_srch_slow.spef \
-	  $(BUILD)/nanay_srch/nanay_srch_fast.spef $(HANDOFF)
-	cp $(BUILD)/srch_slice/srch_slice.v $(BUILD)/srch_slice/srch_slice_slow.spef \
-	  $(BUILD)/srch_slice/srch_slice_fast.spef $(HANDOFF)
-	cp constraints/nanay_srch/*.sdc $(HANDOFF)/sdc
-	ls -l $(HANDOFF)
+# The finish stage of each level writes these beside its database, and the slow view session
+# the top's LEF.
+TOP_FILES = $(addprefix $(BUILD)/nanay_srch/,nanay_srch.gds nanay_srch.v nanay_srch_power.v \
+  nanay_srch_slow.spef nanay_srch_fast.spef)
+SLICE_FILES = $(addprefix $(BUILD)/srch_slice/,srch_slice.v srch_slice_power.v srch_slice_slow.spef \
+  srch_slice_fast.spef)
+$(TOP_FILES): $(BUILD)/nanay_srch/finish.odb
+$(SLICE_FILES): $(BUILD)/srch_slice/finish.odb
+$(BUILD)/nanay_srch/nanay_srch.lef: $(BUILD)/nanay_srch/nanay_srch_slow.lib
+
+HANDOFF_MODES = func shift mbist
+HANDOFF_NOTES = doc/integration.rst doc/pin_order.rst doc/power_grid.rst doc/power_taps.rst
+
+# The views are gathered in a folder of their own and renamed only when every file is in, so
+# that a hand-off that stops halfway is never taken for a whole one.
+handoff: $(TOP_VIEWS) $(SLICE_VIEWS) $(BUILD)/nanay_srch/nanay_srch.lef $(TOP_FILES) $(SLICE_FILES)
+	rm -rf $(HANDOFF) $(HANDOFF).partial
+	mkdir -p $(HANDOFF).partial/sdc $(HANDOFF).partial/doc
+	cp $(TOP_VIEWS) $(BUILD)/nanay_srch/nanay_srch.lef $(TOP_FILES) $(SLICE_FILES) $(HANDOFF).partial
+	cp $(HANDOFF_MODES:%=constraints/nanay_srch/%.sdc) constraints/nanay_srch/common.sdc $(HANDOFF).partial/sdc
+	@for note in $(HANDOFF_NOTES); do \
+	  [ -f $$note ] || { echo "handoff: FAIL: $$note is missing; the views stay in $(HANDOFF).partial" >&2; exit 1; }; \
+	done
+	cp $(HANDOFF_NOTES) $(HANDOFF).partial/doc
+	git describe --always --dirty > $(HANDOFF).partial/COMMIT
+	cd $(HANDOFF).partial && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	mv $(HANDOFF).partial $(HANDOFF)
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
 # ECO
 # eco_rules LEVEL SHORT: a round on the stage named by ECO_FROM.
@@ -176,13 +194,18 @@ test-top:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off run of each (the slice first, since the
-# top's levels check reads its verdict), then the project's own checks.
+# top's levels check reads its verdict), then the project's own checks, which write the power
+# taps table again, and the hand-off once more with that table.
 OWN = $(BUILD)/own
 
+# The release bars apply; the recorded run adds --record: make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?= --release
+
 signoff: handoff
-	$(SIGNOFF) signoff/srch_slice.toml
-	$(SIGNOFF) signoff/nanay_srch.toml
+	$(SIGNOFF) signoff/srch_slice.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) signoff/nanay_srch.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) handoff
 
 own-checks:
 	mkdir -p $(OWN)
@@ -193,6 +216,16 @@ own-checks:
 	python3 scripts/ir_per_tap.py --top $(BUILD)/signoff/nanay_srch --slice $(BUILD)/signoff/srch_slice \
 	  --top-def $(BUILD)/nanay_srch/finish.def --slice-def $(BUILD)/srch_slice/finish.def \
 	  --taps $(BUILD)/nanay_srch/taps.csv
+	mkdir -p $(OWN)/slice_my
+	IR_LEVEL=srch_slice IR_DEF=$(BUILD)/srch_slice/finish.def IR_POWER=$(BUILD)/signoff/srch_slice/power/instances.tsv \
+	  IR_MIRROR=1 IR_NETS=VSS IR_OUT=$(OWN)/slice_my \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/ir_em.tcl > $(OWN)/slice_my/ir_em.log
+	python3 scripts/tap_table.py --top $(BUILD)/signoff/nanay_srch --slice $(BUILD)/signoff/srch_slice \
+	  --slice-mirror $(OWN)/slice_my --top-def $(BUILD)/nanay_srch/finish.def \
+	  --slice-def $(BUILD)/srch_slice/finish.def --taps $(BUILD)/nanay_srch/taps.csv --out doc/power_taps.rst
+	python3 scripts/check_views.py --lef $(BUILD)/nanay_srch/nanay_srch.lef \
+	  --lib $(BUILD)/nanay_srch/nanay_srch_slow.lib --netlist $(BUILD)/nanay_srch/nanay_srch.v --work $(OWN)/views
+	python3 scripts/pin_order.py --check $(BUILD)/nanay_srch/finish.def $(BUILD)/nanay_srch/taps.csv
 	FLAT_TOP_OUT=$(BUILD)/signoff/nanay_srch FLAT_SLICE_OUT=$(BUILD)/signoff/srch_slice FLAT_LOG_DIR=$(OWN) \
 	  sta -no_init -exit scripts/flat_timing.tcl
 	python3 scripts/check_clocks.py --level srch_slice --def $(BUILD)/srch_slice/finish.def \

@@ -12,20 +12,56 @@ Hand-off views
 ``make handoff`` builds the block from a clean checkout and collects its
 views in ``build/handoff``:
 
-=====================  ==================================================
-view                   contents
-=====================  ==================================================
-``nanay_srch.gds``     the block with the slices' and SRAMs' layout merged
-``nanay_srch.lef``     abstract of the block, pins and obstructions
-``nanay_srch_*.lib``   timing views at slow, typical and fast
-``nanay_srch.v``       netlist with the slices as instances
-``srch_slice.v``       the slice's netlist
-``*.spef``             parasitics of the top and the slice, per corner
-``sdc/``               the constraints of each mode, as signed off
-=====================  ==================================================
+============================================  ===========================================================================
+view                                          contents
+============================================  ===========================================================================
+``nanay_srch.gds``                            the block with the slices' and SRAMs' layout merged
+``nanay_srch.lef``                            abstract of the block, pins and obstructions
+``nanay_srch_slow.lib``, ``_typ``, ``_fast``  timing views at the three corners, in the func mode
+``nanay_srch.v``, ``nanay_srch_power.v``      netlist with the slices as instances, without and with supplies
+``srch_slice.v``, ``srch_slice_power.v``      the slice's netlists
+``*_slow.spef``, ``*_fast.spef``              parasitics of the top and the slice
+``sdc/``                                      ``func.sdc``, ``shift.sdc``, ``mbist.sdc`` and the ``common.sdc`` they read
+``doc/``                                      this note, "Pin order and tap landings" and the two power grid notes
+``COMMIT``, ``SHA256SUMS``                    the commit the views come from and the sum of every file
+============================================  ===========================================================================
+
+The files are gathered in ``build/handoff.partial``, and the folder is
+renamed to ``build/handoff`` only when every file is in. A missing view or
+note stops the target with a ``handoff: FAIL`` line that names it. The grid
+notes ("Power grid" and "Power taps") are required, so the target fails
+until both are in the repository.
 
 The views are written by the flow's own extraction. Sign-off extracts the
 layout again and is the reference for every figure in the README.
+
+The mode files source the sign-off tool's procedures for the mean clock
+arrival (``/opt/signoff/sdc.tcl``), which are not part of the hand-off. A
+chip flow without them must give the port budgets against the clock ports
+with the insertion delay of the timing views added.
+
+``scripts/check_views.py`` checks the views against each other and against
+the signed-off budgets. It reads the slow Liberty view into the timer with a
+wrapper netlist that instantiates the block, and the LEF and netlist ports as
+text. The check fails unless:
+
+* every port of the netlist has a LEF pin and a Liberty pin of the same
+  direction, no view has a pin that the netlist lacks, and both views have
+  the supply pins VDD and VSS;
+* every input has a setup arc and a hold arc, or a path to an output, and
+  every output a clock-to-output or combinational arc. ``rst_n`` and
+  ``ring_rst_n`` need no hold arc, and ``test_mode`` and ``scan_en`` have no
+  arc, since the constraints hold them by case analysis;
+* every port meets its budget of the sign-off tables (Port timing below) in
+  the func mode, with the driver and load given there and the sign-off clock
+  uncertainty. The budgets count from midway between the earliest and the
+  latest clock insertion delay that the view gives for the port's clock.
+
+On the final views every port meets its budget at the slow corner, with at
+least 1.68 ns of setup slack and 0.22 ns of hold slack. On the ``clk`` ports
+the view's setup slack is up to 0.51 ns larger than sign-off's and its hold
+slack lies within 0.21 ns of it. The view is optimistic on setup because
+sign-off scales the extracted capacitance up for its slow corner.
 
 Clocks and resets
 -----------------
@@ -78,12 +114,107 @@ chip's grid is frozen.
 Pin order
 ---------
 
-The generated note "Pin order and tap landings" (``doc/pin_order.rst``) lists
-every pin on each edge in order, with its position, and the ten tap landings.
-It is written by ``scripts/pin_order.py`` from the routed top. Buses are kept
-in bit order. The south edge holds the samples, ``clk`` and ``rst_n`` for the
-front end, and the north edge of the top bay the finger and peak links for
-the demodulator.
+The generated note "Pin order and tap landings" lists every pin on each edge
+in order, with its position, and the ten tap landings. It is written by
+``scripts/pin_order.py`` from the routed top. Buses are kept in bit order.
+The south edge holds the samples, ``clk`` and ``rst_n`` for the front end,
+and the north edge of the top bay the finger and peak links for the
+demodulator.
+
+``scripts/pin_order.py --check DEF TAPS`` holds a layout against the note. It
+fails on a pin that changed edge, left the order of its edge or moved by more
+than 0.005 um, and on a changed tap landing.
+
+The note was last written before the RTL freeze, from the top of run pnr-04,
+and the final layout no longer matches it. Every pin stays on its edge, the
+buses keep their bit order and the ten tap landings are unchanged, but the
+pin placer moved 151 pins along their edges and changed the order of five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - note (um)
+     - final layout (um)
+   * - ``rst_n``
+     - south
+     - 3365.28, first on the edge
+     - 3967.20, last on the edge
+   * - ``clk``
+     - south
+     - 3524.64, before ``sample_sync``
+     - 3537.12, after ``sample_valid``
+   * - ``sample_sync``, ``sample_valid``
+     - south
+     - 3574.56 to 3575.52
+     - 3510.24 to 3511.20
+   * - ``sample_data``
+     - south
+     - 3586.08 to 3615.84
+     - 3611.04 to 3640.80
+   * - ``finger_data``
+     - north
+     - 3725.28 to 3806.88
+     - 3693.60 to 3775.20
+   * - ``finger_ready``
+     - north
+     - 3847.20
+     - 3799.20
+   * - ``finger_valid``
+     - north
+     - 3853.92
+     - 3803.04
+   * - ``tms``
+     - west
+     - 10.50, first on the edge
+     - 48.30, after ``tck``
+   * - ``tdo``
+     - west
+     - 12.18, before ``scan_in``
+     - 28.98, after ``scan_out``
+   * - ``tdi``
+     - west
+     - 30.66
+     - 40.74
+   * - ``trst_n``, ``tck``
+     - west
+     - 44.10 and 46.62
+     - 49.98 and 47.46, ``tck`` first
+   * - ``scan_en``
+     - west
+     - 11.34
+     - 12.18
+   * - ``test_mode``
+     - west
+     - 227.22
+     - 373.38
+   * - ``ring_rst_n``
+     - west
+     - 1268.82
+     - 1261.26
+   * - ``ring_in_data``
+     - west
+     - 1277.22 to 1289.82
+     - 1266.30 to 1278.90
+   * - ``ring_clk``
+     - west
+     - 1309.14
+     - 1297.38
+   * - ``ring_in_valid``
+     - west
+     - 1341.90
+     - 1307.46
+   * - ``ring_out_valid``
+     - west
+     - 1396.50
+     - 1393.98
+
+The peak link, the DRC link, the scan ports and ``ring_out_data`` are where
+the note puts them. Either the note is written again from the final layout
+and given to the chip team, or the floorplan fixes the pins at the note's
+places and the block is laid out again. Until then ``--check`` fails on the
+final layout.
 
 Test and BIST
 -------------
