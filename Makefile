@@ -72,6 +72,9 @@ endef
 $(eval $(call stage_rules,srch_slice,slice))
 $(eval $(call stage_rules,nanay_srch,top))
 
+# The top's floorplan fixes its pins where the pin order note puts them.
+$(BUILD)/nanay_srch/floorplan.sha256: doc/pin_order.rst
+
 # The top's tree and timing read the routed slice views, and its GDS merge the slice's GDS.
 $(BUILD)/nanay_srch/cts.sha256 $(BUILD)/nanay_srch/route.sha256 $(BUILD)/nanay_srch/finish.sha256: $(SLICE_VIEWS)
 $(BUILD)/nanay_srch/finish.sha256 $(BUILD)/nanay_srch/eco.sha256: $(BUILD)/srch_slice/finish.odb

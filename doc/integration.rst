@@ -125,96 +125,19 @@ demodulator.
 fails on a pin that changed edge, left the order of its edge or moved by more
 than 0.005 um, and on a changed tap landing.
 
-The note was last written before the RTL freeze, from the top of run pnr-04,
-and the final layout no longer matches it. Every pin stays on its edge, the
-buses keep their bit order and the ten tap landings are unchanged, but the
-pin placer moved 151 pins along their edges and changed the order of five:
+The top's floorplan reads the note and fixes every signal pin at the
+position and on the edge that the note gives. The pins are in Metal2 on the
+south and north edges and in Metal3 on the east and west edges, 0.20 by
+0.72 um with the outer end on the die edge, as the pin placer made them
+before. The pin placer no longer runs, and a rebuild cannot move a pin. The
+floorplan stops with an error that names the pin if a port of the netlist
+has no position in the note, or a position lies off the die edge, off the
+tracks of the pin layer or on another pin. It also stops on a note for
+another die size or with a pin that the netlist lacks.
 
-.. list-table::
-   :header-rows: 1
-
-   * - pins
-     - edge
-     - note (um)
-     - final layout (um)
-   * - ``rst_n``
-     - south
-     - 3365.28, first on the edge
-     - 3967.20, last on the edge
-   * - ``clk``
-     - south
-     - 3524.64, before ``sample_sync``
-     - 3537.12, after ``sample_valid``
-   * - ``sample_sync``, ``sample_valid``
-     - south
-     - 3574.56 to 3575.52
-     - 3510.24 to 3511.20
-   * - ``sample_data``
-     - south
-     - 3586.08 to 3615.84
-     - 3611.04 to 3640.80
-   * - ``finger_data``
-     - north
-     - 3725.28 to 3806.88
-     - 3693.60 to 3775.20
-   * - ``finger_ready``
-     - north
-     - 3847.20
-     - 3799.20
-   * - ``finger_valid``
-     - north
-     - 3853.92
-     - 3803.04
-   * - ``tms``
-     - west
-     - 10.50, first on the edge
-     - 48.30, after ``tck``
-   * - ``tdo``
-     - west
-     - 12.18, before ``scan_in``
-     - 28.98, after ``scan_out``
-   * - ``tdi``
-     - west
-     - 30.66
-     - 40.74
-   * - ``trst_n``, ``tck``
-     - west
-     - 44.10 and 46.62
-     - 49.98 and 47.46, ``tck`` first
-   * - ``scan_en``
-     - west
-     - 11.34
-     - 12.18
-   * - ``test_mode``
-     - west
-     - 227.22
-     - 373.38
-   * - ``ring_rst_n``
-     - west
-     - 1268.82
-     - 1261.26
-   * - ``ring_in_data``
-     - west
-     - 1277.22 to 1289.82
-     - 1266.30 to 1278.90
-   * - ``ring_clk``
-     - west
-     - 1309.14
-     - 1297.38
-   * - ``ring_in_valid``
-     - west
-     - 1341.90
-     - 1307.46
-   * - ``ring_out_valid``
-     - west
-     - 1396.50
-     - 1393.98
-
-The peak link, the DRC link, the scan ports and ``ring_out_data`` are where
-the note puts them. Either the note is written again from the final layout
-and given to the chip team, or the floorplan fixes the pins at the note's
-places and the block is laid out again. Until then ``--check`` fails on the
-final layout.
+The final layout matches the note. On the top rebuilt with this floorplan
+from the final netlist and slice views, ``--check`` passed for all 250 pins
+and the ten tap landings.
 
 Test and BIST
 -------------

@@ -123,7 +123,6 @@ place_sram [lindex $buffers 1] $buffer_x [expr {$bay_y + $buffer_height + $top_s
 
 set finger [lindex $srams(RM_IHPSG13_1P_64x64_c2_bm_bist) 0]
 set finger_height [microns [[$finger getMaster] getHeight]]
-set finger_width [microns [[$finger getMaster] getWidth]]
 # VDDARRAY! covers only the upper 18.9 um of this macro's supply pins, so it is lowered until a
 # VDD strap of the slices' Metal5 pattern runs through the middle of that stretch.
 set finger_y [expr {$north - $finger_height}]
@@ -150,32 +149,113 @@ place_sram $peak $west [expr {$best - $top_pin_channel - $peak_height}] R0
 cut_rows -halo_width_x [expr {$bay_channel / 2}] -halo_width_y $block_halo
 
 # PINS
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
+# Every signal pin is fixed where the note "Pin order and tap landings" puts it, because the
+# chip is laid out against the note. A port without a place in it, or a place off the die
+# edge or off the pin layer's tracks, stops the floorplan.
+set pin_note doc/pin_order.rst
+set die [$block getDieArea]
+set die_size(x) [$die xMax]
+set die_size(y) [$die yMax]
+array set pin_edge {}
+array set pin_position {}
+set faults {}
+set edge ""
+set name ""
+set note [open $pin_note]
+while {[gets $note line] >= 0} {
+  if {[regexp {^Die ([0-9.]+) by ([0-9.]+) um\.} $line -> width height]} {
+    if {$width != [format %.2f [microns $die_size(x)]] || $height != [format %.2f [microns $die_size(y)]]} {
+      lappend faults "the note is for a die of $width x $height um"
     }
+  } elseif {[regexp {^(South|North|East|West) edge$} $line -> heading]} {
+    set edge [string tolower $heading]
+  } elseif {$line eq "Tap landings"} {
+    set edge ""
+  } elseif {$edge ne "" && [regexp {^   \* - (.*)$} $line -> cell]} {
+    set name ""
+    if {![regexp {^``(.+)``$} $cell -> name] && $cell ne "pin"} {
+      lappend faults "unparsed row '$cell' on the $edge edge"
+    }
+  } elseif {$name ne "" && [regexp {^     - (.*)$} $line -> cell]} {
+    if {![string is double -strict $cell]} {
+      lappend faults "$name: unparsed position '$cell'"
+    } elseif {[info exists pin_edge($name)]} {
+      lappend faults "$name: listed twice"
+    } else {
+      set pin_edge($name) $edge
+      set pin_position($name) $cell
+    }
+    set name ""
   }
-  return [lsort -dictionary $names]
 }
-set port_east [expr {$west + $finger_width + 2 * $sram_halo}]
-set_io_pin_constraint -pin_names [port_names {sample_* clk rst_n}] \
-  -region bottom:[format "%.2f-%.2f" $west $east]
-set_io_pin_constraint -pin_names [port_names {finger_* peak_*}] \
-  -region top:[format "%.2f-%.2f" $port_east $east]
-set_io_pin_constraint -pin_names [port_names {drc_*}] \
-  -region right:[format "%.2f-%.2f" [expr {$north - 150}] $north]
-set_io_pin_constraint -pin_names [port_names {ring_* tck tms tdi tdo trst_n test_mode scan_*}] \
-  -region left:*
-# Each bus keeps bit order, so the neighbours get a pin order they can follow.
-foreach bus {sample_data finger_data peak_data drc_data ring_in_data ring_out_data scan_in scan_out} {
-  set_io_pin_constraint -group -order -pin_names [port_names [list "${bus}*"]]
+close $note
+if {[array size pin_edge] == 0} {
+  error "$pin_note: no pin tables"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Pin layer, axis, track pitch and centre across the edge
+# The pins keep the shape that place_pins gave them: the least width of Metal2 and Metal3 and
+# the length that meets their least area, with the outer end on the die edge.
+set pin_width 0.20
+set pin_length 0.72
+foreach {edge layer axis pitch across} [list \
+    south $pin_layer_vertical x $track_pitch_x [expr {$pin_length / 2}] \
+    north $pin_layer_vertical x $track_pitch_x [expr {[microns $die_size(y)] - $pin_length / 2}] \
+    west $pin_layer_horizontal y $track_pitch_y [expr {$pin_length / 2}] \
+    east $pin_layer_horizontal y $track_pitch_y [expr {[microns $die_size(x)] - $pin_length / 2}]] {
+  set edge_layer($edge) $layer
+  set edge_axis($edge) $axis
+  set edge_pitch($edge) [expr {round($pitch * $dbu)}]
+  set edge_across($edge) $across
+}
+
+# Note against the netlist and the die
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set ports [lsort -dictionary $ports]
+foreach name [lsort -dictionary [array names pin_edge]] {
+  if {$name ni $ports} {
+    lappend faults "$name: in the note, not a port of the netlist"
+  }
+}
+array set taken {}
+set half [expr {round($pin_width * $dbu / 2)}]
+foreach name $ports {
+  if {![info exists pin_edge($name)]} {
+    lappend faults "$name: no position in the note"
+    continue
+  }
+  set edge $pin_edge($name)
+  set at [expr {round($pin_position($name) * $dbu)}]
+  if {$at - $half < 0 || $at + $half > $die_size($edge_axis($edge))} {
+    lappend faults "$name: $pin_position($name) um is off the $edge edge"
+  } elseif {$at % $edge_pitch($edge) != 0} {
+    lappend faults "$name: $pin_position($name) um is off the $edge_layer($edge) tracks of the $edge edge"
+  } elseif {[info exists taken($edge,$at)]} {
+    lappend faults "$name: $pin_position($name) um on the $edge edge is taken by $taken($edge,$at)"
+  } else {
+    set taken($edge,$at) $name
+  }
+}
+if {[llength $faults] > 0} {
+  error "$pin_note does not fit the netlist or the die:\n  [join $faults "\n  "]"
+}
+
+foreach name $ports {
+  set edge $pin_edge($name)
+  if {$edge_axis($edge) eq "x"} {
+    place_pin -pin_name $name -layer $edge_layer($edge) \
+      -location [list $pin_position($name) $edge_across($edge)] -pin_size [list $pin_width $pin_length]
+  } else {
+    place_pin -pin_name $name -layer $edge_layer($edge) \
+      -location [list $edge_across($edge) $pin_position($name)] -pin_size [list $pin_length $pin_width]
+  }
+}
+puts "floorplan: [llength $ports] pins placed from $pin_note"
 
 # SCAN REGISTERS
 source flow/common/scan_swap.tcl
