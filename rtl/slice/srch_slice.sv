@@ -106,6 +106,25 @@ module srch_slice
       .dump_entry    (lane_entry[k]),
       .tag           (lane_tag[k])
     );
+
+    // LANE LOAD CHECK
+    // A lane must load its pending grant in the cycle after the input register held a grant
+    // for it, and at no other time. The gated pending fields line up with the grant word from
+    // G_MODE upwards; pending_valid is left out because a pass start also clears it. The lane
+    // is named by its path from the module, because Verilator resolves no relative name in $past.
+    let granted = grant_out_valid && grant_out_data[G_LANE +: 8] - lane_base == 8'(k);
+    let pending = {g_lane[k].u_lane.pending_shift, g_lane[k].u_lane.pending_tag, g_lane[k].u_lane.pending_segment,
+                   g_lane[k].u_lane.pending_phase, g_lane[k].u_lane.pending_count, g_lane[k].u_lane.pending_walsh,
+                   g_lane[k].u_lane.pending_pn_q, g_lane[k].u_lane.pending_pn_i, g_lane[k].u_lane.pending_mode};
+
+    lane_loads: assert property (@(posedge clk) disable iff (!rst_n_sync)
+                                 $past(granted) |-> pending === $past(grant_out_data[GRANT_W-1:G_MODE]))
+      else $error("srch_slice: lane %0d of slice %0d did not load its grant in the cycle after the input register",
+                  k, slice_id);
+
+    lane_holds: assert property (@(posedge clk) disable iff (!rst_n_sync)
+                                 !$past(granted) |-> pending === $past(pending))
+      else $error("srch_slice: lane %0d of slice %0d loaded without a grant in the input register", k, slice_id);
   end
 
   // ENERGY UNIT

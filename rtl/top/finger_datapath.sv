@@ -903,6 +903,25 @@ module finger_datapath
 
   assign bist_rdata = sram_rdata;
 
+  // LOAD RACE WINDOWS
+  // Nothing reads these two flags. Each branch is taken only in the window of a finger load
+  // race from the design review (V3, V4), so line coverage shows whether a bench reaches it.
+  // verilator lint_off UNUSEDSIGNAL
+  logic window_query_on_load;       // a query's first read meets a pending load of its finger
+  logic window_load_on_first;       // a pending load meets the first result word of its finger
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    window_query_on_load = 1'b0;
+    window_load_on_first = 1'b0;
+    if (query_need_loop && load_hit) begin
+      window_query_on_load = 1'b1;
+    end
+    if (load_pending && load_word == 2'd0 && fres_first && fres_finger == load_finger) begin
+      window_load_on_first = 1'b1;
+    end
+  end
+
   // PROTOCOL CHECKS
   // word_needed marks the bank words that the engine has still to read.
   logic          checks_on;

@@ -726,4 +726,52 @@ module nanay_srch
     end
   end
 
+  // GRANT LATENCY CHECK
+  // A grant must reach its lane within four cycles of the arbiter's grant register, by plan
+  // two cycles for the inner slices and three for the outer ones. The last of these cycles
+  // lies inside the slice, whose own check ties every lane load to the cycle after its input
+  // register, so here each grant is timed to that register (grant_out) and one is added. A
+  // grant is looked up among the last three issued, and one that is older counts as five.
+  localparam int GRANT_LIMIT = 4;
+
+  function automatic int lane_cycles(input logic [GRANT_W-1:0] data,
+                                     input logic [3:1][GRANT_W:0] history);
+    for (int d = 1; d <= 3; d++) begin
+      if (history[d] == {1'b1, data}) return d + 1;
+    end
+    return GRANT_LIMIT + 1;
+  endfunction
+
+  let issued(d) = $past({grant_valid, grant_data}, d);
+
+  for (genvar s = 0; s < 4; s++) begin : g_grant_latency
+    localparam int PLANNED = (s == 1 || s == 2) ? 2 : 3;
+    let cycles = lane_cycles(slice_grant_data[s], {issued(3), issued(2), issued(1)});
+
+    // The latency is reported at the first grant of each burst, and no largest value is kept.
+    // Synthesis refuses a concurrent assertion whose action writes a variable and builds the
+    // action of an immediate one, which changes the netlist. The pass action also runs in
+    // cycles without a grant.
+    grant_in_time: assert property (@(posedge clk) disable iff (!core_rst_n)
+                                     slice_grant_valid[s] |-> cycles <= GRANT_LIMIT)
+      begin
+        if ($sampled(slice_grant_valid[s]) && !$past(slice_grant_valid[s])) begin
+          $info("nanay_srch: slice %0d, grant to lane latency %0d cycles", s, cycles);
+        end
+      end
+      else $error("nanay_srch: a grant reached the lanes of slice %0d after more than %0d cycles", s, GRANT_LIMIT);
+
+    grant_as_planned: assert property (@(posedge clk) disable iff (!core_rst_n)
+                                       slice_grant_valid[s] |-> cycles == PLANNED)
+      else $error("nanay_srch: a grant reached the lanes of slice %0d after %0d cycles, planned %0d", s, cycles,
+                  PLANNED);
+
+    // Every grant must also arrive. A reset in the last two cycles still holds core_rst_n low
+    // at this edge, because it leaves through two synchronizer stages.
+    grant_arrives: assert property (@(posedge clk) disable iff (!core_rst_n)
+                                    $past(grant_valid, PLANNED - 1)
+                                    |-> slice_grant_valid[s] && slice_grant_data[s] == $past(grant_data, PLANNED - 1))
+      else $error("nanay_srch: a grant is missing from the input register of slice %0d", s);
+  end
+
 endmodule
