@@ -762,6 +762,29 @@ module nanay_srch_tb;
     u_ring.check_read(CTRL, 16'h0003, 16'hffff);
     wait_lists(2, 20000);
 
+    // HALF_COUNT READ AT THE END OF A HALF
+    // The last beat of a half is held until the read has been performed, and then sent while
+    // the handshake is still open. The read must return the count from before that beat.
+    begin
+      logic [15:0] count_before;
+      int half;
+      half = int'((u_source.beat - 512) / 1024) + 1;
+      u_source.pause_mask = 1 << (half % 32);
+      u_source.pause_cycles = 1_000_000;
+      while (!(u_source.pause_done && u_source.wait_count > 0)) @(posedge clk);
+      u_ring.read(HALF_COUNT, count_before);
+      u_ring.access(2'd2, HALF_COUNT, 16'h0, 4'h5, status, value, answered);
+      if (!answered || status != 2'd2) fail($sformatf("first HALF_COUNT read returned status %0d", status));
+      @(posedge ring_clk);
+      u_source.wait_count = 0;
+      u_source.pause_mask = 0;
+      u_source.pause_cycles = 0;
+      u_ring.read(HALF_COUNT, value);
+      if (value != count_before) fail($sformatf("HALF_COUNT reads %0d, %0d before the half's last beat", value, count_before));
+      cycles(40);
+      u_ring.check_read(HALF_COUNT, count_before + 16'd1, 16'hffff);
+    end
+
     // TAP RESET IN A SCAN
     u_jtag.reset_stopped();
     u_jtag.move(0);
@@ -789,6 +812,28 @@ module nanay_srch_tb;
     wait_lists(2, 20000);
     u_source.running = 0;
     cycles(2000);
+
+    // SHORT CORE RESET AFTER A WRITE
+    // The write has been performed and acknowledged when a reset of about one cycle comes,
+    // before the ring node has seen the acknowledge. The register must hold its reset value.
+    done = 0;
+    fork
+      begin
+        u_ring.write(DRC_NOISE, 16'h6b6b);
+        done = 1;
+      end
+    join_none
+    wait (ring_in_valid);
+    wait (!ring_in_valid);
+    @(posedge ring_clk);
+    #7;
+    rst_n = 0;
+    #9;
+    rst_n = 1;
+    wait (done);
+    u_ring.read(DRC_NOISE, value);
+    if (value != 16'h0) fail($sformatf("DRC_NOISE reads %h after a reset that followed its write", value));
+    cycles(200);
   endtask
 
   task automatic test_mbist();
@@ -853,7 +898,7 @@ module nanay_srch_tb;
     u_ref.freeze();
     u_jtag.instruction(IR_MBIST_RES);
     mbist_result(result);
-    if (result[0]) fail("MBIST done written_first the TAP reset could be applied");
+    if (result[0]) fail("MBIST done before the TAP reset could be applied");
     #20;
     u_jtag.trst_n = 0;
     #150;
@@ -1082,6 +1127,49 @@ module nanay_srch_tb;
     u_source.running = 0;
     cycles(3000);
     u_ref.finger_final(finger_target, 2);
+
+    @(negedge clk);
+    rst_n = 0;
+    u_source.pause_mask = 0;
+    cycles(10);
+    test_latecut();
+  endtask
+
+  // PLANS CUT BY THREE SWAPS
+  // Finger 0 is loaded with the PN states of a half 3000 halves back, so a plan that hands it
+  // over spends about 3000 cycles stepping its state and is planned again at every swap. In
+  // even half 2 the EV-DO window's plan takes search lanes 95 down to 4. Fingers 1 to 3 are
+  // loaded in half 3 and wait behind finger 0 in the plan of half 4, which takes search lanes
+  // down to 48 only. Finger 0 is loaded afresh in half 4, so the plan of odd half 5 grants the
+  // four fingers and no search. Its withdraws must reach every lane from 16 up, or lanes 16 to
+  // 47 run hypotheses of half 2 in its pass and the window gets more results than hypotheses.
+  // The reports of the fingers are held back and not checked.
+  task automatic test_latecut();
+    power_up();
+    multipath_scene(12);
+    u_source.set_path(3, 471, 14, -9, 8, 12);
+    u_source.set_path(4, 498, -11, 10, 12, -6);
+    configure_search(0, 512, 0, 1, 1, 2, 1);
+    finger_hold = 1;
+    start_stream(1);
+    wait_halves(2);
+    stage_finger(4 * path_delay[0] + 2, 65536 + 2 - 3000);
+    u_ring.write(FNG_CMD, 16'h0010);
+    wait_halves(3);
+    set_ctrl(1, 1, 0);
+
+    // fingers 1 to 3 in half 3, finger 0 again in half 4
+    wait_halves(4);
+    stage_finger(4 * path_delay[0] + 2, 4);
+    for (int f = 1; f < 4; f++) u_ring.write(FNG_CMD, 16'(f | (1 << 4)));
+    if (u_ref.halves != 4) fail("fingers 1 to 3 loaded after half 4 completed");
+    wait_halves(5);
+    cycles(300);
+    u_ring.write(FNG_CMD, 16'h0010);
+    if (u_ref.halves != 5) fail("finger 0 loaded after half 5 completed");
+    wait_lists(1, 60000);
+    u_source.running = 0;
+    cycles(3000);
   endtask
 
   // SWAP IN THE FIRST CYCLE OF A PLAN
