@@ -107,3 +107,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+[[fault]]
+patch = "tests/faults/sram_bit_flip.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/tap_idcode_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grant_extra_register.patch"
+fails = "bench"
