@@ -15,7 +15,7 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff own-checks own-checks-fail equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff record own-checks own-checks-fail equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
 .PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
@@ -201,14 +201,20 @@ test-top:
 # taps table again, and the hand-off once more with that table.
 OWN = $(BUILD)/own
 
-# The release bars apply; the recorded run adds --record: make signoff SIGNOFF_FLAGS="--release --record"
+# The release bars apply. A release run compares its figures with runs/signoff.csv, which is
+# written by a run of its own: make record renews the figures that a layout moves.
 SIGNOFF_FLAGS ?= --release
+RECORD_CHECKS = placement,routing,power,slack
 
 signoff: handoff
 	$(SIGNOFF) signoff/srch_slice.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) signoff/nanay_srch.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) handoff
+
+record: handoff
+	$(SIGNOFF) signoff/srch_slice.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/srch_slice_record
+	$(SIGNOFF) signoff/nanay_srch.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/nanay_srch_record
 
 own-checks:
 	mkdir -p $(OWN)
