@@ -202,9 +202,11 @@ test-top:
 OWN = $(BUILD)/own
 
 # The release bars apply. A release run compares its figures with runs/signoff.csv, which is
-# written by a run of its own: make record renews the figures that a layout moves.
+# written by a run of its own: make record renews the figures that a layout moves. The top's
+# power counts the slices' only after the levels check, which needs the slice's whole run, so
+# a partial run leaves it out.
 SIGNOFF_FLAGS ?= --release
-RECORD_CHECKS = placement,routing,power,slack
+RECORD_CHECKS = placement,routing,slack
 
 signoff: handoff
 	$(SIGNOFF) signoff/srch_slice.toml $(SIGNOFF_FLAGS)
@@ -213,7 +215,7 @@ signoff: handoff
 	$(MAKE) handoff
 
 record: handoff
-	$(SIGNOFF) signoff/srch_slice.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/srch_slice_record
+	$(SIGNOFF) signoff/srch_slice.toml --only $(RECORD_CHECKS),power --record --out $(BUILD)/signoff/srch_slice_record
 	$(SIGNOFF) signoff/nanay_srch.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/nanay_srch_record
 
 own-checks:
