@@ -87,17 +87,33 @@ Port timing
 Budgets count from the mean clock arrival at the block's port registers. Each
 port expects a driver no stronger than ``sg13g2_buf_4`` and a load of 20 fF.
 
-=================================  ==========  ==========
-ports                              input (ns)  output (ns)
-=================================  ==========  ==========
-``sample_*``                       3.4         --
-``finger_*``, ``peak_*``           3.8         3.8
-``drc_*``                          4.2         4.2
-``ring_in_*``, ``ring_out_*``      20.0        20.0
-``tms``, ``tdi``, ``trst_n``       40.0        --
-``tdo`` (falling edge of ``tck``)  --          40.0
-``scan_in``, ``scan_out``          30% of the shift period
-=================================  ==========  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input (ns)
+     - output (ns)
+   * - ``sample_*``
+     - 3.4
+     - --
+   * - ``finger_*``, ``peak_*``
+     - 3.8
+     - 3.8
+   * - ``drc_*``
+     - 4.2
+     - 4.2
+   * - ``ring_in_*``, ``ring_out_*``
+     - 20.0
+     - 20.0
+   * - ``tms``, ``tdi``, ``trst_n``
+     - 40.0
+     - --
+   * - ``tdo`` (falling edge of ``tck``)
+     - --
+     - 40.0
+   * - ``scan_in``, ``scan_out``
+     - 30% of the clock period of the mode
+     - 30% of the clock period of the mode
 
 Power
 -----
