@@ -1,7 +1,7 @@
 Own checks on bad inputs
 ========================
 
-We ran each of the seven own checks of the sign-off target on a copy of a
+We ran each own check of the sign-off target on a copy of a
 good input with one fault put into it, and on an input that is missing.
 ``tests/own_checks/run.sh`` (``make own-checks-fail``) makes every copy under
 ``OWN_FAIL_WORK`` (``build/own_fail`` by default) and runs the check there.
@@ -18,6 +18,13 @@ single-thread cases and the clock and scan cases after it, on a machine
 shared with other runs. The first runs, on the layouts of commit ``3600937``
 before the clock check had bars, gave the same table except for
 ``clocks_sink``.
+
+Seven cases were added with the per-tap table, the view check and the pin
+order check. All 25 then ran in one ``make own-checks-fail`` at commit
+``dbefbc8`` on the same layouts of ``38d5c85``, with the mirrored slice
+solve made for them by ``scripts/ir_em.tcl``: every case passed (788 s on
+two threads beside a sign-off run, ``own_checks: PASS``). Its lines match
+the table below except ``clocks_sink``, whose spread read 0.807 ns.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +106,35 @@ before the clock check had bars, gave the same table except for
    * - ``reset_no_simulator``
      - no simulator command
      - ``reset_x: FAIL: SIM is not set``
+     - pass
+   * - ``table_column``
+     - mirrored slice solve, ``VSS.current.csv`` without its current column
+     - ``tap_table: FAIL: ... unexpected header``, exit 2
+     - pass
+   * - ``table_net``
+     - mirrored slice solve without ``VSS.voltage.csv``
+     - ``tap_table: FAIL: missing input``, exit 2
+     - pass
+   * - ``views_arc``
+     - top slow Liberty, setup arc of ``drc_ready`` removed
+     - ``drc_ready: input without a setup arc or a path to an output``
+     - pass
+   * - ``views_pin``
+     - top LEF without the pin ``drc_data[3]``
+     - ``drc_data[3]: netlist port without a LEF pin``
+     - pass
+   * - ``views_missing``
+     - no slow Liberty
+     - ``check_views: FAIL: missing input``, exit 2
+     - pass
+   * - ``pins_swapped``
+     - top ``finish.def``, pins ``sample_data[3]`` and ``[4]`` swapped, held
+       against a note written from the good layout
+     - ``pin_order: FAIL: moved along their edge: sample_data[3], sample_data[4]``
+     - pass
+   * - ``pins_missing``
+     - no DEF
+     - ``pin_order: FAIL: ... No such file or directory``
      - pass
 
 Moving ``u_slice1`` also narrows the top bay as the check measures it, so the
