@@ -57,11 +57,11 @@ text. The check fails unless:
   uncertainty. The budgets count from midway between the earliest and the
   latest clock insertion delay that the view gives for the port's clock.
 
-On the final views every port meets its budget at the slow corner, with at
-least 1.68 ns of setup slack and 0.22 ns of hold slack. On the ``clk`` ports
-the view's setup slack is up to 0.51 ns larger than sign-off's and its hold
-slack lies within 0.21 ns of it. The view is optimistic on setup because
-sign-off scales the extracted capacitance up for its slow corner.
+On the views of release 1.0 (the layouts of signoff-top-09) every port meets
+its budget at the slow corner, with at least 1.259 ns of setup slack
+(``drc_data[5]``) and 0.371 ns of hold slack (``sample_data[3]``). The
+views are written from the flow's extraction, with the capacitance scaled
+per corner as sign-off scales it.
 
 Clocks and resets
 -----------------
@@ -151,9 +151,8 @@ has no position in the note, or a position lies off the die edge, off the
 tracks of the pin layer or on another pin. It also stops on a note for
 another die size or with a pin that the netlist lacks.
 
-The final layout matches the note. On the top rebuilt with this floorplan
-from the final netlist and slice views, ``--check`` passed for all 250 pins
-and the ten tap landings.
+The layout of release 1.0 matches the note: ``--check`` passed for all 250
+pins and the ten tap landings in the own checks of signoff-top-09.
 
 Test and BIST
 -------------

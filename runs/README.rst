@@ -318,3 +318,102 @@ lines, the cause and the fix.
      - 0
      - 644,774
      - ``signoff-05.rst``, ``signoff-top-08.txt``
+   * - signoff-08-release
+     - cb34412
+     - slice
+     - sign-off at the release bars on the layouts of signoff-08: PASS, no class of miss added
+     - +0.293
+     - 0
+     - +0.055
+     - --
+     - 0
+     - 978,495
+     - ``signoff-09.rst``
+   * - handoff-01
+     - 3ea712e
+     - top
+     - hand-off views of signoff-top-08 checked; pin order 151 pins off the note
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``handoff-01.rst``
+   * - grid-02
+     - 38d5c85 layouts, grid edited in scratch sessions
+     - slice
+     - IR tests of six grids (Metal1 density at 1.25 x, VDD and VSS)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``grid-02.rst``
+   * - pnr-08a
+     - 789e019 with the SRAM hold margin, not committed
+     - both
+     - finish; sign-off slack only: slice setup missed
+     - -0.045 (slice), +0.732 (top)
+     - --
+     - +0.071, +0.080
+     - 0
+     - 0
+     - --
+     - ``pnr-08.rst``
+   * - pnr-08b
+     - 3c2a1c2
+     - both
+     - finish; sign-off slack only
+     - +0.428, +1.004
+     - 0
+     - +0.076, +0.082
+     - 0
+     - 0
+     - --
+     - ``pnr-08.rst``
+   * - pnr-08c
+     - 270873c
+     - top
+     - finish with the pins fixed at the note; flow's slack
+     - +0.949
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - --
+     - ``pnr-08.rst``
+   * - record-09
+     - 377f9b2 layouts, 5988a7a record
+     - both
+     - ``--record`` runs (placement, routing, slack, slice power)
+     - +0.428, +1.011
+     - 0
+     - +0.076, +0.063
+     - --
+     - 0
+     - 980,758, 650,658
+     - ``signoff-09.rst``
+   * - signoff-09
+     - dbefbc8 (layouts of 377f9b2)
+     - slice
+     - release sign-off: PASS
+     - +0.428
+     - 0
+     - +0.076
+     - --
+     - 0
+     - 980,758
+     - ``signoff-09.rst``, ``signoff-09-slice.txt``
+   * - signoff-top-09
+     - dbefbc8 (layouts of 377f9b2)
+     - top
+     - release sign-off: PASS; own checks PASS
+     - +1.011
+     - 0
+     - +0.063
+     - --
+     - 0
+     - 650,658
+     - ``signoff-09.rst``, ``signoff-top-09.txt``
