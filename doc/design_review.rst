@@ -9,7 +9,8 @@ specification (or why there is none) and the test or run that covers it.
 The runs named are those of the top-level testbench (``+test=NAME``) and of
 the flow. The status column says what those runs show on the current
 design; ``runs/README.rst`` lists the runs themselves. The run named is
-the first that passed; every bench run passes again in signoff-top-08.
+the first that passed; every bench run passes again in signoff-top-09, the
+release run.
 
 First review
 ------------
@@ -281,3 +282,102 @@ freeze's later RTL changes.
      - ``replanreload``, third part, as V3.
      - passes (``replanreload``, signoff-top-08); fails on the datapath
        before commit 47db7a8
+
+Closure
+-------
+
+These were found while closing with margin, from the sign-off reports and
+the bench's survivors, or by reading the layout. None changes what the block
+does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The slice's Metal1 rail east of the VSS landing carried 69.9% of its
+       DC limit at 1.25 times the power (limit 70%). The via stack under
+       the landing held the rails at the landing's voltage, and they carried
+       current sideways in parallel with Metal5. One ECO buffer near the tap
+       could break the limit.
+     - medium
+     - The slice's three tap straps have no via stacks down to the rails,
+       and feed them through Metal5 and the Metal4 straps beside them.
+     - Own checks: density per tap on both nets at both levels, the slice
+       in R0 and MY (``doc/power_taps.rst``).
+     - passes: every wire and via at most 41.3% at both levels, slice 40.1% VDD and 33.6% VSS (own checks, signoff-09)
+   * - C2
+     - Six control mutants of the top survived the bench, which caught 14 of
+       20, exactly the bar.
+     - medium
+     - Three new checks in ``resets`` and ``replan`` catch three of them
+       (the arbiter's reach register, the ring node's armed flag, the
+       core-ready wait). The finger state SRAM's BIST enable without reset
+       and the sorter's window flag stuck valid are equivalent by reasoning
+       (the first differs only before the first edge in reset, the second
+       needs a result of a closed window, which no reset order gives). The
+       sample SRAM's march that skips its elements is a miss: the bench
+       cannot place a fault in an SRAM model.
+     - The sign-off run's mutants.
+     - 17 of 20 caught (signoff-top-09); the march skip is a listed miss; the two equivalences are reasoned, not proved
+   * - C3
+     - The four-cycle grant-to-lane rule was met by construction only, and
+       nothing would have shown a register added on the grant path.
+     - medium
+     - Assertions time every grant from the arbiter's register to each
+       slice's input register and tie each lane's load to the next cycle;
+       they fail above four cycles and off the plan's two (inner) and three
+       (outer), and print the latency.
+     - Every bench run; the fault ``grant_extra_register``.
+     - passes: 2 cycles for slices 1 and 2, 3 for slices 0 and 3 in every run; the fault is caught (signoff-top-09)
+   * - C4
+     - The SRAM bit-flip fault patch stood in the repository but no run
+       planted it, and nothing showed that the bench catches a broken TAP.
+     - low
+     - Both are faults of the top's sign-off configuration, with a TAP
+       whose IDCODE decode is moved.
+     - The sign-off run's faults.
+     - both caught (signoff-top-09)
+   * - C5
+     - The third part of ``replanreload`` reaches the V3 and V4 windows only
+       through today's result latency, and no coverage point showed it.
+     - low
+     - Two unread flags in the finger datapath are set in branches taken
+       only in those windows, so line coverage lists a missed window.
+     - The sign-off run's coverage.
+     - both lines covered (signoff-top-09); the V4 line is listed as uncovered when the third part is left out
+   * - C6
+     - The top's worst hold path, from the finger datapath's write register
+       to the finger state SRAM's address, had 37 ps at the fast corner. The
+       slack rested on the SRAM's hold arc (0.33 ns) and 0.08 ns of clock
+       skew, not on a detour.
+     - low
+     - The flow gives the SRAMs' clock pins 0.05 ns more hold uncertainty,
+       so that repair keeps 0.15 ns at their inputs.
+     - The sign-off run's slack.
+     - passes: top hold +0.063 ns, the worst path now the peak bin SRAM's BIST port (signoff-top-09)
+   * - C7
+     - A rebuilt slice met setup by 0.26 ns in the flow and missed it by
+       0.045 ns at sign-off, on a broadcast word path. The flow used one
+       wire capacitance for both corners; sign-off scales it by 1.12 and
+       0.88.
+     - medium
+     - The flow scales its estimates and its extracted parasitics per
+       corner as sign-off does, in the stages and in the views.
+     - The sign-off run's slack.
+     - passes: the flow within 0.06 ns of sign-off at both levels (pnr-08, signoff-09)
+   * - C8
+     - The pin placer chose the top's pins afresh in each build: the final
+       layout had moved 151 pins and changed the order of five since the
+       pin order note was given out.
+     - medium
+     - The top's floorplan fixes every pin at the note's position and stops
+       on a port that the note lacks.
+     - Own checks: ``scripts/pin_order.py --check``.
+     - passes: 250 pins and 10 taps match the note (own checks, signoff-top-09)

@@ -115,22 +115,22 @@ one. The locked ceilings are unchanged: the size check accepts 1.5 times
      - requirements' estimate
      - first count that set LANES
      - corrected plan
-     - measured
+     - measured, synthesized cells
    * - ``srch_slice``
      - 17,000
      - 42,900 at LANES = 24 (synth-02a; 105,667 at 32 in synth-01)
      - 43,000
-     - see the README, from the sign-off run's synthesized count
+     - 42,708 (signoff-09)
    * - ``nanay_srch`` top logic
      - 14,000
      - 31,420 (first full pass, commit 3600937)
      - 31,000
-     - see the README
+     - 31,315 (signoff-top-09)
    * - whole block (four slices and the top)
      - 82,000
      - 203,020
      - 203,000
-     - see the README
+     - 202,147
 
 Clocks, resets and modes
 ------------------------
