@@ -21,7 +21,7 @@ view                                          contents
 ``nanay_srch.v``, ``nanay_srch_power.v``      netlist with the slices as instances, without and with supplies
 ``srch_slice.v``, ``srch_slice_power.v``      the slice's netlists
 ``*_slow.spef``, ``*_fast.spef``              parasitics of the top and the slice
-``sdc/``                                      ``func.sdc``, ``shift.sdc``, ``mbist.sdc`` and the ``common.sdc`` they read
+``sdc/``                                      ``func.sdc``, ``shift.sdc`` and ``mbist.sdc``, each complete in itself
 ``doc/``                                      this note, "Pin order and tap landings" and the two power grid notes
 ``COMMIT``, ``SHA256SUMS``                    the commit the views come from and the sum of every file
 ============================================  ===========================================================================
@@ -35,10 +35,26 @@ until both are in the repository.
 The views are written by the flow's own extraction. Sign-off extracts the
 layout again and is the reference for every figure in the README.
 
-The mode files source the sign-off tool's procedures for the mean clock
-arrival (``/opt/signoff/sdc.tcl``), which are not part of the hand-off. A
-chip flow without them must give the port budgets against the clock ports
-with the insertion delay of the timing views added.
+The project's mode files source the sign-off tool's procedures for the
+mean clock arrival, which are not part of the hand-off. The hand-off SDC of
+each mode is therefore written by the timer after it has read the netlist,
+the slice views, both corners' parasitics and the project's mode file, so
+that every procedure has resolved. Each port budget names its reference
+pin, and the file reads no other file.
+
+Sign-off times one corner at a time, and at each corner the project SDC
+counts from the register nearest that corner's mean. The writer picks for
+each clock one pin of the clock network whose arrival follows those two
+registers from the slow to the fast corner within 0.1 ps, and adds the
+remaining offset to the clock's budgets. On release 1.0 the offsets were
+0.0, 0.9 and 5.6 ps for ``clk``, ``ring_clk`` and ``tck``.
+
+``scripts/check_handoff_sdc.py`` times the top with the slice views at the
+slow and the fast corner, once with each hand-off SDC and once with the
+project's mode file, and fails if any port's setup or hold slack differs by
+more than 1 ps, or if a hand-off file reads another file or has a budget
+without a reference pin. On release 1.0 the largest difference was 0.31 ps
+(hold of ``tdo``) over the three modes.
 
 ``scripts/check_views.py`` checks the views against each other and against
 the signed-off budgets. It reads the slow Liberty view into the timer with a
@@ -48,6 +64,9 @@ text. The check fails unless:
 * every port of the netlist has a LEF pin and a Liberty pin of the same
   direction, no view has a pin that the netlist lacks, and both views have
   the supply pins VDD and VSS;
+* every tap landing of the tap table has a LEF pin of its net under it on
+  TopMetal1, no pin of the other net, and no obstruction over the pin within
+  the landing square of 10 um;
 * every input has a setup arc and a hold arc, or a path to an output, and
   every output a clock-to-output or combinational arc. ``rst_n`` and
   ``ring_rst_n`` need no hold arc, and ``test_mode`` and ``scan_en`` have no

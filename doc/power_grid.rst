@@ -114,13 +114,21 @@ ends of its Metal5 straps at the west and east edges, which the top uses for
 the joins across the channels.
 
 The block's supply pins, as its abstract shows them, are the TopMetal1
-straps of the top bay and the ends of the Metal5 straps at the block's west
-and east edges. The Metal5 ends are not feed points, and the chip connects
-nothing to them. The straps over the slices are the top's wires and not
-pins, and the abstract covers them with its TopMetal1 obstruction. The chip
-must therefore place the vias of every landing that the landing table below
-marks as off the abstract's pins at the table's coordinates, rather than
-look for a pin there.
+straps of the top bay, a pin at each of the ten tap landings, and the ends
+of the Metal5 straps at the block's west and east edges. The Metal5 ends are
+not feed points, and the chip connects nothing to them. The straps over the
+slices are the top's wires, and the abstract covers them with its TopMetal1
+obstruction except at the landings.
+
+Each landing pin is the piece of the landing's strap, 10 um along it,
+centred on the landing, on the net of the tap. The obstruction is cut back
+around it by the TopMetal1 spacing of 1.64 um, which exposes nothing but the
+strap. Two landings lie in the top bay, on straps that are pins already, and
+get only the cut. The other eight lie on slice-bay straps. Pins there
+stopped the router, so the landing pins are not in the layout database. The
+view step adds them to the abstract after routing, from the routed DEF and
+the tap table, and the view check fails unless every landing has an open
+pin of its net.
 
 Taps and the chip's straps
 --------------------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks the block's LEF and slow Liberty view against its netlist and signed-off port budgets."""
 import argparse
+import csv
 import fnmatch
 import os
 import re
@@ -62,6 +63,85 @@ def bit_names(ports):
             step = 1 if bits[1] >= bits[0] else -1
             for bit in range(bits[0], bits[1] + step, step):
                 yield f"{name}[{bit}]", direction
+
+
+# TAP LANDINGS
+# The chip's grid tool joins the block through its pins, so each landing needs a pin shape of
+# its net that the obstruction leaves open.
+def lef_shapes(path, top, layer):
+    pins, obstructions = {}, []
+    pin, current, in_macro, in_obstruction = None, None, False, False
+    with open(path) as stream:
+        for line in stream:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                in_macro = words[1:2] == [top]
+            elif not in_macro or not words:
+                continue
+            elif words == ["END", top]:
+                break
+            elif words[0] == "PIN":
+                pin, current = words[1], None
+            elif pin and words == ["END", pin]:
+                pin = None
+            elif words == ["OBS"]:
+                in_obstruction, current = True, None
+            elif in_obstruction and words == ["END"]:
+                in_obstruction = False
+            elif words[0] == "LAYER":
+                current = words[1]
+            elif words[0] == "RECT" and current == layer and (pin or in_obstruction):
+                try:
+                    box = tuple(float(value) for value in words[1:5])
+                except ValueError:
+                    fail(f"{path}: cannot read '{line.strip()}'")
+                if pin:
+                    pins.setdefault(pin, []).append(box)
+                else:
+                    obstructions.append(box)
+    return pins, obstructions
+
+
+def landing_faults(lef, top, taps_path, landing):
+    with open(need(taps_path)) as stream:
+        reader = csv.DictReader(stream)
+        if reader.fieldnames != ["tap", "net", "layer", "x_um", "y_um"]:
+            fail(f"{taps_path}: unexpected header {reader.fieldnames}")
+        taps = list(reader)
+    if len(taps) != 10:
+        fail(f"{taps_path}: {len(taps)} taps, expected ten")
+    faults, shapes = [], {}
+    half = landing / 2
+    for tap in taps:
+        if tap["layer"] not in shapes:
+            shapes[tap["layer"]] = lef_shapes(lef, top, tap["layer"])
+        pins, obstructions = shapes[tap["layer"]]
+        try:
+            x, y = float(tap["x_um"]), float(tap["y_um"])
+        except ValueError:
+            fail(f"{taps_path}: cannot read the location of tap {tap['tap']} {tap['net']}")
+        where = f"tap {tap['tap']} {tap['net']} at ({x:.3f}, {y:.3f})"
+        square = (x - half, y - half, x + half, y + half)
+        under = [box for box in pins.get(tap["net"], []) if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+        others = sorted(net for net, boxes in pins.items() if net != tap["net"]
+                        and any(overlap(box, square) for box in boxes))
+        if not under:
+            faults.append(f"{where}: no {tap['net']} pin on {tap['layer']} under the landing")
+            continue
+        if others:
+            faults.append(f"{where}: pins of {', '.join(others)} under the landing")
+        opening = [clip(box, square) for box in under]
+        if any(overlap(box, area) for box in obstructions for area in opening):
+            faults.append(f"{where}: the {tap['layer']} obstruction covers the landing pin")
+    return len(taps), faults
+
+
+def overlap(first, second):
+    return first[0] < second[2] and first[2] > second[0] and first[1] < second[3] and first[3] > second[1]
+
+
+def clip(box, window):
+    return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
 
 
 # BUDGETS
@@ -149,6 +229,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", required=True, help="the slow Liberty view")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--taps", required=True, help="the tap landings of the power grid")
+    parser.add_argument("--landing", type=float, default=10.0, help="side of the landing square, um")
     parser.add_argument("--config", default="signoff/nanay_srch.toml", help="sign-off configuration, with its include")
     parser.add_argument("--mode", default="func", help="the mode the views were written in")
     parser.add_argument("--static", nargs="*", default=["test_mode", "scan_en"],
@@ -164,6 +246,10 @@ def main():
     need(args.lef)
     need(args.lib)
     os.makedirs(args.work, exist_ok=True)
+    landings, faults = landing_faults(args.lef, args.top, args.taps, args.landing)
+    for fault in faults:
+        print("check_views: FAIL: " + fault)
+    print(f"check_views: {landings - len(faults)} of {landings} tap landings on an open supply pin of their net")
     ports = netlist_ports(args.netlist, args.top)
     write_wrapper(ports, args.top, os.path.join(args.work, "wrapper.v"))
     port_rows, clock_rows = budget_rows(read_toml(args.config), args.mode)
@@ -192,10 +278,13 @@ def main():
                 found = re.match(r"check_views: (PASS|FAIL)\b", line)
                 if found:
                     verdict = found.group(1)
-    if verdict == "PASS" and status == 0:
-        return 0
     if verdict is None:
         fail(f"the session ended without a verdict (exit {status}), see {log}")
+    if faults:
+        print(f"check_views: FAIL, {len(faults)} tap landings without a pin")
+        return 1
+    if verdict == "PASS" and status == 0:
+        return 0
     return 1
 
 
