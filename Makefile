@@ -15,8 +15,8 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff record own-checks own-checks-fail equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
-.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
+.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff record own-checks own-checks-fail strict-antenna frozen-lists equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top) patch-slice patch-top base
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and its command line, and is rewritten only when
@@ -32,7 +32,8 @@ RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.
 # Hand-off and ECO pieces feed only the stages that source them, so that a change there
 # does not redo the layout.
 FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl flow/common/views.tcl
-FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF),$(wildcard flow/common/*.tcl))
+FLOW_PATCH = flow/common/patch.tcl flow/common/eco_patch.py $(wildcard flow/common/spares.tcl)
+FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF) $(FLOW_PATCH),$(wildcard flow/common/*.tcl))
 
 # SYNTHESIS
 synth-slice: $(BUILD)/srch_slice/synth.v
@@ -52,7 +53,7 @@ before_pdn = floorplan
 before_place = pdn
 before_cts = place
 before_route = cts
-before_finish = route
+before_finish = patch
 
 # stage_rules LEVEL SHORT: a stamp, a database and a target for each stage of the level.
 define stage_rules
@@ -79,6 +80,47 @@ $(BUILD)/nanay_srch/floorplan.sha256: doc/pin_order.rst
 $(BUILD)/nanay_srch/cts.sha256 $(BUILD)/nanay_srch/route.sha256 $(BUILD)/nanay_srch/finish.sha256: $(SLICE_VIEWS)
 $(BUILD)/nanay_srch/finish.sha256 $(BUILD)/nanay_srch/eco.sha256: $(BUILD)/srch_slice/finish.odb
 $(BUILD)/srch_slice/finish.sha256 $(BUILD)/nanay_srch/finish.sha256: $(FLOW_HANDOFF)
+
+# FUNCTIONAL ECO
+# Release 1.0 is fixed by a patch on its routed databases, which its own make rebuilds from
+# its commit under base/. The tree there keeps a link build -> ../build, so that its content
+# stamps name build/... as the release's did. Its make runs when a database is missing, or on
+# make base, and must then find everything up to date.
+BASE_COMMIT = dbefbc8
+BASE = $(BUILD)/base/build
+BASE_FILES = $(foreach level,srch_slice nanay_srch,$(addprefix $(BASE)/$(level)/,route.odb route_slow.spef \
+  route_fast.spef synth.v))
+
+$(BUILD)/base/src/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(BASE_COMMIT) | tar -x -C $(@D)
+	ln -s ../build $(@D)/build
+
+base: $(BUILD)/base/src/Makefile
+	$(MAKE) -C $(BUILD)/base/src NUM_THREADS=7 BUILD=build route-top finish-slice
+
+$(BASE_FILES) &: | $(BUILD)/base/src/Makefile
+	$(MAKE) -C $(BUILD)/base/src NUM_THREADS=7 BUILD=build route-top finish-slice
+
+# patch_rules LEVEL SHORT: the patch stage, from the start database to the one that finish reads.
+define patch_rules
+$(BUILD)/$(1)/patch.sha256: STAMP_COMMAND = $(PNR) flow/$(1)/patch.tcl
+$(BUILD)/$(1)/patch.sha256: $(addprefix $(BASE)/$(1)/,route.odb route_slow.spef route_fast.spef synth.v) \
+  $(BUILD)/$(1)/synth.v flow/$(1)/patch.tcl $(FLOW_PATCH) $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/patch.sha256
+	$(call layout_stage,$(1),patch)
+
+patch-$(2): $(BUILD)/$(1)/patch.odb
+endef
+
+$(eval $(call patch_rules,srch_slice,slice))
+$(eval $(call patch_rules,nanay_srch,top))
+
+# The top's timing repair reads the new slice views.
+$(BUILD)/nanay_srch/patch.sha256: $(SLICE_VIEWS)
 
 # An ECO round can read sign-off's parasitics: make eco-slice ECO_PARASITICS=DIR
 $(BUILD)/srch_slice/eco.sha256 $(BUILD)/nanay_srch/eco.sha256: STAMP_COMMAND += $(ECO_PARASITICS)
@@ -110,6 +152,9 @@ $(BUILD)/nanay_srch/views.sha256: $(BUILD)/nanay_srch/finish.odb flow/nanay_srch
   $(FLOW_COMMON) $(FLOW_HANDOFF) $(wildcard constraints/nanay_srch/*.sdc) FORCE
 	$(content_stamp)
 
+# The slow view session adds the tap landing pins to the LEF.
+$(BUILD)/nanay_srch/views.sha256: scripts/lef_landing_pins.py scripts/check_taps.py
+
 $(TOP_VIEWS): $(BUILD)/nanay_srch/nanay_srch_%.lib: $(BUILD)/nanay_srch/views.sha256
 	$(call layout_level_view,nanay_srch,$*,finish)
 
@@ -132,7 +177,12 @@ handoff: $(TOP_VIEWS) $(SLICE_VIEWS) $(BUILD)/nanay_srch/nanay_srch.lef $(TOP_FI
 	rm -rf $(HANDOFF) $(HANDOFF).partial
 	mkdir -p $(HANDOFF).partial/sdc $(HANDOFF).partial/doc
 	cp $(TOP_VIEWS) $(BUILD)/nanay_srch/nanay_srch.lef $(TOP_FILES) $(SLICE_FILES) $(HANDOFF).partial
-	cp $(HANDOFF_MODES:%=constraints/nanay_srch/%.sdc) constraints/nanay_srch/common.sdc $(HANDOFF).partial/sdc
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "hand-off SDC: $$mode"; \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF).partial/sdc/$$mode.sdc sta -threads $(NUM_THREADS) -no_init -exit \
+	    scripts/write_handoff_sdc.tcl > $(BUILD)/nanay_srch/handoff_sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/nanay_srch/handoff_sdc_$$mode.log; echo "handoff: FAIL: $$mode.sdc" >&2; exit 1; }; \
+	done
 	@for note in $(HANDOFF_NOTES); do \
 	  [ -f $$note ] || { echo "handoff: FAIL: $$note is missing; the views stay in $(HANDOFF).partial" >&2; exit 1; }; \
 	done
@@ -202,11 +252,9 @@ test-top:
 OWN = $(BUILD)/own
 
 # The release bars apply. A release run compares its figures with runs/signoff.csv, which is
-# written by a run of its own: make record renews the figures that a layout moves. The top's
-# power counts the slices' only after the levels check, which needs the slice's whole run, so
-# a partial run leaves it out.
+# written by whole runs of their own (make record), slice first: the top's power counts the
+# slices' only after its levels check, which reads the slice's whole run.
 SIGNOFF_FLAGS ?= --release
-RECORD_CHECKS = placement,routing,slack
 
 signoff: handoff
 	$(SIGNOFF) signoff/srch_slice.toml $(SIGNOFF_FLAGS)
@@ -215,8 +263,8 @@ signoff: handoff
 	$(MAKE) handoff
 
 record: handoff
-	$(SIGNOFF) signoff/srch_slice.toml --only $(RECORD_CHECKS),power --record --out $(BUILD)/signoff/srch_slice_record
-	$(SIGNOFF) signoff/nanay_srch.toml --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/nanay_srch_record
+	$(SIGNOFF) signoff/srch_slice.toml --record
+	$(SIGNOFF) signoff/nanay_srch.toml --record
 
 own-checks:
 	mkdir -p $(OWN)
@@ -235,7 +283,9 @@ own-checks:
 	  --slice-mirror $(OWN)/slice_my --top-def $(BUILD)/nanay_srch/finish.def \
 	  --slice-def $(BUILD)/srch_slice/finish.def --taps $(BUILD)/nanay_srch/taps.csv --out doc/power_taps.rst
 	python3 scripts/check_views.py --lef $(BUILD)/nanay_srch/nanay_srch.lef \
-	  --lib $(BUILD)/nanay_srch/nanay_srch_slow.lib --netlist $(BUILD)/nanay_srch/nanay_srch.v --work $(OWN)/views
+	  --lib $(BUILD)/nanay_srch/nanay_srch_slow.lib --netlist $(BUILD)/nanay_srch/nanay_srch.v \
+	  --taps $(BUILD)/nanay_srch/taps.csv --work $(OWN)/views
+	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF)/sdc --build $(BUILD) --work $(OWN)/handoff_sdc
 	python3 scripts/pin_order.py --check $(BUILD)/nanay_srch/finish.def $(BUILD)/nanay_srch/taps.csv
 	FLAT_TOP_OUT=$(BUILD)/signoff/nanay_srch FLAT_SLICE_OUT=$(BUILD)/signoff/srch_slice FLAT_LOG_DIR=$(OWN) \
 	  sta -no_init -exit scripts/flat_timing.tcl
@@ -247,6 +297,24 @@ own-checks:
 	SCAN_WORK=$(OWN)/scan_top tests/scan/run.sh $(BUILD)/nanay_srch/nanay_srch.v nanay_srch \
 	  $(BUILD)/srch_slice/srch_slice.v
 	tests/reset_x/run.sh $(OWN)/reset_x
+
+# The [frozen] section of each level: the start cells that its patch removed, by name. The
+# files are committed, so that a release run judges the layout that they were written from.
+frozen-lists: $(BUILD)/srch_slice/finish.odb $(BUILD)/nanay_srch/finish.odb
+	python3 scripts/frozen_except.py --level srch_slice --start $(BASE)/srch_slice/route.def \
+	  --final $(BUILD)/srch_slice/finish.def --out signoff/srch_slice.frozen.toml
+	python3 scripts/frozen_except.py --level nanay_srch --start $(BASE)/nanay_srch/route.def \
+	  --final $(BUILD)/nanay_srch/finish.def --out signoff/nanay_srch.frozen.toml
+
+# The kit's antenna deck with diodes not counted, on each level's final GDS. It runs apart from
+# own-checks, since the top alone takes about 50 minutes on one core.
+strict-antenna:
+	python3 scripts/strict_antenna.py --level srch_slice --gds $(BUILD)/srch_slice/srch_slice.gds \
+	  --report $(OWN)/antenna/srch_slice.lyrdb --work $(OWN)/antenna --def $(BUILD)/srch_slice/finish.def \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+	python3 scripts/strict_antenna.py --level nanay_srch --gds $(BUILD)/nanay_srch/nanay_srch.gds \
+	  --report $(OWN)/antenna/nanay_srch.lyrdb --work $(OWN)/antenna --def $(BUILD)/nanay_srch/finish.def \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(BUILD)/srch_slice/srch_slice.lef
 
 # Each own check on a copy of its good input with one fault put in; every check must fail.
 own-checks-fail:

@@ -360,6 +360,194 @@ must stay under 70% of the technology LEF's DC limit at 1.25 times that
 power. We expect the first via below each tap and the Metal1 rails between
 via stacks to bind.
 
+Spare cells
+-----------
+
+Spare cells let the next fix be made in metal only. They are counted apart
+from the function's cells, and ties apart from spares. The size plan above
+does not include them. Every logic cell in a bay (fill, taps, diodes and
+spares aside) must have a spare of each kind within a bar of 125 um, centre
+to centre, at both levels and for every kind.
+
+We chose the bar from the count it costs. About 1% of the cells would put
+the clusters some 200 to 260 um apart and leave a logic cell up to 120 to
+150 um from a spare, while 100 um needs 2.5 to 3.5%. At 125 um a fix reaches
+its spare with a wire no longer than the nets that repair already buffers,
+for about 1.5 to 2% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - tied pins
+   * - inverter, buffer
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - 1 each
+   * - NAND2, NOR2, XOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``
+     - 2 each
+   * - AOI21, OAI21, MUX2
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 3 each
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 4 (D, SCD, SCE, RESET_B)
+
+A cluster holds one cell of each kind and three ``sg13g2_tielo``. Its 21
+tied inputs need three ties because Liberty's fanout limit is 8. Outputs are
+left open. The flop's reset is tied active, so it holds 0 from power-up and
+never shows X.
+
+Placement
+~~~~~~~~~
+
+Cluster centres lie on staggered rows over each bay. The row and column
+counts are the fewest whose largest empty circle is at most 112 um. That
+leaves 13 um of the bar for the spread of a cluster's own cells, which is
+5 to 15 um in open rows. Points that serve no logic cell are dropped. A point
+over a macro or a placement blockage is replaced by the centroid of the
+cells it serves on each side of the cover, so that a thin strip gets a centre
+of its own. Each cell goes to the free site nearest its centre, with start
+cells locked. Every cluster takes its cell of one kind in turn, the widest
+kinds first, so that the clusters of a thin strip share its free gaps and
+their cells spread along it.
+
+The top's spares go into the top bay alone (x from 2825.76 to 4263.36 um,
+between slices 1 and 2), where the top's logic is. Its 455 other cells are
+repeaters and relays in the channels along and between the slices. A fix
+there is a rebuffer in the top's netlist, which the slices' own spares cannot
+serve, so the check reports their count and worst distance and does not
+judge them.
+
+The thin strips of the top bay are the two rows above the 64x64 SRAM, the
+row under the lower 512x64 SRAM and the nine rows of logic between the two
+512x64 SRAMs. The gates fit into their free gaps. The flop does not fit into
+the nine rows between the 512x64 SRAMs, where the widest free gap is 7.2 um
+against the flop's 16.8 um, so the nearest site for a flop lies 251 um from
+the middle of that channel, and the row under the lower SRAM is as full. The
+top's flop kind therefore has a flop bar of 270 um in the rows under and
+between the 512x64 SRAMs, and every other kind and place keeps 125 um. A
+register added there takes the spare flop beside either end of the channel.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's CLK is never tied, because a tied clock pin would need a new
+clock wire at the fix. It joins a leaf net of ``clk`` with fewer than eight
+loads:
+
+- the nearest such leaf within 100 um of the flop, where a gated leaf counts
+  50 um further away, since a flop behind a clock gate serves only logic under
+  the same enable
+- else the flop moves up to 25 um from its centre towards the nearest leaf
+  with room
+- else it stays at the centre on the nearest leaf with room, with a stub of
+  up to 400 um, and the cluster goes without a flop only beyond that.
+
+Of the slice's 603 leaves with room, 592 are gated, and none lies above
+y = 1,200 um, so most slice flops hang on gated leaves and the top rows get
+long stubs. At the top every spare flop hangs on an ungated leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - on gated leaves
+     - stubs over 100 um
+     - longest stub
+   * - ``srch_slice``
+     - 86
+     - 79
+     - 13
+     - 364 um
+   * - ``nanay_srch``
+     - 89
+     - 0
+     - 12
+     - 245 um
+
+The bars for clock spread and insertion delay hold with the spare flops on.
+With placement estimates at the slow corner, the spares add 6 ps of spread
+and 7 ps of insertion delay in the slice, and 81 ps of each at the top, where
+the latest sink becomes the flop on the 245 um stub. Added to release 1.0's
+extracted figures (slice 0.378 and 1.945 ns, top 0.402 and 2.624 ns), that
+leaves the slice at about 0.38 and 1.95 ns against 0.5 and 2.0 ns, and the
+top at about 0.48 and 2.71 ns against 0.75 and 3.0 ns. The extracted figures
+of the patched layouts decide.
+
+Spare flops stay out of the scan chains. Their SCD and SCE are tied low, so
+they never shift, and the chain tracing of the scan test and the floorplan
+check skips cells named ``spare_*`` and counts them apart. A fix that uses a
+spare flop stitches it into the nearest chain, or lists it with its reason.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells judged
+     - clusters
+     - spares
+     - ties
+     - share of cells
+     - share of core area
+   * - ``srch_slice``
+     - 51,494
+     - 86
+     - 774
+     - 258
+     - 1.50% and 0.50%
+     - 0.64% and 0.10%
+   * - ``nanay_srch``
+     - 37,328 (top bay)
+     - 89
+     - 801
+     - 267
+     - 2.15% and 0.72%
+     - 0.62% and 0.10%
+
+Shares are of the logic cells judged and of the core area of the bays
+(1.905 mm2 in the slice, 2.027 mm2 in the top bay). The top's share of cells
+is higher because its bay holds fewer cells over a larger area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst distance (um)
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - aoi21
+     - oai21
+     - xor2
+     - mux2
+     - flop
+   * - ``srch_slice``
+     - 114.1
+     - 112.5
+     - 109.0
+     - 110.6
+     - 109.1
+     - 109.8
+     - 109.1
+     - 110.8
+     - 117.0
+   * - ``nanay_srch``
+     - 113.4
+     - 118.5
+     - 111.3
+     - 114.0
+     - 106.2
+     - 113.7
+     - 112.0
+     - 111.6
+     - 261.5
+
 Test
 ----
 

@@ -222,8 +222,13 @@ def trace_chains(report, design, level, count, scan_masters):
                 length += 1
         report.check(done and length > 0, f"{level}: scan chain {index} does not run from scan_in to scan_out")
         chained += length
-    registers = sum(1 for master, _ in design["components"].values() if master in scan_masters)
+    # Spare flops have SCD tied and join a chain only when a fix uses them.
+    registers = sum(1 for name, (master, _) in design["components"].items()
+                    if master in scan_masters and not name.startswith("spare_"))
+    spares = sum(1 for name, (master, _) in design["components"].items()
+                 if master in scan_masters and name.startswith("spare_"))
     report.check(chained == registers, f"{level}: {chained} of {registers} scan registers are on a chain")
+    print(f"{level}: {spares} spare flops left off the chains")
     report.check(f"scan_in[{count}]" not in port_net and f"scan_out[{count}]" not in port_net,
                  f"{level}: more than {count} scan ports")
     return chained

@@ -1,4 +1,5 @@
-include = "signoff/nanay_srch.limits.toml"
+# The [frozen] section is written from the patched layout (make frozen-lists).
+include = ["signoff/nanay_srch.limits.toml", "signoff/nanay_srch.frozen.toml"]
 design = "design.json"
 patience = 4
 

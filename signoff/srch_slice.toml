@@ -1,4 +1,5 @@
-include = "signoff/srch_slice.limits.toml"
+# The [frozen] section is written from the patched layout (make frozen-lists).
+include = ["signoff/srch_slice.limits.toml", "signoff/srch_slice.frozen.toml"]
 design = "designs/srch_slice.json"
 
 [files]

@@ -6,7 +6,7 @@ source flow/common/handoff.tcl
 set level nanay_srch
 set_thread_count $thread_count
 
-load_stage $level route
+load_stage $level patch
 read_tree_constraints $level
 
 # FILLERS

@@ -35,6 +35,21 @@ def move(args):
     open(args.target, "w").write(pattern.sub(shifted, text))
 
 
+def drop_spares(args):
+    """Removes every spare cell of one kind, and its pins from the nets."""
+    text = open(args.source).read()
+    name = rf"spare_\d+_{re.escape(args.kind)}"
+    component = re.compile(rf"^\s*-\s+{name}\s+[^;]*;\n", re.M)
+    removed = len(component.findall(text))
+    if removed == 0:
+        raise EditError(f"{args.source}: no spare of kind {args.kind}")
+    text = component.sub("", text)
+    text = re.sub(rf"\(\s*{name}\s+\S+\s*\)\s*", "", text)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    text = text[:count.start(1)] + str(int(count.group(1)) - removed) + text[count.end(1):]
+    open(args.target, "w").write(text)
+
+
 # TAP TABLE
 def tap(args):
     with open(args.source) as stream:
@@ -155,6 +170,40 @@ def lef_pin(args):
     open(args.target, "w").write("\n".join(lines[:starts[0]] + lines[end + 1:]))
 
 
+def lef_rect(args):
+    """Drops the rect of one LEF pin that holds a point on a layer."""
+    lines = open(args.source).read().split("\n")
+    starts = [index for index, line in enumerate(lines) if line.split() == ["PIN", args.pin]]
+    if len(starts) != 1:
+        raise EditError(f"{args.source}: PIN {args.pin} found {len(starts)} times, not once")
+    layer, found = None, []
+    for index in range(starts[0], len(lines)):
+        words = lines[index].replace(";", " ").split()
+        if words == ["END", args.pin]:
+            break
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == args.layer:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            if x0 <= args.x <= x1 and y0 <= args.y <= y1:
+                found.append(index)
+    if len(found) != 1:
+        raise EditError(f"{args.source}: {len(found)} rects of {args.pin} on {args.layer} hold ({args.x}, {args.y})")
+    open(args.target, "w").write("\n".join(lines[:found[0]] + lines[found[0] + 1:]))
+
+
+def sdc_delay(args):
+    """Adds to the value of one port's input or output delay, written one port a line."""
+    lines = open(args.source).read().split("\n")
+    pattern = re.compile(rf"^(set_(?:input|output)_delay) (-?[\d.]+) (.*-{args.side} .*\[get_ports \{{{re.escape(args.port)}\}}\])$")
+    found = [index for index, line in enumerate(lines) if pattern.match(line)]
+    if len(found) != 1:
+        raise EditError(f"{args.source}: {len(found)} -{args.side} delays on {args.port}, not one")
+    command, value, rest = pattern.match(lines[found[0]]).groups()
+    lines[found[0]] = f"{command} {float(value) + args.delta:.6f} {rest}"
+    open(args.target, "w").write("\n".join(lines))
+
+
 def lib_arc(args):
     """Drops every timing group of one type from one pin of a Liberty file."""
     text = open(args.source).read()
@@ -200,6 +249,12 @@ def main():
     command.add_argument("--dy", type=float, default=0.0, help="um")
     command.add_argument("--orient")
     command.set_defaults(run=move)
+
+    command = sub.add_parser("drop-spares", help="remove every spare cell of one kind from a DEF")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("kind")
+    command.set_defaults(run=drop_spares)
 
     command = sub.add_parser("tap", help="move a tap landing along x")
     command.add_argument("source")
@@ -256,6 +311,23 @@ def main():
     command.add_argument("target")
     command.add_argument("pin")
     command.set_defaults(run=lef_pin)
+
+    command = sub.add_parser("lef-rect", help="drop the rect of a LEF pin that holds a point")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("pin")
+    command.add_argument("layer")
+    command.add_argument("x", type=float)
+    command.add_argument("y", type=float)
+    command.set_defaults(run=lef_rect)
+
+    command = sub.add_parser("sdc-delay", help="add to one port's delay in a written SDC")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("port")
+    command.add_argument("side", choices=["max", "min"])
+    command.add_argument("delta", type=float, help="ns")
+    command.set_defaults(run=sdc_delay)
 
     command = sub.add_parser("lib-arc", help="drop the timing groups of one type from a Liberty pin")
     command.add_argument("source")

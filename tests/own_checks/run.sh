@@ -12,6 +12,7 @@ check="timeout --kill-after=10 $limit"
 top_signoff=$build/signoff/nanay_srch
 slice_signoff=$build/signoff/srch_slice
 slice_mirror=${SLICE_MIRROR_DIR:-$build/own/slice_my}
+antenna=${STRICT_ANTENNA_DIR:-$build/own/antenna}
 
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -161,6 +162,12 @@ scan_missing() {
   SCAN_WORK=$1/work $check tests/scan/run.sh "$1/srch_slice.v" srch_slice
 }
 
+# The slice's final layout without its spare XOR gates.
+spares_dropped() {
+  $bad drop-spares "$build/srch_slice/finish.def" "$1/finish.def" xor2
+  $check python3 scripts/check_spares.py "$1/finish.def"
+}
+
 # The bench script derives the RTL from its own place, so it runs through a link in a copy of
 # the tree whose RTL lacks one reset.
 reset_removed() {
@@ -183,18 +190,45 @@ reset_no_simulator() {
 views_arc() {
   $bad lib-arc "$build/nanay_srch/nanay_srch_slow.lib" "$1/nanay_srch_slow.lib" drc_ready setup_rising
   $check python3 scripts/check_views.py --lef "$build/nanay_srch/nanay_srch.lef" --lib "$1/nanay_srch_slow.lib" \
-    --netlist "$build/nanay_srch/nanay_srch.v" --work "$1/views"
+    --netlist "$build/nanay_srch/nanay_srch.v" --taps "$build/nanay_srch/taps.csv" --work "$1/views"
 }
 
 views_pin() {
   $bad lef-pin "$build/nanay_srch/nanay_srch.lef" "$1/nanay_srch.lef" 'drc_data[3]'
   $check python3 scripts/check_views.py --lef "$1/nanay_srch.lef" --lib "$build/nanay_srch/nanay_srch_slow.lib" \
-    --netlist "$build/nanay_srch/nanay_srch.v" --work "$1/views"
+    --netlist "$build/nanay_srch/nanay_srch.v" --taps "$build/nanay_srch/taps.csv" --work "$1/views"
 }
 
 views_missing() {
   $check python3 scripts/check_views.py --lef "$build/nanay_srch/nanay_srch.lef" --lib "$1/nanay_srch_slow.lib" \
-    --netlist "$build/nanay_srch/nanay_srch.v" --work "$1/views"
+    --netlist "$build/nanay_srch/nanay_srch.v" --taps "$build/nanay_srch/taps.csv" --work "$1/views"
+}
+
+# The landing pin of tap 0 VDD, on a slice-bay strap, taken out of the abstract.
+views_landing() {
+  $bad lef-rect "$build/nanay_srch/nanay_srch.lef" "$1/nanay_srch.lef" VDD TopMetal1 708.880 714.750
+  $check python3 scripts/check_views.py --lef "$1/nanay_srch.lef" --lib "$build/nanay_srch/nanay_srch_slow.lib" \
+    --netlist "$build/nanay_srch/nanay_srch.v" --taps "$build/nanay_srch/taps.csv" --work "$1/views"
+}
+
+# The hand-off SDC of the func mode with the latest arrival of drc_ready 2 ps later.
+handoff_sdc_delay() {
+  mkdir -p "$1/sdc"
+  $bad sdc-delay "$build/handoff/sdc/func.sdc" "$1/sdc/func.sdc" drc_ready max 0.002
+  $check python3 scripts/check_handoff_sdc.py --sdc "$1/sdc" --build "$build" --modes func --work "$1/work"
+}
+
+# STRICT ANTENNA DECK
+# The slice's report with one marker of 260 put in, and the same report cut off halfway.
+antenna_over() {
+  $bad text "$antenna/srch_slice.lyrdb" "$1/srch_slice.lyrdb" " <items>\n" \
+    " <items>\n  <item>\n   <category>'Ant.b_Metal3'</category>\n   <cell>srch_slice</cell>\n   <values>\n    <value>polygon: (928.9,1187.5;928.9,1188.2;929.1,1188.2;929.1,1187.5)</value>\n    <value>[#sum_m1_m3] float: 260</value>\n    <value>[#has_diode] float: 0</value>\n   </values>\n  </item>\n"
+  $check python3 scripts/strict_antenna.py --level srch_slice --report "$1/srch_slice.lyrdb" --work "$1"
+}
+
+antenna_truncated() {
+  head -c $(($(wc -c < "$antenna/srch_slice.lyrdb") / 2)) "$antenna/srch_slice.lyrdb" > "$1/srch_slice.lyrdb"
+  $check python3 scripts/strict_antenna.py --level srch_slice --report "$1/srch_slice.lyrdb" --work "$1"
 }
 
 # The note is written from the good layout and checked against it before the swap, because
@@ -288,12 +322,21 @@ run_case scan_cut 'scan: FAIL: srch_slice chain [0-9]+: net g_lane\[0\]\.u_lane\
 run_case scan_enable 'scan: FAIL, 1 chains'
 run_case scan_missing 'scan: FAIL: missing netlist'
 
-order+=(views_arc views_pin views_missing pins_swapped pins_missing)
+order+=(antenna_over antenna_truncated)
+run_case antenna_over 'strict_antenna: FAIL: srch_slice: 1 markers over 220 or not listed'
+run_case antenna_truncated 'strict_antenna: FAIL: .*srch_slice\.lyrdb: cannot parse the report'
+
+order+=(views_arc views_pin views_missing views_landing handoff_sdc_delay pins_swapped pins_missing)
 run_case views_arc 'check_views: FAIL: drc_ready: input without a setup arc'
 run_case views_pin 'check_views: FAIL: drc_data\[3\]: netlist port without a LEF pin'
 run_case views_missing 'check_views: FAIL: missing input: .*nanay_srch_slow\.lib'
+run_case handoff_sdc_delay 'check_handoff_sdc: FAIL: func slow: drc_ready setup slack'
+run_case views_landing 'check_views: FAIL: tap 0 VDD at \(708\.880, 714\.750\): no VDD pin on TopMetal1 under the landing'
 run_case pins_swapped 'pin_order: FAIL: moved along their edge: sample_data\[3\], sample_data\[4\]'
 run_case pins_missing 'pin_order: FAIL: .*No such file'
+
+order+=(spares_dropped)
+run_case spares_dropped 'FAIL: xor2: no spare of this kind'
 
 # TABLE
 {

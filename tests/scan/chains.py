@@ -7,6 +7,7 @@ from collections import defaultdict
 PASS_THROUGH = {"A": ("X", "Y")}  # buffers, delay cells and inverters
 SCAN_INPUT = "SCD"
 SCAN_OUTPUT = "Q"
+SPARE = "spare_"  # spare flops stay off the chains until a fix uses one
 GATES = ("sg13g2_lgcp_1", "sg13g2_slgcp_1")
 EXTRA = 64  # pattern bits beyond the longest chain
 
@@ -147,7 +148,7 @@ def trace(modules, top, index, cache):
             for cell, name, pin, pins in loads[current]:
                 if cell in modules and pin.startswith("scan_in["):
                     found.append(("block", (cell, name, int(pin[8:-1]), pins), parity))
-                elif pin == SCAN_INPUT:
+                elif pin == SCAN_INPUT and not name.startswith(SPARE):
                     found.append(("register", (cell, name, pins), parity))
                 elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate|dlygate4sd\d)_?\w*$", cell):
                     output = next((pins[out] for out in PASS_THROUGH["A"] if out in pins), None)
@@ -272,6 +273,9 @@ def main():
         print(f"chain {index}: {length} registers{', inverted' if inverted else ''}")
         if length == 0:
             raise NetlistError(f"chain {index} holds no register")
+    spares = sum(1 for netlist in modules.values() for cell, name, pins in netlist.instances
+                 if name.startswith(SPARE) and SCAN_INPUT in pins)
+    print(f"{spares} spare flops ({SPARE}*) in the netlists, outside the chains")
     clocks = [port[3] for port in module.ports if port[3] in ("clk", "ring_clk")]
     open(args.output, "w").write(testbench(module, chains, clocks))
     return 0
