@@ -266,9 +266,10 @@ record: handoff
 	$(SIGNOFF) signoff/srch_slice.toml --record
 	$(SIGNOFF) signoff/nanay_srch.toml --record
 
+# The slice's floorplan is release 1.0's, which the patch keeps.
 own-checks:
 	mkdir -p $(OWN)
-	python3 scripts/check_floorplan.py --build $(BUILD) srch_slice
+	python3 scripts/check_floorplan.py --build $(BASE) srch_slice --def $(BUILD)/srch_slice/finish.def
 	python3 scripts/check_floorplan.py --build $(BUILD) nanay_srch --def $(BUILD)/nanay_srch/finish.def
 	python3 scripts/check_taps.py --def $(BUILD)/nanay_srch/finish.def --lef $(BUILD)/srch_slice/srch_slice.lef \
 	  --taps $(BUILD)/nanay_srch/taps.csv

@@ -154,8 +154,9 @@ def read_toml(path, seen=()):
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"{path}: {error}")
     tables = [data]
-    if "include" in data:
-        tables = read_toml(data["include"], seen + (path,)) + tables
+    included = data.get("include", [])
+    for name in reversed([included] if isinstance(included, str) else included):
+        tables = read_toml(name, seen + (path,)) + tables
     return tables
 
 

@@ -20,7 +20,8 @@ results=$work/results.txt
 rm -f "$work"/*.row
 
 # GOOD INPUTS
-for file in "$build/srch_slice/floorplan.def" "$build/srch_slice/place.def" "$build/srch_slice/finish.def" \
+base=${BASE_BUILD_DIR:-$build/base/build}
+for file in "$base/srch_slice/floorplan.def" "$base/srch_slice/place.def" "$build/srch_slice/finish.def" \
             "$build/srch_slice/srch_slice.lef" "$build/srch_slice/srch_slice.v" "$build/nanay_srch/finish.def" \
             "$build/nanay_srch/taps.csv" "$top_signoff/report.json" "$slice_signoff/report.json" \
             "$top_signoff/ir/VDD.voltage.csv" "$slice_signoff/ir/VSS.current.csv" \
@@ -34,8 +35,8 @@ done
 
 floorplan_slice() {
   mkdir -p "$1/srch_slice"
-  ln -s "$(realpath "$build/srch_slice/floorplan.def")" "$1/srch_slice/floorplan.def"
-  $bad move "$build/srch_slice/place.def" "$1/srch_slice/place.def" u_energy_unit.u_sram_b.u_sram --orient FS
+  ln -s "$(realpath "$base/srch_slice/floorplan.def")" "$1/srch_slice/floorplan.def"
+  $bad move "$build/srch_slice/finish.def" "$1/srch_slice/place.def" u_energy_unit.u_sram_b.u_sram --orient FS
   $check python3 scripts/check_floorplan.py --build "$1" srch_slice
 }
 
