@@ -82,12 +82,11 @@
       "+test=mbist",
       "+test=backpressure",
       "+test=airrate",
-      "+test=overflow",
+      "+test=overflow+lanes",
       "+test=walsh",
-      "+test=lanes",
-      "+test=mbistsearch",
+      "+test=mbistsearch+mbisttrack",
       "+test=longwindow",
-      "+test=replan",
+      "+test=replan+fingerreplan+evdoreplan",
       "+test=replanreload"
     ]
   },

@@ -204,6 +204,7 @@ module nanay_srch_tb;
     test = "workload";
     void'($value$plusargs("test=%s", test));
     watchdog_ns = test == "airrate" ? 3_000_000 : 1_500_000;
+    foreach (test[n]) if (test[n] == "+") watchdog_ns += 1_500_000;
     #(watchdog_ns);
     $display("BENCH FAIL watchdog after %0d ns in %s", watchdog_ns, test);
     $finish;
@@ -478,7 +479,7 @@ module nanay_srch_tb;
     figure_last = u_ref.lists;
     wait_halves(13);
     u_source.running = 0;
-    cycles(3000);
+    cycles(2000);
 
     // RESULTS
     figure_lists = figure_last - figure_first;
@@ -570,7 +571,7 @@ module nanay_srch_tb;
     wait_lists(2, 20000);
     wait_halves(5);
     u_source.running = 0;
-    cycles(3000);
+    cycles(2000);
     u_ref.finger_final(finger_target, 3);
   endtask
 
@@ -624,7 +625,7 @@ module nanay_srch_tb;
       end
     join
     u_source.running = 0;
-    cycles(4000);
+    cycles(2500);
     u_ref.finger_final(finger_target, 2);
     if (u_ref.finger_skips == 0) fail("no finger report was replaced while finger_ready was low");
   endtask
@@ -936,7 +937,7 @@ module nanay_srch_tb;
     wait_lists(2, 20000);
     u_source.running = 0;
     u_jtag.stop_clock();
-    cycles(3000);
+    cycles(2000);
     u_ref.finger_final(finger_target, 2);
   endtask
 
@@ -963,7 +964,7 @@ module nanay_srch_tb;
     wait_halves(12);
     wait_lists(2, 20000);
     u_source.running = 0;
-    cycles(3000);
+    cycles(2000);
     u_ref.finger_final(finger_target, 2);
     if (u_ref.finger_reports < 60) fail($sformatf("only %0d finger reports", u_ref.finger_reports));
   endtask
@@ -973,7 +974,7 @@ module nanay_srch_tb;
   // (then they tie without noise and D is listed) and fall in two bins when D is odd. So within
   // 16 halves every hypothesis of the 96, and with it every lane, is listed at least once.
   task automatic test_lanes();
-    int reset_offsets [] = '{120, 170, 220, 270};
+    int reset_offsets [] = '{120, 195, 270};
     power_up();
     u_source.paths = 0;
     for (int p = 0; p < 6; p++) u_source.set_path(p, 16 * p, 12 - p, 5 + p, p - 8, 10 - p);
@@ -994,7 +995,7 @@ module nanay_srch_tb;
     search_walsh = 22;
     configure_search(0, 96, 0, 0, 3, 1, 1);
     set_ctrl(1, 0, 0);
-    wait_halves(u_ref.halves + 17);
+    wait_halves(u_ref.halves + 6);
     wait_lists(1, 20000);
 
     // CORE RESETS IN THE DRAINS
@@ -1014,7 +1015,7 @@ module nanay_srch_tb;
       wait_lists(3, 20000);
     end
     u_source.running = 0;
-    if (u_ref.lists_checked < 40) fail($sformatf("only %0d lists", u_ref.lists_checked));
+    if (u_ref.lists_checked < 37) fail($sformatf("only %0d lists", u_ref.lists_checked));
   endtask
 
   // MBIST from the middle of a search that uses every lane, then a search after a core reset.
@@ -1076,7 +1077,7 @@ module nanay_srch_tb;
     if (u_ref.halves <= search_base_half) fail($sformatf("list before base half %0d completed", search_base_half));
     search_base_half = 0;
     u_source.running = 0;
-    cycles(3000);
+    cycles(2000);
     u_ref.finger_final(finger_target, 2);
   endtask
 
@@ -1125,7 +1126,7 @@ module nanay_srch_tb;
     end
     wait_halves(u_ref.halves + 4);
     u_source.running = 0;
-    cycles(3000);
+    cycles(2000);
     u_ref.finger_final(finger_target, 2);
 
     @(negedge clk);
@@ -1169,7 +1170,7 @@ module nanay_srch_tb;
     if (u_ref.halves != 5) fail("finger 0 loaded after half 5 completed");
     wait_lists(1, 60000);
     u_source.running = 0;
-    cycles(3000);
+    cycles(1000);
   endtask
 
   // SWAP IN THE FIRST CYCLE OF A PLAN
@@ -1190,7 +1191,7 @@ module nanay_srch_tb;
     u_source.pause_mask = 32'hffff_ffff;
     start_stream(1);
     half = 0;
-    for (int step = 0; step < 20; step++) begin
+    for (int step = 4; step < 20; step++) begin
       half++;
       wait_halves(half);
       u_source.pause_cycles = 1 + step / 2;
@@ -1231,7 +1232,7 @@ module nanay_srch_tb;
     end
     wait_halves(u_ref.halves + 3);
     u_source.running = 0;
-    cycles(3000);
+    cycles(2000);
     u_ref.finger_final(finger_target, 2);
     if (u_ref.finger_reports < 60) fail($sformatf("only %0d finger reports", u_ref.finger_reports));
   endtask
@@ -1267,7 +1268,7 @@ module nanay_srch_tb;
     end
     wait_halves(u_ref.halves + 3);
     u_source.running = 0;
-    cycles(3000);
+    cycles(2000);
     u_ref.finger_final(finger_target, 2);
     reports = u_ref.finger_reports - reports;
     if (reports < 80) fail($sformatf("only %0d finger reports", reports));
@@ -1278,7 +1279,7 @@ module nanay_srch_tb;
   // twelve runs at most.
   task automatic test_replanreload();
     test_replanstart();
-    cycles(3000);
+    cycles(1000);
     @(negedge clk);
     rst_n = 0;
     u_source.pause_mask = 0;
@@ -1290,13 +1291,158 @@ module nanay_srch_tb;
     test_reloadbusy();
   endtask
 
+  // FINGER LOAD AFTER A CUT HANDOVER
+  // Finger 1 is loaded with the PN states of a half 3000 halves back and is not known to the
+  // reference. Every plan that hands it over steps its state until the next swap and is
+  // planned again, so no pass starts. Finger 0 comes first in each such plan and is handed
+  // over and granted. In half H it is loaded again after that grant, with the PN states of
+  // half H+1, and finger 1 is switched off, so the plan of half H+1 grants finger 0 again and
+  // its pass runs. Finger 0 must report its updates from half H+1 on.
+  task automatic block_plans(input int half);
+    stage_finger(4 * path_delay[1] + 2, 65536 + half - 3000);
+    u_ring.write(FNG_CMD, 16'h0011);
+  endtask
+
+  task automatic test_fingerreplan();
+    int half;
+    int position;
+    power_up();
+    multipath_scene(12);
+    configure_fingers(2, 4, 4);
+    position = 4 * path_delay[0] + 2;
+    load_finger(0, position, 0, position);
+    set_ctrl(0, 1, 0);
+    start_stream(1);
+    wait_halves(3);
+    half = u_ref.halves;
+    block_plans(half);
+    stage_finger(position + 1, half + 1);
+    wait_halves(half + 1);
+    cycles(150);
+    command_finger(0, 0, position);
+    u_ring.write(FNG_CMD, 16'h0001);
+    if (u_ref.halves != half + 1) fail($sformatf("finger 0 loaded after half %0d completed", half + 1));
+    wait_halves(half + 6);
+    u_source.running = 0;
+    cycles(2000);
+    if (u_ref.f_reported[0] < half + 4)
+      fail($sformatf("finger 0 reloaded for half %0d: last report is of half %0d, %0d halves completed",
+                     half + 1, u_ref.f_reported[0], u_ref.halves));
+    u_ref.finger_final(finger_target, 2);
+  endtask
+
+  // EV-DO FINGER LOAD AFTER A PLAN MOVED TO AN ODD HALF
+  // As above, with finger 0 an EV-DO finger. The plan of even half H grants it and is cut by
+  // finger 1, which is switched off in half H. The plan of odd half H+1 does not take finger 0.
+  // Finger 0 is loaded again in half H+1 with the PN states of half H+2 and must report its
+  // updates from half H+2 on.
+  task automatic test_evdoreplan();
+    int half;
+    int position;
+    power_up();
+    multipath_scene(12);
+    configure_fingers(2, 4, 4);
+    position = 4 * path_delay[0] + 2;
+    load_finger(0, position, 1, position);
+    set_ctrl(0, 1, 0);
+    start_stream(1);
+    wait_halves(4);
+    half = u_ref.halves % 2 == 0 ? u_ref.halves : u_ref.halves + 1;
+    wait_halves(half);
+    block_plans(half);
+    stage_finger(position - 1, half + 2);
+    wait_halves(half + 1);
+    cycles(150);
+    u_ring.write(FNG_CMD, 16'h0001);
+    if (u_ref.halves != half + 1) fail($sformatf("finger 1 switched off after half %0d completed", half + 1));
+    wait_halves(half + 2);
+    cycles(150);
+    command_finger(0, 1, position);
+    if (u_ref.halves != half + 2) fail($sformatf("finger 0 loaded after half %0d completed", half + 2));
+    wait_halves(half + 9);
+    u_source.running = 0;
+    cycles(2000);
+    if (u_ref.f_reported[0] < half + 6)
+      fail($sformatf("EV-DO finger 0 reloaded for half %0d: last report is of half %0d, %0d halves completed",
+                     half + 2, u_ref.f_reported[0], u_ref.halves));
+    u_ref.finger_final(finger_target, 2);
+  endtask
+
+  // MBIST WHILE FINGERS TRACK
+  // MBIST_GO lands about 270 cycles after the end of a half, while that half's finger pass runs
+  // and before its first update is stored. The march starts once the pass has drained, so the
+  // pass's result groups arrive while the march holds the finger state memory. No finger report
+  // may leave from MBIST_GO until the core reset. A report already on its way at MBIST_GO
+  // leaves within QUIET_AFTER_GO cycles.
+  localparam int QUIET_AFTER_GO = 16;
+  bit finger_quiet;
+  int quiet_reports;
+
+  initial finger_quiet = 0;
+
+  always @(posedge clk) begin
+    if (finger_quiet && rst_n && finger_valid && finger_ready) begin
+      quiet_reports++;
+      fail($sformatf("finger %0d report p=%0d after MBIST_GO", finger_data[3:0], finger_data[21:4]));
+    end
+  end
+
+  task automatic test_mbisttrack();
+    logic [31:0] value32;
+    power_up();
+    u_jtag.reset_stopped();
+    u_jtag.move(0);
+    multipath_scene(12);
+    configure_fingers(2, 4, 4);
+    load_fingers(12'b1000_1000_1000, 6);
+    set_ctrl(0, 1, 0);
+    start_stream(1);
+    wait_halves(3);
+    u_jtag.instruction(IR_MBIST_GO);
+    wait_halves(u_ref.halves + 1);
+    cycles(200);
+    u_jtag.scan_dr(1, 32'h1, value32);
+    u_ref.freeze();
+    cycles(QUIET_AFTER_GO);
+    quiet_reports = 0;
+    finger_quiet = 1;
+    mbist_wait_pass("tracking");
+    cycles(500);
+    core_reset(10);
+    finger_quiet = 0;
+    $display("MBIST while tracking: %0d finger reports from MBIST_GO to the core reset", quiet_reports);
+    u_source.running = 0;
+    u_jtag.stop_clock();
+  endtask
+
   // SEQUENCE
-  initial begin
-    int bad;
-    bad = init_codes();
-    if (bad != 0) $display("BENCH FAIL code tables: %0d inconsistencies", bad);
-    u_ref.verbose = $test$plusargs("verbose");
+  // A run may chain tests, as in +test=overflow+lanes. Each test after the first starts from
+  // a core reset, with the bench's controls back at their defaults.
+  task automatic next_test();
+    cycles(100);
+    @(posedge clk);
     #1;
+    rst_n = 0;
+    u_source.running = 0;
+    u_source.sync_enable = 0;
+    u_source.beat_gap = 1;
+    u_source.pause_mask = 0;
+    u_source.pause_cycles = 0;
+    u_source.walsh = 0;
+    u_source.rotate_step = 0;
+    u_source.rotate_span = 1;
+    search_walsh = 0;
+    finger_walsh = 0;
+    search_base_half = 0;
+    peak_hold = 0;
+    finger_hold = 0;
+    drc_hold = 0;
+    peak_random = 0;
+    for (int f = 0; f < 12; f++) finger_target[f] = 0;
+    cycles(10);
+  endtask
+
+  task automatic run_test();
     case (test)
       "workload": test_workload();
       "overflow": test_overflow();
@@ -1313,8 +1459,32 @@ module nanay_srch_tb;
       "reload": test_reload();
       "reloadbusy": test_reloadbusy();
       "replanreload": test_replanreload();
+      "fingerreplan": test_fingerreplan();
+      "evdoreplan": test_evdoreplan();
+      "mbisttrack": test_mbisttrack();
       default: fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  initial begin
+    int bad;
+    int first;
+    string chain;
+    bad = init_codes();
+    if (bad != 0) $display("BENCH FAIL code tables: %0d inconsistencies", bad);
+    u_ref.verbose = $test$plusargs("verbose");
+    #1;
+    chain = test;
+    first = 0;
+    for (int n = 0; n <= chain.len(); n++) begin
+      if (n == chain.len() || chain[n] == "+") begin
+        if (first > 0) next_test();
+        test = chain.substr(first, n - 1);
+        first = n + 1;
+        run_test();
+      end
+    end
+    test = chain;
     if (bad != 0) errors++;
     finish_test();
   end

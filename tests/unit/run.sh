@@ -138,6 +138,95 @@ else
   else
     echo "$verdict"
   fi
+
+  # LAGGING SEARCH BASE
+  # Past 1,100 halves at a beat per cycle, with the base registers never written and with
+  # SRCH_HALF written 0 late. The self-check leaves these runs out.
+  if [ $self_check = 0 ]; then
+    for mode in never late; do
+      log=$build/$bench.base_$mode.log
+      timeout 300 "$dir/tb" +base=$mode > "$log" 2>&1
+      status=$?
+      verdict=$(grep -E "^UNIT (PASS|FAIL)" "$log" | tail -1)
+      if [ $status -ne 0 ] || [[ $verdict != "UNIT PASS"* ]]; then
+        fail "$bench +base=$mode: exit $status, ${verdict:-no verdict} (see $log)"
+        grep -m3 -E "MISMATCH|%Error" "$log"
+      else
+        echo "$verdict"
+      fi
+    done
+  fi
+fi
+
+# SLICE RESET IN TEST MODE
+# The self-check expects the synchronizer's delay in test mode as well.
+bench=tb_slice_test_reset
+sources="$(for file in clock_gate sync_2ff reset_sync sram_wrap_256x32 mbist_march mbist_engine; do echo $rtl/common/$file.sv; done)
+  $(for file in correlator_lane slice_input energy_unit result_link srch_slice; do echo $rtl/slice/$file.sv; done)
+  $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $root/tests/unit/sg13g2_slgcp_1.sv"
+dir=$build/$bench
+rm -rf "$dir"
+if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+     --top-module $bench -Mdir "$dir" -o tb -j $jobs \
+     $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
+  fail "$bench: build (see $build/$bench.build.log)"
+else
+  extra=""
+  if [ $self_check = 1 ]; then
+    extra=+expect_sync
+  fi
+  timeout 60 "$dir/tb" $extra > "$build/$bench.log" 2>&1
+  status=$?
+  verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
+  if [ $self_check = 1 ]; then
+    if [[ $verdict == "UNIT FAIL"* ]] && grep -q "MISMATCH test_mode 1" "$build/$bench.log"; then
+      echo "caught  $bench: $(grep -m1 MISMATCH "$build/$bench.log")"
+    else
+      fail "$bench: wrong test-mode release not reported (${verdict:-no verdict}, see $build/$bench.log)"
+    fi
+  elif [ $status -ne 0 ] || [[ $verdict != "UNIT PASS"* ]]; then
+    fail "$bench: exit $status, ${verdict:-no verdict} (see $build/$bench.log)"
+    grep -m3 -E "MISMATCH|%Error" "$build/$bench.log"
+  else
+    echo "$verdict"
+  fi
+fi
+
+# SRAM FAULTS
+# The whole searcher, with words of every SRAM model corrupted during MBIST. For the
+# self-check one SRAM is left intact while its unit is still expected to fail.
+bench=tb_sram_faults
+sources="$(for file in clock_gate sync_2ff reset_sync sram_wrap_512x64 sram_wrap_256x32 sram_wrap_64x64 mbist_march mbist_engine; do echo $rtl/common/$file.sv; done)
+  $(for file in correlator_lane slice_input energy_unit result_link srch_slice; do echo $rtl/slice/$file.sv; done)
+  $(for file in sample_buffer grant_arbiter result_merge finger_datapath peak_sorter drc_estimator drc_relay ring_node config_regs jtag_tap top_mbist nanay_srch; do echo $rtl/top/$file.sv; done)
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $root/tests/unit/sg13g2_slgcp_1.sv $root/tb/jtag_driver.sv"
+dir=$build/$bench
+rm -rf "$dir"
+if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+     --top-module $bench -Mdir "$dir" -o tb -j $jobs \
+     $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
+  fail "$bench: build (see $build/$bench.build.log)"
+else
+  extra=""
+  if [ $self_check = 1 ]; then
+    extra=+skip_fault=1
+  fi
+  timeout 120 "$dir/tb" $extra > "$build/$bench.log" 2>&1
+  status=$?
+  verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
+  if [ $self_check = 1 ]; then
+    if [[ $verdict == "UNIT FAIL"* ]] && grep -q "MISMATCH .*MBIST_RES .*expected units" "$build/$bench.log"; then
+      echo "caught  $bench: $(grep -m1 "MISMATCH .*MBIST_RES" "$build/$bench.log")"
+    else
+      fail "$bench: intact SRAM not reported (${verdict:-no verdict}, see $build/$bench.log)"
+    fi
+  elif [ $status -ne 0 ] || [[ $verdict != "UNIT PASS"* ]]; then
+    fail "$bench: exit $status, ${verdict:-no verdict} (see $build/$bench.log)"
+    grep -m3 -E "MISMATCH|%Error" "$build/$bench.log"
+  else
+    echo "$verdict"
+  fi
 fi
 
 if [ $failures -ne 0 ]; then

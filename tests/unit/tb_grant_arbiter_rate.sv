@@ -46,6 +46,8 @@ module tb_grant_arbiter_rate;
   logic          ctrl_fingers = 1'b0;
   logic [12:0]   srch_count = 13'd128;
   logic [2:0]    bin_shift = 3'd1;
+  logic [15:0]   srch_half = 16'd0;
+  logic          srch_base_load = 1'b0;
   logic          room_west;
   logic          room_east;
   logic          win_open;
@@ -90,9 +92,9 @@ module tb_grant_arbiter_rate;
   grant_arbiter dut (
     .clk, .rst_n,
     .ctrl_search, .ctrl_fingers,
-    .srch_start (16'd0), .srch_count, .srch_pn_i (15'd1), .srch_pn_q (15'd1), .srch_half (16'd0),
+    .srch_start (16'd0), .srch_count, .srch_pn_i (15'd1), .srch_pn_q (15'd1), .srch_half,
     .srch_segment (2'd1), .srch_evdo (1'b0), .srch_walsh (6'd0), .srch_nc_shift (4'd0),
-    .bin_shift, .bin_thr (16'd24000), .srch_base_load (1'b0),
+    .bin_shift, .bin_thr (16'd24000), .srch_base_load,
     .synced, .rd_half, .rd_half_valid,
     .pass_req, .pass_half, .pass_started, .pass_stale, .pass_busy, .pass_left, .stream_full,
     .room_west, .room_east,
@@ -284,21 +286,22 @@ module tb_grant_arbiter_rate;
 
   // PHASES
   // Phase 1 runs at a beat per cycle and phase 2 at the air rate, each over whole halves.
+  // Phase 3 is the long run at a beat per cycle of +base=never and +base=late.
   // A hypothesis counts over its dwell, 1/256 for every word its pass broadcasts, so a
   // 640-cycle span gets the part of each dwell that falls in it.
-  string  phase_name [3] = '{"", "beat per cycle", "air rate"};
+  string  phase_name [4] = '{"", "beat per cycle", "air rate", "long run"};
   int     phase;
-  int     phase_halves [3];
-  longint phase_cycles [3];
-  longint phase_credit [3];
-  longint phase_worst [3];
-  longint phase_worst_end [3];
-  longint phase_interval [3];
-  int     phase_passes [3];
-  int     phase_finger_passes [3];
-  int     phase_refused [3];
-  int     phase_replans [3];
-  int     phase_withdraws [3];
+  int     phase_halves [4];
+  longint phase_cycles [4];
+  longint phase_credit [4];
+  longint phase_worst [4];
+  longint phase_worst_end [4];
+  longint phase_interval [4];
+  int     phase_passes [4];
+  int     phase_finger_passes [4];
+  int     phase_refused [4];
+  int     phase_replans [4];
+  int     phase_withdraws [4];
   longint span_ring [SPAN];
   longint span_sum;
   longint last_first;
@@ -420,6 +423,8 @@ module tb_grant_arbiter_rate;
         foreach (pass_finger_list[u]) updates.push_back('{cycle + UPDATE_CYCLES + longint'(4 * u), pass_finger_list[u]});
         pass_finger_list.delete();
         if (closing_window >= 0) begin
+          last_list = cycle;
+          if (phase == 3) long_lists++;
           lists.push_back(cycle + DRAIN_CYCLES + (longint'(windows[closing_window].count) >> bin_shift) + LIST_CYCLES);
           windows.delete(closing_window);
           closing_window = -1;
@@ -442,9 +447,76 @@ module tb_grant_arbiter_rate;
     end
   end
 
+  // LONG RUN PROGRESS
+  // Past 1,100 halves at a beat per cycle a pass must still start within two halves, a window
+  // must still close within four, and every finger must still be granted in every second half.
+  localparam longint PASS_LIMIT = 2 * 1024;
+  localparam longint LIST_LIMIT = 4 * 1024;
+  localparam int LATE_HALVES = 24;            // halves run after SRCH_HALF is written late
+  longint      last_list;
+  int          long_lists;
+  logic [15:0] long_half;
+
+  always @(posedge clk) begin
+    int late_fingers;
+    logic [15:0] oldest;
+    if (rst_n && phase == 3 && rd_half_valid && rd_half != long_half) begin
+      long_half <= rd_half;
+      if (cycle - last_first > PASS_LIMIT)
+        fail($sformatf("long run: no pass for %0d cycles, now at half %0d", cycle - last_first, rd_half));
+      if (cycle - last_list > LIST_LIMIT)
+        fail($sformatf("long run: no window closed for %0d cycles, now at half %0d", cycle - last_list, rd_half));
+      late_fingers = 0;
+      oldest = rd_half;
+      for (int f = 0; f < FINGERS; f++) begin
+        if (16'(rd_half - finger_seen[f]) > 16'd2) begin
+          late_fingers++;
+          if (16'(rd_half - finger_seen[f]) > 16'(rd_half - oldest)) oldest = finger_seen[f];
+        end
+      end
+      if (late_fingers != 0)
+        fail($sformatf("long run: %0d fingers not granted since half %0d, now at half %0d", late_fingers, oldest,
+                       rd_half));
+    end
+  end
+
+  // The base registers are SRCH_PN_I, SRCH_PN_Q and SRCH_HALF. With +base=never they keep
+  // their reset values. With +base=late SRCH_HALF is written 0 at the start, which the base
+  // then follows, and written 0 again once the stream has run long_halves halves.
+  task automatic write_base_half(input logic [15:0] half);
+    srch_half <= half;
+    srch_base_load <= 1'b1;
+    @(posedge clk);
+    srch_base_load <= 1'b0;
+  endtask
+
+  task automatic long_run(input string mode, input int long_halves);
+    if (mode != "never" && mode != "late") fail($sformatf("unknown base mode %s", mode));
+    if (mode == "late") write_base_half(16'd0);
+    wait_swaps(3, 4 * 1024 * 2);
+    last_first = cycle;
+    last_list = cycle;
+    long_half = rd_half;
+    phase = 3;
+    wait_swaps(long_halves, (longint'(long_halves) + 1) * 1024);
+    if (mode == "late") begin
+      if (verbose) $display("SRCH_HALF written 0 at half %0d, cycle %0d", rd_half, cycle);
+      write_base_half(16'd0);
+    end
+    wait_swaps(LATE_HALVES, (LATE_HALVES + 1) * 1024 * 4);
+    phase = 0;
+    $display("RATE long run, base %s: %0d halves, %0d passes (%0d with fingers), %0d windows closed, last half %0d",
+             mode, long_halves + LATE_HALVES, phase_passes[3], phase_finger_passes[3], long_lists, rd_half);
+    if (long_lists == 0) fail("long run: no window closed");
+    $display("UNIT %s tb_grant_arbiter_rate +base=%s: passes, windows and finger grants go on past %0d halves; %0d errors",
+             errors == 0 ? "PASS" : "FAIL", mode, long_halves, errors);
+  endtask
+
   // SEQUENCE
   int halves_full;
   int halves_air;
+  int long_halves;
+  string base_mode;
 
   task automatic wait_swaps(input int count, input longint limit);
     logic [15:0] seen;
@@ -511,6 +583,12 @@ module tb_grant_arbiter_rate;
     ctrl_search <= 1'b1;
     ctrl_fingers <= 1'b1;
     streaming = 1'b1;
+
+    if ($value$plusargs("base=%s", base_mode)) begin
+      if (!$value$plusargs("long_halves=%d", long_halves)) long_halves = 1150;
+      long_run(base_mode, long_halves);
+      $finish;
+    end
 
     // settle, then measure each rate over whole halves
     wait_swaps(3, 4 * 1024 * 2);
