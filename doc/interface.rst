@@ -206,7 +206,10 @@ is the state for that half's chip 0 stepped back c - (SRCH_START >> 1) chips
 from the base state, so the arbiter steps back one chip for every two
 hypotheses. The base state is programmed in ``SRCH_PN_I`` and ``SRCH_PN_Q`` as
 the state for delay SRCH_START at chip 0 of half ``SRCH_HALF``. The arbiter
-jumps it forward 512 chips for each later half.
+jumps it forward 512 chips for each later half. The reset values count as
+programmed. A base that lies behind the read half is jumped one half per
+cycle, and a window opens only once it has caught up, so a base written with
+an old half delays the next window by one cycle for each half of lag.
 
 A lane's Walsh count at the pass's chip 0 is (-c) mod 64 for its chip delay
 c, because chip 0 of every half is a multiple of 64 chips of system time.
@@ -404,7 +407,8 @@ MBIST
 
 MBIST_GO stops the arbiter's new passes and the buffer's writes, then runs
 March C- on every SRAM through its BIST port at the core clock. While it runs,
-no pass starts and sample beats are dropped. A core reset is needed after
+no pass starts and sample beats are dropped. From the start of the march no
+finger report leaves until the core reset. A core reset is needed after
 MBIST before the block searches again. The SRAM wrapper holds both memory
 enables low for one cycle before and after each change of A_BIST_EN.
 

@@ -33,6 +33,7 @@ module finger_datapath
   input  logic [14:0]   fw_pn_q,
   input  logic [15:0]   fw_half,
   output logic          fw_ack,
+  input  logic [11:0]   fw_cancel,
   output logic          upd_done,
   output logic [3:0]    upd_finger,
   input  logic          fres_valid,
@@ -620,6 +621,19 @@ module finger_datapath
     end
   end
 
+  // MBIST HALT
+  // Updates that arrive during the march are not written but still mark reports, so the
+  // link stops for good at the march's start, as the sorter's and the energy unit's do.
+  logic          halted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halted <= 1'b0;
+    end else if (bist_mode) begin
+      halted <= 1'b1;
+    end
+  end
+
   // REPORT FETCH
   // A report reads the finger's words when it is sent. A write to that finger
   // between the two reads spoils the pair, so the report is fetched again.
@@ -694,6 +708,9 @@ module finger_datapath
           finger_valid <= !report_spoilt;
         end
       end
+      if (halted) begin
+        finger_valid <= 1'b0;
+      end
     end
   end
 
@@ -749,10 +766,21 @@ module finger_datapath
       end
       if (load_first) begin
         stale[load_finger] <= 1'b1;
-        if (in_flight[load_finger]) begin
+        if (in_flight[load_finger] && !fw_cancel[load_finger]) begin
           drop[load_finger] <= 1'b1;
           drop_done[load_finger] <= 1'b1;
           in_flight[load_finger] <= 1'b0;
+        end
+      end
+      // A replan cancels the passes of the fingers it had granted. A finger still in flight
+      // then expects no update, and a drop armed against the cancelled pass is disarmed.
+      for (int f = 0; f < NF; f++) begin
+        if (fw_cancel[f]) begin
+          in_flight[f] <= 1'b0;
+          if (!in_flight[f]) begin
+            drop[f] <= 1'b0;
+            drop_done[f] <= 1'b0;
+          end
         end
       end
       if (skipped && drop_done[wr_finger]) begin

@@ -58,6 +58,7 @@ module grant_arbiter
   output logic [14:0]          fw_pn_q,
   output logic [15:0]          fw_half,
   input  logic                 fw_ack,
+  output logic [11:0]          fw_cancel,
 
   input  logic                 upd_done,
   input  logic [3:0]           upd_finger,
@@ -174,6 +175,7 @@ module grant_arbiter
   logic        finger_due;
   logic        seq_ahead;
   logic [15:0] base_age;
+  logic        base_behind;
   logic        search_ok;
   logic        window_latch;
   logic        lead_ok;
@@ -207,8 +209,13 @@ module grant_arbiter
 
   assign seq_ahead = 16'(plan_half - seq_half) >= 16'h8000;
   assign base_age = rd_half - base_half;
+  assign base_behind = ~base_age[15] & base_age != 16'd0;
   assign search_ok = window_active & (~window_evdo | ~plan_half[0]) & ~seq_ahead;
-  assign window_latch = ~window_active & ctrl_search & outstanding <= 2'd1 & srch_count != 13'd0;
+
+  // A plan walks the sequencer one half per cycle and every swap restarts the walk, so a
+  // window opens only once the base has caught up with the read half.
+  assign window_latch = ~window_active & ctrl_search & outstanding <= 2'd1 & srch_count != 13'd0
+                        & ~base_behind;
   assign last_hypothesis = seq_h + 13'd1 == window_count;
 
   // Planning starts once the running pass is close enough to its end that the plan just fits.
@@ -223,6 +230,9 @@ module grant_arbiter
   assign engine_free = ~fq_req & ~fw_req;
   assign replan = (state == S_PLAN || state == S_WITHDRAW || state == S_READY) && swapped
                   && engine_free || state == S_WAIT && pass_stale;
+
+  // The passes of a discarded plan never run, so the datapath forgets their write-backs.
+  assign fw_cancel = planned & {12{replan}};
 
   // LANE SLOTS
   // Fingers fill lanes upwards from 0 and search lanes downwards from the top. Search keeps
@@ -553,14 +563,14 @@ module grant_arbiter
 
   // SEARCH SEQUENCER
   // The base state follows the read half one jump at a time, so a new window starts near it.
-  // The base takes the register values until software first writes them, so the reset
-  // values of SRCH_PN_I, SRCH_PN_Q and SRCH_HALF count as programmed.
+  // Until the first half is read the base takes the register values, so the reset values of
+  // SRCH_PN_I, SRCH_PN_Q and SRCH_HALF count as programmed.
   logic base_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_loaded <= 1'b0;
-    end else if (srch_base_load) begin
+    end else if (srch_base_load || rd_half_valid) begin
       base_loaded <= 1'b1;
     end
   end
@@ -570,7 +580,7 @@ module grant_arbiter
       base_pn_i <= srch_pn_i;
       base_pn_q <= srch_pn_q;
       base_half <= srch_half;
-    end else if (rd_half_valid && !base_age[15] && base_age != 16'd0) begin
+    end else if (rd_half_valid && base_behind) begin
       base_pn_i <= pn_i_jump(base_pn_i);
       base_pn_q <= pn_q_jump(base_pn_q);
       base_half <= base_half + 16'd1;

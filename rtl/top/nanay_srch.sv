@@ -314,6 +314,7 @@ module nanay_srch
   logic [14:0]          fw_pn_q;
   logic [15:0]          fw_half;
   logic                 fw_ack;
+  logic [11:0]          fw_cancel;
   logic                 upd_done;
   logic [3:0]           upd_finger;
   logic                 grant_valid;
@@ -372,6 +373,7 @@ module nanay_srch
     .fw_pn_q         (fw_pn_q),
     .fw_half         (fw_half),
     .fw_ack          (fw_ack),
+    .fw_cancel       (fw_cancel),
     .upd_done        (upd_done),
     .upd_finger      (upd_finger),
     .fng_load        (fng_load),
@@ -652,6 +654,7 @@ module nanay_srch
     .fw_pn_q         (fw_pn_q),
     .fw_half         (fw_half),
     .fw_ack          (fw_ack),
+    .fw_cancel       (fw_cancel),
     .upd_done        (upd_done),
     .upd_finger      (upd_finger),
     .fres_valid      (fres_valid),
