@@ -95,6 +95,7 @@ $(BUILD)/base/src/Makefile:
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	git archive $(BASE_COMMIT) | tar -x -C $(@D)
+	mkdir -p $(BASE)
 	ln -s ../build $(@D)/build
 
 base: $(BUILD)/base/src/Makefile
