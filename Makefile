@@ -289,6 +289,10 @@ own-checks:
 	  --taps $(BUILD)/nanay_srch/taps.csv --work $(OWN)/views
 	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF)/sdc --build $(BUILD) --work $(OWN)/handoff_sdc
 	python3 scripts/pin_order.py --check $(BUILD)/nanay_srch/finish.def $(BUILD)/nanay_srch/taps.csv
+	python3 scripts/check_spares.py $(BUILD)/srch_slice/finish.def > $(OWN)/srch_slice_spares.rpt; \
+	  status=$$?; cat $(OWN)/srch_slice_spares.rpt; exit $$status
+	python3 scripts/check_spares.py --lef $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/nanay_srch/finish.def \
+	  > $(OWN)/nanay_srch_spares.rpt; status=$$?; cat $(OWN)/nanay_srch_spares.rpt; exit $$status
 	FLAT_TOP_OUT=$(BUILD)/signoff/nanay_srch FLAT_SLICE_OUT=$(BUILD)/signoff/srch_slice FLAT_LOG_DIR=$(OWN) \
 	  sta -no_init -exit scripts/flat_timing.tcl
 	python3 scripts/check_clocks.py --level srch_slice --def $(BUILD)/srch_slice/finish.def \

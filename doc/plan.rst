@@ -369,7 +369,7 @@ does not include them. Every logic cell in a bay (fill, taps, diodes and
 spares aside) must have a spare of each kind within a bar of 125 um, centre
 to centre, at both levels and for every kind.
 
-We chose the bar from the count it costs. About 1% of the cells would put
+The bar was chosen from the count it costs. About 1% of the cells would put
 the clusters some 200 to 260 um apart and leave a logic cell up to 120 to
 150 um from a spare, while 100 um needs 2.5 to 3.5%. At 125 um a fix reaches
 its spare with a wire no longer than the nets that repair already buffers,
@@ -403,9 +403,10 @@ Placement
 ~~~~~~~~~
 
 Cluster centres lie on staggered rows over each bay. The row and column
-counts are the fewest whose largest empty circle is at most 112 um. That
-leaves 13 um of the bar for the spread of a cluster's own cells, which is
-5 to 15 um in open rows. Points that serve no logic cell are dropped. A point
+counts are the fewest whose largest empty circle is at most 112 um in the
+slice and 104 um in the top bay. That leaves 13 um of the bar for the spread
+of a cluster's own cells, which is 5 to 15 um in open rows, and 21 um in the
+top bay, whose thin strips between SRAMs spread a cluster further. Points that serve no logic cell are dropped. A point
 over a macro or a placement blockage is replaced by the centroid of the
 cells it serves on each side of the cover, so that a thin strip gets a centre
 of its own. Each cell goes to the free site nearest its centre, with start
@@ -463,9 +464,9 @@ long stubs. At the top every spare flop hangs on an ungated leaf.
      - 13
      - 364 um
    * - ``nanay_srch``
-     - 89
+     - 110
      - 0
-     - 12
+     - 15
      - 245 um
 
 The bars for clock spread and insertion delay hold with the spare flops on.
@@ -503,12 +504,12 @@ Result
      - 1.50% and 0.50%
      - 0.64% and 0.10%
    * - ``nanay_srch``
-     - 37,328 (top bay)
-     - 89
-     - 801
-     - 267
-     - 2.15% and 0.72%
-     - 0.62% and 0.10%
+     - 37,536 (top bay)
+     - 110
+     - 990
+     - 330
+     - 2.64% and 0.88%
+     - 0.77% and 0.12%
 
 Shares are of the logic cells judged and of the core area of the bays
 (1.905 mm2 in the slice, 2.027 mm2 in the top bay). The top's share of cells
@@ -538,15 +539,20 @@ is higher because its bay holds fewer cells over a larger area.
      - 110.8
      - 117.0
    * - ``nanay_srch``
-     - 113.4
-     - 118.5
-     - 111.3
-     - 114.0
-     - 106.2
-     - 113.7
-     - 112.0
-     - 111.6
-     - 261.5
+     - 98.8
+     - 110.6
+     - 104.8
+     - 98.7
+     - 99.4
+     - 105.9
+     - 102.2
+     - 110.5
+     - 115.7
+
+Figures are from ``scripts/check_spares.py`` on the patched layouts of
+release 1.1 (own checks). Each is the worst distance measured against the
+bar of its place; the flop's figure for the top therefore leaves out the
+SRAM rows, where the flop bar is 270 um.
 
 Test
 ----
