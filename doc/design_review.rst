@@ -381,3 +381,110 @@ does.
        on a port that the note lacks.
      - Own checks: ``scripts/pin_order.py --check``.
      - passes: 250 pins and 10 taps match the note (own checks, signoff-top-09)
+
+Review of release 1.0
+---------------------
+
+The RTL of release 1.0 was read again against the interface note, for faults
+that no bench run reaches. Each was first shown by a run that fails on the 1.0
+RTL, kept in as it is, and the RTL was then changed. Release 1.1 carries the
+fixes as a functional patch on release 1.0's routed databases. The runs are
+recorded in ``runs/bench-p1p3.rst``, the patch in ``runs/eco-01.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A window copies its start from the search base, and a plan walks the
+       sequencer one half per cycle from there to the read half. A base that
+       lags by more than about 1,000 halves (``SRCH_HALF`` written as an old
+       half, or the base registers never written, so that the base reloads
+       half 0 every cycle) is never caught up at a beat per cycle: every swap
+       restarts the walk, the plan is redone without end, and no pass starts,
+       fingers included.
+     - high
+     - The base counts as loaded from the first read half on, and follows
+       the read half one step per cycle. A window opens only once the base has
+       caught up, so the walk never outlasts a half.
+     - Arbiter unit bench, ``+base=never`` and ``+base=late``: a beat per
+       cycle past 1,100 halves, passes and finger grants checked to go on.
+     - fails on 1.0 (625 and 63 errors); passes on 1.1 (``make unit``)
+   * - P2
+     - (a) Finger f is handed over and granted for half H, and ``FNG_CMD``
+       for f lands after the handover. Half H+1 completes before the pass's
+       first read, the plan is redone and grants f again, and the write-back
+       clears ``drop_done`` but leaves ``drop`` set, so f's group is dropped
+       with no update done. (b) An EV-DO finger granted in an even-half plan
+       that is redone for the odd half keeps ``in_flight`` with no group
+       coming, and its next load arms a drop. In both, ``pending[f]`` never
+       clears and f never reports again.
+     - high
+     - The arbiter tells the datapath which fingers a redone plan had
+       granted (``fw_cancel``). A finger still in flight is cleared, a drop
+       armed against the cancelled pass is disarmed, and a load in the same
+       cycle arms none. No flops.
+     - ``fingerreplan`` (a) and ``evdoreplan`` (b), in the ``replan`` run:
+       the finger must report again from the half after its load.
+     - fails on 1.0 (finger 0 silent after its load); passes on 1.1 (bench check, signoff-top-10)
+   * - P3
+     - Groups that arrive after ``MBIST_GO`` mark finger reports pending
+       while the march refuses their state writes, and after the march the
+       link sends reports of what the march left (position 0, zero pilots)
+       under real finger numbers.
+     - medium
+     - The finger report path halts when the march starts and stays halted
+       until the core reset, as the peak sorter and the energy unit do. One
+       flop and two gates.
+     - ``mbisttrack``, in the ``mbistsearch`` run: ``MBIST_GO`` with twelve
+       fingers tracking, no finger report after the march starts.
+     - fails on 1.0 (two reports after ``MBIST_GO``); passes on 1.1 (bench check, signoff-top-10)
+   * - P4
+     - Control mutant 94 of the top (the sample SRAM's march skipping its
+       elements) survived, because no run puts a fault into an SRAM.
+     - medium
+     - A run that corrupts three words of each of the twelve SRAM models'
+       arrays between the march's first write element and its first read,
+       at addresses spread over each array, in three MBIST runs; MBIST_RES
+       must show exactly the corrupted units. It runs in the unit bench
+       ``tb_sram_faults`` (the whole searcher with the kit's SRAM models):
+       the sign-off design check refuses a top bench that reaches into the
+       design (``runs/mutant94-top-bench.diff``, ``runs/mutant-proofs.rst``).
+     - ``make unit``: ``tb_sram_faults``.
+     - unit bench catches mutant 94; the sign-off mutant run still counts it
+       as a survivor, a listed miss
+   * - P5
+     - Control mutants 96 (the finger state SRAM's BIST enable without reset)
+       and 110 (the sorter's window flag stuck valid) of the top stood as
+       equivalent by reasoning only.
+     - low
+     - Equivalence runs of each mutant against its unmutated module, reset
+       held for two cycles and inputs free afterwards
+       (``tools/mutant_proofs.sh``).
+     - ``runs/mutant-proofs.rst``.
+     - both differ only on inputs that the reasoning rules out (a reset
+       asserted again, a slice out of step with the top); the checker cannot
+       state those constraints, so the proofs are undecided and both stay
+       reasoned
+   * - P6
+     - Control mutants 90 (the energy unit's last-lane compare inverted in
+       ``final_wait``) and 96 (the reset synchronizer's test-mode select
+       stuck off) of the slice and 0 (the peak sorter's ``cmp_advance``
+       ignoring ``fold_push``) of the top survived release 1.0's runs.
+     - low
+     - Slice 96: the unit bench ``tb_slice_test_reset`` counts the cycles
+       from the reset's release to the first broadcast in functional and in
+       test mode. Slice 90 moves ``final_done`` one cycle early without
+       changing a result; top 0 stalls the sorter whenever a slot is full.
+       Neither has a test: no run pins the energy unit's drain latency or
+       the sorter's rate.
+     - ``make unit``: ``tb_slice_test_reset``; ``runs/mutant-proofs.rst``.
+     - slice 96 caught by the unit bench (not by the sign-off mutant run,
+       whose bench keeps test mode low); slice 90 and top 0 are listed
+       misses, analysed only

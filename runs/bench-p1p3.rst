@@ -4,7 +4,7 @@ Bench runs for faults P1 to P3 of release 1.0
 The design review lists three faults of release 1.0 (commit ``dbefbc8``) that no bench run
 reached: P1, a lagging search base that keeps the arbiter replanning, P2, a finger load
 followed by a replan that leaves a finger dead, and P3, MBIST leaving the finger report path
-running. We wrote one or two runs for each and ran them on the RTL of commit ``dbefbc8``
+running. One or two runs were written for each and run on the RTL of commit ``dbefbc8``
 before any change, with the benches of this tree. Each run failed there, and is kept as it is.
 
 P1 runs in the arbiter's unit bench, because it needs more than 1,100 halves at a beat per
@@ -54,7 +54,7 @@ starting from a core reset with the bench controls at their defaults. The entrie
 ``lanes`` now share ``overflow+lanes``, which leaves one entry free. Every test still runs
 alone with ``+test=NAME``.
 
-We did not add a short top run for P1. The base only lags past about 1,000 halves, which
+No short top run was added for P1. The base only lags past about 1,000 halves, which
 takes about 9 ms of simulated time at a beat per cycle, and the hold of up to 32,767 cycles at
 the air rate needs a read half past 32,768.
 
@@ -113,16 +113,41 @@ the reference sampled the held ``finger_valid`` before the reset had cleared it
 Results on the fixed RTL
 ------------------------
 
-Not run yet. The runs are to be repeated on the fixed RTL, where each must pass.
+The same runs on the RTL of commit ``504435f`` (the fixes), with the benches of this tree:
+the unit runs from ``make unit``, the top runs from the sign-off command's bench check
+(``signoff run signoff/nanay_srch.toml --only design,bench``, four runs side by side).
+Every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result on 1.1
+   * - ``+base=never``
+     - ``UNIT PASS tb_grant_arbiter_rate +base=never: passes, windows and finger grants go on
+       past 1150 halves; 0 errors``
+   * - ``+base=late``
+     - ``UNIT PASS tb_grant_arbiter_rate +base=late: passes, windows and finger grants go on
+       past 1150 halves; 0 errors``
+   * - ``replan+fingerreplan+evdoreplan``
+     - ``BENCH PASS``: 6 lists, 131 finger reports, 312 ring accesses checked against the
+       reference, with both new tests' checks of finger 0's reports after its load
+   * - ``mbistsearch+mbisttrack``
+     - ``BENCH PASS``: 9 lists, 33 finger reports, no finger report from 16 cycles after
+       ``MBIST_GO`` to the core reset
+
+The arbiter's rate bench keeps its bar on the fixed RTL: 157.7 hypotheses per 640 cycles at
+the air rate and 116.4 at a beat per cycle, against 96. The whole bench passes on the fixed
+RTL (16 of 16 items), and so do the other unit benches.
 
 Bench time
 ----------
 
-Release 1.0 took 40.0 s for its twelve entries. To make room for the new runs we shortened
-the existing ones where a wait did not feed a check. The table gives simulated time, which
-the wall time follows at about 90 us per second. The new column was measured on the RTL of
-1.0 on a loaded machine (2 runs side by side), so its wall times are only indicative. The
-sign-off measurement of the new total is still to be made.
+Release 1.0 took 40.0 s for its twelve entries. To make room for the new runs the existing
+ones were shortened where a wait did not feed a check. The table gives simulated time, which
+the wall time follows at about 90 us per second. Both "now" columns come from the
+sign-off bench check on the fixed RTL, four runs side by side beside a sign-off run of the
+slice, the wall time as the simulator reports it.
 
 .. list-table::
    :header-rows: 1
@@ -130,56 +155,69 @@ sign-off measurement of the new total is still to be made.
    * - entry
      - 1.0 (us)
      - now (us)
+     - now (s)
      - what was shortened
    * - ``workload``
      - 185
      - 177
+     - 2.39
      - tail after the stream stops, 3000 to 2000 cycles
    * - ``resets``
      - 143
      - 143
+     - 1.64
      - nothing
    * - ``mbist``
      - 336
      - 327
+     - 4.36
      - tail 3000 to 2000 cycles
    * - ``backpressure``
      - 217
      - 205
+     - 2.44
      - tail 4000 to 2500 cycles
    * - ``airrate``
      - 260
      - 252
+     - 2.75
      - tail 3000 to 2000 cycles
    * - ``overflow+lanes``
      - 136 + 449
-     - 488
+     - 457
+     - 5.57
      - second phase of ``lanes`` (128-chip segments, cover 22) 17 to 6 halves
    * - ``walsh``
      - 191
      - 182
+     - 2.27
      - tail 3000 to 2000 cycles
    * - ``mbistsearch+mbisttrack``
      - 117
-     - 248
+     - 243
+     - 2.09
      - new ``mbisttrack``, about 130 us
    * - ``longwindow``
      - 268
      - 259
+     - 2.60
      - tail 3000 to 2000 cycles
    * - ``replan+fingerreplan+evdoreplan``
      - 447
      - 665
+     - 7.27
      - tails of ``replan`` 3000 to 2000 and 3000 to 1000 cycles; new tests about 240 us
    * - ``replanreload``
      - 713
-     - 627
+     - 645
+     - 5.27
      - sweep of ``replanstart`` starting at a pause of 3 cycles instead of 1 (4 halves less,
        measured at 4 cycles and 6 halves less, where it checked 21 lists against the bar of
        20), gap after it 3000 to 1000 cycles, tails 3000 to 2000 cycles
    * - total
      - 3462
-     - 3573
+     - 3555
+     - 38.3
      -
 
 The finger updates of the last half reach the link within the reference's 1,500 cycles, so
@@ -191,4 +229,6 @@ first phase and in ``mbistsearch``. The dwell figure of ``workload`` is unchange
 cycles.
 
 These cuts bring the existing entries from 3462 us to about 3200 us. With the new tests the
-total is about 3570 us, about 41 s at the speed of the 1.0 sign-off, above the 36 s aimed at.
+total is 3555 us of simulated time. The bench check measured 38.3 s of wall time for all
+entries (``rtl_simulation_s``), under the sign-off command's 40 s; the release run's figure
+is in the README.

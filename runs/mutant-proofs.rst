@@ -2,9 +2,9 @@ Mutant survivors of release 1.0: tests and proofs
 =================================================
 
 Release 1.0's sign-off left four control mutants of the top and two of the slice
-standing. We give each a test or a proof attempt here. The mutations were applied by
-hand to copies of the RTL outside the repository, and every test was run on the copy
-and on the unmutated RTL.
+standing. Each gets a test or a proof attempt here. The mutations were applied to copies
+of the RTL outside the repository, and every test was run on the copy and on the
+unmutated RTL.
 
 Top mutant 94: the sample SRAM's march skips its elements
 ---------------------------------------------------------
@@ -13,21 +13,23 @@ The mutant sends ``u_mbist_engine.u_march_sample1`` from ENTER straight to DRAIN
 of the next state RUN is inverted), so the SRAM is never written or read and the march
 reports a pass. Only a fault in the SRAM shows it.
 
-The top's bench cannot hold that test. We added the run to a copy of the bench
-(``+test=sramfaults``, hierarchical references into the twelve model arrays) and ran
-the design and bench checks on it::
+The top's bench cannot hold that test. ``runs/mutant94-top-bench.diff`` adds it to the
+top's bench as ``+test=sramfaults``, chained behind ``mbist`` so that the bench keeps its
+number of entries, with hierarchical references into the twelve model arrays. The design
+check refuses it (``signoff run signoff/nanay_srch.toml --only design`` on a copy of this
+tree with the diff applied)::
 
-  FAIL  design       12 of 14 items passed, 2 s
-          fail bench/runs: 13 runs (at most 12)
-          fail bench/inside: 72 places where the bench reaches inside the design: tb/nanay_srch_tb.sv:1459 dut.u_sample_buffer, ...
+  FAIL  design       13 of 14 items passed, 3 s
+          fail bench/inside: 72 places where the bench reaches inside the design:
+          tb/nanay_srch_tb.sv:1472 dut.u_sample_buffer, ... and 67 more
 
-The sign-off rules allow twelve runs and no reference into the design. The gate-level
-and mutant runs also simulate flat netlists, in which the SRAM macros are named
+The sign-off rules allow no reference into the design. The gate-level and mutant runs
+also simulate flat netlists, in which the SRAM macros are named
 ``\u_sample_buffer.g_ant[1].u_sram.u_sram`` (mutants) or
 ``\u_u_sample_buffer.g_ant[1].u_sram.u_sram`` (synthesized and final netlists), and no
-define tells these builds from the RTL one. A reference that resolves in one of them
-stops the bench from building in the others. The attempt was kept out of the
-repository.
+define tells these builds from the RTL one, so a reference that resolves in one of them
+stops the bench from building in the others. The diff is kept as the failing attempt;
+it is not applied.
 
 The test therefore stands as a unit bench, ``tb_sram_faults``, which runs the whole
 searcher with its kit SRAM models. Each model is watched at its BIST pins. When it takes
@@ -62,9 +64,8 @@ Top mutant 96: the finger state wrapper's BIST enable without reset
 -------------------------------------------------------------------
 
 In the mutant, ``u_finger_datapath.u_state.bist_en_q`` keeps its D input
-(``mode_q``) and loses its asynchronous clear. We compared the unmutated
-``sram_wrap_64x64`` with the synthesized mutant in the equivalence checker's reset
-mode, with ``rst_n`` held low for two ticks and free afterwards::
+(``mode_q``) and loses its asynchronous clear. The equivalence checker compared the unmutated
+``sram_wrap_64x64`` with the synthesized mutant in its reset mode, with ``rst_n`` held low for two ticks and free afterwards::
 
   the designs differ at u_sram.A_BIST_EN in frame 1; suspect cell bist_en_q$_DFF_P_
   witness: rst_n 0, bist_mode 0
