@@ -417,3 +417,47 @@ lines, the cause and the fix.
      - 0
      - 650,658
      - ``signoff-09.rst``, ``signoff-top-09.txt``
+   * - eco-01
+     - fca8a87 (start: release 1.0, dbefbc8)
+     - both
+     - functional patch and spares on release 1.0's routed databases; flow's own extraction
+     - +0.361, +0.808
+     - 0
+     - +0.082, +0.059
+     - 0
+     - 0
+     - --
+     - ``eco-01.rst``
+   * - record-10
+     - fca8a87
+     - slice
+     - whole ``--record`` run: PASS
+     - +0.422
+     - 0
+     - +0.075
+     - --
+     - 0
+     - 996,282
+     - ``record-10.rst``, ``record-10-slice.txt``
+   * - record-10-top
+     - fca8a87
+     - top
+     - whole ``--record`` run: FAIL in drc and lvs only (run before the slice's had passed); drc and lvs PASS in a run of their own after it
+     - +0.884
+     - 0
+     - +0.052
+     - --
+     - 0
+     - 670,401
+     - ``record-10.rst``, ``record-10-top.txt``
+   * - handoff-02
+     - fca8a87
+     - top
+     - landing pins, hand-off SDC reload, strict antenna deck on both GDS: PASS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - ``handoff-02.rst``

@@ -1,29 +1,29 @@
 name,figure,value
 nanay_srch,bench_dwell_cycles,520
-nanay_srch,cell_area_um2,650658
+nanay_srch,cell_area_um2,670401
 nanay_srch,core_area_um2,9.96681e+06
 nanay_srch,die_area_um2,1.00484e+07
-nanay_srch,excepted_endpoints,6384
+nanay_srch,excepted_endpoints,6386
 nanay_srch,exceptions,14
-nanay_srch,hold_slack_ns,0.062722
+nanay_srch,hold_slack_ns,0.051904
 nanay_srch,max_delays_ns,98.477
 nanay_srch,period_ns,8.477
-nanay_srch,power_mw,191.843
-nanay_srch,setup_slack_ns,1.01092
-nanay_srch,synth_cells,31315
-nanay_srch,timed_endpoints,42453
-nanay_srch,wire_length_um,2.8765e+06
+nanay_srch,power_mw,192.804
+nanay_srch,setup_slack_ns,0.883714
+nanay_srch,synth_cells,31433
+nanay_srch,timed_endpoints,42459
+nanay_srch,wire_length_um,2.9447e+06
 srch_slice,bench_dwell_cycles,520
-srch_slice,cell_area_um2,980758
+srch_slice,cell_area_um2,996282
 srch_slice,core_area_um2,1.90475e+06
 srch_slice,die_area_um2,1.92849e+06
 srch_slice,excepted_endpoints,464
 srch_slice,exceptions,4
-srch_slice,hold_slack_ns,0.075941
+srch_slice,hold_slack_ns,0.074925
 srch_slice,max_delays_ns,48.477
 srch_slice,period_ns,8.477
-srch_slice,power_mw,35.4731
-srch_slice,setup_slack_ns,0.427666
+srch_slice,power_mw,35.0705
+srch_slice,setup_slack_ns,0.422413
 srch_slice,synth_cells,42708
 srch_slice,timed_endpoints,55142
-srch_slice,wire_length_um,3.48229e+06
+srch_slice,wire_length_um,3.48894e+06
