@@ -199,3 +199,19 @@ Not run
   array and the check of a taps file with the wrong header.
 * The clock check on a bad SPEF. ``clocks_sink`` runs it on placement
   estimates, while ``make own-checks`` reads the extracted parasitics.
+
+Tap table with a frozen start DEF
+---------------------------------
+
+A sign-off run with a ``[frozen]`` section names two DEF inputs, the final
+layout's and the start database's (``build/base/...``), and
+``scripts/tap_table.py`` stopped on the whole runs of release 1.1 with
+``names 2 DEF inputs, expected one``. It now leaves the start build's DEF out
+before it ties its figures to the layout's DEF. Given the start DEF as the
+top's layout, it fails, by hand on the record-10 folders::
+
+  tap_table: FAIL: build/base/build/nanay_srch/route.def is not the build/nanay_srch/finish.def
+  that build/signoff/nanay_srch signed off (sha256 cea821780ef3, sign-off read 6742b6cd568a)
+
+With the final DEF it writes the same table as before. This case is not in
+``make own-checks-fail``.
