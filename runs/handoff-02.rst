@@ -2,10 +2,11 @@ Hand-off corrections of release 1.1
 ===================================
 
 Run ``handoff-02`` checked the three corrections of the hand-off on the
-patched layouts of release 1.1 (commit ``COMMIT``, build at
+patched layouts of release 1.1 (commit ``fca8a87``, build at
 ``NUM_THREADS=7``): the supply pins at the tap landings, the mode SDC written
-by the timer, and the stricter antenna deck on both final GDS. The same
-checks run again in the release run's own checks (``runs/signoff-10.rst``).
+by the timer, and the stricter antenna deck on both final GDS. The landing
+and SDC checks ran again in the own checks on the record-10 run folders
+(``make own-checks``), with the same results.
 
 Supply pins at the tap landings
 -------------------------------
