@@ -215,3 +215,24 @@ top's layout, it fails, by hand on the record-10 folders::
 
 With the final DEF it writes the same table as before. This case is not in
 ``make own-checks-fail``.
+
+Run on the patched layouts of release 1.1
+-----------------------------------------
+
+``make own-checks-fail`` ran all 30 cases on the patched layouts and the
+record-10 run folders (588 s on four threads): 29 passed and one failed,
+``own_checks: FAIL, 1 of 30 cases``. The failing case was ``ir_density``,
+which scales the slice's VSS currents by 1.1 and expects the density check
+to fail. The factor dates from the layouts of ``signoff-08``, whose worst
+slice rail stood at 69.9%; since the grid fix of grid-02 the worst VSS rail
+is at 28.8% (R0), so 1.1 times that is no fault, and the check rightly
+passed (exit 0). The case now scales by 2.6, which puts that rail at 75%.
+Run by hand with the new factor on the same folders, the check fails with
+the expected line::
+
+  FAIL: VSS: slice Metal1 at (859.5, 759.8) carries 75% of its DC limit at 1.25x, limit 70%
+  ir_per_tap: FAIL
+
+The whole set was not run again after the change. The new cases of release
+1.1 (``spares_dropped``, ``views_landing``, ``handoff_sdc_delay``,
+``antenna_over``, ``antenna_truncated``) passed in this run.

@@ -77,7 +77,7 @@ ir_drop() {
 
 ir_density() {
   ir_copy "$slice_signoff" "$1/slice_ir" VSS.current.csv
-  $bad current "$slice_signoff/ir/VSS.current.csv" "$1/slice_ir/VSS.current.csv" 1.1
+  $bad current "$slice_signoff/ir/VSS.current.csv" "$1/slice_ir/VSS.current.csv" 2.6
   $check python3 scripts/ir_per_tap.py --top "$top_signoff" --slice "$slice_signoff" --slice-ir "$1/slice_ir" \
     --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" --taps "$build/nanay_srch/taps.csv"
 }
