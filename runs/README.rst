@@ -461,3 +461,14 @@ lines, the cause and the fix.
      - 0
      - --
      - ``handoff-02.rst``
+   * - grid-03
+     - 54d63f9 (layouts of fca8a87)
+     - both
+     - own checks on the record-10 folders: every wire and via at most 41.4% at 1.25 x, drops within shares, flat timing +0.693 setup and +0.030 hold
+     - +0.693
+     - 0
+     - +0.030
+     - --
+     - --
+     - --
+     - ``grid-03.rst``
