@@ -189,9 +189,9 @@ Closed on the layouts of this tree (not yet a release):
   and the density case, whose fault had become too weak for the fixed grid,
   was strengthened and seen to fail by hand. All own checks pass.
 * CI runs the test command in a clean clone with an empty home folder
-  (`.ci/run`). It passed at commit fca8a87, whose code, flow and benches
-  are this tree's, in 78 minutes at two threads a group, beside the two
-  record runs.
+  (`.ci/run`). It passed at commit fca8a87 in 78 minutes at two threads a
+  group, beside the two record runs; the later commits change documents,
+  records and two own-check scripts that CI does not run.
 
 Open:
 
