@@ -3,7 +3,7 @@
 set -u
 
 # With --self-check every bench runs on vectors holding one wrong expected value, and the run
-# passes only if each bench reports it. The rate bench runs on a bad case of its own instead.
+# passes only if each bench reports it. The benches without vectors run bad cases of their own.
 self_check=0
 if [ "${1:-}" = "--self-check" ]; then
   self_check=1
@@ -155,6 +155,39 @@ else
         echo "$verdict"
       fi
     done
+  fi
+fi
+
+# SORTER RATE
+# Needs no vectors. For the self-check every case runs at a bin width of one, which the
+# sorter cannot take at a result per cycle and link, and the rate check must report it.
+bench=tb_peak_sorter_rate
+sources="$rtl/common/sram_wrap_256x32.sv $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/peak_sorter.sv"
+dir=$build/$bench
+rm -rf "$dir"
+if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+     --top-module $bench -Mdir "$dir" -o tb -j $jobs \
+     $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
+  fail "$bench: build (see $build/$bench.build.log)"
+else
+  extra=""
+  if [ $self_check = 1 ]; then
+    extra=+width_one
+  fi
+  timeout 60 "$dir/tb" $extra +verilator+seed+$seed > "$build/$bench.log" 2>&1
+  status=$?
+  verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
+  if [ $self_check = 1 ]; then
+    if [[ $verdict == "UNIT FAIL"* ]] && grep -q "MISMATCH .*offered cycles refused at bin width 1" "$build/$bench.log"; then
+      echo "caught  $bench: $(grep -m1 "MISMATCH .*refused at bin width" "$build/$bench.log")"
+    else
+      fail "$bench: refused results at bin width 1 not reported (${verdict:-no verdict}, see $build/$bench.log)"
+    fi
+  elif [ $status -ne 0 ] || [[ $verdict != "UNIT PASS"* ]]; then
+    fail "$bench: exit $status, ${verdict:-no verdict} (see $build/$bench.log)"
+    grep -m3 -E "MISMATCH|%Error" "$build/$bench.log"
+  else
+    echo "$verdict"
   fi
 fi
 
