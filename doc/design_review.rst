@@ -480,11 +480,39 @@ recorded in ``runs/bench-p1p3.rst``, the patch in ``runs/eco-01.rst``.
      - low
      - Slice 96: the unit bench ``tb_slice_test_reset`` counts the cycles
        from the reset's release to the first broadcast in functional and in
-       test mode. Slice 90 moves ``final_done`` one cycle early without
-       changing a result; top 0 stalls the sorter whenever a slot is full.
-       Neither has a test: no run pins the energy unit's drain latency or
-       the sorter's rate.
-     - ``make unit``: ``tb_slice_test_reset``; ``runs/mutant-proofs.rst``.
-     - slice 96 caught by the unit bench (not by the sign-off mutant run,
-       whose bench keeps test mode low); slice 90 and top 0 are listed
-       misses, analysed only
+       test mode. Top 0: the unit bench ``tb_peak_sorter_rate`` offers
+       bursts on both links together at bin widths 2, 4 and 16, and every
+       result must be taken in the cycle it is offered. Slice 90 brings
+       ``final_done`` one cycle early, in the cycle of the slot's last
+       write, so the drain starts two cycles after that write instead of
+       three. Result words, their order and the finger groups stay the
+       same, and only the time at which results and ``room_out`` leave
+       moves, which neither the interface note nor the plan states. No
+       test was written for it, since it would pin the RTL's own drain
+       latency.
+     - ``make unit``: ``tb_slice_test_reset``, ``tb_peak_sorter_rate``;
+       ``runs/mutant-proofs.rst``, including a side-by-side simulation of
+       slice 90 in 33 runs.
+     - slice 96 and top 0 caught by unit benches (not by the sign-off
+       mutant run, whose bench keeps test mode low and checks no sorter
+       rate); slice 90 equivalent at the slice's ports
+       apart from timing that no document states, reasoned, and still a
+       survivor of the sign-off mutant run
+   * - P7
+     - The plan gave the sorter one result per cycle and link at a bin width
+       of two or more. The RTL holds it only while a link's results fold
+       into its current bin: with every result above the floor, a link
+       flushes for most results, both links' slots fill together, and up to
+       seven in ten offered cycles are refused (the top bench's ``lanes``
+       run at bin width 2: 7,962 of 11,259 on W). No run checked the rate.
+     - low
+     - RTL unchanged in release 1.1; the plan now states the measured rate.
+       The workload run at the air rate and at a beat per cycle, with every
+       result above the floor at bin widths 1 to 8, measured the dwell
+       against the target, the finger reports and the grants of search
+       lanes.
+     - ``runs/sorter-rate.rst``: a probe copy of the workload run with the
+       bin threshold and shift from plusargs.
+     - open: the dwell stays at 514 to 520 cycles at a beat per cycle and
+       389 to 422 at the air rate (target 640), fingers are not held; the
+       stated rate itself is not met

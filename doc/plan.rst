@@ -255,8 +255,15 @@ all twelve fingers tracking, 96 at LANES = 24.
   413 cycles for 96. Replanning after a half swap and the lanes left idle at
   the end of a window add to this, and the sustained run measures the sum.
 * At the air rate (a beat every 48 cycles) a pass takes about 260 cycles.
-* The sorter takes one result per cycle and link at a bin width of two or
-  more. The scan of up to 128 bins adds at most 128 cycles per window.
+* The sorter takes one result per cycle and link while a link's results
+  fold into its current bin. A result that opens a new bin moves the fold
+  into the link's flush slot, the bin engine starts one slot per cycle and
+  takes three cycles for a bin in use, so a link that must flush again
+  while its slot is full waits. With every result above the floor that
+  refuses up to seven in ten offered cycles. The slices' room for two
+  passes absorbs it at a beat per cycle, and at the air rate it stretches
+  the passes by up to 8% at bin widths of 4 and 8 (``runs/sorter-rate.rst``).
+* The scan of up to 128 bins adds at most 128 cycles per window.
 
 The testbench's sustained run measures the figure on the RTL and prints it
 as ``FIGURE dwell_cycles``.

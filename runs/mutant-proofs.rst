@@ -118,16 +118,129 @@ rises: three in functional mode and one in test mode.
 The slice's sign-off mutants run through the top's bench, whose runs keep
 ``test_mode`` low, so this unit test does not change the sign-off count either.
 
-Not done
---------
+Slice mutant 90: ``final_wait`` loaded before the last lane
+-----------------------------------------------------------
 
-* Slice mutant 90 (the energy unit's last-lane compare inverted in ``final_wait``) was
-  analysed but not tested. The mutant reloads ``final_wait`` on every head cycle but the
-  last, so ``final_done`` comes one cycle early. The drain still starts after the last
-  lane's write and reads lane 0 first, so only the timing of the results moves. No test
-  pins that latency.
-* Top mutant 0 (``cmp_advance`` ignoring ``fold_push``) was not tested. It stalls the
-  sorter's pipeline whenever a slot is full, even for a result that folds into its bin.
-  It would need a rate check on ``srt_w_ready``.
-* The repository's unit script was run only for the two new benches, normally and with
-  ``--self-check``. The other unit benches were not run.
+The energy unit loads ``final_wait`` with 6 when the head stage holds lane LANES-1 of a
+pass's last strobe (``nc_index`` 3), and ``final_done`` is its count of 1. The mutant
+inverts the lane compare: it loads ``final_wait`` in the head cycles of lanes 0 to
+LANES-2 of that strobe and counts down from the cycle of the last lane. The other strobes
+load nothing in either design, so ``final_done`` still comes once per pass, exactly one
+cycle early. With c the head cycle of lane 23 at strobe 3, the two designs traced side
+by side give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - unmutated
+     - mutant
+   * - tail write of lane 23 (the slot's last noncoherent write)
+     - c+5
+     - c+5
+   * - ``final_done``
+     - c+6
+     - c+5
+   * - ``slot_ready`` set
+     - c+7
+     - c+6
+   * - ``drain_run`` rises, first drain read (lane 0)
+     - c+8
+     - c+7
+   * - first ``result_out_valid`` (link free)
+     - c+13
+     - c+12
+
+The drain still reads after the slot's last write, two cycles after it instead of
+three, so the words it reads are final. The slot's lane masks are written only at the
+first strobe of a pass in that slot, the next pass's writes go to the other slot, and
+the drain order does not depend on when the drain starts. Every result word and the
+order of the slice's own results are therefore unchanged, and finger groups stay
+together. Only timing moves: a pass's results are offered one cycle earlier when the
+drain is idle, ``room_out`` rises one cycle earlier, and under backpressure the lead
+grows when a stall of ``result_out_ready`` begins in between, so the merge with the
+outer slice may interleave differently.
+
+No requirement tells the two apart. The interface note (Energy unit and results) fixes
+the values, keeps a finger's words together, requires every granted lane to return
+exactly its results and leaves any other order on a link free; it gives no latency for
+results or room. The plan's throughput target is a rate that an earlier drain cannot
+miss. A bench that caught the mutant would pin the RTL's own drain start, so none was
+written, and the mutant stays reasoned.
+
+The reasoning was checked in simulation, outside the repository, with the unmutated
+slice and a renamed mutant copy on identical inputs: the slice vectors and four passes
+of their own (lane 23 alone, no lane, all 24 lanes with mixed segments, one more as the
+last), back to back, in three environments (random bubbles and stalls, steady flow,
+frequent short stalls) with eleven seeds each. All 33 runs gave the same 178 results
+(164 own, 14 outer) in the same order, with no forwarded-port difference and no slot
+written while it drained; the mutant led on its own results by 0 to 4, 0 to 2 and 0 to
+54 cycles in the three environments. A control copy that ends the pass after the second
+strobe was reported with 59 errors. ``tb_srch_slice`` passes on the mutant too. The
+comparison bench was not kept, the runs cover LANES = 24 only, and the top was not
+simulated with the mutant.
+
+Top mutant 0: the sorter's compare stage held by a full slot
+------------------------------------------------------------
+
+In the mutant, ``cmp_advance`` of ``u_peak_sorter`` loses its ``~fold_push`` term. A
+link's compare stage then stops whenever its flush slot is full and the bin engine does
+not take it in that cycle, also for a result that folds into the current bin or falls
+below the floor. The lists stay the same and only the rate drops.
+
+The unit bench ``tb_peak_sorter_rate`` checks the rate of the plan's throughput section:
+the sorter takes one result per cycle and link while each link brings a bin's results
+together, at bin widths of two and more. In each
+case one window's hypotheses go to W and E in alternating runs, each link in rising
+order of h. Both links offer bursts of 16 results that start in the same cycle, so both
+flush slots fill together and one waits while the engine takes the other. A result that
+is offered and not taken is a mismatch, and each list is checked against the bench's own
+best 16 bins (bin threshold 256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bin width
+     - run per link
+     - results
+     - refused, unmutated
+     - refused, mutant 0
+   * - 0
+     - 2
+     - a whole bin
+     - 256
+     - 0
+     - 8
+   * - 1
+     - 4
+     - a whole bin
+     - 512
+     - 0
+     - 16
+   * - 2
+     - 16
+     - half a bin
+     - 1,024
+     - 0
+     - 32
+
+On the unmutated RTL the bench prints ``UNIT PASS tb_peak_sorter_rate: 3 cases, 1792
+results, each taken in the cycle it was offered``; on the mutant ``MISMATCH case 0 link
+E cycle 18: result h 15 offered and not taken`` and ``UNIT FAIL tb_peak_sorter_rate: 6
+errors``, each in under 0.01 s after a 13 s build. Seeds 1 to 200 gave the same counts.
+For the self-check every case runs at a bin width of one, where each result needs its
+own table update, and the bench reports 32 of 96 cycles refused on W. The bench is not
+the top's sign-off bench, so the sign-off count still lists mutant 0 as a survivor.
+
+The stated rate does not hold for every order that the interface allows, and the bench
+keeps to the orders where it does: the first result of every run stays above the floor.
+The shortfall is a finding of its own in the design review ("Review of release 1.0",
+P7), with its runs in ``runs/sorter-rate.rst``.
+
+Unit script
+-----------
+
+The unit script was run whole with the new rate bench, normally and with
+``--self-check``: every bench passed (133 s at two threads), and every bench reported
+its bad case.
