@@ -432,7 +432,7 @@ recorded in ``runs/bench-p1p3.rst``, the patch in ``runs/eco-01.rst``.
        cycle arms none. No flops.
      - ``fingerreplan`` (a) and ``evdoreplan`` (b), in the ``replan`` run:
        the finger must report again from the half after its load.
-     - fails on 1.0 (finger 0 silent after its load); passes on 1.1 (bench check, record-10-top)
+     - fails on 1.0 (finger 0 silent after its load); passes on 1.1 (bench check, record-10-top and the release run signoff-top-10)
    * - P3
      - Groups that arrive after ``MBIST_GO`` mark finger reports pending
        while the march refuses their state writes, and after the march the
@@ -444,7 +444,7 @@ recorded in ``runs/bench-p1p3.rst``, the patch in ``runs/eco-01.rst``.
        flop and two gates.
      - ``mbisttrack``, in the ``mbistsearch`` run: ``MBIST_GO`` with twelve
        fingers tracking, no finger report after the march starts.
-     - fails on 1.0 (two reports after ``MBIST_GO``); passes on 1.1 (bench check, record-10-top)
+     - fails on 1.0 (two reports after ``MBIST_GO``); passes on 1.1 (bench check, record-10-top and the release run signoff-top-10)
    * - P4
      - Control mutant 94 of the top (the sample SRAM's march skipping its
        elements) survived, because no run puts a fault into an SRAM.

@@ -472,3 +472,36 @@ lines, the cause and the fix.
      - --
      - --
      - ``grid-03.rst``
+   * - signoff-10
+     - 237c0cb
+     - slice
+     - release sign-off, release 1.1: PASS, 31 checks
+     - +0.422
+     - 0
+     - +0.075
+     - --
+     - 0
+     - 996,282
+     - ``signoff-10.rst``, ``signoff-10-slice.txt``
+   * - signoff-top-10
+     - 237c0cb
+     - top
+     - release sign-off, release 1.1: PASS, 33 checks; own checks PASS; strict antenna deck 0 markers at both levels
+     - +0.884
+     - 0
+     - +0.052
+     - --
+     - 0
+     - 670,401
+     - ``signoff-10.rst``, ``signoff-top-10.txt``
+   * - sorter-rate-01
+     - 75d48dc (RTL of 237c0cb)
+     - top
+     - probe copy of the workload run with every result above the floor: dwell 514 to 520 at a beat per cycle, 389 to 422 at the air rate
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``sorter-rate.rst``
