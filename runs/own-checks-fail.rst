@@ -236,3 +236,20 @@ the expected line::
 The whole set was not run again after the change. The new cases of release
 1.1 (``spares_dropped``, ``views_landing``, ``handoff_sdc_delay``,
 ``antenna_over``, ``antenna_truncated``) passed in this run.
+
+Run on the release layouts
+--------------------------
+
+``make own-checks-fail`` ran all 30 cases in the clone of the release run
+(commit ``237c0cb``), on the final layouts and the signoff-10 and
+signoff-top-10 folders. The first attempt failed the two antenna cases
+(``own_checks: FAIL, 2 of 30 cases``), because their good input, the strict
+deck's report, had been written outside ``build/own/antenna``. Given that
+folder with ``STRICT_ANTENNA_DIR``, all 30 cases passed (691 s, ``own_checks:
+PASS``), ``ir_density`` with the factor of 2.6 among them::
+
+  ir_density              1    45  PASS     FAIL: VSS: slice Metal1 at (859.5, 759.8) carries 75% of its DC limit at 1.25x, limit 70%
+  antenna_over            1     1  PASS     strict_antenna: FAIL: srch_slice: 1 markers over 220 or not listed
+  spares_dropped          1     9  PASS     FAIL: xor2: no spare of this kind
+  30 cases in 691 s, table in .../build/own_fail/results.txt
+  own_checks: PASS

@@ -20,32 +20,22 @@ chip integration in `doc/integration.rst`, `doc/pin_order.rst`,
 
 ## Releases
 
-### Release 1.1 (open)
+### Release 1.1
 
-Release 1.1 fixes faults P1 to P3 of release 1.0 (design review, "Review of
-release 1.0") by a functional patch on release 1.0's routed databases, adds
-spare cells at both levels and pin diodes on the slice's channel pins, and
-corrects the hand-off (supply pins at the tap landings, a mode SDC written by
-the timer, the strict antenna run). Its layouts are built and checked, but
-its release run, `make signoff` with `--release` in a clean clone, has not
-been made yet, so release 1.1 is not signed off.
+Release 1.1 is commit 237c0cb (tag `release-1.1`), signed off by runs signoff-10 and
+signoff-top-10 (`runs/signoff-10.rst`): one `make signoff` in a clean clone
+of that commit, with the lock beside it, built every layout from its
+sources (release 1.0's databases from commit dbefbc8, then the patch) and
+gave SIGNOFF PASS at the release bars at both levels, the slice first.
 
-What stands on the layouts of this tree (commit fca8a87, built with
-`NUM_THREADS=7`; `runs/record-10.rst`):
-
-* `srch_slice`: a whole `--record` run, SIGNOFF PASS (30 checks), record-10.
-* `nanay_srch`: a whole `--record` run that passed every check but drc and
-  lvs, record-10-top. Those two ran before the slice's run had finished, so
-  the slice's GDS was not yet known as signed off: lvs stopped on it
-  ("nothing shows that this macro is clean") and drc checked inside it,
-  where the kit's 256x32 SRAM (renamed in the top's GDS merge) has Metal1 pin
-  shapes off the 5 nm grid. Run again alone after the slice's run had
-  passed, the top's drc and lvs passed, with the slice taken as a black box
-  (`runs/record-10-top.txt`).
-* `[frozen]` passed at both levels against release 1.0's routed databases:
-  placement, pins, pin order and outline kept, with the 745 top gates that
-  the patch swept named as exceptions (`runs/eco-01.rst`).
-* `runs/signoff.csv` holds the figures of these two runs.
+It fixes faults P1 to P3 of release 1.0 (design review, "Review of release
+1.0") by a functional patch on release 1.0's routed databases, adds spare
+cells at both levels and pin diodes on the slice's channel pins, and
+corrects the hand-off (supply pins at the tap landings, a mode SDC written
+by the timer, the strict antenna run). The `[frozen]` check passed at both
+levels against release 1.0's databases: placement, pins, pin order and
+outline kept, with the 745 top gates that the patch swept named as
+exceptions.
 
 The patch (`runs/eco-01.rst`):
 
@@ -58,14 +48,22 @@ The patch (`runs/eco-01.rst`):
 | flow slack, slow setup, before and after | +0.368, +0.361 ns | +0.949, +0.808 ns |
 | flow slack, fast hold, before and after | +0.083, +0.082 ns | +0.054, +0.059 ns |
 
+Known open finding against release 1.1 (and 1.0): the peak sorter takes one
+result per cycle and link only while a link's results fold into its current
+bin, not at every bin width of two or more as the plan had it (design
+review P7, `runs/sorter-rate.rst`). The throughput target still holds with
+every result above the floor.
+
+Commits after 237c0cb change no input of the layouts or of the sign-off
+runs: a unit bench for the sorter's rate, review rows, the plan's rate
+statement, run records and this README.
+
 ### Release 1.0
 
-Release 1.0 is commit dbefbc8, signed off by runs signoff-09 and
-signoff-top-09 (`runs/signoff-09.rst`), and stays the block's signed-off
-release until release 1.1 passes. It stays buildable from its commit,
+Release 1.0 is commit dbefbc8 (tag `release-1.0`), signed off by runs signoff-09 and
+signoff-top-09 (`runs/signoff-09.rst`). It stays buildable from its commit,
 and `make base` rebuilds its routed databases for the patch. Known faults
-(design review, "Review of release 1.0"), fixed in this tree for release
-1.1:
+(design review, "Review of release 1.0"), fixed in release 1.1:
 
 * P1 (high): a search base that lags the read half by more than about 1,000
   halves (`SRCH_HALF` written as an old half, or the base registers never
@@ -75,38 +73,41 @@ and `make base` rebuilds its routed databases for the patch. Known faults
 * P3 (medium): after `MBIST_GO` the finger link goes on sending reports,
   read from the state that the march left.
 
+It also has the sorter's rate shortfall (P7), which release 1.1 keeps.
+
 ## Targets and results
 
-Figures come from the whole runs on the layouts of this tree (record-10 and
-record-10-top, `runs/record-10.rst`) and the own checks on them; release 1.0's
-figures are in `runs/signoff-09.rst`.
+Figures come from release 1.1's runs (signoff-10 and signoff-top-10,
+commit 237c0cb, `runs/signoff-10.rst`) and the own checks of the same
+`make signoff`, unless the row names another run; release 1.0's figures are
+in `runs/signoff-09.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | met in every mode at both levels; slice +0.422 ns, top +0.884 ns, flat across both +0.693 ns | record-10, record-10-top, own checks |
-| hold at fast_1p32V_m40C | 0.05 ns uncertainty | met in every mode at both levels; slice +0.075 ns, top +0.052 ns, flat +0.030 ns | record-10, record-10-top, own checks |
-| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | bench, record-10-top |
+| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | met in every mode at both levels; slice +0.422 ns, top +0.884 ns, flat across both +0.693 ns | signoff-10, signoff-top-10, own checks |
+| hold at fast_1p32V_m40C | 0.05 ns uncertainty | met in every mode at both levels; slice +0.075 ns, top +0.052 ns, flat +0.030 ns | signoff-10, signoff-top-10, own checks |
+| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles; 514 to 520 with every result above the floor (P7) | bench, signoff-top-10; `runs/sorter-rate.rst` |
 | arbiter pass rate (review case S4) | 4 x LANES hypotheses per 640 cycles | 157.7 at the air rate, 116.4 at a beat per cycle | `make unit`, commit 504435f |
-| P1 to P3 of release 1.0 | no dead search or finger, no finger report after `MBIST_GO` | the runs that fail on the 1.0 RTL pass | `make unit`, bench, record-10-top |
-| grant to lane, port flops included | 4 cycles | 2 (slices 1 and 2) and 3 (slices 0 and 3), measured by assertions on every grant of every bench run | record-10-top |
-| slice size | 17,000 cells estimated, 43,000 corrected plan, 51,000 accepted | 42,708 cells at LANES = 24, spares, ties and pin diodes not counted | record-10 |
-| top size | 14,000 cells estimated, 31,000 corrected plan, 42,000 accepted | 31,433 cells, spares and ties not counted | record-10-top |
+| P1 to P3 of release 1.0 | no dead search or finger, no finger report after `MBIST_GO` | the runs that fail on the 1.0 RTL pass | `make unit`, bench, signoff-top-10 |
+| grant to lane, port flops included | 4 cycles | 2 (slices 1 and 2) and 3 (slices 0 and 3), measured by assertions on every grant of every bench run | signoff-top-10 |
+| slice size | 17,000 cells estimated, 43,000 corrected plan, 51,000 accepted | 42,708 cells at LANES = 24, spares, ties and pin diodes not counted | signoff-10 |
+| top size | 14,000 cells estimated, 31,000 corrected plan, 42,000 accepted | 31,433 cells, spares and ties not counted | signoff-top-10 |
 | spare cells | a spare of each kind within about 100 um of every logic cell, about 1% of the cells | slice 774 and 258 ties (1.50%), top bay 990 and 330 ties (2.64%); worst 117.0 um slice, 115.7 um top, against the plan's 125 um (270 um for flops in the top's SRAM rows) | own checks |
-| outline | 5:1, channels at most 30 um; die at most 10,048,400 um2 (slice 1,928,500) | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2, channels 20.16 um; release 1.0's, held by the frozen check | record-10, record-10-top |
-| slice utilization | 52% to start | 51.9% at the floorplan, 57.5% patched | record-10 |
-| static IR drop, slice share at 1 x power | 0.9% | 0.42% VDD, 0.43% VSS, at 35.1 mW | record-10 |
-| static IR drop, top share at 1 x power | 0.7% | 0.21% on VDD, 0.20% on VSS, at 192.8 mW in all | record-10-top |
+| outline | 5:1, channels at most 30 um; die at most 10,048,400 um2 (slice 1,928,500) | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2, channels 20.16 um; release 1.0's, held by the frozen check | signoff-10, signoff-top-10 |
+| slice utilization | 52% to start | 51.9% at the floorplan, 57.5% patched | signoff-10 |
+| static IR drop, slice share at 1 x power | 0.9% | 0.42% VDD, 0.43% VSS, at 35.1 mW | signoff-10 |
+| static IR drop, top share at 1 x power | 0.7% | 0.21% on VDD, 0.20% on VSS, at 192.8 mW in all | signoff-top-10 |
 | static IR drop, both levels at 1.25 x | 2% per rail | 0.80% VDD, 0.79% VSS | own checks, grid-03 |
 | current density at 1.25 x, every wire and via | 70% of the LEF DC limit, 60% aimed | at most 41.4% at both levels (top bay Metal1 rail); slice 41.3% VDD, 33.4% VSS in the worse orientation | own checks, grid-03 |
-| DRC, LVS, antennas | none | 0 at both levels, the top's DRC and LVS in a run of their own after the slice's (see Release 1.1); strict antenna deck 0 markers at both levels | record-10, record-10-top, `make strict-antenna` |
-| frozen against release 1.0 | placement, pins, pin order, outline | kept at both levels; top: 745 swept gates named as exceptions, 2,273 cells added, 0 resized or moved; slice: 1,032 added | record-10, record-10-top |
-| MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the routed netlists from four start states (list below) | record-10-top |
+| DRC, LVS, antennas | none | 0 at both levels; strict antenna deck 0 markers at both levels | signoff-10, signoff-top-10, strict antenna deck on the release GDS |
+| frozen against release 1.0 | placement, pins, pin order, outline | kept at both levels; top: 745 swept gates named as exceptions, 2,273 cells added, 0 resized or moved; slice: 1,032 added | signoff-10, signoff-top-10 |
+| MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the routed netlists from four start states (list below) | signoff-10, signoff-top-10 |
 | scan shift through every chain | all chains | 4 slice chains, 9 top chains pass; spare flops and `halted` outside the chains | own checks |
 | clock spread and insertion delay, slow corner | spread 0.5 ns slice, 0.75 ns top; insertion 2.0 ns and 3.0 ns | slice 0.418 ns and 1.985 ns, top 0.452 ns and 2.674 ns, spare flops included | own checks |
-| mutants caught | 85% of all, 70% of control | slice 90% and 90% (18 of 20), top 90% and 85% (17 of 20) | record-10, record-10-top |
-| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top 98.4% and 96.1% | record-10, record-10-top |
-| faults planted by sign-off | each caught | SRAM bit flip, TAP decode, extra grant register: all three caught | record-10-top |
-| bench time | 40 s (sign-off command) | top 37.3 s for its 11 entries, slice 21.8 s | record-10, record-10-top |
+| mutants caught | 85% of all, 70% of control | slice 90% and 90% (18 of 20), top 90% and 85% (17 of 20) | signoff-10, signoff-top-10 |
+| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top 98.4% and 96.1% | signoff-10, signoff-top-10 |
+| faults planted by sign-off | each caught | SRAM bit flip, TAP decode, extra grant register: all three caught | signoff-top-10 |
+| bench time | 40 s (sign-off command) | top 31.4 s for its 11 entries, slice 17.0 s | signoff-10, signoff-top-10 |
 
 The MBIST and TAP cases that the gate simulation runs on the routed netlists
 of both levels (each bench run, from three random start states and from all
@@ -133,12 +134,11 @@ run were repeated on the release netlists in the own checks.
 
 ## Status
 
-Closed on the layouts of this tree (not yet a release):
+Closed in release 1.1 (commit 237c0cb):
 
-* The slice passes every check of the sign-off command in one whole run
-  (record-10); the top passes every check but drc and lvs in one whole run
-  (record-10-top), and those two pass in a run of their own after the
-  slice's: timing in func, shift and mbist at the
+* Both levels pass every check of the sign-off command at the release bars
+  in one `make signoff` from a clean clone (signoff-10, signoff-top-10), the
+  lock check included: timing in func, shift and mbist at the
   slow, typical and fast corners, clocks, constraints and exceptions,
   crossings, equivalence, the RTL check, the frozen check against release
   1.0's databases, antennas, electrical rules, power and static IR drop,
@@ -177,28 +177,27 @@ Closed on the layouts of this tree (not yet a release):
 * Grid margin on the patched layouts: every wire and via at or below
   41.4% of its DC limit at 1.25 times the power (41.3% before the
   patch), drops inside their shares (`runs/grid-03.rst`).
-* Own checks on the patched layouts (`make own-checks` on the record-10
-  run folders): flat timing across both levels, scan
+* Own checks on the release layouts (`make own-checks` in the release
+  run, on its sign-off folders): flat timing across both levels, scan
   shift through all thirteen chains, the net under each tap landing, IR
   drop and current density per tap, the per-tap table, the views and
   landing pins, the hand-off SDC reload, the spare cells, the pin order,
   floorplan and scan targets, clock spread and insertion delay, the
   four-state reset run. Each has a case in `make own-checks-fail`, which
   feeds it a bad input and passes only if it fails
-  (`runs/own-checks-fail.rst`); on these layouts 29 of its 30 cases passed,
-  and the density case, whose fault had become too weak for the fixed grid,
-  was strengthened and seen to fail by hand. All own checks pass.
+  (`runs/own-checks-fail.rst`); on the release layouts all 30 cases
+  passed. All own checks pass (`runs/signoff-10.rst`).
 * CI runs the test command in a clean clone with an empty home folder
-  (`.ci/run`). It passed at commit fca8a87 in 78 minutes at two threads a
-  group, beside the two record runs; the later commits change documents,
-  records and two own-check scripts that CI does not run.
+  (`.ci/run`). It passed at the release commit 237c0cb in 73 minutes.
+  The later commits add the sorter's rate bench to the unit benches, which
+  the test command runs (about 15 s), and change documents and records.
 
 Open:
 
-* Release 1.1: its `make signoff` with `--release` in a clean clone has not
-  been run; at the record runs' pace it takes about five hours here, the
-  slice first. Nothing stands in `signoff/pending`.
-* The top's drc and lvs in a whole run that follows the slice's.
+* Design review P7: the peak sorter's rate with every result above the floor
+  (`runs/sorter-rate.rst`). The throughput target holds, the plan's rate
+  per link does not; the RTL is unchanged in release 1.1. Nothing stands in
+  `signoff/pending`.
 
 Weaknesses that pass their checks, and misses:
 
@@ -212,10 +211,12 @@ Weaknesses that pass their checks, and misses:
   equivalence checker finds differences only on inputs that the reasoning
   rules out and cannot state those constraints, so the proofs are
   undecided.
-* Slice mutant 96 is caught by the unit bench `tb_slice_test_reset`, not by
-  the sign-off's mutant run (its bench keeps test mode low). Slice mutant 90
-  and top mutant 0 survive, analysed only: no run pins the energy unit's
-  drain latency or the sorter's rate.
+* Slice mutant 96 is caught by the unit bench `tb_slice_test_reset` and top
+  mutant 0 by the unit bench `tb_peak_sorter_rate` (added after the release
+  commit), not by the sign-off's mutant run, whose bench keeps test mode
+  low and checks no sorter rate. Slice mutant 90 moves the energy unit's
+  drain one cycle earlier and changes no result; it stays reasoned, with 33
+  side-by-side simulations of the two slices (`runs/mutant-proofs.rst`).
 * The new register `u_finger_datapath.halted` (P3) is outside the scan
   chains: stitching it in would move start cells and chain wires that the
   patch keeps. Its faults are not reached by scan test.
@@ -225,22 +226,21 @@ Weaknesses that pass their checks, and misses:
   room are gated and none lies in its top rows.
 * The top's 455 repeaters and relays in the channels have no spare of their
   own; a fix there is a rebuffer that the slices' spares cannot serve.
-* The top's bench runs take 37.3 s together in record-10-top (38.3 s in a
-  bench-only run), under the sign-off command's 40 s with little to spare;
+* The top's bench runs took 31.4 s together in signoff-top-10 (37.3 s in
+  record-10-top, on a loaded machine), under the sign-off command's 40 s;
   to make room, several runs end sooner after their stream stops and check
   one or two peak lists fewer (`runs/bench-p1p3.rst`).
-* The CI run takes 78 minutes beside other runs (38 at release 1.0), against
-  an aim of 20; the simulator's compile of the top bench alone takes about
-  20 minutes.
+* The CI run takes 73 to 78 minutes (38 at release 1.0), against an aim
+  of 20; the simulator's compile of the top bench alone takes 20 to 33
+  minutes on one core.
 * Flat timing across both levels holds +0.030 ns of hold at the fast
   corner, on the input `sample_data[3]` into the sample buffer's input
   register (+0.053 ns in release 1.0; the top alone +0.052 ns); why the
   patched layout lost that margin was not examined.
-* A whole sign-off run takes about 90 minutes for the slice and 3 hours
-  25 minutes for the top on this machine (record-10), against 44 and 60
-  minutes for release 1.0's release runs: the equivalence check, the
-  mutants and the planted faults wait on long proofs and on the simulator's
-  compile of the top bench (`runs/record-10.rst`).
+* The release run took 4 hours 21 minutes on this machine: 78 minutes for
+  the slice and 149 for the top, against 44 and 60 for release 1.0's. The
+  top's mutants (76 minutes) and its three planted faults (73) each wait on
+  the simulator's compile of the top bench (`runs/signoff-10.rst`).
 * The grant latency assertions print each burst's latency and keep no
   largest value, since synthesis refuses state in an assertion's action. A
   register added inside the arbiter ahead of its grant register would not
