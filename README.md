@@ -294,7 +294,8 @@ Other targets:
 * `make strict-antenna`: the kit's antenna deck with diodes not counted, on
   both final GDS (20 minutes for the slice, 51 for the top, on one core each).
 * `make unit`: the unit benches against the reference model's vectors, the
-  arbiter's long P1 runs, the SRAM fault run and the slice's test-mode reset.
+  arbiter's long P1 runs, the sorter's rate bench, the SRAM fault run and the
+  slice's test-mode reset.
 * `make own-checks`: the project's own checks on the built layouts and
   sign-off folders; `make own-checks-fail` runs each of them on a copy of its
   input with one fault put in, and passes only if every one fails
