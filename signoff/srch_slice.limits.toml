@@ -27,3 +27,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "die_area_um2"
 max = 1928500
+
+# Peak draw: the workload run's sustained span, from the start of its measured span
+# (four slices searching, twelve fingers tracking, DRC active) to the stop of its stream.
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
