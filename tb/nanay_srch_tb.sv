@@ -471,6 +471,7 @@ module nanay_srch_tb;
     u_ring.check_read(STATUS, 16'h0001, 16'h0003);
     check_half_count();
     while (u_ref.in_list || peak_valid) @(posedge clk);
+    $display("FIGURE sustained_start_ns %0d", $time);
     figure_start = u_ref.list_end_time;
     figure_first = u_ref.lists;
     wait_halves(12);
@@ -479,6 +480,7 @@ module nanay_srch_tb;
     figure_last = u_ref.lists;
     wait_halves(13);
     u_source.running = 0;
+    $display("FIGURE sustained_end_ns %0d", $time);
     cycles(2000);
 
     // RESULTS
