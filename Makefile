@@ -8,6 +8,11 @@ VIEW_SCRIPT ?= views
 VIEW_STAGE ?= finish
 ECO_FROM ?= finish
 
+# Release 1.1's databases, the start of the metal-only ECO, and release 1.0's inside them.
+START_COMMIT = 237c0cb
+START = $(BUILD)/start/build
+BASE = $(START)/base/build
+
 # The slice's last netlist: that of its latest layout stage, else the synthesized one.
 SLICE_LAST_DB = $(lastword $(wildcard $(foreach stage,$(STAGES) eco,$(BUILD)/srch_slice/$(stage).odb)))
 SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_slice/synth.v)
@@ -16,7 +21,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff record own-checks own-checks-fail strict-antenna frozen-lists equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
-.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top) patch-slice patch-top base
+.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top) start
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and its command line, and is rewritten only when
@@ -32,8 +37,8 @@ RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.
 # Hand-off and ECO pieces feed only the stages that source them, so that a change there
 # does not redo the layout.
 FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl flow/common/views.tcl
-FLOW_PATCH = flow/common/patch.tcl flow/common/eco_patch.py $(wildcard flow/common/spares.tcl)
-FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF) $(FLOW_PATCH),$(wildcard flow/common/*.tcl))
+FLOW_METAL = flow/common/metal_eco.tcl
+FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF) $(FLOW_METAL),$(wildcard flow/common/*.tcl))
 
 # SYNTHESIS
 synth-slice: $(BUILD)/srch_slice/synth.v
@@ -49,17 +54,20 @@ SLICE_VIEWS = $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/srch_slice/srch_slice_
   $(BUILD)/srch_slice/srch_slice_fast.lib
 input_floorplan_srch_slice = $(BUILD)/srch_slice/synth.v
 input_floorplan_nanay_srch = $(BUILD)/nanay_srch/synth.v $(SLICE_VIEWS)
+input_finish_srch_slice = $(addprefix $(START)/srch_slice/,finish.odb srch_slice_slow.spef srch_slice_fast.spef) \
+  flow/srch_slice/grid_eco.tcl $(FLOW_METAL)
+input_finish_nanay_srch = $(addprefix $(START)/nanay_srch/,finish.odb nanay_srch_slow.spef nanay_srch_fast.spef taps.csv) \
+  flow/nanay_srch/grid_eco.tcl $(FLOW_METAL)
 before_pdn = floorplan
 before_place = pdn
 before_cts = place
 before_route = cts
-before_finish = patch
 
 # stage_rules LEVEL SHORT: a stamp, a database and a target for each stage of the level.
 define stage_rules
 $(foreach stage,$(STAGES),
 $(BUILD)/$(1)/$(stage).sha256: STAMP_COMMAND = $(PNR) flow/$(1)/$(stage).tcl
-$(BUILD)/$(1)/$(stage).sha256: $(if $(before_$(stage)),$(BUILD)/$(1)/$(before_$(stage)).odb,$(input_floorplan_$(1))) \
+$(BUILD)/$(1)/$(stage).sha256: $(if $(before_$(stage)),$(BUILD)/$(1)/$(before_$(stage)).odb,$(input_$(stage)_$(1))) \
   flow/$(1)/$(stage).tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
@@ -81,50 +89,26 @@ $(BUILD)/nanay_srch/cts.sha256 $(BUILD)/nanay_srch/route.sha256 $(BUILD)/nanay_s
 $(BUILD)/nanay_srch/finish.sha256 $(BUILD)/nanay_srch/eco.sha256: $(BUILD)/srch_slice/finish.odb
 $(BUILD)/srch_slice/finish.sha256 $(BUILD)/nanay_srch/finish.sha256: $(FLOW_HANDOFF)
 
-# FUNCTIONAL ECO
-# Release 1.0 is fixed by a patch on its routed databases, which its own make rebuilds from
-# its commit under base/. The tree there keeps a link build -> ../build, so that its content
-# stamps name build/... as the release's did. Its make runs when a database is missing, or on
-# make base, and must then find everything up to date.
-BASE_COMMIT = dbefbc8
-BASE = $(BUILD)/base/build
-BASE_FILES = $(foreach level,srch_slice nanay_srch,$(addprefix $(BASE)/$(level)/,route.odb route_slow.spef \
-  route_fast.spef synth.v))
+# METAL-ONLY ECO
+# Release 1.2 changes release 1.1's finished databases in metal alone, in each level's finish
+# stage. Release 1.1's own make rebuilds them from its commit under start/, release 1.0's
+# databases included. The tree keeps a link build -> ../build, so that its content stamps
+# name build/... as the release's did. Its make runs when a database is missing, or on make
+# start, and must then find everything up to date.
+START_FILES = $(input_finish_srch_slice) $(input_finish_nanay_srch)
 
-$(BUILD)/base/src/Makefile:
+$(BUILD)/start/src/Makefile:
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	git archive $(BASE_COMMIT) | tar -x -C $(@D)
-	mkdir -p $(BASE)
+	git archive $(START_COMMIT) | tar -x -C $(@D)
+	mkdir -p $(START)
 	ln -s ../build $(@D)/build
 
-base: $(BUILD)/base/src/Makefile
-	$(MAKE) -C $(BUILD)/base/src NUM_THREADS=7 BUILD=build route-top finish-slice
+start: $(BUILD)/start/src/Makefile
+	$(MAKE) -C $(BUILD)/start/src NUM_THREADS=7 BUILD=build finish-top finish-slice
 
-$(BASE_FILES) &: | $(BUILD)/base/src/Makefile
-	$(MAKE) -C $(BUILD)/base/src NUM_THREADS=7 BUILD=build route-top finish-slice
-
-# patch_rules LEVEL SHORT: the patch stage, from the start database to the one that finish reads.
-define patch_rules
-$(BUILD)/$(1)/patch.sha256: STAMP_COMMAND = $(PNR) flow/$(1)/patch.tcl
-$(BUILD)/$(1)/patch.sha256: $(addprefix $(BASE)/$(1)/,route.odb route_slow.spef route_fast.spef synth.v) \
-  $(BUILD)/$(1)/synth.v flow/$(1)/patch.tcl $(FLOW_PATCH) $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
-	$$(content_stamp)
-
-$(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/patch.sha256
-	$(call layout_stage,$(1),patch)
-
-patch-$(2): $(BUILD)/$(1)/patch.odb
-endef
-
-$(eval $(call patch_rules,srch_slice,slice))
-$(eval $(call patch_rules,nanay_srch,top))
-
-# The top's timing repair reads the new slice views.
-$(BUILD)/nanay_srch/patch.sha256: $(SLICE_VIEWS)
-
-# An ECO round can read sign-off's parasitics: make eco-slice ECO_PARASITICS=DIR
-$(BUILD)/srch_slice/eco.sha256 $(BUILD)/nanay_srch/eco.sha256: STAMP_COMMAND += $(ECO_PARASITICS)
+$(filter $(START)/%,$(START_FILES)) &: | $(BUILD)/start/src/Makefile
+	$(MAKE) -C $(BUILD)/start/src NUM_THREADS=7 BUILD=build finish-top finish-slice
 
 # SLICE VIEWS FOR THE TOP
 # The top can start early from placed views: make abstract-slice VIEW_SCRIPT=abstract VIEW_STAGE=place
@@ -267,7 +251,7 @@ record: handoff
 	$(SIGNOFF) signoff/srch_slice.toml --record
 	$(SIGNOFF) signoff/nanay_srch.toml --record
 
-# The slice's floorplan is release 1.0's, which the patch keeps.
+# The slice's floorplan is release 1.0's, which the patch and the metal ECO keep.
 own-checks:
 	mkdir -p $(OWN)
 	python3 scripts/check_floorplan.py --build $(BASE) srch_slice --def $(BUILD)/srch_slice/finish.def

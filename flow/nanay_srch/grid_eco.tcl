@@ -1,0 +1,1 @@
+# Grid metal added by the metal ECO.
