@@ -328,7 +328,7 @@ proc eco_scan_register {block name} {
       continue
     }
     set scan_net [$scan_in getNet]
-    if {[string match spare_* [$inst getName]] || [string match *_low* [$scan_net getName]] ||
+    if {[string match spare_* [$inst getName]] || [regexp {^spare_\d+_low\d+$} [$scan_net getName]] ||
         [eco_loads $scan_net] >= $eco_fanout} {
       continue
     }
@@ -344,20 +344,6 @@ proc eco_scan_register {block name} {
   }
   set scan_net [[$next findITerm SCD] getNet]
   set enable_net [[$next findITerm SCE] getNet]
-  if {[eco_loads $enable_net] >= $eco_fanout} {
-    set enable_net {}
-    foreach iterm [$clock_net getITerms] {
-      set enable [[$iterm getInst] findITerm SCE]
-      if {$enable ne "NULL" && [$enable getNet] ne "NULL" &&
-          ![string match *_low* [[$enable getNet] getName]] && [eco_loads [$enable getNet]] < $eco_fanout} {
-        set enable_net [$enable getNet]
-        break
-      }
-    }
-    if {$enable_net eq {}} {
-      error "metal ECO: no scan enable net with room near $name"
-    }
-  }
 
   # The nearest spare flop.
   set spare {}
@@ -375,6 +361,37 @@ proc eco_scan_register {block name} {
   }
   if {$spare eq {}} {
     error "metal ECO: no spare flop for $name"
+  }
+
+  # The scan enable of the chain register, or where that net is full, the nearest one with room.
+  if {[eco_loads $enable_net] >= $eco_fanout} {
+    lassign [eco_pin_point [$spare findITerm SCE]] spare_x spare_y
+    set enable_net {}
+    set enable_distance Inf
+    foreach net [$block getNets] {
+      if {[regexp {^spare_\d+_low\d+$} [$net getName]] || [eco_loads $net] >= $eco_fanout} {
+        continue
+      }
+      set drives_enable 0
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCE" && [regexp {^sg13g2_sdf} [[[$iterm getInst] getMaster] getName]]} {
+          set drives_enable 1
+          break
+        }
+      }
+      if {!$drives_enable} {
+        continue
+      }
+      set box [$net getTermBBox]
+      set distance [eco_box_distance $spare_x $spare_y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      if {$distance < $enable_distance} {
+        set enable_distance $distance
+        set enable_net $net
+      }
+    }
+    if {$enable_net eq {}} {
+      error "metal ECO: no scan enable net with room for $name"
+    }
   }
 
   # The old register's pins are freed first, so that the tie counts its room.
