@@ -278,7 +278,7 @@ def main():
             owner = "top bay strap"
         in_abstract = any(x0 <= tap["x"] <= x1 and y0 <= tap["y"] <= y1 for x0, y0, x1, y1 in pins[net])
         milliamps = SCALE * amps * 1e3
-        cuts = math.ceil(milliamps / (DENSITY_LIMIT * limits[CHIP_VIA]))
+        cuts = math.ceil(milliamps / (DENSITY_AIM * limits[CHIP_VIA]))
         landing_rows.append([str(tap["tap"]), net, f"{tap['x']:.2f}", f"{tap['y']:.2f}", owner,
                              "yes" if in_abstract else "no", str(cuts)])
 
@@ -353,7 +353,7 @@ def main():
         "",
         "Coordinates are in um from the block's south-west corner. A VDD tap needs the chip's VDD strap on "
         "TopMetal2 and a VSS tap the chip's VSS strap, each centred on the landing's y. The last column gives "
-        f"the {CHIP_VIA} cuts that keep the tap's current at {SCALE}x within {100 * DENSITY_LIMIT:.0f}% of the "
+        f"the {CHIP_VIA} cuts that keep the tap's current at {SCALE}x within the aim of {100 * DENSITY_AIM:.0f}% of the "
         f"technology LEF's DC limit, {limits[CHIP_VIA]:g} mA read per cut. A landing off the abstract's pins lies on a strap that the abstract "
         "covers with its TopMetal1 obstruction.",
         "",

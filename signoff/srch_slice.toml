@@ -2,8 +2,9 @@
 include = ["signoff/srch_slice.limits.toml", "signoff/srch_slice.frozen.toml"]
 design = "designs/srch_slice.json"
 
+# The RTL is release 1.1's, and so is the synthesized netlist that the metal ECO starts from.
 [files]
-synth = "build/srch_slice/synth.v"
+synth = "build/start/build/srch_slice/synth.v"
 def = "build/srch_slice/finish.def"
 gds = "build/srch_slice/srch_slice.gds"
 
