@@ -208,7 +208,7 @@ proc eco_nearest_free_leaf {x y reach} {
   set best_distance Inf
   foreach name [array names eco_clock_net] {
     lassign $eco_clock_net($name) net gated registers box
-    if {$gated || $registers == 0 || [eco_loads $net] >= $eco_fanout} {
+    if {$gated || $registers == 0 || [eco_loads $net] >= $eco_fanout || [eco_port_leaf $net]} {
       continue
     }
     set distance [eco_box_distance $x $y $box]
@@ -250,14 +250,58 @@ proc eco_nearest_tie {block x y pins} {
   return $best
 }
 
+# Leaves that clock a register fed from an input port through buffers alone. A spare's clock
+# stub there delays the capture clock and takes the port's hold margin.
+proc eco_port_leaves {block clocks} {
+  global eco_port_leaf
+  array unset eco_port_leaf
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clocks ||
+        [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set queue [list [list $net 0]]
+    while {[llength $queue] > 0} {
+      lassign [lindex $queue 0] net depth
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          set clock_net [[$inst findITerm CLK] getNet]
+          if {$clock_net ne "NULL"} {
+            set eco_port_leaf([$clock_net getName]) 1
+          }
+        } elseif {[regexp {^sg13g2_(buf|dlygate|dlyb)} $master] && $depth < 4} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [list [$output getNet] [expr {$depth + 1}]]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+proc eco_port_leaf {net} {
+  global eco_port_leaf
+  return [info exists eco_port_leaf([$net getName])]
+}
+
 # SPARE FLOP CLOCKS
 # A spare flop keeps a clock only from an ungated leaf within reach, so that a fix on the
-# free-running clock can use it. Any other spare flop has its clock pin tied low until a fix
-# takes it.
+# free-running clock can use it, and never from a port register's leaf. Any other spare flop
+# has its clock pin tied low until a fix takes it.
 proc eco_spare_clocks {block clock reach used} {
   global eco_spare_report
   set units [$block getDbUnitsPerMicron]
   eco_clock_nets $block $clock
+  eco_port_leaves $block {clk ring_clk tck}
   set kept 0
   set moved 0
   set tied 0
@@ -271,7 +315,7 @@ proc eco_spare_clocks {block clock reach used} {
     set net [$clock_pin getNet]
     lassign [eco_pin_point $clock_pin] x y
     set before [expr {$net eq "NULL" ? "-" : [$net getName]}]
-    if {$net ne "NULL" && [eco_gated $net] == 0} {
+    if {$net ne "NULL" && [eco_gated $net] == 0 && ![eco_port_leaf $net]} {
       incr kept
       lappend eco_spare_report [list $name $before kept $before 0.0]
       continue
