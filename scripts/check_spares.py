@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import sys
@@ -12,6 +13,11 @@ KINDS = {"inv": "sg13g2_inv_1", "buf": "sg13g2_buf_1", "nand2": "sg13g2_nand2_1"
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna)")
 PLAN = "doc/plan.rst"
+CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+REGISTER = re.compile(r"^sg13g2_s?df")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+MAX_FANOUT = 8  # the kit's default_max_fanout
 
 
 class CheckError(Exception):
@@ -30,7 +36,10 @@ def plan_bars(path):
     if not bar:
         raise CheckError(f"{path}: the section 'Spare cells' gives no 'bar of N um'")
     channel = re.search(r"flop\s+bar\s+of\s+([\d.]+)\s+um\s+in\s+the\s+rows\s+under\s+and\s+between", section.group(1))
-    return float(bar.group(1)), float(channel.group(1)) if channel else None
+    reach = re.search(r"leaf\s+within\s+([\d.]+)\s+um\s+of\s+the\s+flop", section.group(1))
+    if not reach:
+        raise CheckError(f"{path}: the section 'Spare cells' gives no 'leaf within N um of the flop'")
+    return float(bar.group(1)), float(channel.group(1)) if channel else None, float(reach.group(1))
 
 
 def read_lef(paths):
@@ -43,7 +52,13 @@ def read_lef(paths):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
-                sizes[name] = {"class": None, "size": None}
+                sizes[name] = {"class": None, "size": None, "pins": {}}
+                pin = None
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                sizes[name]["pins"][pin] = None
+            elif name and pin and words[:1] == ["DIRECTION"] and len(words) >= 2:
+                sizes[name]["pins"][pin] = words[1].rstrip(";")
             elif name and words[:1] == ["CLASS"] and sizes[name]["class"] is None:
                 sizes[name]["class"] = words[1].rstrip(";")
             elif name and words[:1] == ["SIZE"] and len(words) >= 4:
@@ -84,6 +99,27 @@ def read_def(path):
     if len(components) != int(section.group(1)):
         raise CheckError(f"{path}: COMPONENTS {section.group(1)} but {len(components)} read")
     return components
+
+
+def read_nets(path):
+    """{net: [(instance or PIN, pin)]} from the DEF's NETS section."""
+    text = open(path).read()
+    section = re.search(r"^\s*NETS (\d+)\s*;(.*?)^\s*END NETS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no NETS section")
+    nets = {}
+    for statement in section.group(2).split(";"):
+        head = re.split(r"\s\+\s", statement, 1)[0]
+        match = re.match(r"\s*-\s+(\S+)(.*)$", head, re.S)
+        if not match:
+            if statement.strip():
+                raise CheckError(f"{path}: unparsed net '{statement.strip()[:100]}'")
+            continue
+        nets[match.group(1).replace("\\", "")] = [(instance.replace("\\", ""), pin) for instance, pin in
+                                                re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+    if len(nets) != int(section.group(1)):
+        raise CheckError(f"{path}: NETS {section.group(1)} but {len(nets)} read")
+    return nets
 
 
 def read_rows(path):
@@ -128,6 +164,139 @@ def centre(component, sizes):
     return x + width / 2, y + height / 2
 
 
+# SPARE FLOP CLOCKS
+def clock_tree(nets, masters, root):
+    """{net: (gate or None, registers, loads, driver)} for every net of the tree from port ROOT."""
+    pins_of = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if instance != "PIN":
+                pins_of.setdefault(instance, {})[pin] = net
+    start = next((net for net, pins in nets.items() if ("PIN", root) in pins), None)
+    if start is None:
+        raise CheckError(f"no net on port {root}")
+    tree = {}
+    queue = [(start, None, f"port {root}")]
+    while queue:
+        net, gate, driver = queue.pop()
+        if net in tree:
+            continue
+        registers = loads = 0
+        for instance, pin in nets[net]:
+            if instance == "PIN":
+                continue
+            master = masters[instance]
+            if master["pins"].get(pin) != "INPUT":
+                continue
+            loads += 1
+            cell = master["name"]
+            if CLOCK_BUFFER.match(cell):
+                output = "Y" if cell.startswith("sg13g2_inv") else "X"
+                if output in pins_of[instance]:
+                    queue.append((pins_of[instance][output], gate, instance))
+            elif CLOCK_GATE.match(cell) and pin == "CLK" and "GCLK" in pins_of[instance]:
+                queue.append((pins_of[instance]["GCLK"], instance, instance))
+            elif REGISTER.match(cell):
+                registers += 1
+        tree[net] = (gate, registers, loads, driver)
+    return tree, pins_of
+
+
+def net_box(net, nets, places):
+    points = [places[instance] for instance, _ in nets[net] if instance in places]
+    return (min(point[0] for point in points), min(point[1] for point in points),
+            max(point[0] for point in points), max(point[1] for point in points))
+
+
+def spacing(point, instance, places):
+    """Centre to centre, in um, as text; '-' for a port or no instance."""
+    if instance not in places:
+        return "-"
+    return f"{((places[instance][0] - point[0]) ** 2 + (places[instance][1] - point[1]) ** 2) ** 0.5:.1f}"
+
+
+def box_distance(point, box):
+    x = min(max(point[0], box[0]), box[2])
+    y = min(max(point[1], box[1]), box[3])
+    return ((x - point[0]) ** 2 + (y - point[1]) ** 2) ** 0.5
+
+
+def clock_state(name, net, tree, nets, masters, root):
+    """(state, gate, fanout of the clock net) of one spare flop, and its failure or None."""
+    if net is None:
+        return ("open", None, None), f"{name}: CLK is open"
+    if net in tree:
+        gate, _, fanout, _ = tree[net]
+        if gate:
+            return ("gated", gate, fanout), f"{name}: clock {net} comes through clock gate {gate}"
+        return ("ungated", None, fanout), None
+    if any(instance != "PIN" and TIE.match(masters[instance]["name"]) for instance, _ in nets[net]):
+        return ("tied", None, None), None
+    return ("other", None, None), f"{name}: CLK on {net}, neither a tree net of {root} nor a tie"
+
+
+# What a spare flop offers a fix on the free-running clock, by its state and whether an
+# ungated leaf with room lies within reach.
+SERVES = {("ungated", True): "yes", ("ungated", False): "yes",
+          ("gated", True): "no, leaf near", ("gated", False): "no, tie",
+          ("tied", True): "no, leaf near", ("tied", False): "no"}
+
+
+def spare_clocks(components, sizes, nets, root, reach, table):
+    """Prints each spare flop's clock and the nearest ungated leaf with room; returns the failures."""
+    masters = {name: dict(sizes[master], name=master) for name, master, *_ in components}
+    places = {component[0]: centre(component, sizes) for component in components}
+    tree, pins_of = clock_tree(nets, masters, root)
+    leaves = {net: entry for net, entry in tree.items() if entry[1] > 0 and entry[0] is None}
+    boxes = {net: net_box(net, nets, places) for net in leaves}
+    gated_leaves = sum(1 for entry in tree.values() if entry[1] > 0 and entry[0] is not None)
+    print(f"clock {root}: {len(leaves)} ungated and {gated_leaves} gated leaf nets; "
+          f"{sum(1 for entry in leaves.values() if entry[2] < MAX_FANOUT)} ungated with room under the fanout "
+          f"limit of {MAX_FANOUT}")
+    print(f"reach: an ungated leaf with room within {reach:g} um of the flop's centre, measured to the box of "
+          "the leaf net's cell centres")
+    print(f"{'flop':<15} {'x_um':>7} {'y_um':>7}  {'clock net':<24} {'state':<7} {'fanout':>6}  "
+          f"{'nearest ungated leaf with room':<30} {'um':>6}  {'free-running':<13} gate")
+
+    failures, rows = [], []
+    flops = sorted(name for name, *_ in components if SPARE.match(name) and name.endswith("_flop"))
+    for name in flops:
+        point = places[name]
+        net = pins_of.get(name, {}).get("CLK")
+        (state, gate, fanout), failure = clock_state(name, net, tree, nets, masters, root)
+        if failure:
+            failures.append(failure)
+        ranked = sorted((box_distance(point, boxes[leaf]), leaf) for leaf in leaves)
+        room = next(((distance, leaf) for distance, leaf in ranked if leaves[leaf][2] < MAX_FANOUT), None)
+        serves = SERVES.get((state, room is not None and room[0] <= reach), "no")
+        print(f"{name:<15} {point[0]:>7.1f} {point[1]:>7.1f}  {net or '-':<24} {state:<7} "
+              f"{'-' if fanout is None else fanout:>6}  {room[1] if room else '-':<30} "
+              f"{room[0] if room else float('nan'):>6.1f}  {serves:<13} {gate or '-'}")
+        driver = tree[net][3] if net in tree else "-"
+        row = [name, name[:-len("_flop")], f"{point[0]:.2f}", f"{point[1]:.2f}", net or "-", state, gate or "-",
+               "-" if fanout is None else fanout, driver, spacing(point, driver, places), serves]
+        row += [tree[room[1]][3], room[1], f"{room[0]:.1f}", leaves[room[1]][2]] if room else ["-"] * 4
+        for distance, leaf in ranked[:3]:
+            row += [tree[leaf][3], leaf, spacing(point, tree[leaf][3], places), f"{distance:.1f}", leaves[leaf][2]]
+        rows.append(row)
+
+    counts = {state: sum(1 for row in rows if row[5] == state) for state in ("ungated", "gated", "tied")}
+    near = sum(1 for row in rows if row[5] == "gated" and row[10] == "no, leaf near")
+    print(f"spare flops: {len(flops)}, on ungated leaves {counts['ungated']}, on gated leaves {counts['gated']} "
+          f"({near} with an ungated leaf with room within {reach:g} um), tied {counts['tied']}")
+    if table:
+        header = ["flop", "cluster", "x_um", "y_um", "clock_net", "state", "gate", "fanout", "driver", "driver_um",
+                  "free_running", "room_buffer", "room_net", "room_net_um", "room_fanout"]
+        for rank in range(1, 4):
+            header += [f"leaf{rank}_buffer", f"leaf{rank}_net", f"leaf{rank}_buffer_um", f"leaf{rank}_net_um",
+                       f"leaf{rank}_fanout"]
+        with open(table, "w", newline="") as stream:
+            writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
+            writer.writerow(header)
+            writer.writerows(rows)
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare cells of a final layout: count and reach of each kind")
     parser.add_argument("def_file")
@@ -136,9 +305,11 @@ def main():
                              "the kit's SRAMs are always read)")
     parser.add_argument("--bar", type=float, help="um; default: the bar in the plan's section on spare cells")
     parser.add_argument("--plan", default=PLAN)
+    parser.add_argument("--clock", default="clk", help="port of the clock that the spare flops serve")
+    parser.add_argument("--clock-table", help="TSV of each spare flop's clock and its three nearest ungated leaves")
     args = parser.parse_args()
 
-    bar, channel_bar = plan_bars(args.plan)
+    bar, channel_bar, reach = plan_bars(args.plan)
     if args.bar is not None:
         bar = args.bar
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -237,6 +408,11 @@ def main():
                             f"over {limit[worst]:g} um")
     print(f"bar: {bar:g} um from every logic cell in a bay to a spare of each kind, centre to centre; "
           "cells outside the bays are not judged")
+
+    # A spare flop serves a fix on the free-running clock only from an ungated leaf. Behind a
+    # gate it would clock only under that gate's enable.
+    print()
+    failures += spare_clocks(components, sizes, read_nets(args.def_file), args.clock, reach, args.clock_table)
     for failure in failures:
         print(f"FAIL: {failure}")
     print("check_spares: " + ("FAIL" if failures else "PASS"))

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
@@ -7,8 +9,10 @@ from collections import defaultdict
 PASS_THROUGH = {"A": ("X", "Y")}  # buffers, delay cells and inverters
 SCAN_INPUT = "SCD"
 SCAN_OUTPUT = "Q"
-SPARE = "spare_"  # spare flops stay off the chains until a fix uses one
 GATES = ("sg13g2_lgcp_1", "sg13g2_slgcp_1")
+TEST_ENABLE = "SCE"  # a clock gate without it stays closed in shift
+OUTPUTS = ("Q", "Q_N")
+CONDITIONS = ("any", "unloaded")  # unloaded: the flop's outputs drive nothing
 EXTRA = 64  # pattern bits beyond the longest chain
 
 
@@ -35,6 +39,41 @@ def strip_cells(source, target, names):
             index += 1
         text = text[:start.start()] + text[index + 1:]
     open(target, "w").write(text)
+
+
+def sequential_cells(path):
+    """{cell: flop, latch or gate} for the cells of a Liberty file that hold state."""
+    text = open(path).read()
+    heads = [(match.start(), match.group(1)) for match in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text)]
+    if not heads:
+        raise NetlistError(f"{path}: no cell")
+    kinds = {}
+    for number, (start, name) in enumerate(heads):
+        body = text[start:heads[number + 1][0] if number + 1 < len(heads) else len(text)]
+        if re.search(r"clock_gating_integrated_cell", body):
+            kinds[name] = "gate"
+        elif re.search(r"\n\s*(ff|ff_bank)\s*\(", body):
+            kinds[name] = "flop"
+        elif re.search(r"\n\s*(latch|latch_bank)\s*\(", body):
+            kinds[name] = "latch"
+    if not any(kind == "flop" for kind in kinds.values()):
+        raise NetlistError(f"{path}: no flip-flop cell")
+    return kinds
+
+
+def outside_list(path):
+    """[(pattern, condition, reason)] of the flops that may stay outside the chains."""
+    if not os.path.isfile(path):
+        raise NetlistError(f"missing list {path}")
+    entries = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 2)
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 3 or words[1] not in CONDITIONS:
+            raise NetlistError(f"{path}:{number}: not 'PATTERN {'|'.join(CONDITIONS)} REASON'")
+        entries.append((words[0], words[1], words[2].strip()))
+    return entries
 
 
 # NETLIST
@@ -123,7 +162,7 @@ def loads_by_net(module):
 
 
 def trace(modules, top, index, cache):
-    """Registers and inversion of chain INDEX from scan_in[index] to scan_out[index] of module TOP."""
+    """Register paths and inversion of chain INDEX from scan_in[index] to scan_out[index] of module TOP."""
     key = (top, index)
     if key in cache:
         return cache[key]
@@ -132,7 +171,7 @@ def trace(modules, top, index, cache):
         raise NetlistError(f"no module {top} in the netlists")
     loads = loads_by_net(module)
     end = module.net(f"scan_out[{index}]")
-    net, length, inverted, steps = module.net(f"scan_in[{index}]"), 0, 0, 0
+    net, registers, inverted, steps = module.net(f"scan_in[{index}]"), [], 0, 0
     while net != end:
         steps += 1
         if steps > 1_000_000:
@@ -148,7 +187,7 @@ def trace(modules, top, index, cache):
             for cell, name, pin, pins in loads[current]:
                 if cell in modules and pin.startswith("scan_in["):
                     found.append(("block", (cell, name, int(pin[8:-1]), pins), parity))
-                elif pin == SCAN_INPUT and not name.startswith(SPARE):
+                elif pin == SCAN_INPUT:
                     found.append(("register", (cell, name, pins), parity))
                 elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate|dlygate4sd\d)_?\w*$", cell):
                     output = next((pins[out] for out in PASS_THROUGH["A"] if out in pins), None)
@@ -166,22 +205,89 @@ def trace(modules, top, index, cache):
             cell, name, pins = item
             if SCAN_OUTPUT not in pins:
                 raise NetlistError(f"{top} chain {index}: register {name} ({cell}) has no {SCAN_OUTPUT}")
-            length += 1
+            registers.append(name)
             net = module.net(pins[SCAN_OUTPUT])
         else:
             cell, name, inner, pins = item
-            inner_length, inner_inverted = trace(modules, cell, inner, cache)
-            length += inner_length
+            inner_registers, inner_inverted = trace(modules, cell, inner, cache)
+            registers.extend(f"{name}/{path}" for path in inner_registers)
             inverted ^= inner_inverted
             net = module.net(pins[f"scan_out[{inner}]"])
-    cache[key] = (length, inverted)
+    cache[key] = (registers, inverted)
     return cache[key]
+
+
+# EVERY FLOP
+def unloaded(module, loads, name, pins):
+    """True when no output of instance NAME drives a pin or a port."""
+    ports = {port[3] for port in module.ports if port[0] != "input"}
+    for pin in OUTPUTS:
+        if pin not in pins:
+            continue
+        net = module.net(pins[pin])
+        if net.split("[")[0] in ports or any(load[1] != name for load in loads.get(net, [])):
+            return False
+        if any(module.net(alias) == net and alias.split("[")[0] in ports for alias in module.alias):
+            return False
+    return True
+
+
+def census(modules, top, kinds, prefix=""):
+    """(path, cell, kind, has a test enable, unloaded) of every flop, latch and clock gate below TOP."""
+    module = modules[top]
+    loads = loads_by_net(module)
+    found = []
+    for cell, name, pins in module.instances:
+        if cell in modules:
+            found.extend(census(modules, cell, kinds, f"{prefix}{name}/"))
+        elif cell in kinds:
+            found.append((prefix + name, cell, kinds[cell], TEST_ENABLE in pins, unloaded(module, loads, name, pins)))
+        elif SCAN_INPUT in pins and cell.startswith("sg13g2_"):
+            raise NetlistError(f"{prefix}{name}: {cell} has a {SCAN_INPUT} pin but is no flop of the Liberty")
+    return found
+
+
+def judge(top, found, chained, entries, named):
+    """Prints the counts, writes every flop and latch outside the chains to NAMED, and returns the failures."""
+    flops = [item for item in found if item[2] == "flop"]
+    latches = [item for item in found if item[2] == "latch"]
+    gates = [item for item in found if item[2] == "gate"]
+    unknown = chained - {item[0] for item in flops}
+    if unknown:
+        raise NetlistError(f"{len(unknown)} chain registers are no flops of the Liberty, such as {sorted(unknown)[0]}")
+    outside = [item for item in flops if item[0] not in chained]
+    print(f"{top}: {len(flops)} flops, {len(flops) - len(outside)} in the chains and {len(outside)} outside; "
+          f"{len(latches)} latches; {len(gates)} clock gates")
+
+    # A latch cannot shift, so it is judged like a flop outside the chains. A clock gate's latch
+    # holds only its enable, which the test enable forces open in shift, so gates are not counted.
+    failures = []
+    for path, cell, _, tested, _ in gates:
+        if not tested:
+            failures.append(f"{top}: clock gate {path} ({cell}) has no test enable")
+    used = {pattern: 0 for pattern, _, _ in entries}
+    unlisted = 0
+    with open(named, "w") as stream:
+        for path, cell, kind, _, idle in sorted(outside + latches):
+            pattern = next((pattern for pattern, condition, _ in entries if fnmatch.fnmatchcase(path, pattern)
+                            and (condition == "any" or idle)), None)
+            stream.write(f"{path} {cell} {kind} {'unloaded' if idle else 'loaded'} {pattern or 'NOT-LISTED'}\n")
+            if pattern:
+                used[pattern] += 1
+            else:
+                unlisted += 1
+                failures.append(f"{top}: {path} ({cell}{', output unloaded' if idle else ''}) is outside the "
+                                "chains and not listed")
+    for pattern, condition, reason in entries:
+        print(f"listed outside the chains: {used[pattern]:4d} {pattern} ({condition}): {reason}")
+    print(f"not listed: {unlisted}; every flop and latch outside the chains is named in {named}")
+    return failures
 
 
 # TESTBENCH
 def testbench(module, chains, clocks):
     count = len(chains)
-    bits = max(length for length, _ in chains) + EXTRA
+    bits = max(len(registers) for registers, _ in chains) + EXTRA
     lines = ["module scan_tb;", ""]
     inputs = [port for port in module.ports if port[0] == "input"]
     outputs = [port for port in module.ports if port[0] != "input"]
@@ -189,7 +295,7 @@ def testbench(module, chains, clocks):
         kind = "logic"
         width = f"[{msb}:{lsb}] " if msb is not None else ""
         lines.append(f"  {kind} {width}{name};")
-    lines.append(f"  int unsigned length [{count}] = '{{{', '.join(str(length) for length, _ in chains)}}};")
+    lines.append(f"  int unsigned length [{count}] = '{{{', '.join(str(len(registers)) for registers, _ in chains)}}};")
     lines.append(f"  bit inverted [{count}] = '{{{', '.join(str(flag) for _, flag in chains)}}};")
     lines.append(f"  bit pattern [{count}][{bits}];")
     lines.append(f"  int unsigned errors [{count}];")
@@ -254,6 +360,9 @@ def main():
     bench.add_argument("top")
     bench.add_argument("output")
     bench.add_argument("netlists", nargs="+")
+    bench.add_argument("--liberty", required=True, help="the cell library, whose flops and latches are counted")
+    bench.add_argument("--outside", required=True, help="patterns and reasons of the flops outside the chains")
+    bench.add_argument("--named", required=True, help="file that gets every flop outside the chains")
     args = parser.parse_args()
 
     if args.command == "liberty":
@@ -269,16 +378,21 @@ def main():
     count = scan_ports["scan_in"][1] + 1
     cache = {}
     chains = [trace(modules, args.top, index, cache) for index in range(count)]
-    for index, (length, inverted) in enumerate(chains):
-        print(f"chain {index}: {length} registers{', inverted' if inverted else ''}")
-        if length == 0:
+    for index, (registers, inverted) in enumerate(chains):
+        print(f"chain {index}: {len(registers)} registers{', inverted' if inverted else ''}")
+        if not registers:
             raise NetlistError(f"chain {index} holds no register")
-    spares = sum(1 for netlist in modules.values() for cell, name, pins in netlist.instances
-                 if name.startswith(SPARE) and SCAN_INPUT in pins)
-    print(f"{spares} spare flops ({SPARE}*) in the netlists, outside the chains")
+    chained = [path for registers, _ in chains for path in registers]
+    if len(set(chained)) != len(chained):
+        raise NetlistError("a register lies on two chains or twice on one")
+    entries = outside_list(args.outside)
+    found = census(modules, args.top, sequential_cells(args.liberty))
+    failures = judge(args.top, found, set(chained), entries, args.named)
     clocks = [port[3] for port in module.ports if port[3] in ("clk", "ring_clk")]
     open(args.output, "w").write(testbench(module, chains, clocks))
-    return 0
+    for failure in failures:
+        print(f"scan: FAIL: {failure}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

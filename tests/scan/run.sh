@@ -12,6 +12,7 @@ top=$2
 shift 2
 here=$(cd "$(dirname "$0")" && pwd)
 work=${SCAN_WORK:-build/scan/$top}
+outside=${SCAN_OUTSIDE:-$here/outside_chains.txt}
 verilator=${VERILATOR_CMD:-verilator}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
@@ -44,9 +45,18 @@ else
   : > "$work/srams.v"
 fi
 
-# CHAINS AND TESTBENCH
-python3 "$here/chains.py" bench "$top" "$work/scan_tb.sv" "$netlist" "$@" | tee "$work/chains.txt"
-[ "${PIPESTATUS[0]}" -eq 0 ] || fail "chain tracing"
+# CHAINS, EVERY FLOP AND TESTBENCH
+# A flop outside the chains that the list does not name stops the test before the shift
+# simulation, which takes minutes at the top.
+status=0
+python3 "$here/chains.py" bench "$top" "$work/scan_tb.sv" "$netlist" "$@" \
+  --liberty "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+  --outside "$outside" --named "$work/outside.txt" | tee "$work/chains.txt" || status=$?
+case $status in
+  0) ;;
+  1) fail "$top has flops outside the chains that $outside does not list; shift not simulated" ;;
+  *) fail "chain tracing" ;;
+esac
 
 # SIMULATION
 $verilator --binary --timing -j 4 --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
