@@ -22,9 +22,9 @@ proc name_of {object} {
 }
 
 # VIEWS
-# The kit's slow cells come in for the driving cell of the budgets only.
+# The kit's cells of the view's corner come in for the driving cell of the budgets only.
 read_liberty $lib_file
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit_lib
 set cell [get_lib_cells -quiet */$top]
 if {[llength $cell] != 1} {
   fault "no single cell $top in $lib_file"
@@ -333,8 +333,50 @@ foreach check {setup hold} {
     puts [format "check_views: worst %s slack %.3f ns at %s" $check $slack $name]
   }
 }
+
+# SIGN-OFF'S REFERENCE
+# Sign-off counts each budget from its register nearest the mean arrival, early for hold and
+# late for setup, and derates every cell and net. The port slacks are taken again that way, with
+# the clock pins driven too, so that they can be set beside sign-off's own.
+set_timing_derate -early -cell_delay $derate_early
+set_timing_derate -early -net_delay $derate_early
+set_timing_derate -late -cell_delay $derate_late
+set_timing_derate -late -net_delay $derate_late
+if {$driver ne "" && [llength $driver_pin] == 1} {
+  foreach name $clock_ports {
+    set_driving_cell -lib_cell $driver -pin [get_name $driver_pin] -input_transition_rise 0 \
+      -input_transition_fall 0 [get_ports $name]
+  }
+}
+set signoff_latency {}
+foreach row $signoff_reference {
+  lassign $row name early late
+  dict set signoff_latency $name [list $early $late]
+}
+set stream [open $port_slacks w]
+dict for {name values} $budget {
+  lassign $values clock low high
+  if {![dict exists $signoff_latency $clock]} {
+    fault "clock $clock has no reference register in sign-off's table"
+    continue
+  }
+  lassign [dict get $signoff_latency $clock] early late
+  if {[dict get $netlist $name] eq "input"} {
+    set_input_delay -clock $clock -max [expr {$high + $late}] [get_ports $name]
+    set_input_delay -clock $clock -min [expr {$low + $early}] [get_ports $name]
+  } else {
+    set_output_delay -clock $clock -max [expr {$high - $late}] [get_ports $name]
+    set_output_delay -clock $clock -min [expr {$low - $early}] [get_ports $name]
+  }
+}
+foreach name [lsort -dictionary [dict keys $budget]] {
+  set port [get_ports $name]
+  puts $stream "$name [get_property $port slack_max] [get_property $port slack_min]"
+}
+close $stream
+
 if {$failures} {
-  puts "check_views: FAIL, $failures faults, table in $report"
+  puts "check_views: $corner: FAIL, $failures faults, table in $report"
   exit 1
 }
-puts "check_views: PASS, table in $report"
+puts "check_views: $corner: PASS, table in $report"
