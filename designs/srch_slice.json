@@ -54,7 +54,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice1",
+    "instance": "dut.u_slice3",
     "plusargs": [
       "+test=workload",
       "+test=resets",
