@@ -99,6 +99,30 @@ directly and is timed against ``tck`` like TMS.
 
 ``test_mode`` and ``scan_en`` are static in functional use and must be held at
 0. Scan has nine chains: chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``.
+The scan-shift simulation of the own checks gives these lengths, slices
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+   * - 0, 1, 4
+     - 5,073 each
+   * - 2, 5, 6
+     - 5,074 each
+   * - 3
+     - 5,075
+   * - 7
+     - 5,076
+   * - 8
+     - 55
+
+Release 1.2 moved ``u_finger_datapath.halted`` onto a spare scan flop in
+chain 6 (``spare_054_flop``), ahead of
+``u_finger_datapath.upd_finger[3]``, so chain 6 is one
+register longer than in release 1.1. The TAP's 66 registers on ``tck`` and
+the spare flops stay outside the chains.
 
 Port timing
 -----------
