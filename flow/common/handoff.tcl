@@ -22,19 +22,24 @@ proc merge_gds {level stage} {
     lappend lefs $sram_dir/lef/$sram.lef
     lappend gds $sram_dir/gds/$sram.gds
   }
+  # The slice's GDS holds its own copies of the kit cells, which the merge checks against the
+  # kit's files and folds into them, so it goes in apart from those.
+  set blocks {}
   if {$level eq "nanay_srch"} {
     lappend lefs [stage_file srch_slice srch_slice.lef]
-    lappend gds [stage_file srch_slice srch_slice.gds]
+    lappend blocks [stage_file srch_slice srch_slice.gds]
   }
   # The reader takes relative LEF paths from the DEF's folder, so every path goes in whole.
   set lefs [lmap file $lefs {file normalize $file}]
   set gds [lmap file $gds {file normalize $file}]
-  foreach file [concat $lefs $gds] {
+  set blocks [lmap file $blocks {file normalize $file}]
+  foreach file [concat $lefs $gds $blocks] {
     if {![file exists $file]} {
       error "GDS merge: missing $file"
     }
   }
   exec klayout -zz -r flow/common/merge_gds.py \
     -rd def=[stage_file $level $stage.def] -rd lefs=[join $lefs] -rd gds=[join $gds] \
-    -rd map=$platform_dir/sg13g2.map -rd out=[stage_file $level $level.gds] >@ stdout 2>@ stderr
+    -rd blocks=[join $blocks] -rd map=$platform_dir/sg13g2.map -rd out=[stage_file $level $level.gds] \
+    >@ stdout 2>@ stderr
 }
