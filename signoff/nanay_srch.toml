@@ -1,4 +1,4 @@
-# The [frozen] section is written from the patched layout (make frozen-lists).
+# The [frozen] section is written from the metal ECO's own list of removed cells (make frozen-lists).
 include = ["signoff/nanay_srch.limits.toml", "signoff/nanay_srch.frozen.toml"]
 design = "design.json"
 patience = 4

@@ -1,7 +1,7 @@
-# Written by scripts/frozen_except.py from build/base/build/srch_slice/route.def and the patched layout.
+# Written by scripts/frozen_except.py from build/srch_slice/eco_removed.txt, checked against build/start/build/srch_slice/finish.def and build/srch_slice/finish.def.
 [frozen]
-start = "build/base/build/srch_slice/route.def"
-keep = ["placement", "pins", "pin_order", "outline"]
+start = "build/start/build/srch_slice/finish.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 except = [
 ]
-reason = "gates of the old logic that drove only the patched endpoints, left dead by the functional patch and removed by its sweep"
+reason = "cells that the metal-only ECO removed, as its stage listed them beside its database"

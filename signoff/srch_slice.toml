@@ -1,4 +1,4 @@
-# The [frozen] section is written from the patched layout (make frozen-lists).
+# The [frozen] section is written from the metal ECO's own list of removed cells (make frozen-lists).
 include = ["signoff/srch_slice.limits.toml", "signoff/srch_slice.frozen.toml"]
 design = "designs/srch_slice.json"
 
