@@ -148,8 +148,8 @@ proc eco_box_distance {x y box} {
 }
 
 # CLOCK LEAVES
-# Every net of the clock's tree, whether a clock gate lies on its way from the port, and
-# whether it feeds registers directly.
+# Every net of the clock's tree, whether a clock gate lies on its way from the port, whether
+# it feeds registers directly, and the centre of the cell that drives it.
 proc eco_clock_nets {block clock} {
   global eco_clock_net
   array unset eco_clock_net
@@ -186,10 +186,25 @@ proc eco_clock_nets {block clock} {
         lappend queue [list [$output getNet] $gated]
       }
     }
-    set box [$net getTermBBox]
-    set eco_clock_net([$net getName]) [list $net $gated $registers \
-      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [eco_pin_point $iterm]
+      }
+    }
+    set eco_clock_net([$net getName]) [list $net $gated $registers $driver]
   }
+}
+
+# The length of a clock stub from a leaf's driver to (x, y), along the axes.
+proc eco_stub {net x y} {
+  global eco_clock_net
+  set driver [lindex $eco_clock_net([$net getName]) 3]
+  if {$driver eq {}} {
+    return Inf
+  }
+  lassign $driver driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
 }
 
 proc eco_gated {net} {
@@ -201,17 +216,18 @@ proc eco_gated {net} {
   return [lindex $eco_clock_net($name) 1]
 }
 
-# The nearest ungated leaf with room under the fanout limit within reach of (x, y), or {}.
+# The ungated leaf with room under the fanout limit whose driver is nearest to (x, y), within
+# reach, or {}.
 proc eco_nearest_free_leaf {x y reach} {
   global eco_clock_net eco_fanout
   set best {}
   set best_distance Inf
-  foreach name [array names eco_clock_net] {
-    lassign $eco_clock_net($name) net gated registers box
+  foreach name [lsort [array names eco_clock_net]] {
+    lassign $eco_clock_net($name) net gated registers
     if {$gated || $registers == 0 || [eco_loads $net] >= $eco_fanout || [eco_port_leaf $net]} {
       continue
     }
-    set distance [eco_box_distance $x $y $box]
+    set distance [eco_stub $net $x $y]
     if {$distance <= $reach && $distance < $best_distance} {
       set best_distance $distance
       set best [list $net $distance]
@@ -294,9 +310,10 @@ proc eco_port_leaf {net} {
 }
 
 # SPARE FLOP CLOCKS
-# A spare flop keeps a clock only from an ungated leaf within reach, so that a fix on the
-# free-running clock can use it, and never from a port register's leaf. Any other spare flop
-# has its clock pin tied low until a fix takes it.
+# A spare flop keeps a clock only from an ungated leaf whose driver is within reach along the
+# axes, so that a fix on the free-running clock can use it, and never from a port register's
+# leaf. A longer stub made a spare flop the latest sink of the top's tree. Any other spare
+# flop has its clock pin tied low until a fix takes it.
 proc eco_spare_clocks {block clock reach used} {
   global eco_spare_report
   set units [$block getDbUnitsPerMicron]
@@ -315,9 +332,10 @@ proc eco_spare_clocks {block clock reach used} {
     set net [$clock_pin getNet]
     lassign [eco_pin_point $clock_pin] x y
     set before [expr {$net eq "NULL" ? "-" : [$net getName]}]
-    if {$net ne "NULL" && [eco_gated $net] == 0 && ![eco_port_leaf $net]} {
+    if {$net ne "NULL" && [eco_gated $net] == 0 && ![eco_port_leaf $net] &&
+        [eco_stub $net $x $y] <= $reach * $units} {
       incr kept
-      lappend eco_spare_report [list $name $before kept $before 0.0]
+      lappend eco_spare_report [list $name $before kept $before [expr {[eco_stub $net $x $y] / $units}]]
       continue
     }
     set leaf [eco_nearest_free_leaf $x $y [expr {$reach * $units}]]
