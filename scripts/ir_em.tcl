@@ -19,11 +19,16 @@ proc need_file {path} {
 }
 
 set level [setting IR_LEVEL]
-set def_file [need_file [setting IR_DEF [stage_file $level final.def]]]
+if {$level eq "flat"} {
+  set def_file [need_file [setting IR_DEF]]
+} else {
+  set def_file [need_file [setting IR_DEF [stage_file $level final.def]]]
+}
 set power_file [need_file [setting IR_POWER]]
 set out [setting IR_OUT]
 set volts [setting IR_VOLTS 1.2]
 set scale [setting IR_SCALE 1.0]
+set allowance [setting IR_ALLOWANCE 1.0]  ;# glitch allowance, a further factor on every instance
 file mkdir $out
 
 # A mirrored slice differs only in its VSS tap, so its run can solve VSS alone.
@@ -38,7 +43,19 @@ foreach net_name $nets {
   file delete [file join $out $net_name.voltage.csv] [file join $out $net_name.current.csv]
 }
 
-read_lefs $level
+# The flat grid of scripts/flat_grid_def.py holds the slices' own cells and wires, so the
+# slice's abstract stays out. IR_CELL_LEF can name its run-time cell LEF with point supply pins.
+set cells_lef $cell_lef
+if {$level eq "flat"} {
+  set cells_lef [need_file [setting IR_CELL_LEF $cell_lef]]
+  read_lef $tech_lef
+  read_lef $cells_lef
+  foreach sram $level_srams(nanay_srch) {
+    read_lef $sram_dir/lef/$sram.lef
+  }
+} else {
+  read_lefs $level
+}
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -101,15 +118,15 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set power [expr {$power * $scale}]
+  set power [expr {$power * $scale * $allowance}]
   set total_w [expr {$total_w + $power}]
   psm::set_inst_power $inst [sta::cmd_scene] $power
 }
 if {[llength $missing] > 0} {
   error "no power for [llength $missing] instances, such as [lrange $missing 0 4]"
 }
-puts [format "ir_em: %s, %.3f mW at %.2f times the given power, %.3f V" $level \
-  [expr {$total_w * 1e3}] $scale $volts]
+puts [format "ir_em: %s, %.3f mW at %.2f times the given power with a glitch allowance of %.2f, %.3f V" \
+  $level [expr {$total_w * 1e3}] $scale $allowance $volts]
 
 # SOURCES
 # The top is fed only at its taps.
@@ -190,6 +207,8 @@ puts $record "def_sha256 [lindex [exec sha256sum $def_file] 0]"
 puts $record "power [file normalize $power_file]"
 puts $record [format "power_mw %.6f" [expr {$total_w * 1e3}]]
 puts $record "scale $scale"
+puts $record "allowance $allowance"
+puts $record "cell_lef [file normalize $cells_lef]"
 puts $record "volts $volts"
 puts $record "mirror [setting IR_MIRROR 0]"
 puts $record "taps [setting IR_TAPS none]"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import json
 import math
@@ -182,6 +183,33 @@ def orientations(found, index, supply):
     return " and ".join(f"{name} {value:.{digits}f}%" for name, value in values.items())
 
 
+LANDING_ARRAY = "3 x 4"
+LANDING_CUTS = 12
+
+
+def read_joint(folder):
+    """The per-tap currents and tables of the joint solve."""
+    taps = {}
+    path = need(os.path.join(folder, "taps.csv"))
+    with open(path) as stream:
+        for row in csv.DictReader(stream):
+            try:
+                taps[(int(row["pair"]), row["net"])] = float(row["current_1.25x_ma"])
+            except (KeyError, ValueError) as error:
+                raise InputError(f"{path}: cannot read {row}: {error}")
+    if len(taps) != 10:
+        raise InputError(f"{path}: {len(taps)} taps, expected ten")
+    summary = open(need(os.path.join(folder, "summary.txt"))).read()
+    found = re.search(r"solved and judged at ([\d.]+) x ([\d.]+) \(glitch allowance\)", summary)
+    if not found:
+        raise InputError(f"{folder}/summary.txt: no line with the multiple and the glitch allowance")
+    if "FAIL" in summary:
+        raise InputError(f"{folder}/summary.txt: the joint solve failed")
+    table = open(need(os.path.join(folder, "table.rst"))).read().splitlines()
+    return {"folder": folder, "taps": taps, "multiple": found.group(1), "allowance": found.group(2),
+            "table": table}
+
+
 def main():
     parser = argparse.ArgumentParser(description="per-tap IR drop and current density as a reStructuredText table")
     parser.add_argument("--top", default="build/signoff/nanay_srch", help="the top's sign-off folder")
@@ -195,6 +223,8 @@ def main():
                                                            "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--supply", type=float, default=1.2, help="volts of the power corner")
     parser.add_argument("--strap-width", type=float, default=10.0, help="TopMetal1 strap width under a tap, um")
+    parser.add_argument("--joint", default="build/own/ir_joint",
+                        help="the joint solve of both levels by scripts/ir_joint.py: taps.csv, table.rst, summary.txt")
     parser.add_argument("--out", default="doc/power_taps.rst")
     args = parser.parse_args()
 
@@ -204,6 +234,7 @@ def main():
         for net in nets:
             need(os.path.join(folder, f"{net}.voltage.csv"))
             need(os.path.join(folder, f"{net}.current.csv"))
+    joint = read_joint(args.joint)
     limits, cut_layers, tech_vias = read_tech(args.tech_lef)
     tech = (limits, cut_layers)
     if CHIP_VIA not in limits:
@@ -278,9 +309,16 @@ def main():
             owner = "top bay strap"
         in_abstract = any(x0 <= tap["x"] <= x1 and y0 <= tap["y"] <= y1 for x0, y0, x1, y1 in pins[net])
         milliamps = SCALE * amps * 1e3
-        cuts = math.ceil(milliamps / (DENSITY_AIM * limits[CHIP_VIA]))
+        key = (tap["tap"], net)
+        if key not in joint["taps"]:
+            raise InputError(f"{joint['folder']}/taps.csv: no row for pair {tap['tap']} {net}")
+        joint_ma = joint["taps"][key]
+        cuts = math.ceil(joint_ma / (DENSITY_AIM * limits[CHIP_VIA]))
+        if cuts > LANDING_CUTS:
+            failures.append(f"tap {tap['tap']} {net}: {cuts} {CHIP_VIA} cuts needed, more than the "
+                            f"{LANDING_ARRAY} array of {LANDING_CUTS}")
         landing_rows.append([str(tap["tap"]), net, f"{tap['x']:.2f}", f"{tap['y']:.2f}", owner,
-                             "yes" if in_abstract else "no", str(cuts)])
+                             "yes" if in_abstract else "no", f"{joint_ma:.2f}", str(cuts)])
 
         slice_cells = ["none (top bay)"] if not under else [
             f"{1e3 * slice_drop:.2f} ({100 * slice_drop / args.supply:.3f}%)"]
@@ -352,14 +390,31 @@ def main():
         "~~~~~~~~",
         "",
         "Coordinates are in um from the block's south-west corner. A VDD tap needs the chip's VDD strap on "
-        "TopMetal2 and a VSS tap the chip's VSS strap, each centred on the landing's y. The last column gives "
-        f"the {CHIP_VIA} cuts that keep the tap's current at {SCALE}x within the aim of {100 * DENSITY_AIM:.0f}% of the "
-        f"technology LEF's DC limit, {limits[CHIP_VIA]:g} mA read per cut. A landing off the abstract's pins lies on a strap that the abstract "
-        "covers with its TopMetal1 obstruction.",
+        "TopMetal2 and a VSS tap the chip's VSS strap, each centred on the landing's y. The current is the "
+        f"tap's in the joint solve of both levels (``{joint['folder']}``), at {joint['multiple']} times the "
+        f"power with a glitch allowance of {joint['allowance']}. The last column gives the {CHIP_VIA} cuts that "
+        f"keep that current within the aim of {100 * DENSITY_AIM:.0f}% of the technology LEF's DC limit, "
+        f"{limits[CHIP_VIA]:g} mA read per cut. Every landing takes a {LANDING_ARRAY} array of "
+        f"{LANDING_CUTS} cuts, 0.9 um square at a pitch of 1.96 um, centred on the landing, which needs the "
+        "chip's TopMetal2 strap at least 5.92 um wide there. A landing off the abstract's pins lies on a strap "
+        "that the abstract covers with its TopMetal1 obstruction.",
         "",
     ]
-    lines += list_table(["pair", "net", "x", "y", "TopMetal1 strap", "abstract pin", f"{CHIP_VIA} cuts"],
-                        landing_rows)
+    lines += list_table(["pair", "net", "x", "y", "TopMetal1 strap", "abstract pin",
+                         f"joint current {joint['multiple']}x (mA)", f"{CHIP_VIA} cuts"], landing_rows)
+    lines += [
+        "Joint solve",
+        "~~~~~~~~~~~",
+        "",
+        "Both levels solved as one network, the four slices' grids and cells in place, fed at the ten "
+        "landings on TopMetal1. This solve answers the specification's 2% limit on the static drop of both "
+        "levels together. The level-by-level figures below come from sign-off's own solves, in which each "
+        "slice is one node of the top's grid, so they leave out the current that passes through the "
+        "slices' straps.",
+        "",
+    ]
+    lines += [line for line in joint["table"] if not line.startswith(".. Generated")]
+    lines += [""]
     lines += [
         "Current and static drop",
         "~~~~~~~~~~~~~~~~~~~~~~~",
