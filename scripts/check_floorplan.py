@@ -223,10 +223,13 @@ def trace_chains(report, design, level, count, scan_masters):
         report.check(done and length > 0, f"{level}: scan chain {index} does not run from scan_in to scan_out")
         chained += length
     # Spare flops have SCD tied and join a chain only when a fix uses them.
+    def spare_unused(name):
+        return name.startswith("spare_") and re.match(r"spare_\d+_low\d+$", connections.get((name, "SCD")) or "")
+
     registers = sum(1 for name, (master, _) in design["components"].items()
-                    if master in scan_masters and not name.startswith("spare_"))
+                    if master in scan_masters and not spare_unused(name))
     spares = sum(1 for name, (master, _) in design["components"].items()
-                 if master in scan_masters and name.startswith("spare_"))
+                 if master in scan_masters and spare_unused(name))
     report.check(chained == registers, f"{level}: {chained} of {registers} scan registers are on a chain")
     print(f"{level}: {spares} spare flops left off the chains")
     report.check(f"scan_in[{count}]" not in port_net and f"scan_out[{count}]" not in port_net,
