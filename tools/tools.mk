@@ -12,6 +12,10 @@ EQUIV = $(EQCHECK) --config
 REF = $(GATESYN) ref
 export SIM
 
+# The timed gate-level run of the glitch share (make glitch) holds its simulator options here.
+GLITCH_SIM = tools/glitch_sim.sh
+export POPPY
+
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLICE_SRAM_LIB = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
