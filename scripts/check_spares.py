@@ -11,6 +11,9 @@ KINDS = {"inv": "sg13g2_inv_1", "buf": "sg13g2_buf_1", "nand2": "sg13g2_nand2_1"
          "aoi21": "sg13g2_a21oi_1", "oai21": "sg13g2_o21ai_1", "xor2": "sg13g2_xor2_1", "mux2": "sg13g2_mux2_1",
          "flop": "sg13g2_sdfrbpq_1"}
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
+# A register that a fix moved onto a spare flop takes the spare's name and stays a spare flop,
+# without scan.
+REPLACED_FLOPS = {"sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2"}
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna)")
 PLAN = "doc/plan.rst"
 CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
@@ -336,7 +339,7 @@ def main():
             kind = spare.group(2)
             width, height = sizes[master]["size"]
             if kind in KINDS:
-                if master != KINDS[kind]:
+                if master != KINDS[kind] and not (kind == "flop" and master in REPLACED_FLOPS):
                     failures.append(f"{name}: {master}, not {KINDS[kind]}")
                 spares[kind].append(centre(component, sizes))
                 spare_area += width * height

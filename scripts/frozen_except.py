@@ -7,7 +7,7 @@ COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 KEEP = ["base_layers", "placement", "pins", "pin_order", "outline"]
 HEADER = "# removed by"
-REASON = "cells that the metal-only ECO removed, as its stage listed them beside its database"
+REASON = "start cells that the metal-only ECO removed or whose names it swapped, as its stage listed them beside its database"
 
 
 def fail(message):

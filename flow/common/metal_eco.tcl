@@ -364,9 +364,11 @@ proc eco_spare_clocks {block clock reach used} {
 # SCAN
 # A register outside the chains moves onto the nearest spare scan flop, which takes its
 # clock, reset, data and output nets and is stitched in ahead of a chain register on the same
-# clock leaf. The old register stays placed, its inputs tied and its output open.
+# clock leaf. The old register stays placed, its inputs tied and its output open. The two cells
+# then swap names, because the equivalence checks pair registers by name: under its own name
+# the dead register would stand for the live one.
 proc eco_scan_register {block name} {
-  global eco_fanout
+  global eco_fanout eco_renamed
   set units [$block getDbUnitsPerMicron]
   set old [eco_inst $name]
   set clock_net [[$old findITerm CLK] getNet]
@@ -479,9 +481,14 @@ proc eco_scan_register {block name} {
   foreach pin {D CLK RESET_B} {
     eco_connect $old $pin $tie
   }
-  puts [format "metal ECO: %s moves onto %s, %.1f um away, ahead of %s on %s" $name [$spare getName] \
-    [expr {$spare_distance / $units}] [$next getName] [$clock_net getName]]
-  return [$spare getName]
+  set spare_name [$spare getName]
+  $old rename ${spare_name}_swap
+  $spare rename $name
+  $old rename $spare_name
+  lappend eco_renamed $name $spare_name
+  puts [format "metal ECO: %s moves onto %s, %.1f um away, ahead of %s on %s; the two swap names" $name \
+    $spare_name [expr {$spare_distance / $units}] [$next getName] [$clock_net getName]]
+  return $spare_name
 }
 
 # GRID
@@ -539,9 +546,10 @@ proc eco_route {level block} {
 
 # REPORT
 # Any start cell that is gone, moved, flipped or resized stops the stage: the change is
-# metal only. The removed list is written for the frozen check, and is empty.
+# metal only. Only the names that the scan move swapped may stand on other cells. The list
+# for the frozen check holds those names, since no cell is removed.
 proc eco_report {level block slacks_before slacks_after rerouted} {
-  global eco_start_cell eco_edits eco_spare_report eco_used reports eco_grid_shapes
+  global eco_start_cell eco_edits eco_spare_report eco_used reports eco_grid_shapes eco_renamed
   set changed {}
   array set present {}
   foreach inst [$block getInsts] {
@@ -549,7 +557,8 @@ proc eco_report {level block slacks_before slacks_after rerouted} {
     set present($name) 1
     if {![info exists eco_start_cell($name)]} {
       lappend changed "added $name"
-    } elseif {$eco_start_cell($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    } elseif {$eco_start_cell($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] &&
+              $name ni $eco_renamed} {
       lappend changed "changed $name"
     }
   }
@@ -560,8 +569,8 @@ proc eco_report {level block slacks_before slacks_after rerouted} {
     }
   }
   set stream [open [stage_file $level eco_removed.txt] w]
-  puts $stream "# removed by the metal ECO"
-  foreach name [lsort $removed] {
+  puts $stream "# removed by the metal ECO, or swapped in name with another start cell"
+  foreach name [lsort [concat $removed $eco_renamed]] {
     puts $stream $name
   }
   close $stream
@@ -569,6 +578,7 @@ proc eco_report {level block slacks_before slacks_after rerouted} {
   set stream [open $reports/metal_eco.rpt w]
   puts $stream "cells added, moved or resized: [llength $changed]"
   puts $stream "cells removed: [llength $removed]"
+  puts $stream "names swapped: $eco_renamed"
   puts $stream "pins reconnected: [llength $eco_edits]"
   puts $stream "nets rerouted: [llength $rerouted]"
   puts $stream "grid shapes added: $eco_grid_shapes"

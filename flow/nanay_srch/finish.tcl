@@ -22,6 +22,7 @@ set slacks_before [eco_slacks]
 eco_snapshot $block
 set eco_edits {}
 set eco_used {}
+set eco_renamed {}
 set eco_grid_shapes 0
 set eco_fanout 8                        ;# Liberty's default_max_fanout
 set eco_leaf_reach 100.0               ;# um, as for the spares' first hook-up
