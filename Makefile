@@ -251,6 +251,15 @@ record: handoff
 	$(SIGNOFF) signoff/srch_slice.toml --record
 	$(SIGNOFF) signoff/nanay_srch.toml --record
 
+# The joint IR and current-density solve of both levels reads these power tables at 1.25 times,
+# with this glitch allowance on top. A slice copy takes the slice's table unless IR_COPY_POWER
+# names one of its own, as in u_slice0=FILE u_slice1=FILE. The allowance is the timed slice's
+# power over its untimed power in runs/glitch-01.rst (1.302), rounded up.
+IR_TOP_POWER ?= $(BUILD)/signoff/nanay_srch/power/instances.tsv
+IR_SLICE_POWER ?= $(BUILD)/signoff/srch_slice/power/instances.tsv
+IR_COPY_POWER ?=
+IR_ALLOWANCE ?= 1.31
+
 # The slice's floorplan is release 1.0's, which the patch and the metal ECO keep.
 own-checks:
 	mkdir -p $(OWN)
@@ -265,18 +274,38 @@ own-checks:
 	IR_LEVEL=srch_slice IR_DEF=$(BUILD)/srch_slice/finish.def IR_POWER=$(BUILD)/signoff/srch_slice/power/instances.tsv \
 	  IR_MIRROR=1 IR_NETS=VSS IR_OUT=$(OWN)/slice_my \
 	  openroad -threads 1 -no_init -no_splash -exit scripts/ir_em.tcl > $(OWN)/slice_my/ir_em.log
+	mkdir -p $(OWN)/ir_joint/solve
+	python3 scripts/flat_grid_def.py --top-def $(BUILD)/nanay_srch/finish.def --slice-def $(BUILD)/srch_slice/finish.def \
+	  --top-power $(IR_TOP_POWER) --slice-power $(IR_SLICE_POWER) $(if $(IR_COPY_POWER),--copy-power $(IR_COPY_POWER)) \
+	  --pin-lef $(OWN)/ir_joint/cells.lef \
+	  --out-def $(OWN)/ir_joint/flat.def --out-power $(OWN)/ir_joint/power.tsv
+	IR_LEVEL=flat IR_DEF=$(OWN)/ir_joint/flat.def IR_CELL_LEF=$(OWN)/ir_joint/cells.lef \
+	  IR_POWER=$(OWN)/ir_joint/power.tsv IR_TAPS=$(BUILD)/nanay_srch/taps.csv IR_SCALE=1.25 \
+	  IR_ALLOWANCE=$(IR_ALLOWANCE) IR_OUT=$(OWN)/ir_joint/solve \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/ir_em.tcl > $(OWN)/ir_joint/solve/ir_em.log
+	python3 scripts/ir_joint.py --solve $(OWN)/ir_joint/solve --def $(OWN)/ir_joint/flat.def \
+	  --power $(OWN)/ir_joint/power.tsv --taps $(BUILD)/nanay_srch/taps.csv --allowance $(IR_ALLOWANCE) \
+	  --out $(OWN)/ir_joint
 	python3 scripts/tap_table.py --top $(BUILD)/signoff/nanay_srch --slice $(BUILD)/signoff/srch_slice \
 	  --slice-mirror $(OWN)/slice_my --top-def $(BUILD)/nanay_srch/finish.def \
-	  --slice-def $(BUILD)/srch_slice/finish.def --taps $(BUILD)/nanay_srch/taps.csv --out doc/power_taps.rst
+	  --slice-def $(BUILD)/srch_slice/finish.def --taps $(BUILD)/nanay_srch/taps.csv --joint $(OWN)/ir_joint \
+	  --out doc/power_taps.rst
 	python3 scripts/check_views.py --lef $(BUILD)/nanay_srch/nanay_srch.lef \
-	  --lib $(BUILD)/nanay_srch/nanay_srch_slow.lib --netlist $(BUILD)/nanay_srch/nanay_srch.v \
-	  --taps $(BUILD)/nanay_srch/taps.csv --work $(OWN)/views
+	  --lib $(BUILD)/nanay_srch/nanay_srch_slow.lib $(BUILD)/nanay_srch/nanay_srch_typ.lib \
+	  $(BUILD)/nanay_srch/nanay_srch_fast.lib --netlist $(BUILD)/nanay_srch/nanay_srch.v \
+	  --taps $(BUILD)/nanay_srch/taps.csv --signoff $(BUILD)/signoff/nanay_srch --work $(OWN)/views
+	python3 scripts/check_gds_cells.py $(BUILD)/srch_slice/srch_slice.gds --top srch_slice --kit \
+	  $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+	python3 scripts/check_gds_cells.py $(BUILD)/nanay_srch/nanay_srch.gds --top nanay_srch \
+	  --block $(BUILD)/srch_slice/srch_slice.gds --kit $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach size,512x64 256x32 64x64,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
 	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF)/sdc --build $(BUILD) --work $(OWN)/handoff_sdc
 	python3 scripts/pin_order.py --check $(BUILD)/nanay_srch/finish.def $(BUILD)/nanay_srch/taps.csv
-	python3 scripts/check_spares.py $(BUILD)/srch_slice/finish.def > $(OWN)/srch_slice_spares.rpt; \
-	  status=$$?; cat $(OWN)/srch_slice_spares.rpt; exit $$status
+	python3 scripts/check_spares.py $(BUILD)/srch_slice/finish.def --clock-table $(OWN)/srch_slice_spare_clocks.tsv \
+	  > $(OWN)/srch_slice_spares.rpt; status=$$?; cat $(OWN)/srch_slice_spares.rpt; exit $$status
 	python3 scripts/check_spares.py --lef $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/nanay_srch/finish.def \
-	  > $(OWN)/nanay_srch_spares.rpt; status=$$?; cat $(OWN)/nanay_srch_spares.rpt; exit $$status
+	  --clock-table $(OWN)/nanay_srch_spare_clocks.tsv > $(OWN)/nanay_srch_spares.rpt; status=$$?; \
+	  cat $(OWN)/nanay_srch_spares.rpt; exit $$status
 	FLAT_TOP_OUT=$(BUILD)/signoff/nanay_srch FLAT_SLICE_OUT=$(BUILD)/signoff/srch_slice FLAT_LOG_DIR=$(OWN) \
 	  sta -no_init -exit scripts/flat_timing.tcl
 	python3 scripts/check_clocks.py --level srch_slice --def $(BUILD)/srch_slice/finish.def \
@@ -288,13 +317,17 @@ own-checks:
 	  $(BUILD)/srch_slice/srch_slice.v
 	tests/reset_x/run.sh $(OWN)/reset_x
 
-# The [frozen] section of each level: the start cells that its patch removed, by name. The
-# files are committed, so that a release run judges the layout that they were written from.
+# The [frozen] section of each level: the start cells that its metal ECO removed or renamed,
+# from the stage's own list, which must name exactly the start cells that the final layout
+# lacks, moved or changed. The files are committed, so that a release run judges the layout that they were
+# written from.
 frozen-lists: $(BUILD)/srch_slice/finish.odb $(BUILD)/nanay_srch/finish.odb
-	python3 scripts/frozen_except.py --level srch_slice --start $(BASE)/srch_slice/route.def \
-	  --final $(BUILD)/srch_slice/finish.def --out signoff/srch_slice.frozen.toml
-	python3 scripts/frozen_except.py --level nanay_srch --start $(BASE)/nanay_srch/route.def \
-	  --final $(BUILD)/nanay_srch/finish.def --out signoff/nanay_srch.frozen.toml
+	python3 scripts/frozen_except.py --level srch_slice --start $(START)/srch_slice/finish.def \
+	  --start-path build/start/build/srch_slice/finish.def --final $(BUILD)/srch_slice/finish.def \
+	  --removed $(BUILD)/srch_slice/eco_removed.txt --out signoff/srch_slice.frozen.toml
+	python3 scripts/frozen_except.py --level nanay_srch --start $(START)/nanay_srch/finish.def \
+	  --start-path build/start/build/nanay_srch/finish.def --final $(BUILD)/nanay_srch/finish.def \
+	  --removed $(BUILD)/nanay_srch/eco_removed.txt --out signoff/nanay_srch.frozen.toml
 
 # The kit's antenna deck with diodes not counted, on each level's final GDS. It runs apart from
 # own-checks, since the top alone takes about 50 minutes on one core.
@@ -316,3 +349,11 @@ model-test:
 unit:
 	@test -x tests/unit/run.sh || { echo "make unit: tests/unit/run.sh is missing or not executable" >&2; exit 1; }
 	tests/unit/run.sh
+
+# GLITCH SHARE
+# Slice 1 timed at the typical corner, against the same window without delays. The whole
+# sustained span takes about an hour, and GLITCH_CYCLES=N cuts the window to N cycles.
+GLITCH_WORK ?= $(BUILD)/glitch
+.PHONY: glitch
+glitch:
+	GLITCH_SIM=$(GLITCH_SIM) BUILD_DIR=$(BUILD) scripts/glitch_share.sh $(GLITCH_WORK)

@@ -12,6 +12,7 @@ check="timeout --kill-after=10 $limit"
 top_signoff=$build/signoff/nanay_srch
 slice_signoff=$build/signoff/srch_slice
 slice_mirror=${SLICE_MIRROR_DIR:-$build/own/slice_my}
+joint=${IR_JOINT_DIR:-$build/own/ir_joint}
 antenna=${STRICT_ANTENNA_DIR:-$build/own/antenna}
 
 mkdir -p "$work"
@@ -20,7 +21,7 @@ results=$work/results.txt
 rm -f "$work"/*.row
 
 # GOOD INPUTS
-base=${BASE_BUILD_DIR:-$build/base/build}
+base=${BASE_BUILD_DIR:-$build/start/build/base/build}
 for file in "$base/srch_slice/floorplan.def" "$base/srch_slice/place.def" "$build/srch_slice/finish.def" \
             "$build/srch_slice/srch_slice.lef" "$build/srch_slice/srch_slice.v" "$build/nanay_srch/finish.def" \
             "$build/nanay_srch/taps.csv" "$top_signoff/report.json" "$slice_signoff/report.json" \
@@ -93,7 +94,7 @@ ir_missing() {
 tap_table() {
   $check python3 scripts/tap_table.py --top "$top_signoff" --slice "$slice_signoff" --slice-mirror "$1/slice_my" \
     --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" \
-    --taps "$build/nanay_srch/taps.csv" --out "$1/power_taps.rst"
+    --taps "$build/nanay_srch/taps.csv" --joint "$joint" --out "$1/power_taps.rst"
 }
 
 mirror_copy() {
@@ -116,6 +117,74 @@ table_net() {
   ln -s "$(realpath "$slice_mirror/run.txt")" "$1/slice_my/run.txt"
   ln -s "$(realpath "$slice_mirror/VSS.current.csv")" "$1/slice_my/VSS.current.csv"
   tap_table "$1"
+}
+
+# The joint solve's tap currents tripled: the landings then need more cuts than their arrays.
+table_cuts() {
+  mkdir -p "$1/slice_my" "$1/joint"
+  for file in run.txt VSS.voltage.csv VSS.current.csv; do
+    ln -s "$(realpath "$slice_mirror/$file")" "$1/slice_my/$file"
+  done
+  for file in summary.txt table.rst; do
+    ln -s "$(realpath "$joint/$file")" "$1/joint/$file"
+  done
+  awk -F, -v OFS=, 'NR > 1 { $7 = $7 * 3 } { print }' "$joint/taps.csv" > "$1/joint/taps.csv"
+  $check python3 scripts/tap_table.py --top "$top_signoff" --slice "$slice_signoff" --slice-mirror "$1/slice_my" \
+    --top-def "$build/nanay_srch/finish.def" --slice-def "$build/srch_slice/finish.def" \
+    --taps "$build/nanay_srch/taps.csv" --joint "$1/joint" --out "$1/power_taps.rst"
+}
+
+# JOINT SOLVE
+# The flat solve of both levels that own-checks makes, judged with one of its files changed:
+# every VDD drop four times as deep, every VSS current 2.5 times as large, the run record
+# missing, as a solve that stopped early leaves it, and a solver log that found a VSS shape
+# unconnected. One case solves the flat grid again with every instance at four times its power.
+joint_copy() {
+  mkdir -p "$1/solve"
+  for file in run.txt ir_em.log VDD.voltage.csv VDD.current.csv VSS.voltage.csv VSS.current.csv; do
+    [ -f "$joint/solve/$file" ] || { echo "own_checks: FAIL: missing good input $joint/solve/$file"; return 1; }
+    [ "$file" = "$2" ] || ln -s "$(realpath "$joint/solve/$file")" "$1/solve/$file"
+  done
+}
+
+joint_judge() {
+  $check python3 scripts/ir_joint.py --solve "$1/solve" --def "$joint/flat.def" --power "$joint/power.tsv" \
+    --taps "$build/nanay_srch/taps.csv" --out "$1/out"
+}
+
+joint_drop() {
+  joint_copy "$1" VDD.voltage.csv
+  $bad drop "$joint/solve/VDD.voltage.csv" "$1/solve/VDD.voltage.csv" VDD 4
+  joint_judge "$1"
+}
+
+joint_density() {
+  joint_copy "$1" VSS.current.csv
+  $bad current "$joint/solve/VSS.current.csv" "$1/solve/VSS.current.csv" 2.5
+  joint_judge "$1"
+}
+
+joint_unfinished() {
+  joint_copy "$1" run.txt
+  joint_judge "$1"
+}
+
+joint_power() {
+  mkdir -p "$1/solve"
+  [ -f "$joint/cells.lef" ] || { echo "own_checks: FAIL: missing good input $joint/cells.lef"; return 1; }
+  awk -F '\t' -v OFS='\t' 'NR > 1 { for (i = 3; i <= 6; i++) $i *= 4 } 1' "$joint/power.tsv" > "$1/power.tsv"
+  IR_LEVEL=flat IR_DEF=$joint/flat.def IR_CELL_LEF=$joint/cells.lef IR_POWER=$1/power.tsv \
+    IR_TAPS=$build/nanay_srch/taps.csv IR_SCALE=1.25 IR_OUT=$1/solve \
+    $check openroad -threads 4 -no_init -no_splash -exit scripts/ir_em.tcl > "$1/solve/ir_em.log"
+  $check python3 scripts/ir_joint.py --solve "$1/solve" --def "$joint/flat.def" --power "$1/power.tsv" \
+    --taps "$build/nanay_srch/taps.csv" --out "$1/out"
+}
+
+joint_unconnected() {
+  joint_copy "$1" ir_em.log
+  $bad text "$joint/solve/ir_em.log" "$1/solve/ir_em.log" "[INFO PSM-0040] All shapes on net VSS are connected." \
+    "[WARNING PSM-0038] Unconnected node on net VSS at location (3594.400um, 714.750um), layer: 10."
+  joint_judge "$1"
 }
 
 flat_period() {
@@ -163,10 +232,39 @@ scan_missing() {
   SCAN_WORK=$1/work $check tests/scan/run.sh "$1/srch_slice.v" srch_slice
 }
 
+# A chain register of the slice taken off its chain: the next register takes its scan input,
+# and its own scan input is tied low.
+scan_outside() {
+  $bad pin "$build/srch_slice/srch_slice.v" "$1/bridged.v" '\g_lane[0].u_lane.dump_entry[0]$_DFF_P_' SCD \
+    '\g_lane[0].u_lane.dump_entry[18] '
+  $bad pin "$1/bridged.v" "$1/srch_slice.v" '\g_lane[0].u_lane.acc[0][0]$_DFF_P_' SCD "1'b0"
+  SCAN_WORK=$1/work $check tests/scan/run.sh "$1/srch_slice.v" srch_slice
+}
+
 # The slice's final layout without its spare XOR gates.
 spares_dropped() {
   $bad drop-spares "$build/srch_slice/finish.def" "$1/finish.def" xor2
   $check python3 scripts/check_spares.py "$1/finish.def"
+}
+
+# A slice spare flop moved from its ungated leaf onto a leaf behind a clock gate.
+spares_gated() {
+  $bad text "$build/srch_slice/finish.def" "$1/unhooked.def" "( spare_036_flop CLK )" ""
+  $bad text "$1/unhooked.def" "$1/finish.def" "( clkbuf_leaf_1__00178_ X )" \
+    "( clkbuf_leaf_1__00178_ X ) ( spare_036_flop CLK )"
+  $check python3 scripts/check_spares.py "$1/finish.def"
+}
+
+# FROZEN EXCEPTIONS
+# The slice's final layout passes against itself with no removal listed, then fails against a
+# copy without one spare inverter.
+frozen_removed() {
+  printf '# removed by the metal ECO\n' > "$1/eco_removed.txt"
+  $check python3 scripts/frozen_except.py --level srch_slice --start "$build/srch_slice/finish.def" \
+    --final "$build/srch_slice/finish.def" --removed "$1/eco_removed.txt" --out "$1/same.frozen.toml"
+  awk '/^COMPONENTS [0-9]+ ;$/ { $2 -= 1 } !/^ *- spare_000_inv /' "$build/srch_slice/finish.def" > "$1/finish.def"
+  $check python3 scripts/frozen_except.py --level srch_slice --start "$build/srch_slice/finish.def" \
+    --final "$1/finish.def" --removed "$1/eco_removed.txt" --out "$1/srch_slice.frozen.toml"
 }
 
 # The bench script derives the RTL from its own place, so it runs through a link in a copy of
@@ -212,6 +310,16 @@ views_landing() {
     --netlist "$build/nanay_srch/nanay_srch.v" --taps "$build/nanay_srch/taps.csv" --work "$1/views"
 }
 
+# The fast view's name and corner header over the slow view's templates and arcs.
+views_fast_slow() {
+  { sed -n '1,/lu_table_template/{/lu_table_template/!p}' "$build/nanay_srch/nanay_srch_fast.lib"
+    sed -n '/lu_table_template/,$p' "$build/nanay_srch/nanay_srch_slow.lib"; } > "$1/nanay_srch_fast.lib"
+  $check python3 scripts/check_views.py --lef "$build/nanay_srch/nanay_srch.lef" \
+    --lib "$build/nanay_srch/nanay_srch_slow.lib" "$build/nanay_srch/nanay_srch_typ.lib" "$1/nanay_srch_fast.lib" \
+    --netlist "$build/nanay_srch/nanay_srch.v" --taps "$build/nanay_srch/taps.csv" --signoff "$top_signoff" \
+    --work "$1/views"
+}
+
 # The hand-off SDC of the func mode with the latest arrival of drc_ready 2 ps later.
 handoff_sdc_delay() {
   mkdir -p "$1/sdc"
@@ -243,6 +351,41 @@ pins_swapped() {
 
 pins_missing() {
   $check python3 scripts/pin_order.py --check "$1/finish.def"
+}
+
+# GDS CELLS
+# The slice's GDS with one cell of no owner placed in its top cell.
+gds_foreign() {
+  python3 - "$build/srch_slice/srch_slice.gds" "$1/srch_slice.gds" <<'END'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+logo = layout.create_cell("nanay_logo")
+logo.shapes(layout.layer(126, 0)).insert(db.Box(0, 0, 20000, 20000))
+layout.cell("srch_slice").insert(db.CellInstArray(logo.cell_index(), db.Trans(100000, 100000)))
+layout.write(sys.argv[2])
+END
+  local kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+  $check python3 scripts/check_gds_cells.py "$1/srch_slice.gds" --top srch_slice \
+    --kit "$kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds" "$kit/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds"
+}
+
+# GLITCH SHARE
+# The runs of make glitch, with the timed run's root clock buffer toggling once in the window.
+glitch_clock() {
+  local glitch=${GLITCH_DIR:-$build/glitch}
+  for run in zero timed; do
+    mkdir -p "$1/$run"
+    ln -s "$(realpath "$glitch/$run/power.rpt")" "$1/$run/power.rpt"
+    ln -s "$(realpath "$glitch/$run/power.tsv")" "$1/$run/power.tsv"
+  done
+  ln -s "$(realpath "$glitch/zero/slice.saif")" "$1/zero/slice.saif"
+  awk '/^ \(INSTANCE clkbuf_0_clk$/ { root = 1 }
+       root && /^   \(X / { sub(/\(TC [0-9]+\)/, "(TC 1)"); root = 0 }
+       { print }' "$glitch/timed/slice.saif" > "$1/timed/slice.saif"
+  $check python3 scripts/glitch_share.py --zero "$1/zero" --timed "$1/timed" \
+    --signoff "$slice_signoff/report.json" --window 0 1
 }
 
 # RUNNER
@@ -304,6 +447,15 @@ run_case ir_missing 'ir_per_tap: FAIL: missing input: .*report\.json'
 order+=(table_column table_net)
 run_case table_column 'tap_table: FAIL: .*slice_my/VSS\.current\.csv: unexpected header'
 run_case table_net 'tap_table: FAIL: missing input: .*slice_my/VSS\.voltage\.csv'
+order+=(table_cuts)
+run_case table_cuts 'tap_table: FAIL: tap 2 VSS: [0-9]+ TopVia2 cuts needed, more than the 3 x 5 array of 15'
+
+order+=(joint_drop joint_density joint_unfinished joint_unconnected joint_power)
+run_case joint_drop 'FAIL: VDD: joint drop [0-9.]+% at 1\.25x over 2\.0%'
+run_case joint_density 'FAIL: VSS: Metal1 wire \(0\.44 um\) at .* carries [0-9.]+% of its DC limit at 1\.25x, limit 70%'
+run_case joint_unfinished 'ir_joint: FAIL: missing input: .*solve/run\.txt'
+run_case joint_unconnected 'ir_joint: FAIL: .*solve/ir_em\.log: no PSM-0040 line for VSS'
+run_case joint_power 'FAIL: VSS: joint drop [0-9.]+% at 1\.25x over 2\.0%'
 
 order+=(reset_removed reset_no_simulator)
 run_case reset_removed 'finger_valid +[1-9][0-9]* '
@@ -322,6 +474,8 @@ order+=(scan_cut scan_enable scan_missing)
 run_case scan_cut 'scan: FAIL: srch_slice chain [0-9]+: net g_lane\[0\]\.u_lane\.dump_entry\[18\] leads to 0 scan inputs'
 run_case scan_enable 'scan: FAIL, 1 chains'
 run_case scan_missing 'scan: FAIL: missing netlist'
+order+=(scan_outside)
+run_case scan_outside 'scan: FAIL: srch_slice: g_lane\[0\]\.u_lane\.acc\[0\]\[0\]\$_DFF_P_ \(sg13g2_sdfrbpq_1\) is outside the chains and not listed'
 
 order+=(antenna_over antenna_truncated)
 run_case antenna_over 'strict_antenna: FAIL: srch_slice: 1 markers over 220 or not listed'
@@ -333,11 +487,24 @@ run_case views_pin 'check_views: FAIL: drc_data\[3\]: netlist port without a LEF
 run_case views_missing 'check_views: FAIL: missing input: .*nanay_srch_slow\.lib'
 run_case handoff_sdc_delay 'check_handoff_sdc: FAIL: func slow: drc_ready setup slack'
 run_case views_landing 'check_views: FAIL: tap 0 VDD at \(708\.880, 714\.750\): no VDD pin on TopMetal1 under the landing'
+order+=(views_fast_slow)
+run_case views_fast_slow 'check_views: FAIL: fast: scan_out\[[0-9]+\] hold slack [0-9.]+ ns in the view, [0-9.]+ ns at sign-off, [0-9.]+ ns over it \(tolerance 0\.20 ns\)'
 run_case pins_swapped 'pin_order: FAIL: moved along their edge: sample_data\[3\], sample_data\[4\]'
 run_case pins_missing 'pin_order: FAIL: .*No such file'
 
 order+=(spares_dropped)
 run_case spares_dropped 'FAIL: xor2: no spare of this kind'
+order+=(spares_gated)
+run_case spares_gated 'FAIL: spare_036_flop: clock clknet_leaf_1__00178_ comes through clock gate g_lane\[7\]\.u_lane\.u_code_gate\.u_cell'
+
+order+=(frozen_removed)
+run_case frozen_removed 'frozen_except: srch_slice: spare_000_inv is missing in the final layout and not on the list'
+
+order+=(gds_foreign)
+run_case gds_foreign 'check_gds_cells: FAIL: srch_slice: nanay_logo is owned by neither the kit, the slice nor the top'
+
+order+=(glitch_clock)
+run_case glitch_clock 'glitch: FAIL: 1 of 12535 clock pins toggle differently'
 
 # TABLE
 {
