@@ -4,4 +4,4 @@ start = "build/start/build/srch_slice/finish.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 except = [
 ]
-reason = "cells that the metal-only ECO removed, as its stage listed them beside its database"
+reason = "start cells that the metal-only ECO removed or whose names it swapped, as its stage listed them beside its database"
