@@ -516,3 +516,151 @@ recorded in ``runs/bench-p1p3.rst``, the patch in ``runs/eco-01.rst``.
      - open: the dwell stays at 514 to 520 cycles at a beat per cycle and
        389 to 422 at the air rate (target 640), fingers are not held; the
        stated rate itself is not met
+
+Review of release 1.1
+---------------------
+
+Release 1.1's sign-off record and hand-off views were read against the
+requirements. Each finding was first shown on release 1.1's layouts, which
+the metal-only ECO of release 1.2 starts from (``runs/eco-02.rst``), and a
+check that finds it was seen to fail there before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P8
+     - Sign-off averaged power over the whole workload run, power-up,
+       register configuration over the ring and the 2,000 cycles after the
+       stream stops included. On release 1.1's layouts the slice draws
+       35.07 mW over the whole run and 44.15 mW over the sustained span
+       (slice 1), and the copies differ: slice 3 draws 51.86 mW. The block
+       draws 192.80 mW over the whole run and 266.18 mW over the span with
+       each copy at slice 3's power.
+     - high
+     - The workload run prints ``sustained_start_ns`` at the end of the
+       first peak list after two halves and ``sustained_end_ns`` when the
+       stream stops, and the locked limits set sign-off's power window to
+       them. The slice's configuration measures ``u_slice3``, the copy that
+       draws most.
+     - Sign-off's power check of both levels over the span;
+       ``runs/power-span-01.rst``.
+     - measured on release 1.1; release 1.2's figures in the README
+   * - P9
+     - In the top's IR solve each slice is an abstract with one supply node,
+       and the slice's own solve feeds it at its centre pair alone, so no
+       solve carried the current that passes through a slice's straps. The
+       per-tap table of release 1.1 had the top bay's pair feeding
+       14.9 mA against its own load of about 43.8 mA.
+     - high
+     - A joint solve of both levels: the four slices' grids and cells are
+       placed into the top's grid as one flat network, each instance at its
+       sign-off power, at 1.25 times the span's power with the glitch
+       allowance, fed at the ten tap landings. It judges the drop per rail,
+       every wire and via against its DC limit, and writes the current of
+       each tap and the TopVia2 cuts for the 60% aim.
+     - Own checks: ``scripts/flat_grid_def.py``, ``scripts/ir_em.tcl``,
+       ``scripts/ir_joint.py``; ``runs/ir-joint-01.rst``.
+     - fails on a solve with its drops or power four times over and on
+       currents 2.5 times over; on release 1.1's layouts at the span's
+       power, each copy at its own, 0.84% per rail at 1.25 times and every
+       wire and via at most 38.3% of its limit, the top bay's pair feeding
+       45.5 mA (``runs/ir-joint-01.rst``); release 1.2's figures in the
+       README
+   * - P10
+     - The top's GDS merge kept the slice's copy of the 256x32 SRAM as a
+       second cell ``RM_IHPSG13_1P_256x32_c2_bm_bist$1``, and 288 renamed
+       copies of kit cells in all. The merged GDS was never checked with
+       the slices inside, since sign-off's top-level decks black-box them.
+     - high
+     - The merge reads the slice's GDS apart from the kit's files and folds
+       every copy whose content equals a kit cell into that cell. The
+       hand-off check fails on any cell that the kit, the slice or the top
+       does not own, and on a kit cell whose content differs from the
+       kit's.
+     - Own checks: ``scripts/check_gds_cells.py``;
+       ``runs/gds-merge-01.rst`` (DRC and LVS of the merged top with the
+       slices inside).
+     - the cell check fails on release 1.1's top GDS (288 second copies)
+       and passes on the fixed merge and on release 1.2's GDS (362 cells);
+       the kit's DRC deck on the merged top with the slices inside finds
+       only fill density (no fill drawn) and off-grid markers on the kit
+       SRAMs' own pins; LVS of the merged top gave no verdict (open,
+       ``runs/gds-merge-01.rst``)
+   * - P11
+     - The view check read the slow Liberty view alone, so a fast view
+       written with slow arcs, which hides hold misses at the chip, would
+       have passed it.
+     - medium
+     - The view check runs on the slow, typical and fast views, each
+       against the kit's cells of its corner, compares each port's setup
+       and hold in the view with sign-off's slack at that corner, and
+       checks that every delay arc gets faster from slow to typical to
+       fast.
+     - Own checks: ``scripts/check_views.py``; ``runs/views-01.rst``.
+     - fails on a fast view with slow arcs (179 ports of output hold
+       optimistic by up to 3.46 ns); passes on release 1.1's three views.
+       Open weakness: the fast view shows up to 0.143 ns more input hold
+       slack than sign-off (within the check's 0.20 ns tolerance), because
+       its hold constraints carry no clock-tree derate.
+   * - P12
+     - Sign-off's activity comes from a run without cell delays, so glitch
+       power is counted nowhere. The tap table sized each landing's TopVia2
+       cuts at the 70% bar, not at the 60% aim.
+     - medium
+     - Slice 1's release 1.1 netlist timed at the typical corner with its
+       extracted parasitics over the whole sustained span, against the same
+       window without delays, both priced by the same power analysis. The
+       joint solve and the tap table take every instance at 1.31 times its
+       sign-off power, and each landing's TopVia2 cuts are sized at the 60%
+       aim, a 3 by 5 array at every landing.
+     - ``runs/glitch-01.rst`` (``make glitch``); ``scripts/tap_table.py``.
+     - glitches are 23.2% of the slice's power, the timed slice drawing
+       1.302 times the untimed one; the clock check between the two runs
+       fails on a bad input; the tap table fails when a landing needs more
+       than its array; measured on one slice at one corner only
+   * - P13
+     - The patch hung every spare flop on a live leaf, 79 of each slice's 86
+       behind clock gates, where a spare serves only logic under the same
+       enable. Slice insertion delay rose from 1.945 to 1.985 ns (a spare
+       flop was the latest sink), the top's spread from 0.402 to 0.452 ns
+       (a spare 301 um from its leaf buffer was the latest sink), and flat
+       hold at ``sample_data[3]`` fell from +0.053 to +0.030 ns: the patch
+       put three spare flops on ``clknet_leaf_26_clk``, the leaf of the
+       port register ``u_sample_buffer.in_data[3]``, whose stubs added
+       18 ps to the leaf buffer and 26 ps to the capture clock.
+     - medium
+     - In the metal ECO a spare flop keeps or takes a clock only from an
+       ungated leaf whose buffer is within 100 um along the axes and that
+       clocks no port register. Every other spare flop has its clock pin
+       tied low until a fix takes it. The spare check reports each spare
+       flop's clock and fails on a gated one.
+     - Own checks: ``scripts/check_spares.py`` with its clock table, flat
+       timing, clock spread and insertion delay; ``runs/eco-02.rst``.
+     - spare check fails on release 1.1's slice (79 spare flops behind
+       clock gates) and passes on release 1.2's layouts; slice insertion
+       delay 1.945 ns, top spread 0.424 ns (a spare flop on an ungated
+       leaf stays the latest sink, 22 ps over release 1.0's spread), flat
+       hold at ``sample_data[3]`` +0.054 ns (``runs/eco-02.rst``)
+   * - L1
+     - The full-scan check counted only scan cells, so it could not see
+       ``u_finger_datapath.halted``, a plain flop outside the chains. The
+       ``[frozen]`` exceptions were written from the finished layout, so
+       that check could not fail on a removal.
+     - low
+     - The scan check counts every flop and latch, slices included, and
+       fails on any outside the chains that its list does not name. The
+       metal ECO moves ``halted`` onto a spare scan flop in chain 6. The
+       frozen exceptions come from the metal ECO's own list of removed
+       cells, and any other difference between start and final layout
+       fails.
+     - Own checks: ``tests/scan/run.sh``, ``scripts/frozen_except.py``.
+     - scan check fails on release 1.1's top (``halted`` outside the
+       chains) and passes on release 1.2's; frozen list fails on a layout
+       that lacks a cell the list does not name

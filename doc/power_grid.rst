@@ -176,6 +176,27 @@ run's own power, which is what sign-off measures, the bar is 2% / 1.25 =
 the slice, fed at its centre tap pair alone, and 0.7% for the top, fed at its
 five pairs. At 1.2 V these are 10.8 mV and 8.4 mV, and 2% is 24 mV.
 
+The power is that of the workload's sustained span, with four slices
+searching, twelve fingers tracking and DRC active, and each slice copy at
+the power of the copy that draws most. Sign-off's activity has no cell
+delays, so it leaves glitches out. A timed simulation of a slice over the
+span drew 1.30 times the untimed power (``runs/glitch-01.rst``), and the
+joint solve below takes every instance at 1.31 times its sign-off power on
+top of the 1.25.
+
+The 2% bar is judged by the joint solve of both levels, in which the four
+slices' grids and cells sit inside the top's grid as one network fed at the
+ten landings on TopMetal1 (``runs/ir-joint-01.rst``). Sign-off's solve of
+the top takes each slice as a single node of its grid, so the current that
+a slice bay's tap sends on to the top bay crosses the slice at no cost, and
+the top's figure is lower than the joint one. The level shares above still
+bound sign-off's own solves.
+
+The chip's TopVia2 arrays at the landings are sized from the joint solve's
+tap currents at the 60% aim, and each landing takes a 3 by 5 array of 15
+cuts (``doc/power_taps.rst``). Their own drop is the chip's, and is not in
+the block's figure.
+
 Every wire and via must carry at most 70% of the technology LEF's DC current
 limit at 1.25 times the same power. We aim at 60%, and the margins below are
 given against both figures. The limits are read per um of wire width and per
