@@ -441,54 +441,55 @@ register added there takes the spare flop beside either end of the channel.
 Spare flops
 ~~~~~~~~~~~
 
-A spare flop's CLK is never tied, because a tied clock pin would need a new
-clock wire at the fix. It joins a leaf net of ``clk`` with fewer than eight
-loads:
+Release 1.1's patch hung every spare flop on a leaf net of ``clk`` with
+fewer than eight loads, gated leaves included, with stubs of up to 364 um.
+Of the slice's 603 leaves with room, 592 are gated, so 79 of its 86 flops
+sat behind clock gates, where a flop serves only logic under the same
+enable, and a spare flop became the latest sink of both levels' trees
+(design review P13).
 
-- the nearest such leaf within 100 um of the flop, where a gated leaf counts
-  50 um further away, since a flop behind a clock gate serves only logic under
-  the same enable
-- else the flop moves up to 25 um from its centre towards the nearest leaf
-  with room
-- else it stays at the centre on the nearest leaf with room, with a stub of
-  up to 400 um, and the cluster goes without a flop only beyond that.
+Since release 1.2 a spare flop keeps or takes a clock only from a leaf that
+meets all of these, and otherwise its CLK is tied low until a fix uses it:
 
-Of the slice's 603 leaves with room, 592 are gated, and none lies above
-y = 1,200 um, so most slice flops hang on gated leaves and the top rows get
-long stubs. At the top every spare flop hangs on an ungated leaf.
+- no clock gate lies between the leaf and the ``clk`` port
+- the leaf's buffer lies within 100 um of the flop, along the axes
+- the leaf clocks no register fed from an input port through buffers, since
+  a spare's stub there delays the capture clock and takes the port's hold
+  margin (three spares on the leaf of ``u_sample_buffer.in_data[3]`` cost
+  ``sample_data[3]`` 23 ps of flat hold)
+- the leaf has fewer than eight loads.
+
+A fix that takes a tied flop draws a clock wire from a leaf near it.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - flops
-     - on gated leaves
-     - stubs over 100 um
-     - longest stub
+     - clocked
+     - tied
+     - used by a fix
    * - ``srch_slice``
      - 86
-     - 79
-     - 13
-     - 364 um
+     - 4
+     - 82
+     - 0
    * - ``nanay_srch``
      - 110
-     - 0
-     - 15
-     - 245 um
+     - 78
+     - 31
+     - 1
 
-The bars for clock spread and insertion delay hold with the spare flops on.
-With placement estimates at the slow corner, the spares add 6 ps of spread
-and 7 ps of insertion delay in the slice, and 81 ps of each at the top, where
-the latest sink becomes the flop on the 245 um stub. Added to release 1.0's
-extracted figures (slice 0.378 and 1.945 ns, top 0.402 and 2.624 ns), that
-leaves the slice at about 0.38 and 1.95 ns against 0.5 and 2.0 ns, and the
-top at about 0.48 and 2.71 ns against 0.75 and 3.0 ns. The extracted figures
-of the patched layouts decide.
+With this rule the slice's clock is back to release 1.0's extracted spread
+and insertion delay (0.378 and 1.945 ns, against 0.5 and 2.0 ns). At the top
+a clocked spare is still the latest sink, at 0.424 and 2.645 ns against
+release 1.0's 0.402 and 2.624 ns and the bars of 0.75 and 3.0 ns.
 
 Spare flops stay out of the scan chains. Their SCD and SCE are tied low, so
-they never shift, and the chain tracing of the scan test and the floorplan
-check skips cells named ``spare_*`` and counts them apart. A fix that uses a
-spare flop stitches it into the nearest chain, or lists it with its reason.
+they never shift, and the scan test lists them outside the chains and the
+floorplan check counts them apart. A fix that uses a spare flop stitches it
+into the nearest chain, as the metal ECO of release 1.2 did for
+``u_finger_datapath.halted``, whose name the spare then takes.
 
 Result
 ~~~~~~

@@ -505,3 +505,80 @@ lines, the cause and the fix.
      - --
      - --
      - ``sorter-rate.rst``
+   * - power-span-01
+     - d892d8e (layouts of 237c0cb)
+     - both
+     - power over the sustained span on release 1.1's layouts: slices 44.61, 44.15, 46.14, 51.86 mW, block 266.18 mW with each copy at slice 3's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``power-span-01.rst``
+   * - glitch-01
+     - d892d8e (layouts of 237c0cb)
+     - slice
+     - timed against untimed slice 1 over the sustained span: glitches 23.2% of its power, factor 1.302
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``glitch-01.rst``
+   * - ir-joint-01
+     - working tree over d892d8e (layouts of 237c0cb)
+     - both
+     - joint IR solve: 0.84% per rail at 1.25 times the span's power, worst wire 38.3%, no glitch allowance
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``ir-joint-01.rst``
+   * - views-01
+     - working tree over d892d8e (views of 237c0cb)
+     - top
+     - view check at three corners passes on release 1.1's views, fails on a fast view with slow arcs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``views-01.rst``
+   * - gds-merge-01
+     - working tree over d892d8e (GDS of 237c0cb)
+     - top
+     - 288 renamed cell copies in release 1.1's GDS, folded by the fixed merge; DRC of the merged top: density and SRAM pin markers only; LVS without a verdict
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``gds-merge-01.rst``
+   * - eco-02
+     - 5ad9929
+     - both
+     - metal-only ECO on release 1.1's databases: spare flop clocks, halted into chain 6, no grid metal
+     - +0.349 slice, +0.808 top (flow)
+     - --
+     - +0.082 slice, +0.059 top (flow)
+     - --
+     - 0
+     - 996,282 slice, 670,401 top
+     - ``eco-02.rst``
+   * - record-12
+     - 5ad9929
+     - both
+     - whole --record runs: slice SIGNOFF PASS; top TOPVERDICT
+     - +0.422 slice, TOPSETUP top
+     - --
+     - +0.075 slice, TOPHOLD top
+     - --
+     - 0
+     - 996,282 slice
+     - ``record-12.rst``, ``record-12-slice.txt``, ``record-12-top.txt``

@@ -20,6 +20,42 @@ chip integration in `doc/integration.rst`, `doc/pin_order.rst`,
 
 ## Releases
 
+### Release 1.2 (open)
+
+Release 1.2 is not signed off yet. Its layouts are release 1.1's with a
+metal-only ECO, and a whole `make record` of both levels on them (record-12,
+`runs/record-12.rst`) gave SIGNOFF PASS for the slice; the top's figures
+are in that record. The release run, one clean `make signoff` with
+`--release` at both levels and the lock beside it, has not been made. It
+rebuilds release 1.1's databases from commit 237c0cb under `build/start`
+(release 1.0's inside them from dbefbc8) and then runs the ECO, so it takes
+about five hours.
+
+It answers the review of release 1.1 (design review, "Review of release
+1.1", P8 to P13 and L1):
+
+* Power is measured over the workload's sustained span, which the bench
+  marks with `sustained_start_ns` and `sustained_end_ns` and the locked
+  limits name as sign-off's power window (P8). The slice's configuration
+  measures `u_slice3`, the copy that draws most over the span.
+* A joint IR and current-density solve of both levels, the slices' grids
+  and cells inside the top's, at 1.25 times the span's power with the
+  measured glitch allowance (P9, P12), writes the per-tap table. Sign-off's
+  `ir` check still passes at each level.
+* The hand-off GDS holds one copy of each kit cell, and a check fails on any
+  cell that the kit, the slice or the top does not own (P10).
+* The view check runs on the slow, typical and fast views (P11).
+* The metal-only ECO (`runs/eco-02.rst`): spare flops keep a clock only from
+  an ungated leaf within reach and clock no port register, the others are
+  tied (P13), which restores the flat hold margin of `sample_data[3]`;
+  `u_finger_datapath.halted` moves onto a spare scan flop in chain 6 (L1).
+  No cell is added, removed, moved or resized, and the `[frozen]` check
+  keeps base layers, placement, pins, pin order and outline against
+  release 1.1's databases, with the ECO's own empty list of removed cells.
+
+The RTL is release 1.1's. The bench prints the two span figures and is
+otherwise unchanged.
+
 ### Release 1.1
 
 Release 1.1 is commit 237c0cb (tag `release-1.1`), signed off by runs signoff-10 and
@@ -48,21 +84,32 @@ The patch (`runs/eco-01.rst`):
 | flow slack, slow setup, before and after | +0.368, +0.361 ns | +0.949, +0.808 ns |
 | flow slack, fast hold, before and after | +0.083, +0.082 ns | +0.054, +0.059 ns |
 
+Release 1.1's power and per-tap figures in its runs are averages over the
+whole workload run, solved level by level, which the review of release 1.1
+found to understate peak power and the top bay's current (P8, P9). On
+release 1.1's own layouts the corrected figures are 44.15 mW for the
+measured slice over the sustained span (35.07 over the whole run), 51.86 mW
+for the copy that draws most, 266.18 mW for the block with each copy at
+that power (192.80), and a joint drop of 0.84% per rail at 1.25 times the
+span's power with each copy at its own, against the level-by-level sum of
+0.80% (`runs/power-span-01.rst`, `runs/ir-joint-01.rst`). The glitch share
+(P12) comes on top of these.
+
 Known open finding against release 1.1 (and 1.0): the peak sorter takes one
 result per cycle and link only while a link's results fold into its current
 bin, not at every bin width of two or more as the plan had it (design
 review P7, `runs/sorter-rate.rst`). The throughput target still holds with
 every result above the floor.
 
-Commits after 237c0cb change no input of the layouts or of the sign-off
-runs: a unit bench for the sorter's rate, review rows, the plan's rate
-statement, run records and this README.
+Release 1.1 stays buildable from its commit, and `make start` rebuilds its
+finished databases under `build/start` for release 1.2's ECO.
 
 ### Release 1.0
 
 Release 1.0 is commit dbefbc8 (tag `release-1.0`), signed off by runs signoff-09 and
 signoff-top-09 (`runs/signoff-09.rst`). It stays buildable from its commit,
-and `make base` rebuilds its routed databases for the patch. Known faults
+and release 1.1's own `make base` rebuilds its routed databases for the
+patch, inside `build/start`. Known faults
 (design review, "Review of release 1.0"), fixed in release 1.1:
 
 * P1 (high): a search base that lags the read half by more than about 1,000
@@ -77,37 +124,44 @@ It also has the sorter's rate shortfall (P7), which release 1.1 keeps.
 
 ## Targets and results
 
-Figures come from release 1.1's runs (signoff-10 and signoff-top-10,
-commit 237c0cb, `runs/signoff-10.rst`) and the own checks of the same
-`make signoff`, unless the row names another run; release 1.0's figures are
-in `runs/signoff-09.rst`.
+The release 1.2 column gives the figures of the ECO layouts' record run
+(record-12, commit COMMIT12, `runs/record-12.rst`) and of the own checks on
+its folders, not of a release run. The release 1.1 column gives the figures
+of its release runs (signoff-10 and signoff-top-10, commit 237c0cb,
+`runs/signoff-10.rst`). Its power and IR figures are averages over the whole
+workload run, solved level by level (design review P8, P9); the corrected
+figures for release 1.1's layouts follow them in brackets
+(`runs/power-span-01.rst`, `runs/ir-joint-01.rst`). Release 1.0's figures
+are in `runs/signoff-09.rst`.
 
-| target | limit | measured | run |
+| target | limit | release 1.2 layouts (record-12) | release 1.1 (signoff-10, signoff-top-10) |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | met in every mode at both levels; slice +0.422 ns, top +0.884 ns, flat across both +0.693 ns | signoff-10, signoff-top-10, own checks |
-| hold at fast_1p32V_m40C | 0.05 ns uncertainty | met in every mode at both levels; slice +0.075 ns, top +0.052 ns, flat +0.030 ns | signoff-10, signoff-top-10, own checks |
-| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles; 514 to 520 with every result above the floor (P7) | bench, signoff-top-10; `runs/sorter-rate.rst` |
-| arbiter pass rate (review case S4) | 4 x LANES hypotheses per 640 cycles | 157.7 at the air rate, 116.4 at a beat per cycle | `make unit`, commit 504435f |
-| P1 to P3 of release 1.0 | no dead search or finger, no finger report after `MBIST_GO` | the runs that fail on the 1.0 RTL pass | `make unit`, bench, signoff-top-10 |
-| grant to lane, port flops included | 4 cycles | 2 (slices 1 and 2) and 3 (slices 0 and 3), measured by assertions on every grant of every bench run | signoff-top-10 |
-| slice size | 17,000 cells estimated, 43,000 corrected plan, 51,000 accepted | 42,708 cells at LANES = 24, spares, ties and pin diodes not counted | signoff-10 |
-| top size | 14,000 cells estimated, 31,000 corrected plan, 42,000 accepted | 31,433 cells, spares and ties not counted | signoff-top-10 |
-| spare cells | a spare of each kind within about 100 um of every logic cell, about 1% of the cells | slice 774 and 258 ties (1.50%), top bay 990 and 330 ties (2.64%); worst 117.0 um slice, 115.7 um top, against the plan's 125 um (270 um for flops in the top's SRAM rows) | own checks |
-| outline | 5:1, channels at most 30 um; die at most 10,048,400 um2 (slice 1,928,500) | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2, channels 20.16 um; release 1.0's, held by the frozen check | signoff-10, signoff-top-10 |
-| slice utilization | 52% to start | 51.9% at the floorplan, 57.5% patched | signoff-10 |
-| static IR drop, slice share at 1 x power | 0.9% | 0.42% VDD, 0.43% VSS, at 35.1 mW | signoff-10 |
-| static IR drop, top share at 1 x power | 0.7% | 0.21% on VDD, 0.20% on VSS, at 192.8 mW in all | signoff-top-10 |
-| static IR drop, both levels at 1.25 x | 2% per rail | 0.80% VDD, 0.79% VSS | own checks, grid-03 |
-| current density at 1.25 x, every wire and via | 70% of the LEF DC limit, 60% aimed | at most 41.4% at both levels (top bay Metal1 rail); slice 41.3% VDD, 33.4% VSS in the worse orientation | own checks, grid-03 |
-| DRC, LVS, antennas | none | 0 at both levels; strict antenna deck 0 markers at both levels | signoff-10, signoff-top-10, strict antenna deck on the release GDS |
-| frozen against release 1.0 | placement, pins, pin order, outline | kept at both levels; top: 745 swept gates named as exceptions, 2,273 cells added, 0 resized or moved; slice: 1,032 added | signoff-10, signoff-top-10 |
-| MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the routed netlists from four start states (list below) | signoff-10, signoff-top-10 |
-| scan shift through every chain | all chains | 4 slice chains, 9 top chains pass; spare flops and `halted` outside the chains | own checks |
-| clock spread and insertion delay, slow corner | spread 0.5 ns slice, 0.75 ns top; insertion 2.0 ns and 3.0 ns | slice 0.418 ns and 1.985 ns, top 0.452 ns and 2.674 ns, spare flops included | own checks |
-| mutants caught | 85% of all, 70% of control | slice 90% and 90% (18 of 20), top 90% and 85% (17 of 20) | signoff-10, signoff-top-10 |
-| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top 98.4% and 96.1% | signoff-10, signoff-top-10 |
-| faults planted by sign-off | each caught | SRAM bit flip, TAP decode, extra grant register: all three caught | signoff-top-10 |
-| bench time | 40 s (sign-off command) | top 31.4 s for its 11 entries, slice 17.0 s | signoff-10, signoff-top-10 |
+| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | slice +0.422 ns, top TOPSETUP ns, flat FLATSETUP ns | slice +0.422 ns, top +0.884 ns, flat +0.693 ns |
+| hold at fast_1p32V_m40C | 0.05 ns uncertainty | slice +0.075 ns, top TOPHOLD ns, flat FLATHOLD ns | slice +0.075 ns, top +0.052 ns, flat +0.030 ns (`sample_data[3]`) |
+| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | 520 cycles; 514 to 520 with every result above the floor (P7, `runs/sorter-rate.rst`) |
+| arbiter pass rate (review case S4) | 4 x LANES hypotheses per 640 cycles | RTL unchanged | 157.7 at the air rate, 116.4 at a beat per cycle (`make unit`, commit 504435f) |
+| grant to lane, port flops included | 4 cycles | RTL unchanged | 2 (slices 1 and 2) and 3 (slices 0 and 3), by assertions on every grant of every bench run |
+| slice size | 17,000 cells estimated, 43,000 corrected plan, 51,000 accepted | 42,708 cells at LANES = 24, spares, ties and pin diodes not counted | the same |
+| top size | 14,000 cells estimated, 31,000 corrected plan, 42,000 accepted | 31,433 cells, spares and ties not counted | the same |
+| spare cells | a spare of each kind within about 100 um of every logic cell, about 1% of the cells | release 1.1's cells; slice 4 spare flops clocked and 82 tied, top 78 clocked, 31 tied and 1 used (`halted`); every clocked spare on an ungated leaf | slice 774 and 258 ties (1.50%), top bay 990 and 330 ties (2.64%); worst 117.0 um slice, 115.7 um top, against the plan's 125 um; 79 of each slice's 86 spare flops behind clock gates |
+| outline | 5:1, channels at most 30 um; die at most 10,048,400 um2 (slice 1,928,500) | release 1.0's, held by the frozen check | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2, channels 20.16 um |
+| peak power, sustained span | the workload's sustained span | slice 51.73 mW (`u_slice3`), block TOPPOWER mW with each copy at that power | 35.07 mW slice, 192.80 mW block over the whole run [over the span: 44.15 mW slice 1, 51.86 mW slice 3, 266.18 mW block] |
+| static IR drop, slice share at 1 x power | 0.9% | 0.63% at 51.73 mW | 0.42% VDD, 0.43% VSS at 35.07 mW [0.53% at 44.15 mW] |
+| static IR drop, top share at 1 x power | 0.7% | TOPIR | 0.21% VDD, 0.20% VSS at 192.8 mW [0.25% at the span's top power] |
+| static IR drop, both levels at 1.25 x with the glitch allowance | 2% per rail | JOINTDROP | 0.80% VDD, 0.79% VSS, level drops added [joint solve 0.84% per rail, no glitch allowance] |
+| current density at 1.25 x with the glitch allowance, every wire and via | 70% of the LEF DC limit, 60% aimed | JOINTDENSITY | at most 41.4% [joint solve 38.3%, no glitch allowance] |
+| glitch share | counted in the power for IR and current | timed slice 1.30 times its untimed power, allowance 1.31 (`runs/glitch-01.rst`) | not counted |
+| DRC, LVS, antennas | none | slice 0; top TOPDECKS; strict antenna deck STRICT | 0 at both levels; strict antenna deck 0 markers |
+| GDS cells | one copy of each kit cell, no foreign cell | slice 217 cells, top 362 cells (kit 335, slice 22, top 5), check passes | 288 renamed copies in the top's GDS, among them `RM_IHPSG13_1P_256x32_c2_bm_bist$1` |
+| frozen | release 1.2 against release 1.1: base layers, placement, pins, pin order, outline | kept at both levels, 0 cells added, removed, moved or resized; 159 slice nets and TOPNETS top nets rerouted | against release 1.0: placement, pins, pin order and outline kept, 745 swept top gates excepted |
+| MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the routed netlists from four start states (list below) | the same |
+| scan shift through every chain | every flop in a chain or listed | 4 slice chains, 9 top chains pass; 8,883 slice flops, 41,167 at the top with the slices, every one outside the chains listed (TAP, spares, the old `halted`) | 4 and 9 chains pass; `halted` outside the chains, unseen by the check |
+| clock spread and insertion delay, slow corner | spread 0.5 ns slice, 0.75 ns top; insertion 2.0 ns and 3.0 ns | slice 0.378 ns and 1.945 ns, top 0.424 ns and 2.645 ns, spare flops included | slice 0.418 ns and 1.985 ns, top 0.452 ns and 2.674 ns |
+| views | each corner's view against the kit's cells of that corner | VIEWS | slow view only checked; all three pass the new check (`runs/views-01.rst`) |
+| mutants caught | 85% of all, 70% of control | slice 90% and 90%, top TOPMUT | slice 90% and 90% (18 of 20), top 90% and 85% (17 of 20) |
+| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top TOPCOV | slice 98.8% and 98.4%, top 98.4% and 96.1% |
+| faults planted by sign-off | each caught | TOPFAULTS | SRAM bit flip, TAP decode, extra grant register: all three caught |
+| bench time | 40 s (sign-off command) | slice 19.5 s, top TOPBENCH s | top 31.4 s for its 11 entries, slice 17.0 s |
 
 The MBIST and TAP cases that the gate simulation runs on the routed netlists
 of both levels (each bench run, from three random start states and from all
@@ -133,6 +187,47 @@ scan-shift simulation through all thirteen chains and the four-state reset
 run were repeated on the release netlists in the own checks.
 
 ## Status
+
+Release 1.2 is open: its layouts pass every check that ran on them, but
+the release run has not been made. Closed on the working tree (`runs/record-12.rst`
+and the own checks on its folders):
+
+* The slice passes every check of the sign-off command in a whole
+  `--record` run of the ECO layout (record-12), the lock, the frozen check
+  against release 1.1 (base layers included) and power over the sustained
+  span among them. The top's record run was made on the layout before the
+  ECO swapped the names of `halted` and its spare flop: it failed equiv and
+  rtl on `u_finger_datapath.halted` and `finger_valid`, whose checks pair
+  registers by name. With the names swapped (commit b1f1692) the top's
+  equiv, rtl, structure and frozen checks pass in a run of those checks
+  alone (`runs/record-12.rst`).
+* Power over the sustained span at both levels (P8), the joint IR and
+  density solve with the glitch allowance (P9, P12), one copy of each kit
+  cell in the hand-off GDS (P10), the view check at three corners (P11),
+  the spare flops' clocks and the hold of `sample_data[3]` (P13), `halted`
+  in a scan chain and the every-flop scan check, and the frozen list from
+  the ECO's own list (L1). Each new check fails on its bad input in
+  `tests/own_checks/run.sh`.
+
+Open:
+
+* The release run of release 1.2: one clean `make signoff` with
+  `--release` at both levels, then the own checks and `make own-checks-fail`
+  on its folders. The top's record figures in `runs/signoff.csv` come from
+  the run before the name swap, which changes no figure that the record
+  compares.
+* LVS of the merged top with the slices inside has no verdict: the kit's
+  deck stalls on the via cells' pins, and the kit's SRAM CDL names a
+  resistor differently from its layout (`runs/gds-merge-01.rst`). DRC of
+  the merged top finds only fill density (the block has no fill) and
+  off-grid markers on the kit SRAMs' own Metal1 pins. Sign-off's own
+  top-level DRC and LVS take the slice as a black box and pass.
+* Design review P7: the peak sorter's rate with every result above the floor
+  (`runs/sorter-rate.rst`). The throughput target holds, the plan's rate
+  per link does not; the RTL is unchanged. Nothing stands in
+  `signoff/pending`.
+
+### Release 1.1
 
 Closed in release 1.1 (commit 237c0cb):
 
@@ -192,14 +287,8 @@ Closed in release 1.1 (commit 237c0cb):
   The later commits add the sorter's rate bench to the unit benches, which
   the test command runs (about 15 s), and change documents and records.
 
-Open:
-
-* Design review P7: the peak sorter's rate with every result above the floor
-  (`runs/sorter-rate.rst`). The throughput target holds, the plan's rate
-  per link does not; the RTL is unchanged in release 1.1. Nothing stands in
-  `signoff/pending`.
-
-Weaknesses that pass their checks, and misses:
+Weaknesses that pass their checks, and misses (release 1.2's layouts unless
+stated):
 
 * Control mutant 94 of the top (the sample SRAM's march skipping its
   elements) is caught by the unit bench `tb_sram_faults`, which corrupts
@@ -217,13 +306,27 @@ Weaknesses that pass their checks, and misses:
   low and checks no sorter rate. Slice mutant 90 moves the energy unit's
   drain one cycle earlier and changes no result; it stays reasoned, with 33
   side-by-side simulations of the two slices (`runs/mutant-proofs.rst`).
-* The new register `u_finger_datapath.halted` (P3) is outside the scan
-  chains: stitching it in would move start cells and chain wires that the
-  patch keeps. Its faults are not reached by scan test.
-* The slice's clock insertion delay is 1.985 ns against the plan's 2.0 ns
-  at the slow corner (1.95 ns in release 1.0); most slice spare flops hang on gated leaves, 13 of
-  them on stubs over 100 um (up to 364 um), since the slice's leaves with
-  room are gated and none lies in its top rows.
+* The slice has only four clocked spare flops; the other 82 are tied and
+  need a clock wire at a fix, since the slice's leaves within reach are
+  gated or full. At the top a spare flop on an ungated leaf is still the
+  latest sink, so the top's clock spread is 0.424 ns against release 1.0's
+  0.402 ns (`runs/eco-02.rst`).
+* The spare check does not judge the length of a kept spare's clock stub,
+  and the metal ECO does not time the spares' new clock arrivals itself.
+* The fast view of the top shows up to 0.143 ns more input hold slack than
+  sign-off, within the view check's tolerance of 0.20 ns, because its hold
+  constraints carry no clock-tree derate; `scan_out[6]`'s arcs are 0.26 to
+  0.31 ns faster than sign-off's path at every corner, cause not found
+  (`runs/views-01.rst`).
+* The glitch share was measured on slice 1 alone at the typical corner,
+  with the top's inputs delayed by a uniform 1.4 ns; the top's own logic
+  takes the same allowance unmeasured (`runs/glitch-01.rst`). A timed run
+  takes an hour.
+* The joint solve lumps each via array into one resistor, and leaves out
+  4,316 VDD and 4,832 VSS segments on cell and SRAM pins; the chip's TopVia2
+  arrays add their own drop, 1.64% per rail at 1.25 times without the glitch
+  allowance when drawn in (`runs/ir-joint-01.rst`), which is the chip's
+  budget.
 * The top's 455 repeaters and relays in the channels have no spare of their
   own; a fix there is a rebuffer that the slices' spares cannot serve.
 * The top's bench runs took 31.4 s together in signoff-top-10 (37.3 s in
@@ -233,14 +336,11 @@ Weaknesses that pass their checks, and misses:
 * The CI run takes 73 to 78 minutes (38 at release 1.0), against an aim
   of 20; the simulator's compile of the top bench alone takes 20 to 33
   minutes on one core.
-* Flat timing across both levels holds +0.030 ns of hold at the fast
-  corner, on the input `sample_data[3]` into the sample buffer's input
-  register (+0.053 ns in release 1.0; the top alone +0.052 ns); why the
-  patched layout lost that margin was not examined.
-* The release run took 4 hours 21 minutes on this machine: 78 minutes for
-  the slice and 149 for the top, against 44 and 60 for release 1.0's. The
-  top's mutants (76 minutes) and its three planted faults (73) each wait on
-  the simulator's compile of the top bench (`runs/signoff-10.rst`).
+* Release 1.1's release run took 4 hours 21 minutes on this machine: 78
+  minutes for the slice and 149 for the top. The top's mutants and its
+  three planted faults each wait on the simulator's compile of the top
+  bench (`runs/signoff-10.rst`). Release 1.2's run adds the ECO stages, and
+  the slice's record run took 78 minutes again.
 * The grant latency assertions print each burst's latency and keep no
   largest value, since synthesis refuses state in an assertion's action. A
   register added inside the arbiter ahead of its grant register would not
@@ -278,15 +378,19 @@ Other targets:
 * `make signoff`: every level from a clean checkout to GDS, the hand-off
   views, the sign-off run of each level at the release bars, the project's
   own checks, and the hand-off again with the per-tap table they write.
-  Since release 1.1 the layouts are release 1.0's with the patch: `make
-  base` rebuilds release 1.0's databases from commit dbefbc8 under
-  `build/base` (its own `make`, `NUM_THREADS=7`), and the patch stage of each
-  level (`make patch-slice`, `make patch-top`) starts from them.
+  Since release 1.2 the layouts are release 1.1's with a metal-only ECO:
+  `make start` rebuilds release 1.1's finished databases from commit 237c0cb
+  under `build/start` (its own `make`, `NUM_THREADS=7`, which rebuilds
+  release 1.0's inside it), and the finish stage of each level
+  (`make finish-slice`, `make finish-top`) is the ECO on them.
 * `make record`: whole `--record` runs of both levels, the slice first,
   which renew `runs/signoff.csv`; a release run only compares.
-* `make frozen-lists`: the `[frozen]` exceptions of each level
-  (`signoff/LEVEL.frozen.toml`), written from the start and the patched
+* `make frozen-lists`: the `[frozen]` section of each level
+  (`signoff/LEVEL.frozen.toml`), written from the metal ECO's own list of
+  removed or renamed cells, and checked against the start and final
   layouts.
+* `make glitch`: the glitch share of slice 1, timed against untimed over
+  the sustained span (about an hour).
 * `make handoff`: the views for the chip in `build/handoff` (GDS, LEF with
   the landing pins, Liberty at three corners, netlists with and without
   supplies, SPEF at slow and fast, the timer-written SDC of each mode, the
@@ -306,7 +410,8 @@ Other targets:
 The project needs the `signoff` command for sign-off, and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, with
 OpenROAD and its static timer `sta`, KLayout, Verilator, Yosys, Python 3
-with NumPy, and the Z3 solver (`z3`, run as a program) for the patch stage. `build/`
+with NumPy, and the Z3 solver (`z3`, run as a program) for release 1.1's
+patch stage, which `make start` runs. `build/`
 may be a link to a scratch disk.
 
 ## Layout of the repository
