@@ -183,8 +183,8 @@ def orientations(found, index, supply):
     return " and ".join(f"{name} {value:.{digits}f}%" for name, value in values.items())
 
 
-LANDING_ARRAY = "3 x 4"
-LANDING_CUTS = 12
+LANDING_ARRAY = "3 x 5"
+LANDING_CUTS = 15
 
 
 def read_joint(folder):
@@ -192,9 +192,15 @@ def read_joint(folder):
     taps = {}
     path = need(os.path.join(folder, "taps.csv"))
     with open(path) as stream:
-        for row in csv.DictReader(stream):
+        reader = csv.DictReader(stream)
+        # The column is named after the solve's whole multiple, glitch allowance included.
+        columns = [name for name in reader.fieldnames or [] if re.fullmatch(r"current_[\d.]+x_ma", name)
+                   and name != "current_1x_ma"]
+        if len(columns) != 1:
+            raise InputError(f"{path}: no single column of the tap current at the solve's multiple")
+        for row in reader:
             try:
-                taps[(int(row["pair"]), row["net"])] = float(row["current_1.25x_ma"])
+                taps[(int(row["pair"]), row["net"])] = float(row[columns[0]])
             except (KeyError, ValueError) as error:
                 raise InputError(f"{path}: cannot read {row}: {error}")
     if len(taps) != 10:
@@ -395,13 +401,15 @@ def main():
         f"power with a glitch allowance of {joint['allowance']}. The last column gives the {CHIP_VIA} cuts that "
         f"keep that current within the aim of {100 * DENSITY_AIM:.0f}% of the technology LEF's DC limit, "
         f"{limits[CHIP_VIA]:g} mA read per cut. Every landing takes a {LANDING_ARRAY} array of "
-        f"{LANDING_CUTS} cuts, 0.9 um square at a pitch of 1.96 um, centred on the landing, which needs the "
-        "chip's TopMetal2 strap at least 5.92 um wide there. A landing off the abstract's pins lies on a strap "
+        f"{LANDING_CUTS} cuts, 0.9 um square at a pitch of 1.96 um, three rows along the chip's strap and five "
+        "across our 10 um strap (4.82 by 8.74 um of cuts), centred on the landing, which needs the chip's "
+        "TopMetal2 strap at least 5.92 um wide there. A landing off the abstract's pins lies on a strap "
         "that the abstract covers with its TopMetal1 obstruction.",
         "",
     ]
     lines += list_table(["pair", "net", "x", "y", "TopMetal1 strap", "abstract pin",
-                         f"joint current {joint['multiple']}x (mA)", f"{CHIP_VIA} cuts"], landing_rows)
+                         f"joint current at {joint['multiple']} x {joint['allowance']} (mA)", f"{CHIP_VIA} cuts"],
+                        landing_rows)
     lines += [
         "Joint solve",
         "~~~~~~~~~~~",
