@@ -10,7 +10,7 @@ placed four times in the top `nanay_srch`, which holds the sample buffer, the
 grant arbiter, the finger datapath, the DRC estimator, the peak sorter, the
 register ring node and the TAP with its memory BIST.
 
-![nanay_srch patched for release 1.1, 7.09 by 1.42 mm: the four slices framed, the twelve SRAMs in orange, the placed logic cells in green (the spare clusters show as dots in the top bay); supply straps and wires are not drawn](runs/top.png)
+![nanay_srch as patched for release 1.1, whose placement release 1.2 keeps, 7.09 by 1.42 mm: the four slices framed, the twelve SRAMs in orange, the placed logic cells in green (the spare clusters show as dots in the top bay); supply straps and wires are not drawn](runs/top.png)
 
 The specification is in `doc/plan.rst` (structure, clocking, floorplan, power
 grid, size plan and budgets) and `doc/interface.rst` (ports, registers,
@@ -49,9 +49,11 @@ It answers the review of release 1.1 (design review, "Review of release
   an ungated leaf within reach and clock no port register, the others are
   tied (P13), which restores the flat hold margin of `sample_data[3]`;
   `u_finger_datapath.halted` moves onto a spare scan flop in chain 6 (L1).
-  No cell is added, removed, moved or resized, and the `[frozen]` check
-  keeps base layers, placement, pins, pin order and outline against
-  release 1.1's databases, with the ECO's own empty list of removed cells.
+  No cell is added, removed, moved or resized. The register and the spare
+  swap names, so that the equivalence checks pair the live flop with the
+  RTL's register, and the `[frozen]` check keeps base layers, placement,
+  pins, pin order and outline against release 1.1's databases with those
+  two names excepted, from the ECO's own list.
 
 The RTL is release 1.1's. The bench prints the two span figures and is
 otherwise unchanged.
