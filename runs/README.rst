@@ -574,10 +574,10 @@ lines, the cause and the fix.
    * - record-12
      - 5ad9929
      - both
-     - whole --record runs: slice SIGNOFF PASS; top TOPVERDICT
-     - +0.422 slice, TOPSETUP top
+     - whole --record runs: slice SIGNOFF PASS; top top FAIL, failing equiv, rtl before the name swap
+     - +0.422 slice, +0.884 top
      - --
-     - +0.075 slice, TOPHOLD top
+     - +0.075 slice, +0.063 top
      - --
      - 0
      - 996,282 slice

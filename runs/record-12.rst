@@ -28,7 +28,10 @@ span of ``u_slice3`` all pass::
 Top
 ---
 
-TOPRECORD
+SIGNOFF FAIL nanay_srch (not signed off) (``record-12-top.txt``): 30 checks
+passed and equiv, rtl failed. Power over the span is 265.43 mW with each
+slice at slice 3's 51.73 mW, setup +0.884 ns and hold +0.063 ns, static drop
+0.27%, mutants 90% and 85%, coverage 98.4% and 96.1%.
 
 The failure came from the ECO as it stood at commit 5ad9929: the spare flop
 that took the function of ``u_finger_datapath.halted`` kept its own name,
@@ -48,7 +51,7 @@ alone::
   PASS  equiv        6 of 6 items passed, 48 s
   PASS  frozen       6 of 6 items passed, 88 s
           note: placement: frozen.except allows 2 changes
-  RTLCHECK
+  PASS  rtl          7 of 7 items passed, 536 s
 
 The swap changes no connection, and the cells stay where they stood. The
 figures that the record compares (power, slack, areas, cells, wire length)

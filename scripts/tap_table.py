@@ -32,7 +32,7 @@ def signed_off_def(folder, def_path):
     report = json.load(open(need(os.path.join(folder, "report.json"))))
     inputs = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
     # A run with a [frozen] section also reads its start DEF, which lies in the start build.
-    inputs = {name: value for name, value in inputs.items() if not name.startswith("build/base/")}
+    inputs = {name: value for name, value in inputs.items() if not name.startswith(("build/base/", "build/start/"))}
     if len(inputs) != 1:
         raise InputError(f"{folder}/report.json names {len(inputs)} DEF inputs outside the start build, "
                          "expected one")

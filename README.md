@@ -138,8 +138,8 @@ are in `runs/signoff-09.rst`.
 
 | target | limit | release 1.2 layouts (record-12) | release 1.1 (signoff-10, signoff-top-10) |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | slice +0.422 ns, top TOPSETUP ns, flat +0.694 ns | slice +0.422 ns, top +0.884 ns, flat +0.693 ns |
-| hold at fast_1p32V_m40C | 0.05 ns uncertainty | slice +0.075 ns, top TOPHOLD ns, flat +0.057 ns | slice +0.075 ns, top +0.052 ns, flat +0.030 ns (`sample_data[3]`) |
+| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | slice +0.422 ns, top +0.884 ns, flat +0.694 ns | slice +0.422 ns, top +0.884 ns, flat +0.693 ns |
+| hold at fast_1p32V_m40C | 0.05 ns uncertainty | slice +0.075 ns, top +0.063 ns, flat +0.057 ns | slice +0.075 ns, top +0.052 ns, flat +0.030 ns (`sample_data[3]`) |
 | dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | 520 cycles; 514 to 520 with every result above the floor (P7, `runs/sorter-rate.rst`) |
 | arbiter pass rate (review case S4) | 4 x LANES hypotheses per 640 cycles | RTL unchanged | 157.7 at the air rate, 116.4 at a beat per cycle (`make unit`, commit 504435f) |
 | grant to lane, port flops included | 4 cycles | RTL unchanged | 2 (slices 1 and 2) and 3 (slices 0 and 3), by assertions on every grant of every bench run |
@@ -147,23 +147,23 @@ are in `runs/signoff-09.rst`.
 | top size | 14,000 cells estimated, 31,000 corrected plan, 42,000 accepted | 31,433 cells, spares and ties not counted | the same |
 | spare cells | a spare of each kind within about 100 um of every logic cell, about 1% of the cells | release 1.1's cells; slice 4 spare flops clocked and 82 tied, top 78 clocked, 31 tied and 1 used (`halted`); every clocked spare on an ungated leaf | slice 774 and 258 ties (1.50%), top bay 990 and 330 ties (2.64%); worst 117.0 um slice, 115.7 um top, against the plan's 125 um; 79 of each slice's 86 spare flops behind clock gates |
 | outline | 5:1, channels at most 30 um; die at most 10,048,400 um2 (slice 1,928,500) | release 1.0's, held by the frozen check | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2, channels 20.16 um |
-| peak power, sustained span | the workload's sustained span | slice 51.73 mW (`u_slice3`), block TOPPOWER mW with each copy at that power | 35.07 mW slice, 192.80 mW block over the whole run [over the span: 44.15 mW slice 1, 51.86 mW slice 3, 266.18 mW block] |
+| peak power, sustained span | the workload's sustained span | slice 51.73 mW (`u_slice3`), block 265.43 mW with each copy at that power | 35.07 mW slice, 192.80 mW block over the whole run [over the span: 44.15 mW slice 1, 51.86 mW slice 3, 266.18 mW block] |
 | static IR drop, slice share at 1 x power | 0.9% | 0.63% at 51.73 mW | 0.42% VDD, 0.43% VSS at 35.07 mW [0.53% at 44.15 mW] |
-| static IR drop, top share at 1 x power | 0.7% | TOPIR | 0.21% VDD, 0.20% VSS at 192.8 mW [0.25% at the span's top power] |
+| static IR drop, top share at 1 x power | 0.7% | 0.27% at 265.4 mW in all | 0.21% VDD, 0.20% VSS at 192.8 mW [0.25% at the span's top power] |
 | static IR drop, both levels at 1.25 x with the glitch allowance | 2% per rail | joint solve at 1.25 x 1.31 of 265.43 mW: 1.144% VDD, 1.167% VSS | 0.80% VDD, 0.79% VSS, level drops added [joint solve 0.84% per rail, no glitch allowance] |
 | current density at 1.25 x with the glitch allowance, every wire and via | 70% of the LEF DC limit, 60% aimed | joint solve: at most 52.3% (Metal1 rail in the top bay), Metal5 42.6%, TopMetal1 26.0%; the chip's TopVia2 at the landings need up to 14 cuts for 60%, 15 in the 3 by 5 array | at most 41.4% [joint solve 38.3%, no glitch allowance] |
 | glitch share | counted in the power for IR and current | timed slice 1.30 times its untimed power, allowance 1.31 (`runs/glitch-01.rst`) | not counted |
-| DRC, LVS, antennas | none | slice 0; top TOPDECKS; strict antenna deck 0 markers at both levels | 0 at both levels; strict antenna deck 0 markers |
+| DRC, LVS, antennas | none | slice 0; top 0 (slice black-boxed after its PASS); strict antenna deck 0 markers at both levels | 0 at both levels; strict antenna deck 0 markers |
 | GDS cells | one copy of each kit cell, no foreign cell | slice 217 cells, top 362 cells (kit 335, slice 22, top 5), check passes | 288 renamed copies in the top's GDS, among them `RM_IHPSG13_1P_256x32_c2_bm_bist$1` |
 | frozen | release 1.2 against release 1.1: base layers, placement, pins, pin order, outline | kept at both levels, 0 cells added, removed, moved or resized; 159 slice nets and 65 top nets rerouted | against release 1.0: placement, pins, pin order and outline kept, 745 swept top gates excepted |
 | MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the routed netlists from four start states (list below) | the same |
 | scan shift through every chain | every flop in a chain or listed | 4 slice chains, 9 top chains pass; 8,883 slice flops, 41,167 at the top with the slices, every one outside the chains listed (TAP, spares, the old `halted`) | 4 and 9 chains pass; `halted` outside the chains, unseen by the check |
 | clock spread and insertion delay, slow corner | spread 0.5 ns slice, 0.75 ns top; insertion 2.0 ns and 3.0 ns | slice 0.378 ns and 1.945 ns, top 0.424 ns and 2.645 ns, spare flops included | slice 0.418 ns and 1.985 ns, top 0.452 ns and 2.674 ns |
-| views | each corner's view against the kit's cells of that corner | VIEWS | slow view only checked; all three pass the new check (`runs/views-01.rst`) |
-| mutants caught | 85% of all, 70% of control | slice 90% and 90%, top TOPMUT | slice 90% and 90% (18 of 20), top 90% and 85% (17 of 20) |
-| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top TOPCOV | slice 98.8% and 98.4%, top 98.4% and 96.1% |
-| faults planted by sign-off | each caught | TOPFAULTS | SRAM bit flip, TAP decode, extra grant register: all three caught |
-| bench time | 40 s (sign-off command) | slice 19.5 s, top TOPBENCH s | top 31.4 s for its 11 entries, slice 17.0 s |
+| views | each corner's view against the kit's cells of that corner | slow, typical and fast views of the top pass (own checks on record-12) | slow view only checked; all three pass the new check (`runs/views-01.rst`) |
+| mutants caught | 85% of all, 70% of control | slice 90% and 90%, top 90% and 85% | slice 90% and 90% (18 of 20), top 90% and 85% (17 of 20) |
+| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top 98.4% and 96.1% | slice 98.8% and 98.4%, top 98.4% and 96.1% |
+| faults planted by sign-off | each caught | all three caught | SRAM bit flip, TAP decode, extra grant register: all three caught |
+| bench time | 40 s (sign-off command) | slice 19.5 s, top 36.3 s | top 31.4 s for its 11 entries, slice 17.0 s |
 
 The MBIST and TAP cases that the gate simulation runs on the routed netlists
 of both levels (each bench run, from three random start states and from all
@@ -324,6 +324,11 @@ stated):
   with the top's inputs delayed by a uniform 1.4 ns; the top's own logic
   takes the same allowance unmeasured (`runs/glitch-01.rst`). A timed run
   takes an hour.
+* Sign-off's own solve of the slice, fed at its centre pair alone, puts a
+  slice wire at 61.4% of its DC limit at 1.25 times the span's power, over
+  the 60% aim (the level-by-level tap table of record-12). The joint solve,
+  with cell pins that do not short the rails, finds at most 52.3% with the
+  glitch allowance on top (`runs/ir-joint-01.rst` explains the pin model).
 * The joint solve lumps each via array into one resistor, and leaves out
   4,316 VDD and 4,832 VSS segments on cell and SRAM pins; the chip's TopVia2
   arrays add their own drop, 1.64% per rail at 1.25 times without the glitch
