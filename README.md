@@ -155,7 +155,7 @@ are in `runs/signoff-09.rst`.
 | glitch share | counted in the power for IR and current | timed slice 1.30 times its untimed power, allowance 1.31 (`runs/glitch-01.rst`) | not counted |
 | DRC, LVS, antennas | none | slice 0; top 0 (slice black-boxed after its PASS); strict antenna deck 0 markers at both levels | 0 at both levels; strict antenna deck 0 markers |
 | GDS cells | one copy of each kit cell, no foreign cell | slice 217 cells, top 362 cells (kit 335, slice 22, top 5), check passes | 288 renamed copies in the top's GDS, among them `RM_IHPSG13_1P_256x32_c2_bm_bist$1` |
-| frozen | release 1.2 against release 1.1: base layers, placement, pins, pin order, outline | kept at both levels, 0 cells added, removed, moved or resized; 159 slice nets and 65 top nets rerouted | against release 1.0: placement, pins, pin order and outline kept, 745 swept top gates excepted |
+| frozen | release 1.2 against release 1.1: base layers, placement, pins, pin order, outline | kept at both levels, 0 cells added, removed, moved or resized; 159 slice nets and 66 top nets rerouted (sign-off's counts) | against release 1.0: placement, pins, pin order and outline kept, 745 swept top gates excepted |
 | MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the routed netlists from four start states (list below) | the same |
 | scan shift through every chain | every flop in a chain or listed | 4 slice chains, 9 top chains pass; 8,883 slice flops, 41,167 at the top with the slices, every one outside the chains listed (TAP, spares, the old `halted`) | 4 and 9 chains pass; `halted` outside the chains, unseen by the check |
 | clock spread and insertion delay, slow corner | spread 0.5 ns slice, 0.75 ns top; insertion 2.0 ns and 3.0 ns | slice 0.378 ns and 1.945 ns, top 0.424 ns and 2.645 ns, spare flops included | slice 0.418 ns and 1.985 ns, top 0.452 ns and 2.674 ns |
