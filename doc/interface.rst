@@ -125,18 +125,27 @@ bits          field      meaning
 PN codes
 --------
 
-Both short codes are 15-bit linear sequences without the inserted zero (period
-32,767). A state holds the last 15 chips: s[0] is chip n (the chip that the
-state stands for), s[k] is chip n-k. A chip bit 0 stands for +1 and 1 for -1.
-Advancing one chip and going back one chip are::
+Both short codes are the standard pilot PN sequences: the two 15-stage linear
+sequences with a 0 inserted after their run of 14 zeros, so that each repeats
+every 2^15 = 32,768 chips, exactly 64 halves. A state holds the last 15 chips:
+s[0] is chip n (the chip that the state stands for), s[k] is chip n-k. A chip
+bit 0 stands for +1 and 1 for -1. The 15 chips identify the position in the
+period uniquely, and every 15-bit value is a state. Advancing one chip and
+going back one chip are::
 
-    I forward: new s[0] = s[1]^s[5]^s[6]^s[7]^s[9]^s[14], s[k] = old s[k-1]
-    I back:    new s[14] = s[0]^s[2]^s[6]^s[7]^s[8]^s[10], s[k] = old s[k+1]
-    Q forward: new s[0] = s[2]^s[3]^s[4]^s[8]^s[9]^s[10]^s[11]^s[14], s[k] = old s[k-1]
-    Q back:    new s[14] = s[0]^s[3]^s[4]^s[5]^s[9]^s[10]^s[11]^s[12], s[k] = old s[k+1]
+    I forward: new s[0] = s[1]^s[5]^s[6]^s[7]^s[9]^s[14]^z, s[k] = old s[k-1]
+    I back:    new s[14] = s[0]^s[2]^s[6]^s[7]^s[8]^s[10]^y, s[k] = old s[k+1]
+    Q forward: new s[0] = s[2]^s[3]^s[4]^s[8]^s[9]^s[10]^s[11]^s[14]^z, s[k] = old s[k-1]
+    Q back:    new s[14] = s[0]^s[3]^s[4]^s[5]^s[9]^s[10]^s[11]^s[12]^y, s[k] = old s[k+1]
 
-``jump`` is 512 forward steps of both codes. A lane advances both codes by one
-chip after each chip that it uses.
+    z = 1 when old s[13:0] are all 0, y = 1 when old s[14:1] are all 0
+
+The terms z and y insert the zero: forward from 0x4000 (a 1 and then 14 zeros)
+gives 0x0000, and forward from 0x0000 gives 0x0001, and back undoes both.
+``jump`` is 512 forward steps of both codes, across the inserted zero where it
+falls inside them. Since the period is 64 halves, the state of a code at chip
+0 of half h + 64 equals that at chip 0 of half h. A lane advances both codes
+by one chip after each chip that it uses.
 
 Walsh code w at chip count c (0 to 63) is +1 when popcount(w & c) is even and
 -1 otherwise. The count advances by one each chip, modulo 64.
@@ -208,8 +217,11 @@ hypotheses. The base state is programmed in ``SRCH_PN_I`` and ``SRCH_PN_Q`` as
 the state for delay SRCH_START at chip 0 of half ``SRCH_HALF``. The arbiter
 jumps it forward 512 chips for each later half. The reset values count as
 programmed. A base that lies behind the read half is jumped one half per
-cycle, and a window opens only once it has caught up, so a base written with
-an old half delays the next window by one cycle for each half of lag.
+cycle, and a window opens only once its base has caught up with the read
+half, so a base written with an old half delays the next window by one cycle
+for each half of lag. A base ahead of the read half opens no window: the
+search registers can still be changed, and the window opens with the values
+they hold when the read half reaches the base.
 
 A lane's Walsh count at the pass's chip 0 is (-c) mod 64 for its chip delay
 c, because chip 0 of every half is a multiple of 64 chips of system time.
@@ -267,7 +279,10 @@ unsigned, modulo 2^18). With k = p >> 2 (half-chips) and f = p & 3, its four
 lanes (sub 0 to 3) measure half-chip delays k-1, k, k+1 and k+2. Software
 loads a finger through ``FNG_POS``, ``FNG_PN_I``, ``FNG_PN_Q``, ``FNG_HALF``
 and ``FNG_CMD``; the PN states are those for chip delay (k-1) >> 1 at chip 0
-of half ``FNG_HALF``.
+of half ``FNG_HALF``. The arbiter brings a finger loaded for an older half up to
+the read half with one jump a cycle when the finger is next granted. Since the
+codes repeat every 64 halves, that takes (read half - FNG_HALF) mod 64 jumps,
+at most 63 cycles of the arbiter once, however old ``FNG_HALF`` is.
 
 After a core reset every finger is disabled until software loads it. A 1x
 finger is due in every half, an EV-DO finger only in even halves. A
@@ -287,7 +302,10 @@ on the link (``finger_valid`` high) is held until it is taken. Behind it each
 finger has at most one waiting report, which a newer update of that finger
 replaces. A report carries the finger's state at the time it leaves, so a
 software load of the finger before then is what it reports. A load clears the
-pilot filters and the early-late accumulator. The order of reports of
+pilot filters and the early-late accumulator. After a load, every update is
+measured from the loaded state, one for each half: a pass granted before the
+load is discarded when it returns, and the finger is not granted again until
+it has. The order of reports of
 different fingers is free.
 
 =======  ==========  =====================================
@@ -411,6 +429,10 @@ no pass starts and sample beats are dropped. From the start of the march no
 finger report leaves until the core reset. A core reset is needed after
 MBIST before the block searches again. The SRAM wrapper holds both memory
 enables low for one cycle before and after each change of A_BIST_EN.
+MBIST_RES is taken into ``tck`` through a synchronizer. Done rises only some
+core cycles after the fail bits are final, and a core reset clears done some
+cycles before it clears them, so a Capture-DR reads either done 0 or done 1 with
+the final fail bits.
 
 Resets
 ------
