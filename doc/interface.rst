@@ -64,7 +64,9 @@ bits [23:16] and [31:24] I and Q of antenna 1. ``sample_sync`` is high with the
 beat that is the first half-chip of a 2,048-chip slot (4,096 beats). The
 stream may carry a beat in every cycle. ``sample_sync`` is only seen with
 ``sample_valid``; a sync that arrives other than 4,096 beats after the last
-one restarts the slot count.
+one restarts the slot count. It abandons the half being written, whose number
+is not used, and the next half begins 512 beats after the sync with the next
+even number.
 
 The buffer is idle after reset until the first ``sample_sync``. From it on,
 beats are counted in the slot (half-chip index 0 to 4,095). A half of the
@@ -74,6 +76,7 @@ chips 256 to 767 and 768 to 1,279 of each half-slot pair. Halves are numbered
 0, 1, 2, ... from there (16 bits, wrapping). An even half covers chips 256 to
 767 of a half-slot and contains the EV-DO pilot burst (chips 464 to 559 of
 the half-slot, chips 208 to 303 of the half). An odd half contains no burst.
+A half can be read from the cycle after its last beat is written.
 
 Within a half, chip n (0 to 511) has two beats, 2n and 2n+1. Beat 2n is
 half-chip phase 0 and beat 2n+1 phase 1.
@@ -211,31 +214,34 @@ Software programs a window of ``SRCH_COUNT`` hypotheses with delays
 ``SRCH_START`` to ``SRCH_START + SRCH_COUNT - 1`` half-chips (modulo 2^16).
 ``SRCH_START`` and ``SRCH_COUNT`` are even. Hypothesis h has delay d =
 SRCH_START + h, chip delay c = d >> 1 and phase d & 1. Its PN state for a half
-is the state for that half's chip 0 stepped back c - (SRCH_START >> 1) chips
-from the base state, so the arbiter steps back one chip for every two
-hypotheses. The base state is programmed in ``SRCH_PN_I`` and ``SRCH_PN_Q`` as
-the state for delay SRCH_START at chip 0 of half ``SRCH_HALF``. The arbiter
-jumps it forward 512 chips for each later half. The reset values count as
-programmed. A base that lies behind the read half is jumped one half per
-cycle, and a window opens only once its base has caught up with the read
-half, so a base written with an old half delays the next window by one cycle
-for each half of lag. A base ahead of the read half opens no window: the
-search registers can still be changed, and the window opens with the values
-they hold when the read half reaches the base.
+is the base state for that half's chip 0 stepped back h >> 1 chips, so the
+arbiter steps back one chip for every two hypotheses. The base state is
+programmed in ``SRCH_PN_I`` and ``SRCH_PN_Q`` as the state for delay
+SRCH_START at chip 0 of half ``SRCH_HALF``. The arbiter jumps it forward 512
+chips for each later half. The reset values count as programmed. A base is
+behind the read half when its half lies 1 to 2^15 - 1 halves before it, and
+any other base but one at the read half is ahead. A base behind the read half
+is jumped one half per cycle, and a window opens only once its base has caught
+up with the read half, so a base written with an old half delays the next
+window by one cycle for each half of lag. A base ahead of the read half opens
+no window: the search registers can still be changed, and the window opens
+with the values they hold when the read half reaches the base.
 
 A lane's Walsh count at the pass's chip 0 is (-c) mod 64 for its chip delay
 c, because chip 0 of every half is a multiple of 64 chips of system time.
 Walsh index and segment come from ``SRCH_CFG``.
 
 Hypotheses are granted in order of h, to the lanes left free by fingers in
-each pass. A pass holds hypotheses of one window only; lanes left over after
-a window's last hypothesis stay idle in that pass. The search tag carries h
-and the window's parity. A window's hypotheses may spread over several passes and halves;
-each is measured in the half that its pass reads. When the window is done it
-starts again at h = 0 while ``CTRL.search`` is 1. Changes to the search
-registers take effect at the next window. EV-DO search (``SRCH_CFG.evdo``)
-grants hypotheses only to passes that read an even half (a half with a burst);
-other passes then carry fingers alone.
+each pass. A pass holds hypotheses of one window only; lanes left over after a
+window's last hypothesis stay idle in that pass. The search tag carries h and
+the window's parity. A window's hypotheses may spread over several passes and
+halves; each is measured in the half that its pass reads. When the window is
+done it starts again at h = 0 while ``CTRL.search`` is 1. Clearing
+``CTRL.search`` lets the window in progress finish and send its list. Changes
+to the search registers (0x01 to 0x08, ``BIN_CFG`` and ``BIN_THR`` included)
+take effect at the next window. EV-DO search (``SRCH_CFG.evdo``) grants
+hypotheses only to passes that read an even half (a half with a burst); other
+passes then carry fingers alone.
 
 Window n+1's first hypothesis is granted only after the peak list of window
 n-1 has left on the peak link.
@@ -276,18 +282,25 @@ Fingers and finger link
 
 Twelve fingers (0 to 11). A finger's position p is in eighth-chips (18 bits,
 unsigned, modulo 2^18). With k = p >> 2 (half-chips) and f = p & 3, its four
-lanes (sub 0 to 3) measure half-chip delays k-1, k, k+1 and k+2. Software
-loads a finger through ``FNG_POS``, ``FNG_PN_I``, ``FNG_PN_Q``, ``FNG_HALF``
-and ``FNG_CMD``; the PN states are those for chip delay (k-1) >> 1 at chip 0
-of half ``FNG_HALF``. The arbiter brings a finger loaded for an older half up to
-the read half with one jump a cycle when the finger is next granted. Since the
-codes repeat every 64 halves, that takes (read half - FNG_HALF) mod 64 jumps,
-at most 63 cycles of the arbiter once, however old ``FNG_HALF`` is.
+lanes (sub 0 to 3) measure half-chip delays k-1, k, k+1 and k+2 (for k = 0,
+sub 0's delay is -1). Software loads a finger through ``FNG_POS``,
+``FNG_PN_I``, ``FNG_PN_Q``, ``FNG_HALF`` and ``FNG_CMD``; the PN states are
+those for chip delay (k-1) >> 1 at chip 0 of half ``FNG_HALF``. The arbiter
+brings a finger loaded for an older half up to the read half with one jump a
+cycle when the finger is next granted. Since the codes repeat every 64 halves,
+that takes (read half - FNG_HALF) mod 64 jumps, at most 63 cycles of the
+arbiter once, however old ``FNG_HALF`` is. ``FNG_HALF`` is older when it lies
+1 to 2^15 - 1 halves before the read half. Any other ``FNG_HALF`` but the read
+half is ahead, and the finger waits until the read half reaches it.
 
 After a core reset every finger is disabled until software loads it. A 1x
-finger is due in every half, an EV-DO finger only in even halves. A
-finger is granted only once its previous update is stored. For each antenna,
-with S[j] the complex sum of sub-lane j, the finger datapath forms::
+finger is due in every half, an EV-DO finger only in even halves. Unless its
+``FNG_HALF`` is ahead, a finger loaded with enable set is first updated in the
+read half at its load or in the next half that it is due in. A finger is
+granted only once its previous update is stored. Clearing and setting
+``CTRL.fingers`` within a half does not make a finger that was updated in that
+half due again. For each antenna, with S[j] the complex sum of sub-lane j, the
+finger datapath forms::
 
     early   = ((4-f)*S[0] + f*S[1]) >>> 2
     ontime  = ((4-f)*S[1] + f*S[2]) >>> 2
@@ -322,18 +335,21 @@ bits     field       meaning
 DRC estimator and DRC link
 --------------------------
 
-For each update of an EV-DO finger, the estimator adds the on-time energy
-``|ontime0|^2 + |ontime1|^2`` to S and ``|ontime0 - filt0|^2 + |ontime1 -
-filt1|^2`` (the filter before the update) to N. At each slot boundary (a beat
-with ``sample_sync`` written to the buffer) it forms ``sinr = c(S) - c(N +
-DRC_NOISE)`` with the compression above (a signed 17-bit figure, about 2,048
-per doubling) and the index ``drc`` as the number of table entries
-``DRC_THR[0..15]`` at or below sinr, at most 15. It then clears S and N. A
-slot in which S is zero reports ``drc`` 0. The link keeps only the newest
-report. Unlike the other links, ``drc_data`` can change while ``drc_valid``
-is high and ``drc_ready`` low: a newer report replaces the waiting one, and
-the MAC takes whichever it sees with ``drc_ready``. The relay stage in the
-north channel is always ready.
+For each update of an EV-DO finger made while ``CTRL.drc`` is 1, the estimator
+adds the on-time energy ``|ontime0|^2 + |ontime1|^2`` to S and ``|ontime0 -
+filt0|^2 + |ontime1 - filt1|^2`` (the filter before the update) to N. S, N and
+N + DRC_NOISE saturate at 2^32 - 1. At each slot boundary (a beat with
+``sample_sync`` written to the buffer, the first sync included) it forms
+``sinr = c(S) - c(N + DRC_NOISE)`` with the compression above (a signed 17-bit
+figure, about 2,048 per doubling) and the index ``drc`` as the number of table
+entries ``DRC_THR[0..15]`` at or below sinr, at most 15. It then clears S and
+N. A slot in which S is zero reports ``drc`` 0. A boundary gives a report only
+while ``CTRL.drc`` is 1. The slot field counts boundaries from 0 at the first
+sync, so a missing sync is not counted. The link keeps only the newest report.
+Unlike the other links, ``drc_data`` can change while ``drc_valid`` is high
+and ``drc_ready`` low: a newer report replaces the waiting one, and the MAC
+takes whichever it sees with ``drc_ready``. The relay stage in the north
+channel is always ready.
 
 =======  =======  ==========================================
 bits     field    meaning
@@ -357,20 +373,21 @@ consecutive cycles, a header and a data word::
 
 The block answers an access addressed to it by forwarding both words with the
 status changed. A write returns status 1 when the node takes it, with the
-data word as sent; it is then performed unless a core reset comes first,
-which returns every register to its reset value anyway. A read returns the register's value in the data word with
+data word as sent. A read returns the register's value in the data word with
 status 1. The node holds one access at a time. An access that arrives while
 the previous one is still in its handshake, or while ``rst_n`` is low, returns
 status 2 and is not performed; the master repeats it. A read that is not yet
 complete returns status 2 and starts the access if none is held; the master
 repeats it until it returns status 1. A ``rst_n`` pulse completes the held
-access whole or drops it; a ``ring_rst_n`` pulse drops it. Neither ever
+access whole or drops it. A ``ring_rst_n`` pulse drops it unless the core has
+already performed it, even a write that was answered status 1. Neither ever
 performs part of one.
 
 Registers
 ---------
 
-All are 16 bits, read and write, reset to the value given, unless marked.
+All are 16 bits, unsigned, read and write, reset to the value given, unless
+marked.
 
 ========  ===============  =======  ==========================================
 address   name             reset    fields
@@ -389,16 +406,19 @@ address   name             reset    fields
 0x12      FNG_PN_I         1        [14:0]
 0x13      FNG_PN_Q         1        [14:0]
 0x14      FNG_HALF         0        half of the PN states
-0x15      FNG_CMD          0        write: [3:0] finger, [4] enable, [5] evdo, [11:6] walsh; loads the finger
+0x15      FNG_CMD          0        [3:0] finger (0 to 11), [4] enable, [5] evdo, [11:6] walsh; a write loads the finger
 0x16      FNG_CFG          0x0404   [3:0] FNG_ALPHA, [7:4] FNG_EL_SHIFT, [15:8] FNG_EL_THR >> 8
 0x18      DRC_NOISE        0        added to N
-0x20-2F   DRC_THR[0..15]   0        sinr thresholds
-0x30      HALF_COUNT       --       read only: the half being written
+0x20-2F   DRC_THR[0..15]   0        sinr thresholds, signed
+0x30      HALF_COUNT       --       read only: the half being written, 0 before the first sync
 0x31      STATUS           --       read only: [0] buffer synced, [1] mbist running
 ========  ===============  =======  ==========================================
 
 Configuration writes take effect in the cycle after the ``clk`` side captures
-them. Reads of the fields marked reserved return 0.
+them. Reads of the fields marked reserved return 0. A read of ``FNG_CMD``
+returns the last value written, and finger numbers 12 to 15 must not be
+written. A write to an address that the table does not list is answered
+status 1 and changes nothing, and a read of one returns 0.
 
 TAP
 ---
@@ -425,21 +445,22 @@ MBIST
 
 MBIST_GO stops the arbiter's new passes and the buffer's writes, then runs
 March C- on every SRAM through its BIST port at the core clock. While it runs,
-no pass starts and sample beats are dropped. From the start of the march no
-finger report leaves until the core reset. A core reset is needed after
-MBIST before the block searches again. The SRAM wrapper holds both memory
-enables low for one cycle before and after each change of A_BIST_EN.
-MBIST_RES is taken into ``tck`` through a synchronizer. Done rises only some
-core cycles after the fail bits are final, and a core reset clears done some
-cycles before it clears them, so a Capture-DR reads either done 0 or done 1 with
-the final fail bits.
+no pass starts, sample beats are dropped and MBIST_GO has no effect. From the
+start of the march no finger report leaves until the core reset. A core reset
+is needed after MBIST before the block searches again. The SRAM wrapper holds
+both memory enables low for one cycle before and after each change of
+A_BIST_EN. MBIST_RES is taken into ``tck`` through a synchronizer. Done rises
+only some core cycles after the fail bits are final, and a core reset clears
+done some cycles before it clears them, so a Capture-DR reads either done 0 or
+done 1 with the final fail bits.
 
 Resets
 ------
 
 ``rst_n`` alone: every ``clk`` register with a reset returns to its reset
 value, results and waiting reports are lost, and the ring node answers status
-2 until the reset is released. ``ring_rst_n`` alone: the ring node drops its
-held access and forwards nothing until release; configuration registers keep
-their values. ``trst_n`` alone: the TAP returns to Test-Logic-Reset and MBIST
-that it started runs on to its end.
+2 until up to seven ring cycles after the release (32 core cycles of wake-up
+and the ring side's two-stage synchronizer). ``ring_rst_n`` alone: the ring
+node drops its held access and forwards nothing until release; configuration
+registers keep their values. ``trst_n`` alone: the TAP returns to
+Test-Logic-Reset and MBIST that it started runs on to its end.
