@@ -184,9 +184,10 @@ Crossings:
 * ``ring_clk`` to ``clk`` and back: a four-phase request and acknowledge, each
   through a two-stage synchronizer. Address, write data and read data sit in
   holding registers that are stable while the request is high.
-* ``tck`` to ``clk``: the MBIST request is a level that toggles, through a
-  two-stage synchronizer. ``clk`` to ``tck``: the BIST done bit through a
-  synchronizer, and the fail bits, which are static once done is seen.
+* ``tck`` to ``clk``: the MBIST request is a level one TCK period long,
+  through a two-stage synchronizer. ``clk`` to ``tck``: the BIST done bit
+  through a synchronizer, and the fail bits, which are static once done is
+  seen.
 * ``rst_n`` into ``ring_clk``: the core-in-reset indication, synchronized, so
   that the ring node answers retry.
 
@@ -244,7 +245,8 @@ Throughput
 ----------
 
 The target is 4 x LANES hypotheses of a 512-chip dwell every 640 cycles with
-all twelve fingers tracking, 96 at LANES = 24.
+all twelve fingers tracking, 96 at LANES = 24, for windows of 128 hypotheses
+as in the sustained run.
 
 * With a beat every cycle a quarter of the cycles are buffer writes, so a
   pass takes (256 + 2) / 0.75 = 344 cycles.
