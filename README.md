@@ -185,8 +185,9 @@ outside the sign-off bench: it corrupts three words of each of the twelve
 SRAM models' arrays between a march's first write element and its read, in
 three MBIST runs, and MBIST_RES shows exactly the corrupted units (design
 review, P4). The
-scan-shift simulation through all thirteen chains and the four-state reset
-run were repeated on the release netlists in the own checks.
+own checks repeat the scan-shift simulation through all thirteen chains on
+the release netlists. Their four-state reset run simulates the RTL with the
+kit's SRAM models.
 
 ## Status
 
