@@ -41,31 +41,54 @@ package nanay_pkg;
   localparam int BURST_LAST_CHIP = 303;
 
   // PN CODE STEPS
-  function automatic logic [14:0] pn_i_forward(input logic [14:0] s);
+  // The linear steps of the two 15-stage registers, without the inserted zero.
+  function automatic logic [14:0] pn_i_linear(input logic [14:0] s);
     return {s[13:0], s[1] ^ s[5] ^ s[6] ^ s[7] ^ s[9] ^ s[14]};
   endfunction
 
-  function automatic logic [14:0] pn_i_back(input logic [14:0] s);
+  function automatic logic [14:0] pn_i_linear_back(input logic [14:0] s);
     return {s[0] ^ s[2] ^ s[6] ^ s[7] ^ s[8] ^ s[10], s[14:1]};
   endfunction
 
-  function automatic logic [14:0] pn_q_forward(input logic [14:0] s);
+  function automatic logic [14:0] pn_q_linear(input logic [14:0] s);
     return {s[13:0], s[2] ^ s[3] ^ s[4] ^ s[8] ^ s[9] ^ s[10] ^ s[11] ^ s[14]};
   endfunction
 
-  function automatic logic [14:0] pn_q_back(input logic [14:0] s);
+  function automatic logic [14:0] pn_q_linear_back(input logic [14:0] s);
     return {s[0] ^ s[3] ^ s[4] ^ s[5] ^ s[9] ^ s[10] ^ s[11] ^ s[12], s[14:1]};
   endfunction
 
-  // 512-CHIP JUMP MATRICES
-  // Column b of a matrix is the state reached from the unit state 1 << b.
-  // Both are evaluated at elaboration, so the jump is one level of XOR trees.
+  // The all-zero compares insert the zero of the standard codes, which steps 15'h4000 to 0 and 0 to 1.
+  function automatic logic [14:0] pn_i_forward(input logic [14:0] s);
+    return pn_i_linear(s) ^ 15'(s[13:0] == 14'd0);
+  endfunction
+
+  function automatic logic [14:0] pn_i_back(input logic [14:0] s);
+    return pn_i_linear_back(s) ^ {s[14:1] == 14'd0, 14'd0};
+  endfunction
+
+  function automatic logic [14:0] pn_q_forward(input logic [14:0] s);
+    return pn_q_linear(s) ^ 15'(s[13:0] == 14'd0);
+  endfunction
+
+  function automatic logic [14:0] pn_q_back(input logic [14:0] s);
+    return pn_q_linear_back(s) ^ {s[14:1] == 14'd0, 14'd0};
+  endfunction
+
+  // 512-CHIP JUMP TABLES
+  // A jump takes t, the state 511 linear steps on, from a constant matrix whose column b is the
+  // state reached from 1 << b. Where the walk passes 15'h4000 the standard code is one chip short
+  // of the linear one and ends at t. The start states of such walks are tested on the input, so
+  // that the set and the matrix sit side by side rather than in series. Matrices, sets and
+  // states are built at elaboration.
+  localparam logic [14:0] PN_ZERO_ENTRY = 15'h4000;
+
   function automatic logic [14:0][14:0] pn_i_jump_matrix();
     logic [14:0][14:0] m;
     logic [14:0] s;
     for (int b = 0; b < 15; b++) begin
       s = 15'(1) << b;
-      for (int n = 0; n < 512; n++) s = pn_i_forward(s);
+      for (int n = 0; n < 511; n++) s = pn_i_linear(s);
       m[b] = s;
     end
     return m;
@@ -76,27 +99,81 @@ package nanay_pkg;
     logic [14:0] s;
     for (int b = 0; b < 15; b++) begin
       s = 15'(1) << b;
-      for (int n = 0; n < 512; n++) s = pn_q_forward(s);
+      for (int n = 0; n < 511; n++) s = pn_q_linear(s);
       m[b] = s;
     end
     return m;
   endfunction
 
+  // States 0 to 510 linear steps before 15'h4000
+  function automatic logic [32767:0] pn_i_crossing_set();
+    logic [32767:0] set;
+    logic [14:0] s;
+    set = 32768'(1'b0);
+    s = PN_ZERO_ENTRY;
+    for (int n = 0; n < 511; n++) begin
+      set[s] = 1'b1;
+      s = pn_i_linear_back(s);
+    end
+    return set;
+  endfunction
+
+  function automatic logic [32767:0] pn_q_crossing_set();
+    logic [32767:0] set;
+    logic [14:0] s;
+    set = 32768'(1'b0);
+    s = PN_ZERO_ENTRY;
+    for (int n = 0; n < 511; n++) begin
+      set[s] = 1'b1;
+      s = pn_q_linear_back(s);
+    end
+    return set;
+  endfunction
+
+  // State 511 linear steps before 15'h4000, whose jump ends on the inserted zero
+  function automatic logic [14:0] pn_i_zero_start();
+    logic [14:0] s;
+    s = PN_ZERO_ENTRY;
+    for (int n = 0; n < 511; n++) s = pn_i_linear_back(s);
+    return s;
+  endfunction
+
+  function automatic logic [14:0] pn_q_zero_start();
+    logic [14:0] s;
+    s = PN_ZERO_ENTRY;
+    for (int n = 0; n < 511; n++) s = pn_q_linear_back(s);
+    return s;
+  endfunction
+
   localparam logic [14:0][14:0] PN_I_JUMP = pn_i_jump_matrix();
   localparam logic [14:0][14:0] PN_Q_JUMP = pn_q_jump_matrix();
+  localparam logic [32767:0] PN_I_CROSSING = pn_i_crossing_set();
+  localparam logic [32767:0] PN_Q_CROSSING = pn_q_crossing_set();
+  localparam logic [14:0] PN_I_ZERO_START = pn_i_zero_start();
+  localparam logic [14:0] PN_Q_ZERO_START = pn_q_zero_start();
+  localparam logic [14:0] PN_I_FROM_ZERO = pn_i_linear(PN_I_JUMP[14]);
+  localparam logic [14:0] PN_Q_FROM_ZERO = pn_q_linear(PN_Q_JUMP[14]);
 
+  // JUMPS
+  // The state 0 follows 15'h4000, so its jump ends 512 linear steps after 15'h4000.
   function automatic logic [14:0] pn_i_jump(input logic [14:0] s);
-    logic [14:0] r;
-    r = '0;
-    for (int b = 0; b < 15; b++) if (s[b]) r = r ^ PN_I_JUMP[b];
-    return r;
+    logic [14:0] t;
+    t = '0;
+    for (int b = 0; b < 15; b++) if (s[b]) t = t ^ PN_I_JUMP[b];
+    if (s == '0) return PN_I_FROM_ZERO;
+    if (s == PN_I_ZERO_START) return '0;
+    if (PN_I_CROSSING[s]) return t;
+    return pn_i_linear(t);
   endfunction
 
   function automatic logic [14:0] pn_q_jump(input logic [14:0] s);
-    logic [14:0] r;
-    r = '0;
-    for (int b = 0; b < 15; b++) if (s[b]) r = r ^ PN_Q_JUMP[b];
-    return r;
+    logic [14:0] t;
+    t = '0;
+    for (int b = 0; b < 15; b++) if (s[b]) t = t ^ PN_Q_JUMP[b];
+    if (s == '0) return PN_Q_FROM_ZERO;
+    if (s == PN_Q_ZERO_START) return '0;
+    if (PN_Q_CROSSING[s]) return t;
+    return pn_q_linear(t);
   endfunction
 
   // Walsh chip: 0 for +1, 1 for -1
