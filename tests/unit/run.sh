@@ -56,6 +56,7 @@ fi
 common="$rtl/common/nanay_pkg.sv"
 benches=(
   "tb_pkg|"
+  "tb_pn_codes|"
   "tb_srch_slice|$rtl/common/clock_gate.sv $rtl/common/sync_2ff.sv $rtl/common/reset_sync.sv $rtl/common/sram_wrap_256x32.sv $rtl/common/mbist_march.sv $rtl/common/mbist_engine.sv $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/slice/correlator_lane.sv $rtl/slice/slice_input.sv $rtl/slice/energy_unit.sv $rtl/slice/result_link.sv $rtl/slice/srch_slice.sv $root/tests/unit/sg13g2_slgcp_1.sv"
   "tb_peak_sorter|$rtl/common/sram_wrap_256x32.sv $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/peak_sorter.sv"
   "tb_finger_datapath|$rtl/common/sram_wrap_64x64.sv $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/finger_datapath.sv"
@@ -83,7 +84,9 @@ for entry in "${benches[@]}"; do
     continue
   fi
 
-  timeout 900 "$dir/tb" +cases="$cases" +verilator+seed+$seed > "$build/$bench.log" 2>&1
+  flags=""
+  [ $self_check = 1 ] && flags=+self_check
+  timeout 900 "$dir/tb" +cases="$cases" +verilator+seed+$seed $flags > "$build/$bench.log" 2>&1
   status=$?
   verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
   if [ $self_check = 1 ]; then
