@@ -30,19 +30,22 @@ module ring_node (
   } state_t;
 
   // SYNCHRONIZERS
+  // These two have no reset, because they carry the core's state, which the ring reset does not
+  // change. They follow the core while the node is held, so the first cycle after the release
+  // sees a ready core and any acknowledge still standing.
   logic ack;
   logic ready;
 
   sync_2ff u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (cfg_ack),
     .q     (ack)
   );
 
   sync_2ff u_ready_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (cfg_ready),
     .q     (ready)
   );
