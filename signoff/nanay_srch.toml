@@ -38,7 +38,7 @@ reason = "each slice releases the core reset through its own two-stage synchroni
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.cfg_req", "u_config_regs.cfg_ack", "u_config_regs.cfg_ready", "u_jtag_tap.mbist_go", "u_mbist_engine.any_fail", "u_mbist_engine.result_done", "u_mbist_engine.unit_fail"]
-reason = "the ring's four-phase request and acknowledge, the core-ready level and the MBIST request and result each pass a two-stage synchronizer"
+reason = "the ring's four-phase request and acknowledge, the core-ready level, the MBIST request (a level one TCK period long) and the MBIST result, whose done bit changes at least four core cycles away from its fail bits, each pass a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

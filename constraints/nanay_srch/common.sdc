@@ -93,6 +93,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # CROSSINGS
 set ring_bound [expr {min($clk_period, $ring_clk_period)}]
 set test_bound [expr {min($clk_period, $tck_period)}]
+set result_bound $clk_period
 # Ring requests and their held address and data are taken in clk through a two-stage synchronizer, so only a bound of the shorter period is kept.
 set_max_delay -ignore_clock_latency $ring_bound -from [get_clocks ring_clk] -to [get_clocks clk]
 # The ring clocks are asynchronous and the synchronizers absorb any change near an edge, so no hold check applies.
@@ -101,11 +102,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $ring_bound -from [get_clocks clk] -to [get_clocks ring_clk]
 # The ring clocks are asynchronous and the synchronizers absorb any change near an edge, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# The MBIST request toggles in tck and is taken in clk through a two-stage synchronizer, so only a bound is kept.
+# The MBIST request is a level held for one TCK period after Update-DR and is taken in clk through a two-stage synchronizer, so only a bound of the shorter period is kept.
 set_max_delay -ignore_clock_latency $test_bound -from [get_clocks tck] -to [get_clocks clk]
 # tck is asynchronous to clk and the synchronizers absorb any change near an edge, so no hold check applies.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# The BIST done bit is synchronized into tck, and the fail bits are static once it is seen, so only a bound is kept.
-set_max_delay -ignore_clock_latency $test_bound -from [get_clocks clk] -to [get_clocks tck]
+# The MBIST result is taken into tck through one two-stage synchronizer for all ten bits. Done
+# rises four core periods after the fail bits are written. A core reset clears done at once and
+# the fail bits at least five core periods later, and done's clear reaches the synchronizer within
+# three (the reset's bound, its recovery path and this bound). With a bound of one core period
+# and the spread of both clock trees (0.75 ns each at most), more than one and a half core periods
+# of that order remain either way, so a capture never pairs done with fail bits that still change.
+set_max_delay -ignore_clock_latency $result_bound -from [get_clocks clk] -to [get_clocks tck]
 # tck is asynchronous to clk and the synchronizers absorb any change near an edge, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

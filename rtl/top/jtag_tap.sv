@@ -90,6 +90,8 @@ module jtag_tap (
   end
 
   // MBIST RESULT
+  // All ten bits share one synchronizer. The core changes done only several core cycles away
+  // from the fail bits, so a capture reads done 0 or done 1 with the final fail bits.
   logic [9:0] result;
 
   sync_2ff #(.W(10)) u_result_sync (

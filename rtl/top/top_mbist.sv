@@ -52,6 +52,7 @@ module top_mbist (
 
   localparam logic [5:0] DRAIN_CYCLES = 6'd63;
   localparam logic [3:0] IGNORE_CYCLES = 4'd15;
+  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -90,6 +91,7 @@ module top_mbist (
   state_t     state;
   logic [5:0] drain_count;
   logic [3:0] ignore_count;
+  logic [2:0] settle_count;
   logic       march_start;
   logic [3:0] march_done;
   logic [3:0] march_fail;
@@ -102,6 +104,7 @@ module top_mbist (
       state <= IDLE;
       drain_count <= '0;
       ignore_count <= '0;
+      settle_count <= '0;
       mbist_stop <= 1'b0;
       mbist_running <= 1'b0;
       march_start <= 1'b0;
@@ -137,12 +140,17 @@ module top_mbist (
           if (ignore_count != IGNORE_CYCLES) begin
             ignore_count <= ignore_count + 4'd1;
           end else if (all_done) begin
+            settle_count <= '0;
             state <= FINISH;
           end
         end
         FINISH: begin
-          mbist_running <= 1'b0;
-          state <= IDLE;
+          if (settle_count != SETTLE_CYCLES - 3'd1) begin
+            settle_count <= settle_count + 3'd1;
+          end else begin
+            mbist_running <= 1'b0;
+            state <= IDLE;
+          end
         end
         default: begin
           state <= IDLE;
@@ -213,36 +221,56 @@ module top_mbist (
   );
 
   // RESULT
-  // The TAP samples these bits with its own clock. The fail bits are set a cycle before done
-  // rises and are cleared only at the next march start, long after done has fallen.
+  // The TAP samples all ten bits at once, so done must never change close to a fail bit. Done
+  // rises SETTLE_CYCLES after the fail bits are written, and a core reset clears it at once.
+  // The fail bits have no reset: they hold through a core reset and are cleared SETTLE_CYCLES
+  // after its release.
   logic [7:0] unit_fail;
   logic       any_fail;
   logic       result_done;
+  logic [2:0] wake_count;
+  logic       fail_clear;
+  logic       fail_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      wake_count <= '0;
+    end else if (wake_count != SETTLE_CYCLES) begin
+      wake_count <= wake_count + 3'd1;
+    end
+  end
+
+  assign fail_clear = (wake_count == SETTLE_CYCLES - 3'd1) | march_start;
+  assign fail_write = (state == TESTING) & (ignore_count == IGNORE_CYCLES) & all_done;
+
+  always_ff @(posedge clk) begin
+    if (fail_clear) begin
       unit_fail <= '0;
       any_fail <= 1'b0;
+    end else if (fail_write) begin
+      unit_fail <= {slice_mbist_fail, march_fail};
+      any_fail <= |{slice_mbist_fail, march_fail};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_done <= 1'b0;
-    end else begin
-      if (march_start) begin
-        unit_fail <= '0;
-        any_fail <= 1'b0;
-      end else if (state == TESTING && ignore_count == IGNORE_CYCLES && all_done) begin
-        unit_fail <= {slice_mbist_fail, march_fail};
-        any_fail <= |{slice_mbist_fail, march_fail};
-      end
-      if (state == IDLE && go_rise) begin
-        result_done <= 1'b0;
-      end else if (state == FINISH) begin
-        result_done <= 1'b1;
-      end
+    end else if (state == IDLE && go_rise) begin
+      result_done <= 1'b0;
+    end else if (state == FINISH && settle_count == SETTLE_CYCLES - 3'd1) begin
+      result_done <= 1'b1;
     end
   end
 
   assign mbist_result = {unit_fail, any_fail, result_done};
 
   // CHECKS
+  done_after_fail: assert property (@(posedge clk) disable iff (!rst_n)
+    result_done |-> $stable(mbist_result[9:1]) && $past($stable(mbist_result[9:1]))
+                    && $past($stable(mbist_result[9:1]), 2) && $past($stable(mbist_result[9:1]), 3))
+    else $error("top_mbist: done high within four cycles of a change of the fail bits");
+
   start_when_stopped: assert property (@(posedge clk) disable iff (!rst_n)
     march_start |-> mbist_stop && $past(sched_idle))
     else $error("top_mbist: march started while passes may still run");
