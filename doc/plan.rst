@@ -186,8 +186,10 @@ Crossings:
   holding registers that are stable while the request is high.
 * ``tck`` to ``clk``: the MBIST request is a level one TCK period long,
   through a two-stage synchronizer. ``clk`` to ``tck``: the BIST done bit
-  through a synchronizer, and the fail bits, which are static once done is
-  seen.
+  and the fail bits through one synchronizer. The fail bits are final four
+  core cycles before done rises, and a core reset clears done at once but
+  the fail bits only four cycles after its release, so done is never seen
+  with fail bits that are not final.
 * ``rst_n`` into ``ring_clk``: the core-in-reset indication, synchronized, so
   that the ring node answers retry.
 
