@@ -8,11 +8,6 @@ VIEW_SCRIPT ?= views
 VIEW_STAGE ?= finish
 ECO_FROM ?= finish
 
-# Release 1.1's databases, the start of the metal-only ECO, and release 1.0's inside them.
-START_COMMIT = 237c0cb
-START = $(BUILD)/start/build
-BASE = $(START)/base/build
-
 # The slice's last netlist: that of its latest layout stage, else the synthesized one.
 SLICE_LAST_DB = $(lastword $(wildcard $(foreach stage,$(STAGES) eco,$(BUILD)/srch_slice/$(stage).odb)))
 SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_slice/synth.v)
@@ -20,8 +15,8 @@ SLICE_NETLIST = $(if $(SLICE_LAST_DB),$(SLICE_LAST_DB:.odb=.v),$(BUILD)/srch_sli
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff record own-checks own-checks-fail strict-antenna frozen-lists equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
-.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top) start
+.PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff record own-checks own-checks-fail strict-antenna equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
+.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and its command line, and is rewritten only when
@@ -37,8 +32,8 @@ RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.
 # Hand-off and ECO pieces feed only the stages that source them, so that a change there
 # does not redo the layout.
 FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl flow/common/views.tcl
-FLOW_METAL = flow/common/metal_eco.tcl
-FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF) $(FLOW_METAL),$(wildcard flow/common/*.tcl))
+FLOW_SPARES = flow/common/spares.tcl
+FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF) $(FLOW_SPARES),$(wildcard flow/common/*.tcl))
 
 # SYNTHESIS
 synth-slice: $(BUILD)/srch_slice/synth.v
@@ -54,20 +49,17 @@ SLICE_VIEWS = $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/srch_slice/srch_slice_
   $(BUILD)/srch_slice/srch_slice_fast.lib
 input_floorplan_srch_slice = $(BUILD)/srch_slice/synth.v
 input_floorplan_nanay_srch = $(BUILD)/nanay_srch/synth.v $(SLICE_VIEWS)
-input_finish_srch_slice = $(addprefix $(START)/srch_slice/,finish.odb srch_slice_slow.spef srch_slice_fast.spef) \
-  flow/srch_slice/grid_eco.tcl $(FLOW_METAL)
-input_finish_nanay_srch = $(addprefix $(START)/nanay_srch/,finish.odb nanay_srch_slow.spef nanay_srch_fast.spef taps.csv) \
-  flow/nanay_srch/grid_eco.tcl $(FLOW_METAL)
 before_pdn = floorplan
 before_place = pdn
 before_cts = place
 before_route = cts
+before_finish = route
 
 # stage_rules LEVEL SHORT: a stamp, a database and a target for each stage of the level.
 define stage_rules
 $(foreach stage,$(STAGES),
 $(BUILD)/$(1)/$(stage).sha256: STAMP_COMMAND = $(PNR) flow/$(1)/$(stage).tcl
-$(BUILD)/$(1)/$(stage).sha256: $(if $(before_$(stage)),$(BUILD)/$(1)/$(before_$(stage)).odb,$(input_$(stage)_$(1))) \
+$(BUILD)/$(1)/$(stage).sha256: $(if $(before_$(stage)),$(BUILD)/$(1)/$(before_$(stage)).odb,$(input_floorplan_$(1))) \
   flow/$(1)/$(stage).tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
@@ -89,26 +81,9 @@ $(BUILD)/nanay_srch/cts.sha256 $(BUILD)/nanay_srch/route.sha256 $(BUILD)/nanay_s
 $(BUILD)/nanay_srch/finish.sha256 $(BUILD)/nanay_srch/eco.sha256: $(BUILD)/srch_slice/finish.odb
 $(BUILD)/srch_slice/finish.sha256 $(BUILD)/nanay_srch/finish.sha256: $(FLOW_HANDOFF)
 
-# METAL-ONLY ECO
-# Release 1.2 changes release 1.1's finished databases in metal alone, in each level's finish
-# stage. Release 1.1's own make rebuilds them from its commit under start/, release 1.0's
-# databases included. The tree keeps a link build -> ../build, so that its content stamps
-# name build/... as the release's did. Its make runs when a database is missing, or on make
-# start, and must then find everything up to date.
-START_FILES = $(input_finish_srch_slice) $(input_finish_nanay_srch)
-
-$(BUILD)/start/src/Makefile:
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	git archive $(START_COMMIT) | tar -x -C $(@D)
-	mkdir -p $(START)
-	ln -s ../build $(@D)/build
-
-start: $(BUILD)/start/src/Makefile
-	$(MAKE) -C $(BUILD)/start/src NUM_THREADS=7 BUILD=build finish-top finish-slice
-
-$(filter $(START)/%,$(START_FILES)) &: | $(BUILD)/start/src/Makefile
-	$(MAKE) -C $(BUILD)/start/src NUM_THREADS=7 BUILD=build finish-top finish-slice
+# Spare cells go in at placement, their flops' clocks with the tree, and the slice's pin diodes
+# ahead of global routing.
+$(foreach level,srch_slice nanay_srch,$(foreach stage,place cts route,$(BUILD)/$(level)/$(stage).sha256)): $(FLOW_SPARES)
 
 # SLICE VIEWS FOR THE TOP
 # The top can start early from placed views: make abstract-slice VIEW_SCRIPT=abstract VIEW_STAGE=place
@@ -260,10 +235,9 @@ IR_SLICE_POWER ?= $(BUILD)/signoff/srch_slice/power/instances.tsv
 IR_COPY_POWER ?=
 IR_ALLOWANCE ?= 1.31
 
-# The slice's floorplan is release 1.0's, which the patch and the metal ECO keep.
 own-checks:
 	mkdir -p $(OWN)
-	python3 scripts/check_floorplan.py --build $(BASE) srch_slice --def $(BUILD)/srch_slice/finish.def
+	python3 scripts/check_floorplan.py --build $(BUILD) srch_slice --def $(BUILD)/srch_slice/finish.def
 	python3 scripts/check_floorplan.py --build $(BUILD) nanay_srch --def $(BUILD)/nanay_srch/finish.def
 	python3 scripts/check_taps.py --def $(BUILD)/nanay_srch/finish.def --lef $(BUILD)/srch_slice/srch_slice.lef \
 	  --taps $(BUILD)/nanay_srch/taps.csv
@@ -316,18 +290,6 @@ own-checks:
 	SCAN_WORK=$(OWN)/scan_top tests/scan/run.sh $(BUILD)/nanay_srch/nanay_srch.v nanay_srch \
 	  $(BUILD)/srch_slice/srch_slice.v
 	tests/reset_x/run.sh $(OWN)/reset_x
-
-# The [frozen] section of each level: the start cells that its metal ECO removed or renamed,
-# from the stage's own list, which must name exactly the start cells that the final layout
-# lacks, moved or changed. The files are committed, so that a release run judges the layout that they were
-# written from.
-frozen-lists: $(BUILD)/srch_slice/finish.odb $(BUILD)/nanay_srch/finish.odb
-	python3 scripts/frozen_except.py --level srch_slice --start $(START)/srch_slice/finish.def \
-	  --start-path build/start/build/srch_slice/finish.def --final $(BUILD)/srch_slice/finish.def \
-	  --removed $(BUILD)/srch_slice/eco_removed.txt --out signoff/srch_slice.frozen.toml
-	python3 scripts/frozen_except.py --level nanay_srch --start $(START)/nanay_srch/finish.def \
-	  --start-path build/start/build/nanay_srch/finish.def --final $(BUILD)/nanay_srch/finish.def \
-	  --removed $(BUILD)/nanay_srch/eco_removed.txt --out signoff/nanay_srch.frozen.toml
 
 # The kit's antenna deck with diodes not counted, on each level's final GDS. It runs apart from
 # own-checks, since the top alone takes about 50 minutes on one core.

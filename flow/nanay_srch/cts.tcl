@@ -2,6 +2,7 @@ source flow/common/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/corners.tcl
 source flow/common/tree_procs.tcl
+source flow/common/spares.tcl
 set level nanay_srch
 set_thread_count $thread_count
 
@@ -25,6 +26,10 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 foreach port {clk ring_clk tck} {
   buffer_bare_clock $port sg13g2_buf_8
 }
+
+# SPARE FLOP CLOCKS
+set reports [report_directory $level]
+spare_clocks [ord::get_db_block]
 
 # TIMING REPAIR
 read_tree_constraints $level

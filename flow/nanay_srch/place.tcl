@@ -1,5 +1,7 @@
 source flow/common/settings.tcl
 source flow/common/libraries.tcl
+source flow/common/grid_procs.tcl
+source flow/common/spares.tcl
 set level nanay_srch
 set_thread_count $thread_count
 
@@ -62,6 +64,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 require_constrained
+
+# SPARE CELLS
+# The spare flops' clocks stay tied until the tree is built, so the check above comes first.
+insert_spares $level
+connect_supplies
+check_placement -verbose
 write_stage $level place
 
 # REPORTS

@@ -2,6 +2,7 @@ source flow/common/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/corners.tcl
 source flow/common/tree_procs.tcl
+source flow/common/spares.tcl
 set level srch_slice
 set_thread_count $thread_count
 
@@ -24,6 +25,10 @@ require_fanout_tree test_mode 8
 # one of 31 levels and 3.0 ns.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 buffer_bare_clock clk sg13g2_buf_8
+
+# SPARE FLOP CLOCKS
+set reports [report_directory $level]
+spare_clocks [ord::get_db_block]
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which exists only now.

@@ -1,6 +1,8 @@
 source flow/common/settings.tcl
 source flow/common/libraries.tcl
+source flow/common/grid_procs.tcl
 source flow/common/corners.tcl
+source flow/common/spares.tcl
 set level srch_slice
 set_thread_count $thread_count
 
@@ -8,6 +10,13 @@ load_stage $level cts
 read_tree_constraints $level
 set_route_layers $level
 set reports [report_directory $level]
+
+# PIN DIODES
+# The top's abstract of the slice has no antenna values, so a channel net that reaches a slice
+# input can break the rule in the GDS while the top's check passes. Each such input gets a diode.
+insert_pin_diodes $level
+connect_supplies
+check_placement -verbose
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route_congestion.rpt
