@@ -1,11 +1,9 @@
-# The [frozen] section is written from the metal ECO's own list of removed cells (make frozen-lists).
-include = ["signoff/nanay_srch.limits.toml", "signoff/nanay_srch.frozen.toml"]
+include = ["signoff/nanay_srch.limits.toml"]
 design = "design.json"
 patience = 4
 
-# The RTL is release 1.1's, and so is the synthesized netlist that the metal ECO starts from.
 [files]
-synth = "build/start/build/nanay_srch/synth.v"
+synth = "build/nanay_srch/synth.v"
 def = "build/nanay_srch/finish.def"
 gds = "build/nanay_srch/nanay_srch.gds"
 

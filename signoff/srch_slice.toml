@@ -1,10 +1,8 @@
-# The [frozen] section is written from the metal ECO's own list of removed cells (make frozen-lists).
-include = ["signoff/srch_slice.limits.toml", "signoff/srch_slice.frozen.toml"]
+include = ["signoff/srch_slice.limits.toml"]
 design = "designs/srch_slice.json"
 
-# The RTL is release 1.1's, and so is the synthesized netlist that the metal ECO starts from.
 [files]
-synth = "build/start/build/srch_slice/synth.v"
+synth = "build/srch_slice/synth.v"
 def = "build/srch_slice/finish.def"
 gds = "build/srch_slice/srch_slice.gds"
 
