@@ -39,9 +39,9 @@ def plan_bars(path):
     if not bar:
         raise CheckError(f"{path}: the section 'Spare cells' gives no 'bar of N um'")
     channel = re.search(r"flop\s+bar\s+of\s+([\d.]+)\s+um\s+in\s+the\s+rows\s+under\s+and\s+between", section.group(1))
-    reach = re.search(r"leaf\s+within\s+([\d.]+)\s+um\s+of\s+the\s+flop", section.group(1))
+    reach = re.search(r"leaf's\s+buffer\s+lies\s+within\s+([\d.]+)\s+um\s+of\s+the\s+flop", section.group(1))
     if not reach:
-        raise CheckError(f"{path}: the section 'Spare cells' gives no 'leaf within N um of the flop'")
+        raise CheckError(f"{path}: the section 'Spare cells' gives no 'leaf's buffer lies within N um of the flop'")
     return float(bar.group(1)), float(channel.group(1)) if channel else None, float(reach.group(1))
 
 
