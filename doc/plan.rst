@@ -413,17 +413,24 @@ Cluster centres lie on staggered rows over each bay. The row and column
 counts are the fewest whose largest empty circle is at most 112 um in the
 slice and 104 um in the top bay. That leaves 13 um of the bar for the spread
 of a cluster's own cells, which is 5 to 15 um in open rows, and 21 um in the
-top bay, whose thin strips between SRAMs spread a cluster further. Points that serve no logic cell are dropped. A point
+top bay, whose thin strips between SRAMs spread a cluster further.
+
+The clusters are placed in the placement stage, after the first detailed
+placement and before the clock tree. A point is kept if its share of the bay
+holds a placed logic cell or a row, which is sampled every 20 um. Rows count
+because the tree and repair add cells after placement where none stood, such
+as a clock inverter beside an SRAM or a slew buffer in the top row. A point
 over a macro or a placement blockage is replaced by the centroid of the
-cells it serves on each side of the cover, so that a thin strip gets a centre
-of its own. Each cell goes to the free site nearest its centre, with start
-cells locked. Every cluster takes its cell of one kind in turn, the widest
-kinds first, so that the clusters of a thin strip share its free gaps and
-their cells spread along it.
+cells and row points it serves on each side of the cover, so that a thin
+strip gets a centre of its own. Each cell goes to the free site nearest its
+centre. Every cluster takes its cell of one kind in turn, the widest kinds
+first, so that the clusters of a thin strip share its free gaps and their
+cells spread along it. Spares are dont_touch, so that repair leaves them
+alone.
 
 The top's spares go into the top bay alone (x from 2825.76 to 4263.36 um,
-between slices 1 and 2), where the top's logic is. Its 455 other cells are
-repeaters and relays in the channels along and between the slices. A fix
+between slices 1 and 2), where the top's logic is. Its other cells (466 in
+run pnr-09) are repeaters and relays in the channels along and between the slices. A fix
 there is a rebuffer in the top's netlist, which the slices' own spares cannot
 serve, so the check reports their count and worst distance and does not
 judge them.
@@ -448,8 +455,10 @@ sat behind clock gates, where a flop serves only logic under the same
 enable, and a spare flop became the latest sink of both levels' trees
 (design review P13).
 
-Since release 1.2 a spare flop keeps or takes a clock only from a leaf that
-meets all of these, and otherwise its CLK is tied low until a fix uses it:
+Every input of a spare is tied when it is placed, the flop's clock
+included. Once the tree is built, and before timing repair, a spare flop
+takes a clock from the nearest leaf that meets all of these, and otherwise
+its CLK stays tied low until a fix uses it:
 
 - no clock gate lies between the leaf and the ``clk`` port
 - the leaf's buffer lies within 100 um of the flop, along the axes
@@ -475,21 +484,21 @@ A fix that takes a tied flop draws a clock wire from a leaf near it.
      - 82
      - 0
    * - ``nanay_srch``
-     - 110
-     - 78
-     - 31
-     - 1
+     - 117
+     - 89
+     - 28
+     - 0
 
-With this rule the slice's clock is back to release 1.0's extracted spread
-and insertion delay (0.378 and 1.945 ns, against 0.5 and 2.0 ns). At the top
-a clocked spare is still the latest sink, at 0.424 and 2.645 ns against
-release 1.0's 0.402 and 2.624 ns and the bars of 0.75 and 3.0 ns.
+The slice's leaves within reach are nearly all gated or full, so only four
+of its flops take a clock. The extracted spread and insertion delay are
+0.388 and 1.962 ns in the slice, against 0.5 and 2.0 ns, and 0.615 and
+2.823 ns at the top, against 0.75 and 3.0 ns, where a clocked spare is the
+latest sink by 13 ps (run pnr-09).
 
 Spare flops stay out of the scan chains. Their SCD and SCE are tied low, so
 they never shift, and the scan test lists them outside the chains and the
 floorplan check counts them apart. A fix that uses a spare flop stitches it
-into the nearest chain, as the metal ECO of release 1.2 did for
-``u_finger_datapath.halted``, whose name the spare then takes.
+into the nearest chain.
 
 Result
 ~~~~~~
@@ -505,19 +514,19 @@ Result
      - share of cells
      - share of core area
    * - ``srch_slice``
-     - 51,494
+     - 52,044
      - 86
      - 774
      - 258
-     - 1.50% and 0.50%
+     - 1.49% and 0.50%
      - 0.64% and 0.10%
    * - ``nanay_srch``
-     - 37,536 (top bay)
-     - 110
-     - 990
-     - 330
-     - 2.64% and 0.88%
-     - 0.77% and 0.12%
+     - 38,022 (top bay)
+     - 117
+     - 1,053
+     - 351
+     - 2.77% and 0.92%
+     - 0.82% and 0.13%
 
 Shares are of the logic cells judged and of the core area of the bays
 (1.905 mm2 in the slice, 2.027 mm2 in the top bay). The top's share of cells
@@ -537,28 +546,28 @@ is higher because its bay holds fewer cells over a larger area.
      - mux2
      - flop
    * - ``srch_slice``
-     - 114.1
-     - 112.5
-     - 109.0
-     - 110.6
+     - 109.3
+     - 116.1
+     - 112.8
+     - 108.3
      - 109.1
      - 109.8
-     - 109.1
      - 110.8
+     - 109.5
      - 117.0
    * - ``nanay_srch``
-     - 98.8
-     - 110.6
-     - 104.8
+     - 99.7
+     - 104.1
      - 98.7
-     - 99.4
-     - 105.9
-     - 102.2
-     - 110.5
-     - 115.7
+     - 105.2
+     - 101.3
+     - 106.5
+     - 99.6
+     - 101.5
+     - 113.6
 
-Figures are from ``scripts/check_spares.py`` on the patched layouts of
-release 1.1 (own checks). Each is the worst distance measured against the
+Figures are from ``scripts/check_spares.py`` on the layouts of run pnr-09,
+built from the RTL with the spares placed in the placement stage. Each is the worst distance measured against the
 bar of its place; the flop's figure for the top therefore leaves out the
 SRAM rows, where the flop bar is 270 um.
 
