@@ -582,3 +582,14 @@ lines, the cause and the fix.
      - 0
      - 996,282 slice
      - ``record-12.rst``, ``record-12-slice.txt``, ``record-12-top.txt``
+   * - pnr-09
+     - 81575ef
+     - both
+     - finish and views from the RTL in one make, spares at placement, spare clocks with the tree; sign-off slack and electrical pass
+     - +0.509 slice, +0.929 top (flow); +0.617, +0.929 (sign-off)
+     - --
+     - +0.087 slice, +0.054 top (flow); +0.072, +0.066 (sign-off)
+     - --
+     - 0
+     - --
+     - ``pnr-09.rst``
