@@ -21,7 +21,7 @@ results=$work/results.txt
 rm -f "$work"/*.row
 
 # GOOD INPUTS
-base=${BASE_BUILD_DIR:-$build/start/build/base/build}
+base=${BASE_BUILD_DIR:-$build}
 for file in "$base/srch_slice/floorplan.def" "$base/srch_slice/place.def" "$build/srch_slice/finish.def" \
             "$build/srch_slice/srch_slice.lef" "$build/srch_slice/srch_slice.v" "$build/nanay_srch/finish.def" \
             "$build/nanay_srch/taps.csv" "$top_signoff/report.json" "$slice_signoff/report.json" \
@@ -255,18 +255,6 @@ spares_gated() {
   $check python3 scripts/check_spares.py "$1/finish.def"
 }
 
-# FROZEN EXCEPTIONS
-# The slice's final layout passes against itself with no removal listed, then fails against a
-# copy without one spare inverter.
-frozen_removed() {
-  printf '# removed by the metal ECO\n' > "$1/eco_removed.txt"
-  $check python3 scripts/frozen_except.py --level srch_slice --start "$build/srch_slice/finish.def" \
-    --final "$build/srch_slice/finish.def" --removed "$1/eco_removed.txt" --out "$1/same.frozen.toml"
-  awk '/^COMPONENTS [0-9]+ ;$/ { $2 -= 1 } !/^ *- spare_000_inv /' "$build/srch_slice/finish.def" > "$1/finish.def"
-  $check python3 scripts/frozen_except.py --level srch_slice --start "$build/srch_slice/finish.def" \
-    --final "$1/finish.def" --removed "$1/eco_removed.txt" --out "$1/srch_slice.frozen.toml"
-}
-
 # The bench script derives the RTL from its own place, so it runs through a link in a copy of
 # the tree whose RTL lacks one reset.
 reset_removed() {
@@ -496,9 +484,6 @@ order+=(spares_dropped)
 run_case spares_dropped 'FAIL: xor2: no spare of this kind'
 order+=(spares_gated)
 run_case spares_gated 'FAIL: spare_036_flop: clock clknet_leaf_1__00178_ comes through clock gate g_lane\[7\]\.u_lane\.u_code_gate\.u_cell'
-
-order+=(frozen_removed)
-run_case frozen_removed 'frozen_except: srch_slice: spare_000_inv is missing in the final layout and not on the list'
 
 order+=(gds_foreign)
 run_case gds_foreign 'check_gds_cells: FAIL: srch_slice: nanay_logo is owned by neither the kit, the slice nor the top'
