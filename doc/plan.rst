@@ -299,9 +299,11 @@ The outline is 5:1, with the front end to the south and the demodulator to
 the north. It is divided into five bays in a row, west to east: slice 0,
 slice 1, the top bay, slice 2, slice 3. Slices 2 and 3 are placed R0 with
 their inner edge to the west, slices 0 and 1 MY. Channels between bays and
-along the die edges are at most 30 um wide. The slice's size comes from its
-synthesized area at 52% utilization; ``runs/README.rst`` gives the figures
-of each floorplan.
+along the die edges are at most 30 um wide. The slice's outline is
+1,397.76 by 1,379.70 um, set at 52% utilization by release 1.0's netlist and
+kept since then, because five bays of it and their channels fill the die
+area limit; the floorplan stops above 56%. ``runs/README.rst`` gives the
+figures of each floorplan.
 
 Inside a slice the two 256x32 SRAMs lie side by side along the north edge,
 pins facing south, with the energy unit below them and the lanes in the rest.

@@ -9,7 +9,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-UTILIZATION_TOLERANCE = 2.0
 CHANNEL_LIMIT_UM = 30.0
 MIDDLE_BAND = 0.25
 
@@ -30,7 +29,7 @@ def read_settings():
     script = (
         "source flow/common/settings.tcl\n"
         "set out [dict create]\n"
-        "foreach name {slice_utilization sram_halo tech_lef cell_lef sram_dir route_bottom_layer forbidden_layers} {\n"
+        "foreach name {slice_die_width slice_die_height slice_utilization_max sram_halo tech_lef cell_lef sram_dir route_bottom_layer forbidden_layers} {\n"
         "  dict set out $name [set $name]\n"
         "}\n"
         "foreach level {srch_slice nanay_srch} {\n"
@@ -283,10 +282,14 @@ def check_slice(report, settings, floorplan, placed, sizes):
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["components"].values()
                if master in sizes and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     utilization = 100 * used / core_area
-    target = 100 * float(settings["slice_utilization"])
+    limit = 100 * float(settings["slice_utilization_max"])
     print(f"{level}: utilization at floorplan {utilization:.1f} %")
-    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"{level}: utilization at floorplan {utilization:.1f} %, not {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+    report.check(utilization <= limit, f"{level}: utilization at floorplan {utilization:.1f} %, over {limit:.0f} %")
+    width = placed["die"][2] - placed["die"][0]
+    height = placed["die"][3] - placed["die"][1]
+    outline = (float(settings["slice_die_width"]), float(settings["slice_die_height"]))
+    report.check(abs(width - outline[0]) < 0.005 and abs(height - outline[1]) < 0.005,
+                 f"{level}: die {width:.2f} x {height:.2f} um, not the outline {outline[0]:.2f} x {outline[1]:.2f} um")
     die_top = placed["die"][3]
     for name in srams:
         x0, y0, x1, y1 = bbox(placed, name, sizes)

@@ -27,7 +27,9 @@ if {[info exists ::env(NUM_THREADS)]} { set thread_count $::env(NUM_THREADS) }
 # FLOORPLAN
 set site CoreSite
 set row_height 3.78
-set slice_utilization 0.52             ;# cells after the scan swap and macros, over the core
+set slice_die_width 1397.76           ;# the released outline, 2,912 sites
+set slice_die_height 1379.70          ;# 363 rows and the margins
+set slice_utilization_max 0.56        ;# cells after the scan swap and macros, over the core
 set core_margin_x 4.80                 ;# die edge to core, ten sites
 set core_margin_y 3.78                 ;# die edge to core, one row
 set bay_channel 20.0                   ;# between bays

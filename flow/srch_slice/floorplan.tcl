@@ -34,24 +34,23 @@ if {[llength $srams] != 2} {
   error "expected two SRAMs in the slice, found [llength $srams]"
 }
 
-# The die is wider than tall by twice an edge channel less a bay channel, so that five bays
-# and their channels make a 5:1 top.
-set core_area [expr {($cell_area + $macro_area) / $slice_utilization}]
-set widen [expr {2 * $edge_channel - $bay_channel}]
-set a [expr {$widen - 2 * $core_margin_x}]
-set b [expr {-2 * $core_margin_y}]
-set height [expr {(-($a + $b) + sqrt(($a + $b) ** 2 - 4 * ($a * $b - $core_area))) / 2}]
-set rows [expr {round(($height - 2 * $core_margin_y) / $row_height)}]
-set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
-set die_width [expr {round(($die_height + $widen) / (2 * $track_pitch_x)) * 2 * $track_pitch_x}]
+# The outline is the one that the pin order note and the chip's floorplan hold. Five bays of
+# it and their channels make the 5:1 top, which reaches the die area limit, so the slice's
+# utilization follows the netlist instead.
+set die_width $slice_die_width
+set die_height $slice_die_height
 set core_box [list $core_margin_x $core_margin_y \
   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_height [expr {$die_height - 2 * $core_margin_y}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f %%" $cell_area $macro_area \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100 * $utilization}]]
+if {$utilization > $slice_utilization_max} {
+  error [format "utilization %.1f %% is over %.1f %%" [expr {100 * $utilization}] [expr {100 * $slice_utilization_max}]]
+}
 
 # TRACKS
 foreach layer $track_layers {
