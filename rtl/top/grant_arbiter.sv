@@ -173,7 +173,7 @@ module grant_arbiter
   logic [11:0] checked_now;
   logic        finger_skip;
   logic        finger_due;
-  logic        seq_ahead;
+  logic [5:0]  seq_lag;
   logic [15:0] base_age;
   logic        base_behind;
   logic        search_ok;
@@ -207,15 +207,15 @@ module grant_arbiter
   assign finger_due = fq_enable & (~fq_evdo | ~plan_half[0]) & ~finger_age[15]
                       & (fresh[qfinger] | finger_age != 16'd0);
 
-  assign seq_ahead = 16'(plan_half - seq_half) >= 16'h8000;
+  assign seq_lag = 6'(plan_half - seq_half);
   assign base_age = rd_half - base_half;
   assign base_behind = ~base_age[15] & base_age != 16'd0;
-  assign search_ok = window_active & (~window_evdo | ~plan_half[0]) & ~seq_ahead;
+  assign search_ok = window_active & (~window_evdo | ~plan_half[0]);
 
-  // A plan walks the sequencer one half per cycle and every swap restarts the walk, so a
-  // window opens only once the base has caught up with the read half.
+  // A window starts from the base, so it opens only once the base stands at the read half. A
+  // base ahead of it opens nothing and can still be written again.
   assign window_latch = ~window_active & ctrl_search & outstanding <= 2'd1 & srch_count != 13'd0
-                        & ~base_behind;
+                        & base_age == 16'd0;
   assign last_hypothesis = seq_h + 13'd1 == window_count;
 
   // Planning starts once the running pass is close enough to its end that the plan just fits.
@@ -547,7 +547,9 @@ module grant_arbiter
       work_delay <= fq_pos[8:2] - 7'd1;
       work_pn_i <= fq_pn_i;
       work_pn_q <= fq_pn_q;
-      work_half <= fq_half;
+      // The codes repeat every 64 halves, so the walk starts at most 63 halves before the plan's
+      // half however old the stored one is. A longer walk would be restarted by every swap.
+      work_half <= plan_half - 16'(finger_age[5:0]);
     end else if (gstate == G_JUMP && work_half != plan_half) begin
       work_pn_i <= pn_i_jump(work_pn_i);
       work_pn_q <= pn_q_jump(work_pn_q);
@@ -615,6 +617,9 @@ module grant_arbiter
       snap_half <= seq_half;
       snap_pn_i <= seq_pn_i;
       snap_pn_q <= seq_pn_q;
+      // A window held up for many halves, as while the links have no room, likewise walks at
+      // most 63 halves to the plan's half.
+      seq_half <= plan_half - 16'(seq_lag);
     end else if (sstate == E_JUMP && seq_half != plan_half) begin
       seq_pn_i <= pn_i_jump(seq_pn_i);
       seq_pn_q <= pn_q_jump(seq_pn_q);
