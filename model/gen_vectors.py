@@ -48,6 +48,14 @@ def write(path, lines):
 def package_vectors(pick):
     lines = []
     states = [1, 0x7FFF, 0x4000] + [1 << b for b in range(15)] + [pick.below(0x7FFF) + 1 for _ in range(40)]
+
+    # Steps onto, off and past the inserted zero, and jumps that cross it or end on it.
+    states.append(0)
+    zero = m.PN_PERIOD - 1
+    for step in (m.pn_i_forward, m.pn_q_forward):
+        for offset in (-512, -511, -510, -300, -16, -15, -2, -1, 1, 2, 15, 16, 300, 511, 512):
+            states.append(m.pn_state(zero + offset, step))
+        states += [m.pn_state(zero - 1 - pick.below(511), step) for _ in range(6)]
     for s in states:
         lines.append("J %04x %04x %04x %04x %04x %04x %04x %04x" % (
             s, m.pn_i_jump(s), m.pn_q_jump(s), m.pn_i_forward(s), m.pn_i_back(s),
@@ -166,6 +174,30 @@ def slice_passes(pick, slice_id):
         states = m.hypothesis_states(*base, 0, h)
         grants.append(lane_grant(first + 3 * index, m.MODE_SEARCH, states, 0, 0, h & 1, segment,
                                  m.search_tag(h, 0), nc_shift))
+    passes.append(dict(samples=samples, grants=grants, foreign=[]))
+
+    # pass 5: every lane steps across the inserted zero, at chip 150 for h = 0
+    base = (m.pn_state(m.PN_PERIOD - 151, m.pn_i_forward), m.pn_state(m.PN_PERIOD - 151, m.pn_q_forward))
+    samples = m.pilot_half(*base, 4 * 37, amplitudes=(80, 60), rotations=(0.0, 70.0), sigma=4.0, seed=15)
+    grants = []
+    searches = lanes - 8
+    for index in range(searches):
+        h = 37 - searches // 2 + index
+        states = m.hypothesis_states(*base, 0, h)
+        grants.append(lane_grant(first + index, m.MODE_SEARCH, states, 0, 0, h & 1, index % 3,
+                                 m.search_tag(h, 1), index % 2))
+    grants += finger_grants(first + searches, m.MODE_FINGER, base, 4 * 37 + 2, 2)
+    grants += finger_grants(first + searches + 4, m.MODE_EVDO_FINGER, base, 4 * 37 + 1, 6)
+    passes.append(dict(samples=samples, grants=pick.shuffle(grants), foreign=[]))
+
+    # pass 6: hypotheses stepped back across the inserted zero from a base 6 chips past it
+    base = (m.pn_state(5, m.pn_i_forward), m.pn_state(5, m.pn_q_forward))
+    samples = m.pilot_half(*base, 4 * 12, amplitudes=(90, 90), sigma=4.0, seed=16)
+    grants = []
+    for index in range(lanes):
+        h = index
+        states = m.hypothesis_states(*base, 0, h)
+        grants.append(lane_grant(first + index, m.MODE_SEARCH, states, 0, 0, h & 1, 0, m.search_tag(h, 0), 2))
     passes.append(dict(samples=samples, grants=grants, foreign=[]))
 
     lines = ["S %d" % slice_id]

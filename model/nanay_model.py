@@ -1,7 +1,7 @@
 import numpy as np
 
 PN_MASK = 0x7FFF
-PN_PERIOD = 32767
+PN_PERIOD = 32768
 HALF_CHIPS = 512
 HALF_BEATS = 1024
 WORDS = 256
@@ -50,21 +50,26 @@ def unsigned(value, width):
 
 
 # PN CODES
+# The standard short codes: the taps of a 15-stage linear sequence, with a 0 inserted after its
+# run of 14 zeros. The extra term is set on the all-zero window of the 14 other stages.
 I_FORWARD_TAPS = (1, 5, 6, 7, 9, 14)
 I_BACK_TAPS = (0, 2, 6, 7, 8, 10)
 Q_FORWARD_TAPS = (2, 3, 4, 8, 9, 10, 11, 14)
 Q_BACK_TAPS = (0, 3, 4, 5, 9, 10, 11, 12)
+INSERTED_ZERO = 0x0000                          # state of the inserted chip
+BEFORE_ZERO = 0x4000                            # a 1 and then 14 zeros
+HALF_JUMP = 512
 
 
 def _forward(state, taps):
-    feedback = 0
+    feedback = int(state & 0x3FFF == 0)
     for tap in taps:
         feedback ^= bit(state, tap)
     return ((state << 1) & PN_MASK) | feedback
 
 
 def _back(state, taps):
-    feedback = 0
+    feedback = int(state >> 1 == 0)
     for tap in taps:
         feedback ^= bit(state, tap)
     return (state >> 1) | (feedback << 14)
@@ -92,41 +97,45 @@ def pn_steps(state, count, step):
     return state
 
 
-# GF(2) matrices as lists of column states; column b is the image of 1 << b
-def _step_matrix(step):
-    return [step(1 << b) for b in range(15)]
+# The inserted zero makes the step nonlinear, so a jump is read from the period's order of
+# states rather than from a matrix power.
+class _Period:
+    def __init__(self, step):
+        self.order = []
+        state = 1
+        for _ in range(PN_PERIOD):
+            self.order.append(state)
+            state = step(state)
+        self.position = {state: index for index, state in enumerate(self.order)}
+
+    def advance(self, state, count):
+        return self.order[(self.position[state] + count) % PN_PERIOD]
 
 
-def _apply(matrix, state):
-    result = 0
-    for b in range(15):
-        if bit(state, b):
-            result ^= matrix[b]
-    return result
+_periods = {}
 
 
-def _square(matrix):
-    return [_apply(matrix, column) for column in matrix]
-
-
-def _power_of_two_matrix(step, log2_count):
-    matrix = _step_matrix(step)
-    for _ in range(log2_count):
-        matrix = _square(matrix)
-    return matrix
-
-
-# 512 = 2^9, found by squaring the one-step matrix, not by stepping
-PN_I_JUMP = _power_of_two_matrix(pn_i_forward, 9)
-PN_Q_JUMP = _power_of_two_matrix(pn_q_forward, 9)
+def _period(step):
+    if step not in _periods:
+        _periods[step] = _Period(step)
+    return _periods[step]
 
 
 def pn_i_jump(state):
-    return _apply(PN_I_JUMP, state)
+    return _period(pn_i_forward).advance(state & PN_MASK, HALF_JUMP)
 
 
 def pn_q_jump(state):
-    return _apply(PN_Q_JUMP, state)
+    return _period(pn_q_forward).advance(state & PN_MASK, HALF_JUMP)
+
+
+def pn_position(state, step):
+    """Chips from state 0x0001 to the state, along the code that step advances."""
+    return _period(step).position[state & PN_MASK]
+
+
+def pn_state(position, step):
+    return _period(step).order[position % PN_PERIOD]
 
 
 def pn_chips(state, count, step):

@@ -17,32 +17,74 @@ def check(name, got, expected):
 
 def period(state, step):
     start = state
-    for count in range(1, 1 << 15):
+    for count in range(1, 1 << 16):
         state = step(state)
         if state == start:
             return count
     return None
 
 
+def walk(step):
+    states = [1]
+    while len(states) <= 1 << 15:
+        states.append(step(states[-1]))
+    return states
+
+
+def longest_run(chips, value):
+    longest = current = 0
+    for chip in chips + chips:
+        current = current + 1 if chip == value else 0
+        longest = max(longest, current)
+    return longest
+
+
 # PN CODES
 def test_pn():
-    check("I period", period(1, m.pn_i_forward), 32767)
-    check("Q period", period(1, m.pn_q_forward), 32767)
+    codes = (("I", m.pn_i_forward, m.pn_i_back, m.pn_i_jump), ("Q", m.pn_q_forward, m.pn_q_back, m.pn_q_jump))
+    every = range(1 << 15)
+    for name, forward, back, jump in codes:
+        states = walk(forward)
+        check(f"{name} period", period(1, forward), 32768)
+        check(f"{name} period is 64 halves", m.PN_PERIOD, 64 * m.HALF_CHIPS)
+        check(f"{name} every 15-bit value is a state", len(set(states[:-1])), 1 << 15)
 
-    states = [1 << b for b in range(15)] + [m.NoiseSource(seed).state & m.PN_MASK or 1 for seed in range(40)]
-    check("I jump == 512 steps", [m.pn_i_jump(s) for s in states], [m.pn_steps(s, 512, m.pn_i_forward) for s in states])
-    check("Q jump == 512 steps", [m.pn_q_jump(s) for s in states], [m.pn_steps(s, 512, m.pn_q_forward) for s in states])
+        # a 1, 14 zeros, the inserted zero, then a 1 again
+        check(f"{name} forward from 0x4000", forward(0x4000), 0x0000)
+        check(f"{name} forward from 0x0000", forward(0x0000), 0x0001)
+        check(f"{name} back to 0x0000", back(0x0001), 0x0000)
+        check(f"{name} back to 0x4000", back(0x0000), 0x4000)
+        chips = [s & 1 for s in states[:-1]]
+        check(f"{name} longest run of zeros", longest_run(chips, 0), 15)
+        check(f"{name} longest run of ones", longest_run(chips, 1), 15)
+        check(f"{name} balance", sum(chips), 1 << 14)
 
-    every = range(1, 1 << 15)
-    check("I back undoes forward", all(m.pn_i_back(m.pn_i_forward(s)) == s for s in every), True)
-    check("I forward undoes back", all(m.pn_i_forward(m.pn_i_back(s)) == s for s in every), True)
-    check("Q back undoes forward", all(m.pn_q_back(m.pn_q_forward(s)) == s for s in every), True)
-    check("Q forward undoes back", all(m.pn_q_forward(m.pn_q_back(s)) == s for s in every), True)
+        check(f"{name} back undoes forward", all(back(forward(s)) == s for s in every), True)
+        check(f"{name} forward undoes back", all(forward(back(s)) == s for s in every), True)
+
+        # Jumps from every state of the 1,100 chips around the zero cross it, or end or start on it.
+        zero = states.index(0)
+        near = [states[(zero + offset) % m.PN_PERIOD] for offset in range(-600, 500)]
+        noise = m.NoiseSource(11)
+        far = [int(noise.uniform() * (1 << 15)) for _ in range(200)]
+        check(f"{name} jump == 512 steps near the zero", [jump(s) for s in near],
+              [m.pn_steps(s, 512, forward) for s in near])
+        check(f"{name} jump == 512 steps elsewhere", [jump(s) for s in far], [m.pn_steps(s, 512, forward) for s in far])
+        check(f"{name} jump of every state", all(jump(states[n]) == states[(n + 512) % m.PN_PERIOD]
+                                                 for n in range(m.PN_PERIOD)), True)
+        sixty_four = []
+        for s in far[:20]:
+            for _ in range(64):
+                s = jump(s)
+            sixty_four.append(s)
+        check(f"{name} 64 jumps return", sixty_four, far[:20])
 
     # chip n of the state is s[0]; s[k] is chip n-k
     chips = m.pn_chips(0x1234, 40, m.pn_i_forward)
     state = m.pn_steps(0x1234, 30, m.pn_i_forward)
     check("I state holds the last 15 chips", [m.bit(state, k) for k in range(15)], [int(chips[30 - k]) for k in range(15)])
+    chips = m.pn_chips(0x4000, 20, m.pn_q_forward)
+    check("Q chips at the inserted zero", [int(c) for c in chips[:3]], [0, 0, 1])
 
 
 # WALSH
