@@ -85,7 +85,7 @@
       "+test=overflow+lanes",
       "+test=walsh",
       "+test=mbistsearch+mbisttrack",
-      "+test=longwindow",
+      "+test=longwindow+pnzero",
       "+test=replan+fingerreplan+evdoreplan",
       "+test=replanreload"
     ]

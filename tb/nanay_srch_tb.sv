@@ -286,7 +286,7 @@ module nanay_srch_tb;
   end
 
   function automatic longint search_code_pos(input int start);
-    return 256 + 512 * longint'(search_base_half) - (start >> 1);
+    return code_origin + 256 + 512 * longint'(search_base_half) - (start >> 1);
   endfunction
 
   task automatic configure_search(input int start, input int count, input int segment, input int evdo,
@@ -335,7 +335,7 @@ module nanay_srch_tb;
     int k;
     longint code;
     k = pos >> 2;
-    code = 256 + 512 * longint'(half) - ((k - 1) >> 1);
+    code = code_origin + 256 + 512 * longint'(half) - ((k - 1) >> 1);
     u_ring.write(FNG_POS_LO, 16'(pos));
     u_ring.write(FNG_POS_HI, 16'(pos >> 16));
     u_ring.write(FNG_PN_I, {1'b0, state_i(code)});
@@ -1417,6 +1417,92 @@ module nanay_srch_tb;
     u_jtag.stop_clock();
   endtask
 
+  // INSERTED ZERO OF THE SHORT CODES
+  // One path at 2,422 half-chips, with the code origin placed so that the path's inserted zero
+  // arrives at chip 8 of half 6. Fingers 0 to 3 are loaded on the path with the PN states of
+  // half 0. The first window's base is given for half 6, so the hypotheses beyond h = 22 are
+  // stepped back across the zero. The second window's base is given for half 0 and is jumped
+  // across the zero as it catches up with the read half. The reference checks every report
+  // and list. Besides, every list must have the path first, and every finger report after
+  // half 6 must keep the pilot power and position reached before it.
+  localparam int ZERO_DELAY = 2422;
+  localparam int ZERO_HALF = 6;
+  localparam int ZERO_CHIP = 8;
+  localparam longint ZERO_POWER_MIN = 60_000_000;         // |pilot0|^2 after six updates is about 7.1e7
+
+  task automatic test_pnzero();
+    int position;
+    int start;
+    int lists;
+    int reports [4];
+    bit watching;
+    power_up();
+    code_origin = ZERO_DELAY / 2 - 1 - (256 + 512 * ZERO_HALF + ZERO_CHIP);
+    u_source.paths = 0;
+    u_source.set_path(0, ZERO_DELAY, 40, 0, 40, 0);
+    u_source.noise = 10;
+    position = 4 * ZERO_DELAY + 2;
+    start = ZERO_DELAY - 40;
+    configure_fingers(2, 12, 8);
+    for (int f = 0; f < 4; f++) load_finger(f, position, 0, position);
+    search_base_half = ZERO_HALF;
+    configure_search(start, 64, 1, 0, 0, 1, 1);
+    set_ctrl(1, 1, 0);
+    start_stream(1);
+
+    // LINK WATCH
+    lists = 0;
+    for (int f = 0; f < 4; f++) reports[f] = 0;
+    watching = 1;
+    fork
+      while (watching) begin
+        @(negedge clk);
+        if (peak_valid && peak_ready && peak_data[35:32] == 4'd0) begin
+          lists++;
+          if (int'(peak_data[15:0]) != ZERO_DELAY && int'(peak_data[15:0]) != ZERO_DELAY + 1)
+            fail($sformatf("best entry at %0d half-chips, path at %0d", peak_data[15:0], ZERO_DELAY));
+        end
+        if (finger_valid && finger_ready) begin
+          int f;
+          int p;
+          longint power;
+          f = int'(finger_data[3:0]);
+          p = int'(finger_data[21:4]);
+          power = longint'($signed(finger_data[37:22])) ** 2 + longint'($signed(finger_data[53:38])) ** 2;
+          if (p < position - 1 || p > position + 1)
+            fail($sformatf("finger %0d at %0d, loaded on the path at %0d", f, p, position));
+          if (u_ref.halves > ZERO_HALF && f < 4) begin
+            reports[f]++;
+            if (power < ZERO_POWER_MIN)
+              fail($sformatf("finger %0d pilot power %0d after half %0d", f, power, u_ref.halves - 1));
+          end
+        end
+      end
+    join_none
+
+    // hypotheses stepped back across the zero
+    wait_halves(ZERO_HALF);
+    if (u_ref.lists != 0) fail("peak list before the window's base half");
+    wait_lists(2, 6000);
+
+    // base jumped across the zero
+    search_pause(600);
+    search_base_half = 0;
+    configure_search(start, 64, 1, 0, 0, 1, 1);
+    set_ctrl(1, 1, 0);
+    wait_lists(2, 6000);
+
+    wait_halves(13);
+    u_source.running = 0;
+    cycles(1500);
+    watching = 0;
+    cycles(2);
+    if (lists < 4) fail($sformatf("only %0d lists", lists));
+    for (int f = 0; f < 4; f++)
+      if (reports[f] < 5) fail($sformatf("finger %0d: only %0d reports after half %0d", f, reports[f], ZERO_HALF));
+    u_ref.finger_final(finger_target, 1);
+  endtask
+
   // SEQUENCE
   // A run may chain tests, as in +test=overflow+lanes. Each test after the first starts from
   // a core reset, with the bench's controls back at their defaults.
@@ -1436,6 +1522,7 @@ module nanay_srch_tb;
     search_walsh = 0;
     finger_walsh = 0;
     search_base_half = 0;
+    code_origin = 0;
     peak_hold = 0;
     finger_hold = 0;
     drc_hold = 0;
@@ -1464,6 +1551,7 @@ module nanay_srch_tb;
       "fingerreplan": test_fingerreplan();
       "evdoreplan": test_evdoreplan();
       "mbisttrack": test_mbisttrack();
+      "pnzero": test_pnzero();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask

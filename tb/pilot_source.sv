@@ -99,7 +99,7 @@ module pilot_source (
   endfunction
 
   // SAMPLE OF ONE BEAT
-  // The Walsh count of a chip is its position modulo 64, so chip 0 of every half has count 0.
+  // The Walsh count of a chip is its system time modulo 64, so chip 0 of every half has count 0.
   function automatic logic [31:0] make_beat(input longint b);
     int acc_i [2];
     int acc_q [2];
@@ -116,8 +116,8 @@ module pilot_source (
       chip = (b - path_delay[p] - rotation(b) + 64'sd65536) >>> 1;
       chip = chip - 32768;
       walsh_chip = walsh_sign(walsh, chip);
-      pi = chip_i(chip) ? -walsh_chip : walsh_chip;
-      pq = chip_q(chip) ? -walsh_chip : walsh_chip;
+      pi = chip_i(chip + code_origin) ? -walsh_chip : walsh_chip;
+      pq = chip_q(chip + code_origin) ? -walsh_chip : walsh_chip;
       for (int a = 0; a < 2; a++) begin
         acc_i[a] += gain_re[p][a] * pi - gain_im[p][a] * pq;
         acc_q[a] += gain_re[p][a] * pq + gain_im[p][a] * pi;

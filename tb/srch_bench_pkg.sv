@@ -2,26 +2,31 @@
 // Code tables and arithmetic of the searcher reference.
 package srch_bench_pkg;
 
-  localparam int PN_PERIOD = 32767;
+  localparam int PN_PERIOD = 32768;
 
   bit pn_i_seq [PN_PERIOD];
   bit pn_q_seq [PN_PERIOD];
 
+  // Code position of system chip 0. Position 0 is the chip of state 0x0001, so the inserted
+  // zero is the chip at position PN_PERIOD - 1.
+  longint code_origin = 0;
+
   // PN STEPS
+  // The extra term inserts the zero after the run of 14 zeros, and takes it out going back.
   function automatic logic [14:0] i_forward(input logic [14:0] s);
-    return {s[13:0], s[1] ^ s[5] ^ s[6] ^ s[7] ^ s[9] ^ s[14]};
+    return {s[13:0], s[1] ^ s[5] ^ s[6] ^ s[7] ^ s[9] ^ s[14] ^ (s[13:0] == 14'd0)};
   endfunction
 
   function automatic logic [14:0] i_back(input logic [14:0] s);
-    return {s[0] ^ s[2] ^ s[6] ^ s[7] ^ s[8] ^ s[10], s[14:1]};
+    return {s[0] ^ s[2] ^ s[6] ^ s[7] ^ s[8] ^ s[10] ^ (s[14:1] == 14'd0), s[14:1]};
   endfunction
 
   function automatic logic [14:0] q_forward(input logic [14:0] s);
-    return {s[13:0], s[2] ^ s[3] ^ s[4] ^ s[8] ^ s[9] ^ s[10] ^ s[11] ^ s[14]};
+    return {s[13:0], s[2] ^ s[3] ^ s[4] ^ s[8] ^ s[9] ^ s[10] ^ s[11] ^ s[14] ^ (s[13:0] == 14'd0)};
   endfunction
 
   function automatic logic [14:0] q_back(input logic [14:0] s);
-    return {s[0] ^ s[3] ^ s[4] ^ s[5] ^ s[9] ^ s[10] ^ s[11] ^ s[12], s[14:1]};
+    return {s[0] ^ s[3] ^ s[4] ^ s[5] ^ s[9] ^ s[10] ^ s[11] ^ s[12] ^ (s[14:1] == 14'd0), s[14:1]};
   endfunction
 
   function automatic int wrap_pos(input longint pos);
@@ -52,7 +57,7 @@ package srch_bench_pkg;
     return s;
   endfunction
 
-  // Walsh chip of index w at the chip of code position pos, as +1 or -1.
+  // Walsh chip of index w at a chip of system time, as +1 or -1.
   function automatic int walsh_sign(input int w, input longint pos);
     logic [5:0] count;
     count = 6'(pos & 63);
@@ -60,6 +65,11 @@ package srch_bench_pkg;
   endfunction
 
   // CODE TABLES
+  function automatic int step_errors(input longint p);
+    return int'(i_forward(state_i(p)) != state_i(p + 1)) + int'(q_forward(state_q(p)) != state_q(p + 1)) +
+           int'(i_back(state_i(p)) != state_i(p - 1)) + int'(q_back(state_q(p)) != state_q(p - 1));
+  endfunction
+
   // Returns the number of inconsistencies between the tables and the step rules.
   function automatic int init_codes();
     logic [14:0] si;
@@ -69,22 +79,26 @@ package srch_bench_pkg;
     si = 15'h0001;
     sq = 15'h0001;
     for (int n = 0; n < PN_PERIOD; n++) begin
+      if (n > 0 && (si == 15'h0001 || sq == 15'h0001)) bad++;
+      if ((si == 15'h0000 || sq == 15'h0000) && n != PN_PERIOD - 1) bad++;
       pn_i_seq[n] = si[0];
       pn_q_seq[n] = sq[0];
       si = i_forward(si);
       sq = q_forward(sq);
     end
     if (si != 15'h0001 || sq != 15'h0001) bad++;
-    for (int k = 1; k < 15; k++) begin
+
+    // a 1, then 14 zeros and the inserted one
+    for (int k = 1; k <= 15; k++) begin
       if (pn_i_seq[PN_PERIOD - k] != 1'b0) bad++;
       if (pn_q_seq[PN_PERIOD - k] != 1'b0) bad++;
     end
-    for (int p = 0; p < 3000; p += 37) begin
-      if (i_forward(state_i(p)) != state_i(p + 1)) bad++;
-      if (q_forward(state_q(p)) != state_q(p + 1)) bad++;
-      if (i_back(state_i(p)) != state_i(p - 1)) bad++;
-      if (q_back(state_q(p)) != state_q(p - 1)) bad++;
-    end
+    if (pn_i_seq[PN_PERIOD - 16] != 1'b1 || pn_q_seq[PN_PERIOD - 16] != 1'b1) bad++;
+    if (state_i(-1) != 15'h0000 || state_i(-2) != 15'h4000 || state_q(-1) != 15'h0000 || state_q(-2) != 15'h4000)
+      bad++;
+
+    for (int p = -3000; p < 3000; p += 37) bad += step_errors(p);
+    for (int p = -40; p < 40; p++) bad += step_errors(p);
     return bad;
   endfunction
 

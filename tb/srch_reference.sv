@@ -301,7 +301,7 @@ module srch_reference (
     for (int n = 0; n < 512; n++) begin
       if (n >= first && n <= last) begin
         word = hist[slot][2 * n + phase];
-        walsh_chip = walsh_sign(ep_walsh[e], pos + n);
+        walsh_chip = walsh_sign(ep_walsh[e], pos + n - code_origin);
         pi = chip_i(pos + n) ? -walsh_chip : walsh_chip;
         pq = chip_q(pos + n) ? -walsh_chip : walsh_chip;
         for (int a = 0; a < 2; a++) begin
@@ -525,14 +525,14 @@ module srch_reference (
     shift = f_evdo[f] ? 0 : 2;
     for (int j = 0; j < 4; j++) begin
       delay = k - 1 + j;
-      pos = 256 + 512 * longint'(half) - (delay >> 1);
+      pos = code_origin + 256 + 512 * longint'(half) - (delay >> 1);
       for (int a = 0; a < 2; a++) begin
         acc_i[a] = 0;
         acc_q[a] = 0;
       end
       for (int n = first; n <= last; n++) begin
         word = hist[slot][2 * n + (delay & 1)];
-        walsh_chip = walsh_sign(f_walsh[f], pos + n);
+        walsh_chip = walsh_sign(f_walsh[f], pos + n - code_origin);
         pi = chip_i(pos + n) ? -walsh_chip : walsh_chip;
         pq = chip_q(pos + n) ? -walsh_chip : walsh_chip;
         for (int a = 0; a < 2; a++) begin
