@@ -85,7 +85,7 @@
       "+test=overflow+lanes",
       "+test=walsh",
       "+test=mbistsearch+mbisttrack",
-      "+test=longwindow+pnzero",
+      "+test=pnzero+longwindow",
       "+test=replan+fingerreplan+evdoreplan",
       "+test=replanreload"
     ]

@@ -1426,59 +1426,59 @@ module nanay_srch_tb;
   // and list. Besides, every list must have the path first, and every finger report after
   // half 6 must keep the pilot power and position reached before it.
   localparam int ZERO_DELAY = 2422;
+  localparam int ZERO_POSITION = 4 * ZERO_DELAY + 2;
   localparam int ZERO_HALF = 6;
   localparam int ZERO_CHIP = 8;
   localparam longint ZERO_POWER_MIN = 60_000_000;         // |pilot0|^2 after six updates is about 7.1e7
 
+  bit zero_watch;
+  int zero_lists;
+  int zero_reports [4];
+
+  initial zero_watch = 0;
+
+  always @(negedge clk) begin
+    if (zero_watch && rst_n) begin
+      if (peak_valid && peak_ready && peak_data[35:32] == 4'd0) begin
+        zero_lists++;
+        if (int'(peak_data[15:0]) != ZERO_DELAY && int'(peak_data[15:0]) != ZERO_DELAY + 1)
+          fail($sformatf("best entry at %0d half-chips, path at %0d", peak_data[15:0], ZERO_DELAY));
+      end
+      if (finger_valid && finger_ready) begin
+        int f;
+        int p;
+        longint power;
+        f = int'(finger_data[3:0]);
+        p = int'(finger_data[21:4]);
+        power = longint'($signed(finger_data[37:22])) ** 2 + longint'($signed(finger_data[53:38])) ** 2;
+        if (p < ZERO_POSITION - 1 || p > ZERO_POSITION + 1)
+          fail($sformatf("finger %0d at %0d, loaded on the path at %0d", f, p, ZERO_POSITION));
+        if (u_ref.halves > ZERO_HALF && f < 4) begin
+          zero_reports[f]++;
+          if (power < ZERO_POWER_MIN)
+            fail($sformatf("finger %0d pilot power %0d after half %0d", f, power, u_ref.halves - 1));
+        end
+      end
+    end
+  end
+
   task automatic test_pnzero();
-    int position;
     int start;
-    int lists;
-    int reports [4];
-    bit watching;
     power_up();
     code_origin = ZERO_DELAY / 2 - 1 - (256 + 512 * ZERO_HALF + ZERO_CHIP);
     u_source.paths = 0;
     u_source.set_path(0, ZERO_DELAY, 40, 0, 40, 0);
     u_source.noise = 10;
-    position = 4 * ZERO_DELAY + 2;
     start = ZERO_DELAY - 40;
     configure_fingers(2, 12, 8);
-    for (int f = 0; f < 4; f++) load_finger(f, position, 0, position);
+    for (int f = 0; f < 4; f++) load_finger(f, ZERO_POSITION, 0, ZERO_POSITION);
     search_base_half = ZERO_HALF;
     configure_search(start, 64, 1, 0, 0, 1, 1);
     set_ctrl(1, 1, 0);
+    zero_lists = 0;
+    for (int f = 0; f < 4; f++) zero_reports[f] = 0;
+    zero_watch = 1;
     start_stream(1);
-
-    // LINK WATCH
-    lists = 0;
-    for (int f = 0; f < 4; f++) reports[f] = 0;
-    watching = 1;
-    fork
-      while (watching) begin
-        @(negedge clk);
-        if (peak_valid && peak_ready && peak_data[35:32] == 4'd0) begin
-          lists++;
-          if (int'(peak_data[15:0]) != ZERO_DELAY && int'(peak_data[15:0]) != ZERO_DELAY + 1)
-            fail($sformatf("best entry at %0d half-chips, path at %0d", peak_data[15:0], ZERO_DELAY));
-        end
-        if (finger_valid && finger_ready) begin
-          int f;
-          int p;
-          longint power;
-          f = int'(finger_data[3:0]);
-          p = int'(finger_data[21:4]);
-          power = longint'($signed(finger_data[37:22])) ** 2 + longint'($signed(finger_data[53:38])) ** 2;
-          if (p < position - 1 || p > position + 1)
-            fail($sformatf("finger %0d at %0d, loaded on the path at %0d", f, p, position));
-          if (u_ref.halves > ZERO_HALF && f < 4) begin
-            reports[f]++;
-            if (power < ZERO_POWER_MIN)
-              fail($sformatf("finger %0d pilot power %0d after half %0d", f, power, u_ref.halves - 1));
-          end
-        end
-      end
-    join_none
 
     // hypotheses stepped back across the zero
     wait_halves(ZERO_HALF);
@@ -1495,11 +1495,11 @@ module nanay_srch_tb;
     wait_halves(13);
     u_source.running = 0;
     cycles(1500);
-    watching = 0;
-    cycles(2);
-    if (lists < 4) fail($sformatf("only %0d lists", lists));
+    zero_watch = 0;
+    if (zero_lists < 4) fail($sformatf("only %0d lists", zero_lists));
     for (int f = 0; f < 4; f++)
-      if (reports[f] < 5) fail($sformatf("finger %0d: only %0d reports after half %0d", f, reports[f], ZERO_HALF));
+      if (zero_reports[f] < 5)
+        fail($sformatf("finger %0d: only %0d reports after half %0d", f, zero_reports[f], ZERO_HALF));
     u_ref.finger_final(finger_target, 1);
   endtask
 
