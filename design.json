@@ -78,12 +78,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets+ringfirst",
       "+test=mbist",
-      "+test=backpressure",
-      "+test=airrate",
+      "+test=backpressure+oldhalf+oldhalfnear",
+      "+test=airrate+reloadout",
       "+test=overflow+lanes",
-      "+test=walsh",
+      "+test=walsh+baseahead",
       "+test=mbistsearch+mbisttrack",
       "+test=longwindow",
       "+test=replan+fingerreplan+evdoreplan",

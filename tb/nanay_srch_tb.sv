@@ -1370,6 +1370,198 @@ module nanay_srch_tb;
     u_ref.finger_final(finger_target, 2);
   endtask
 
+  // FINGER LOADED WITH AN OLD HALF
+  // Finger 4 is loaded about 300 cycles into read half R with the PN states of half R - lag, so
+  // the arbiter brings it up to R with (lag mod 64) jumps in its next plan of R. Fingers 0 to 3
+  // must go on reporting every half and the search must go on meanwhile.
+  task automatic test_oldhalf(input int lag);
+    int position;
+    int half;
+    int reports [5];
+    int lists;
+    power_up();
+    multipath_scene(12);
+    configure_search(0, 96, 1, 0, 0, 1, 24000);
+    configure_fingers(2, 4, 4);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
+    set_ctrl(1, 1, 0);
+    start_stream(1);
+    wait_halves(3);
+    cycles(150);
+    half = u_ref.halves - 1;
+    position = 4 * path_delay[1] + 2;
+    stage_finger(position + 1, half - lag);
+    u_ring.write(FNG_CMD, 16'(4 | (1 << 4) | (finger_walsh << 6)));
+    if (u_ref.halves - 1 != half) fail($sformatf("finger 4 loaded after half %0d completed", half + 1));
+    u_ref.load_finger(4, position + 1, 0, half, finger_walsh);
+    u_ref.finger_update(4, half);
+    finger_target[4] = position;
+
+    for (int f = 0; f < 5; f++) reports[f] = u_ref.f_reports[f];
+    lists = u_ref.lists;
+    wait_halves(half + 9);
+    cycles(1000);
+    for (int f = 0; f < 5; f++)
+      if (u_ref.f_reports[f] - reports[f] < (f < 4 ? 8 : 7))
+        fail($sformatf("finger %0d reported %0d times in the 8 halves after finger 4 was loaded %0d halves back",
+                       f, u_ref.f_reports[f] - reports[f], lag));
+    if (u_ref.lists - lists < 4)
+      fail($sformatf("%0d peak lists in the 8 halves after finger 4 was loaded %0d halves back", u_ref.lists - lists, lag));
+    u_source.running = 0;
+    cycles(2000);
+    u_ref.finger_final(finger_target, 2);
+  endtask
+
+  // FINGER LOADED AGAIN WHILE ITS PASSES ARE OUT
+  // Every half end is held back 400 cycles, so a half is the read half for about 1,420 cycles.
+  // In each trial finger f is loaded 150 cycles after half R completes, with the PN states of R,
+  // while its pass of R is out, and loaded again d cycles later with the same state (d < 120)
+  // or one eighth-chip off (d >= 120, after the staging writes), while the pass granted after
+  // the first load may be out as well. Both loads make the finger due in R. From the second
+  // load on, the finger must report R and the halves after it from the second load's state.
+  // A load with the PN states of a completed half makes the finger due in the read half, so the
+  // reference forms that update at once.
+  task automatic reload_command(input int f, input int target);
+    u_ring.write(FNG_CMD, 16'(f | (1 << 4) | (finger_walsh << 6)));
+    if (staged_half < u_ref.halves) begin
+      u_ref.load_finger(f, staged_pos, 0, u_ref.halves - 1, finger_walsh);
+      u_ref.finger_update(f, u_ref.halves - 1);
+    end else begin
+      u_ref.load_finger(f, staged_pos, 0, staged_half, finger_walsh);
+    end
+    finger_target[f] = target;
+  endtask
+
+  task automatic test_reloadout();
+    int step;
+    int trials;
+    int reports;
+    int half;
+    step = 50;
+    void'($value$plusargs("reload_step=%d", step));
+    trials = 600 / step + 1;
+    power_up();
+    multipath_scene(12);
+    configure_fingers(2, 4, 4);
+    load_fingers(12'b0000_0000_0000, 6);
+    set_ctrl(0, 1, 0);
+    u_source.pause_mask = 32'hffff_ffff;
+    u_source.pause_cycles = 400;
+    start_stream(1);
+    wait_halves(2);
+    reports = u_ref.finger_reports;
+    half = u_ref.halves;
+    for (int trial = 0; trial < trials; trial++) begin
+      int f;
+      int d;
+      int target;
+      int position;
+      f = (5 * trial + 2) % 12;
+      d = step * trial;
+      target = 4 * path_delay[f / 4] + 2;
+      position = target + (trial % 2 == 0 ? 1 : -1);
+      wait_halves(half);
+      stage_finger(position, half);
+      wait_halves(half + 1);
+      cycles(150);
+      reload_command(f, target);
+      if (d >= 120) begin
+        cycles(d - 120);
+        stage_finger(position + (trial % 2 == 0 ? -1 : 1), half);
+      end else begin
+        cycles(d);
+      end
+      reload_command(f, target);
+      if (u_ref.halves > half + 1) fail($sformatf("trial %0d: second load after half %0d completed", trial, half + 1));
+      half++;
+    end
+    wait_halves(half + 2);
+    u_source.running = 0;
+    cycles(2500);
+    u_ref.finger_final(finger_target, 2);
+    if (u_ref.finger_reports - reports < 12 * trials)
+      fail($sformatf("only %0d finger reports in %0d trials", u_ref.finger_reports - reports, trials));
+  endtask
+
+  // SEARCH BASE AHEAD OF THE READ HALF
+  // The stream stops with H the read half. A window is set up with its base for half H + 3
+  // and the search is switched on, which must open no window. The base is then written again
+  // for half H, with CTRL.search left at 1 or switched off before and on after. The window
+  // must open with the registers as they then stand and send lists measured in half H.
+  task automatic test_baseahead();
+    int counts [4] = '{96, 16, 48, 96};
+    int half;
+    longint pos;
+    power_up();
+    multipath_scene(12);
+    start_stream(1);
+    wait_halves(3);
+    u_source.running = 0;
+    cycles(200);
+    half = u_ref.halves - 1;
+    foreach (counts[n]) begin
+      int lists;
+      search_base_half = half + 3;
+      configure_search(2 * n, counts[n], 1, 0, 1, 1, 1);
+      set_ctrl(1, 0, 0);
+      lists = u_ref.lists;
+      cycles(2000);
+      if (u_ref.lists != lists) fail($sformatf("peak list with the base %0d halves ahead", 3));
+
+      if (n % 2 == 1) u_ring.write(CTRL, 16'h0000);
+      search_base_half = half;
+      pos = search_code_pos(cfg_start);
+      u_ring.write(SRCH_PN_I, {1'b0, state_i(pos)});
+      u_ring.write(SRCH_PN_Q, {1'b0, state_q(pos)});
+      u_ring.write(SRCH_HALF, 16'(half));
+      if (n % 2 == 1) begin
+        set_ctrl(1, 0, 0);
+      end else begin
+        u_ref.search_on(cfg_start, cfg_count, cfg_segment, cfg_evdo, cfg_nc_shift, cfg_bin_shift, cfg_thr,
+                        search_base_half, pos, search_walsh);
+      end
+      wait_lists(2, 8000);
+      search_pause(600);
+    end
+    search_base_half = 0;
+  endtask
+
+  // FIRST RING ACCESS AFTER A RING RESET
+  // With the core out of reset throughout, ring_rst_n is held low for a number of ring cycles
+  // and a write to DRC_NOISE follows with its header at the third, fourth or fifth ring edge
+  // after the release. The node must take it with status 1 and perform it.
+  task automatic test_ringfirst();
+    int holds [3] = '{20, 77, 200};
+    logic [15:0] value;
+    logic [15:0] data;
+    logic [1:0] status;
+    bit answered;
+    power_up();
+    foreach (holds[n]) begin
+      for (int edge_number = 3; edge_number <= 5; edge_number++) begin
+        data = 16'(16'h1000 * (n + 1) + 16'h11 * edge_number);
+        @(negedge ring_clk);
+        #7;
+        ring_rst_n = 0;
+        repeat (holds[n]) @(posedge ring_clk);
+        #5;
+        ring_rst_n = 1;
+        repeat (edge_number - 1) @(posedge ring_clk);
+        u_ring.access(2'd1, DRC_NOISE, data, 4'h5, status, value, answered);
+        if (!answered)
+          fail($sformatf("write with its header at ring edge %0d after a ring reset of %0d cycles not answered",
+                         edge_number, holds[n]));
+        else if (status != 2'd1)
+          fail($sformatf("write with its header at ring edge %0d after a ring reset of %0d cycles returned status %0d",
+                         edge_number, holds[n], status));
+        u_ring.read(DRC_NOISE, value);
+        if (value != data)
+          fail($sformatf("DRC_NOISE reads %h after a write at ring edge %0d after a ring reset, expected %h",
+                         value, edge_number, data));
+      end
+    end
+  endtask
+
   // MBIST WHILE FINGERS TRACK
   // MBIST_GO lands about 270 cycles after the end of a half, while that half's finger pass runs
   // and before its first update is stored. The march starts once the pass has drained, so the
@@ -1456,6 +1648,11 @@ module nanay_srch_tb;
       "lanes": test_lanes();
       "mbistsearch": test_mbistsearch();
       "longwindow": test_longwindow();
+      "oldhalf": test_oldhalf(4394);
+      "oldhalfnear": test_oldhalf(1050);
+      "reloadout": test_reloadout();
+      "baseahead": test_baseahead();
+      "ringfirst": test_ringfirst();
       "replan": test_replan();
       "replanstart": test_replanstart();
       "reload": test_reload();
