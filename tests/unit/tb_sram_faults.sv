@@ -115,6 +115,67 @@ module tb_sram_faults;
   `SRAM_FAULT(10, dut.u_slice3.u_energy_unit.u_sram_a.u_sram, 256, 32)
   `SRAM_FAULT(11, dut.u_slice3.u_energy_unit.u_sram_b.u_sram, 256, 32)
 
+  // RESULT CROSSING
+  // The TAP takes all ten result bits through one synchronizer, so a capture can pair done
+  // with fail bits from a few core cycles earlier or later. Where the bits enter the TAP, done
+  // may rise only after the fail bits have held for RESULT_MARGIN core cycles, and the fail
+  // bits may change only after done has been low as long. Without delays the synchronizer
+  // output cannot show that race, so it is checked for consistency alone: while done is seen,
+  // the fail bits are the run's final ones.
+  localparam real CLK_NS = 8.477;
+  localparam int  RESULT_MARGIN = 2;
+
+  logic [8:0] run_fail;            // final fail bits of the run in progress
+  logic [9:0] result_seen;
+  realtime    fail_change_ns;
+  realtime    done_fall_ns;
+  int         order_errors;
+
+  initial begin
+    run_fail = '0;
+    result_seen = 'x;
+    fail_change_ns = -1.0e6;
+    done_fall_ns = -1.0e6;
+    order_errors = 0;
+  end
+
+  always @(dut.u_jtag_tap.mbist_result) begin
+    logic [9:0] now;
+    now = dut.u_jtag_tap.mbist_result;
+    if (now[9:1] !== result_seen[9:1]) begin
+      if (now[0] === 1'b1 || result_seen[0] === 1'b1) begin
+        order_errors++;
+        fail($sformatf("fail bits %03h -> %03h while done is %b, was %b", result_seen[9:1], now[9:1], now[0],
+                       result_seen[0]));
+      end else if ($realtime - done_fall_ns < RESULT_MARGIN * CLK_NS - 0.1) begin
+        order_errors++;
+        fail($sformatf("fail bits changed %.1f ns after done fell", $realtime - done_fall_ns));
+      end
+      fail_change_ns = $realtime;
+    end
+    if (now[0] === 1'b1 && result_seen[0] !== 1'b1 && $realtime - fail_change_ns < RESULT_MARGIN * CLK_NS - 0.1) begin
+      order_errors++;
+      fail($sformatf("done rose %.1f ns after the fail bits changed", $realtime - fail_change_ns));
+    end
+    if (now[0] !== 1'b1 && result_seen[0] === 1'b1) done_fall_ns = $realtime;
+    result_seen = now;
+  end
+
+  // Every TCK edge is a possible Capture-DR.
+  logic       sync_done;
+  logic [8:0] sync_fail;
+
+  always @(posedge tck) begin
+    logic [9:0] now;
+    now = dut.u_jtag_tap.result;
+    if (now[0] === 1'b1 && sync_done !== 1'b1 && now[9:1] !== run_fail)
+      fail($sformatf("TAP synchronizer shows done with fail bits %03h, the run's final ones are %03h", now[9:1], run_fail));
+    else if (now[0] === 1'b1 && sync_done === 1'b1 && now[9:1] !== sync_fail)
+      fail($sformatf("TAP synchronizer shows done while the fail bits go from %03h to %03h", sync_fail, now[9:1]));
+    sync_done = now[0];
+    sync_fail = now[9:1];
+  end
+
   // MBIST RUNS
   task automatic mbist_run(input logic [11:0] corrupt);
     logic [31:0] value;
@@ -124,6 +185,7 @@ module tb_sram_faults;
     for (int s = 0; s < SRAMS; s++) if (corrupt[s]) expected[sram_unit[s]] = 1'b1;
     run_number++;
     armed = corrupt;
+    run_fail = {expected, expected != 0};
     if (skip_fault >= 0) armed[skip_fault] = 1'b0;
 
     u_jtag.instruction(IR_MBIST_GO);
@@ -166,6 +228,29 @@ module tb_sram_faults;
     mbist_run(12'b0010_0001_0101);   // sample0, finger, slice0.a, slice2.b
     mbist_run(12'b1000_0100_1010);   // sample1, peak, slice1.a, slice3.b
     mbist_run(12'b0101_1010_0000);   // slice0.b, slice1.b, slice2.a, slice3.a
+
+    // CORE RESET UNDER POLLING
+    // The last run failed. A core reset falls while MBIST_RES is captured back to back, and
+    // every capture must read done 0 or done with the run's fail bits.
+    fork
+      begin
+        logic [31:0] value;
+        for (int poll = 0; poll < 6; poll++) begin
+          u_jtag.scan_dr(16, 32'h0, value);
+          if (value[0] && value[9:1] !== run_fail)
+            fail($sformatf("poll %0d around a core reset: MBIST_RES %03h, done with fail bits other than %03h",
+                           poll, value[9:0], run_fail));
+        end
+        if (value[9:0] !== 10'h000) fail($sformatf("MBIST_RES %03h after a core reset", value[9:0]));
+      end
+      begin
+        #4_137;
+        rst_n = 1'b0;
+        #230;
+        rst_n = 1'b1;
+      end
+    join
+    if (order_errors == 0) $display("result crossing: done and fail bits kept %0d core cycles apart", RESULT_MARGIN);
 
     if (errors == 0 && u_jtag.errors == 0) $display("UNIT PASS sram faults: 3 MBIST runs, all 12 SRAMs corrupted once");
     else $display("UNIT FAIL sram faults: %0d errors", errors + u_jtag.errors);
