@@ -123,10 +123,8 @@ module finger_datapath
   end
 
   // FINGER FLAGS
-  logic [NF-1:0] in_flight;        // granted, update not stored yet
-  logic [NF-1:0] drop;             // loaded while in flight: drop the next update
-  logic [NF-1:0] drop_done;        // the dropped update still answers with upd_done
-  logic [NF-1:0] done_dropped;     // done_pending set by a dropped update
+  logic [NF-1:0] in_flight;        // written back, update not finished
+  logic [NF-1:0] drop;             // loaded since the write-back: drop the update
   logic [NF-1:0] stale;            // loaded since the arbiter last read the finger
   logic [NF-1:0] step_pending;
   logic [NF-1:0] step_back;
@@ -404,10 +402,9 @@ module finger_datapath
   assign wr_loop = {14'd0, loop_mode, (move_early | move_late) ? 24'd0 : el_sum, pos_next};
 
   // STATE WRITE
-  // A dropped update writes nothing and makes no report or DRC input. It
-  // still sends upd_done unless the arbiter has written the finger back
-  // again since the load, because the arbiter may have marked the finger
-  // pending after it saw the load.
+  // A dropped update writes nothing and makes no report or DRC input, but it
+  // still sends upd_done. The arbiter holds a loaded finger until the pass
+  // granted before the load is back, so that a finger never has two passes out.
   logic          write_pilot;
   logic          write_loop;
   logic          stored;
@@ -560,8 +557,9 @@ module finger_datapath
 
   // SOFTWARE LOAD
   // A load waits while its finger is in the update pipeline or has a PN step
-  // to go. A load that meets a granted pass marks that pass's update to be
-  // dropped, because the update would start from the state before the load.
+  // to go. A load that meets a pass written back and not yet returned marks
+  // that pass's update to be dropped, because the update would start from the
+  // state before the load.
   // A load never splits the two reads of a query, and a query never splits a
   // load. A load that lands after the arbiter's query of its finger makes the
   // write-back of that query stale. The stale write-back is acknowledged but
@@ -735,8 +733,6 @@ module finger_datapath
     if (!rst_n) begin
       in_flight <= '0;
       drop <= '0;
-      drop_done <= '0;
-      done_dropped <= '0;
       stale <= '0;
       step_pending <= '0;
       step_back <= '0;
@@ -749,17 +745,8 @@ module finger_datapath
         stale[query_finger] <= 1'b0;
       end
       if (grant_write) begin
-        if (write_stale) begin
-          drop[write_finger] <= 1'b1;
-          drop_done[write_finger] <= 1'b1;
-        end else begin
-          in_flight[write_finger] <= 1'b1;
-          drop_done[write_finger] <= 1'b0;
-          if (done_dropped[write_finger]) begin
-            done_pending[write_finger] <= 1'b0;
-            done_dropped[write_finger] <= 1'b0;
-          end
-        end
+        in_flight[write_finger] <= 1'b1;
+        drop[write_finger] <= write_stale;
       end
       if (fres_first) begin
         drop[fres_finger] <= 1'b0;
@@ -768,25 +755,19 @@ module finger_datapath
         stale[load_finger] <= 1'b1;
         if (in_flight[load_finger] && !fw_cancel[load_finger]) begin
           drop[load_finger] <= 1'b1;
-          drop_done[load_finger] <= 1'b1;
-          in_flight[load_finger] <= 1'b0;
         end
       end
-      // A replan cancels the passes of the fingers it had granted. A finger still in flight
-      // then expects no update, and a drop armed against the cancelled pass is disarmed.
+      // A replan cancels the pass of every finger that it had written back. That pass never
+      // runs, so the finger expects no update and a drop armed against it is disarmed.
       for (int f = 0; f < NF; f++) begin
         if (fw_cancel[f]) begin
           in_flight[f] <= 1'b0;
-          if (!in_flight[f]) begin
-            drop[f] <= 1'b0;
-            drop_done[f] <= 1'b0;
-          end
+          drop[f] <= 1'b0;
         end
       end
-      if (skipped && drop_done[wr_finger]) begin
+      if (skipped) begin
         done_pending[wr_finger] <= 1'b1;
-        done_dropped[wr_finger] <= 1'b1;
-        drop_done[wr_finger] <= 1'b0;
+        in_flight[wr_finger] <= 1'b0;
       end
       if (stored) begin
         report_pending[wr_finger] <= 1'b1;
@@ -819,7 +800,6 @@ module finger_datapath
         for (int f = 0; f < NF; f++) begin
           if (done_pending[f] && (done_pending & ((NF)'(1) << f) - (NF)'(1)) == '0) begin
             done_pending[f] <= 1'b0;
-            done_dropped[f] <= 1'b0;
           end
         end
       end
@@ -986,6 +966,8 @@ module finger_datapath
         else $error("finger_datapath: software load while the last one is pending");
       assert (!(step_state == 2'd0 && grant_step && stored && wr_step && wr_finger == step_pick))
         else $error("finger_datapath: PN step taken before it was stored");
+      assert (!(grant_write && in_flight[write_finger]))
+        else $error("finger_datapath: finger written back while a pass of it is out");
     end
   end
 

@@ -128,8 +128,8 @@ module grant_arbiter
   logic [7:0]  withdraw_lane;
   logic        withdraw_high;
   logic        write_done;
-  logic [11:0] planned;                       // fingers granted in this plan
-  logic [11:0] pending;                       // granted, update not yet stored
+  logic [11:0] planned;                       // fingers written back in this plan
+  logic [11:0] pending;                       // granted, update not yet done
   logic [11:0] fresh;
   logic [11:0] reloaded;                      // loaded since its last query started
   logic [11:0] checked;                       // resolved for checked_half
@@ -231,7 +231,9 @@ module grant_arbiter
   assign replan = (state == S_PLAN || state == S_WITHDRAW || state == S_READY) && swapped
                   && engine_free || state == S_WAIT && pass_stale;
 
-  // The passes of a discarded plan never run, so the datapath forgets their write-backs.
+  // The passes of a discarded plan never run, so the datapath forgets their write-backs. A
+  // finger counts as planned from its write-back on, since a swap can stop the grants before
+  // its first lane.
   assign fw_cancel = planned & {12{replan}};
 
   // LANE SLOTS
@@ -254,7 +256,8 @@ module grant_arbiter
 
   // A load that lands during a query may or may not be in the state read, so the finger is
   // queried again. A load after the handover is not in it, so the datapath drops the pass and
-  // the finger is left as the load set it, due in the load's half.
+  // the finger stays due in the load's half. It is still pending until the dropped pass is
+  // back, because the datapath tracks one pass per finger.
   assign finger_booked = finger_last & ~reloaded[gfinger];
   assign query_start = state == S_PLAN & ~swapped & qstate == Q_ASK & ~finger_skip & ~fq_req;
   assign requery = state == S_PLAN & ~swapped & qstate == Q_HELD & reloaded[qfinger];
@@ -327,8 +330,10 @@ module grant_arbiter
       if (replan) begin
         pending <= pending & ~planned;
       end
-      if (finger_booked) begin
+      if (finger_last) begin
         pending[gfinger] <= 1'b1;
+      end
+      if (finger_booked) begin
         fresh[gfinger] <= 1'b0;
       end
       if (query_start) begin
@@ -341,8 +346,9 @@ module grant_arbiter
       if (upd_done) begin
         pending[upd_finger] <= 1'b0;
       end
+      // A load leaves pending alone, so the finger is granted again only once its last pass
+      // is back.
       if (fng_load) begin
-        pending[fng_load_finger] <= 1'b0;
         fresh[fng_load_finger] <= 1'b1;
         reloaded[fng_load_finger] <= 1'b1;
         checked[fng_load_finger] <= 1'b0;
@@ -498,10 +504,12 @@ module grant_arbiter
       if (handover) begin
         gfinger <= qfinger;
       end
+      if (fw_req) begin
+        planned[gfinger] <= 1'b1;
+      end
       if (finger_grant) begin
         sub <= sub + 2'd1;
         low <= low + 8'd1;
-        planned[gfinger] <= 1'b1;
         plan_empty <= 1'b0;
       end
       if (search_grant) begin
