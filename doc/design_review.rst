@@ -664,3 +664,123 @@ check that finds it was seen to fail there before the fix.
      - scan check fails on release 1.1's top (``halted`` outside the
        chains) and passes on release 1.2's; frozen list fails on a layout
        that lacks a cell the list does not name
+
+Review of release 1.1's RTL
+---------------------------
+
+The RTL of release 1.1 was simulated again at the block's ports against the
+interface note, and read against the plan's crossing list. Each fault has a
+run that fails on release 1.1's RTL, kept in as it is, and passes on the
+mended RTL, which is laid out anew (``runs/pnr-10.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P14
+     - The short codes lacked the inserted zero of the cdma2000 pilot PN
+       sequences (period 32,767 chips in place of 32,768). From the half in
+       which the zero arrives every local code is a chip off: four fingers
+       on one path at 2,422 half-chips lose their pilot power (7.9e7 to 4.0e7
+       in half 6 and 2.2e7 in half 7) and walk from 9,690 to 9,692 eighth-chips.
+       A window whose base is jumped across the zero lists the path at 2,424
+       or 2,425, and hypotheses stepped back across it get wrong energies.
+       The slip repeats every 32,768 chips.
+     - high
+     - The package's forward and back steps insert and remove the zero, and
+       the 512-chip jump takes the states whose jump meets the zero from a
+       table built at elaboration. Every lane, the arbiter's base, window and
+       finger steps and the finger datapath use these functions. The codes'
+       period is 64 halves.
+     - ``pnzero`` (entry ``pnzero+longwindow``); unit benches ``tb_pn_codes``
+       (every state of both codes), ``tb_pkg`` and ``tb_srch_slice`` (passes
+       5 and 6 step lanes and hypotheses across the zero); the model's
+       self-test.
+     - fails on 1.1 (``pnzero``, ``longwindow``, 1,034 mismatches in
+       ``tb_pn_codes``); passes on the mended RTL
+   * - P15
+     - A finger loaded with an ``FNG_HALF`` more than about 1,000 halves
+       behind the read half stops every pass at a beat per cycle: the grant
+       engine walks its state one half per cycle inside the plan, and every
+       swap replans and restarts the walk. With a lag of 1,000 to 1,100
+       halves other fingers skip halves. A window held open while plans are
+       held off for as long does the same.
+     - high
+     - The finger's walk, and the window sequencer's, start (plan half -
+       stored half) mod 64 halves back, since the codes repeat every 64
+       halves, so a catch-up takes at most 63 cycles once. The write-back
+       keeps the plan's half with the walked state.
+     - ``oldhalf`` (lag 4,394) and ``oldhalfnear`` (lag 1,050) in the
+       ``backpressure`` entry: fingers 0 to 3 report every half, lists go
+       on, finger 4 reports from the read half.
+     - fails on 1.1 (finger 0 reported once in the 8 halves after the
+       load); passes on the mended RTL
+   * - P16
+     - A finger loaded again while passes granted after its first load are
+       out gets an update from before the second load: a load cleared the
+       arbiter's pending flag, so the finger could be granted again with a
+       pass still out, and the datapath's single in-flight, drop and
+       drop-done flags could not track two passes. A dropped group cleared
+       the drop armed against the next pass, its done cleared the pending
+       flag of the newer pass, and one half was applied twice.
+     - high
+     - A load leaves the arbiter's pending flag alone, so a finger loaded
+       while a pass of it is out is granted again only once that pass's
+       group is back and dropped. Every group that returns, stored or
+       dropped, answers with its done. The datapath keeps one in-flight and
+       one drop flag per finger, set at the write-back, and an assertion
+       holds that a finger is never written back while a pass of it is out.
+     - ``reloadout`` in the ``airrate`` entry: the second load 0 to 600
+       cycles after the first in 13 steps, every report against the
+       reference.
+     - fails on 1.1 from a delay of 150 cycles on; passes on the mended RTL
+   * - P17
+     - A window whose base is ahead of the read half opens anyway and keeps
+       that base: no list comes until the read half reaches it, neither a
+       base write nor ``CTRL.search`` going low ends it, and a base 2^15
+       halves or more behind counts as ahead (13.7 s at the air rate).
+     - medium
+     - A window opens only on a base at the read half. A base ahead opens
+       nothing and can be written again, and the window opens with the
+       registers' values when the read half reaches the base.
+     - ``baseahead`` in the ``walsh`` entry: four windows of 16 to 96
+       hypotheses, the base written for H+3 and then for H, with and without
+       a ``CTRL.search`` toggle, lists against the reference.
+     - fails on 1.1 (no list in 8,000 cycles); passes on the mended RTL
+   * - P18
+     - With ``rst_n`` high, an access whose header is taken at the third or
+       fourth ring edge after ``ring_rst_n`` rises is answered retry and not
+       performed: the synchronizer that brings core-ready into ``ring_clk``
+       was cleared by the ring reset, although the core was never in reset.
+     - low
+     - The core-ready and acknowledge synchronizers have no reset, so they
+       follow the core while the node is held.
+     - ``ringfirst`` in the ``resets`` entry: ring reset held 20, 77 and 200
+       cycles, a ``DRC_NOISE`` write at ring edges 3 to 5, status 1 and the
+       value read back.
+     - fails on 1.1 at edges 3 and 4; passes on the mended RTL
+   * - P19
+     - The MBIST fail bits were set one core cycle before done and a core
+       reset cleared both at once, while one synchronizer takes all ten bits
+       into ``tck`` under a bound of one core period. With the clock spread,
+       a Capture-DR of MBIST_RES can read a failing MBIST as done without a
+       fail. The constraints' comment called the MBIST request a toggle.
+     - low
+     - Done rises four core cycles after the fail bits are final. A core
+       reset clears done at once and the fail bits four cycles after its
+       release. The clk-to-tck bound of one core period leaves more than one
+       and a half core periods of that order either way, and the constraint
+       gives that reason; the tck-to-clk comment calls the request a level
+       one TCK period long.
+     - Unit bench ``tb_sram_faults``: at the TAP's input done stays two core
+       cycles away from every change of the fail bits, at the rise and at a
+       core reset, and the TAP's synchronizer never holds done with other
+       than the run's fail bits. A zero-delay top bench run cannot show the
+       race.
+     - fails on 1.1 (4 errors); passes on the mended RTL
