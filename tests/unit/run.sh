@@ -77,7 +77,7 @@ for entry in "${benches[@]}"; do
   fi
 
   rm -rf "$dir"
-  if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
        --top-module $bench -Mdir "$dir" -o tb -j $jobs \
        $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
     fail "$bench: build (see $build/$bench.build.log)"
@@ -116,7 +116,7 @@ done
 rm -rf "$dir"
 if [ -n "$missing" ]; then
   fail "$bench: missing$missing"
-elif ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+elif ! verilator --binary --timing --assert -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
      --top-module $bench -Mdir "$dir" -o tb -j $jobs \
      $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
   fail "$bench: build (see $build/$bench.build.log)"
@@ -168,7 +168,7 @@ bench=tb_peak_sorter_rate
 sources="$rtl/common/sram_wrap_256x32.sv $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/peak_sorter.sv"
 dir=$build/$bench
 rm -rf "$dir"
-if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
      --top-module $bench -Mdir "$dir" -o tb -j $jobs \
      $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
   fail "$bench: build (see $build/$bench.build.log)"
@@ -202,7 +202,7 @@ sources="$(for file in clock_gate sync_2ff reset_sync sram_wrap_256x32 mbist_mar
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $root/tests/unit/sg13g2_slgcp_1.sv"
 dir=$build/$bench
 rm -rf "$dir"
-if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
      --top-module $bench -Mdir "$dir" -o tb -j $jobs \
      $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
   fail "$bench: build (see $build/$bench.build.log)"
@@ -239,7 +239,7 @@ sources="$(for file in clock_gate sync_2ff reset_sync sram_wrap_512x64 sram_wrap
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $root/tests/unit/sg13g2_slgcp_1.sv $root/tb/jtag_driver.sv"
 dir=$build/$bench
 rm -rf "$dir"
-if ! verilator --binary --timing -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
      --top-module $bench -Mdir "$dir" -o tb -j $jobs \
      $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
   fail "$bench: build (see $build/$bench.build.log)"
