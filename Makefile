@@ -33,7 +33,7 @@ RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.
 # does not redo the layout.
 FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl flow/common/views.tcl
 FLOW_SPARES = flow/common/spares.tcl
-FLOW_COMMON = $(filter-out flow/common/picture.tcl $(FLOW_HANDOFF) $(FLOW_SPARES),$(wildcard flow/common/*.tcl))
+FLOW_COMMON = $(filter-out $(FLOW_HANDOFF) $(FLOW_SPARES),$(wildcard flow/common/*.tcl))
 
 # SYNTHESIS
 synth-slice: $(BUILD)/srch_slice/synth.v
@@ -169,10 +169,20 @@ $(eval $(call eco_rules,srch_slice,slice))
 $(eval $(call eco_rules,nanay_srch,top))
 
 # PICTURES
-STAGE ?= place
-picture-slice picture-top: picture-%:
-	LEVEL=$(if $(filter slice,$*),srch_slice,nanay_srch) STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/common/picture.tcl
+# The placement of a stage's DEF, drawn into PICTURES/LEVEL/STAGE.png. The top draws the slice's
+# latest layout inside each of its frames.
+STAGE ?= finish
+PICTURES ?= $(BUILD)
+PICTURE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef
+picture-slice:
+	@mkdir -p $(PICTURES)/srch_slice
+	python3 scripts/layout_picture.py $(BUILD)/srch_slice/$(STAGE).def --lef $(PICTURE_LEFS) --width 600 \
+	  --out $(PICTURES)/srch_slice/$(STAGE).png
+picture-top:
+	@mkdir -p $(PICTURES)/nanay_srch
+	python3 scripts/layout_picture.py $(BUILD)/nanay_srch/$(STAGE).def --lef $(PICTURE_LEFS) \
+	  $(BUILD)/srch_slice/srch_slice.lef --block $(SLICE_LAST_DB:.odb=.def) --width 1600 \
+	  --out $(PICTURES)/nanay_srch/$(STAGE).png
 
 # TESTS
 # CONTINUOUS INTEGRATION
