@@ -1293,37 +1293,89 @@ module nanay_srch_tb;
     test_reloadbusy();
   endtask
 
-  // FINGER LOAD AFTER A CUT HANDOVER
-  // Finger 1 is loaded with the PN states of a half 3000 halves back and is not known to the
-  // reference. Every plan that hands it over steps its state until the next swap and is
-  // planned again, so no pass starts. Finger 0 comes first in each such plan and is handed
-  // over and granted. In half H it is loaded again after that grant, with the PN states of
-  // half H+1, and finger 1 is switched off, so the plan of half H+1 grants finger 0 again and
-  // its pass runs. Finger 0 must report its updates from half H+1 on.
-  task automatic block_plans(input int half);
-    stage_finger(4 * path_delay[1] + 2, 65536 + half - 3000);
-    u_ring.write(FNG_CMD, 16'h0011);
+  // PLAN CUT AFTER A FINGER GRANT
+  // The stream stops one beat before the end of half H+1, when every update of read half H has
+  // been reported. With CTRL.fingers low, fingers 1 to 3 are loaded again with the PN states of
+  // half H-63 and finger 0 with those of half H, and the states of finger 0's next load are
+  // staged. Once CTRL.fingers is set, the next plan of H grants finger 0 first and then brings
+  // fingers 1 to 3 up to H with 63 jumps each, which keeps it planning for about 200 cycles.
+  // The test sends the last beat of H+1 about 100 cycles into that plan, so the plan is redone
+  // for H+1. Fingers 1 to 3 must then report H+1 as their first update, which shows that the
+  // plan of H that granted finger 0 never reached its pass.
+  localparam int CUT_LAG = 63;
+
+  int cut_half;
+  int cut_reports [4];
+
+  task automatic stop_before_half_end(input int half);
+    longint last_beat;
+    last_beat = 512 + 1024 * longint'(half) + 1023;
+    while (u_source.beat < last_beat) @(negedge clk);
+    u_source.running = 0;
   endtask
 
+  task automatic cut_plan_setup(input int half, input int position, input bit evdo, input int first_half,
+                                input int next_position, input int next_half);
+    int target;
+    cut_half = half;
+    stop_before_half_end(half + 1);
+    set_ctrl(0, 0, 0);
+    for (int f = 1; f < 4; f++) begin
+      target = 4 * path_delay[f % PATHS] + 2;
+      stage_finger(target, half - CUT_LAG);
+      u_ring.write(FNG_CMD, 16'(f | (1 << 4) | (finger_walsh << 6)));
+      u_ref.load_finger(f, target, 0, half + 1, finger_walsh);
+      finger_target[f] = target;
+    end
+    stage_finger(position, half);
+    u_ring.write(FNG_CMD, 16'((1 << 4) | (evdo << 5) | (finger_walsh << 6)));
+    u_ref.load_finger(0, position, evdo, first_half, finger_walsh);
+    finger_target[0] = position;
+    stage_finger(next_position, next_half);
+    for (int f = 0; f < 4; f++) cut_reports[f] = u_ref.f_reports[f];
+    set_ctrl(0, 1, 0);
+  endtask
+
+  // The first report of each finger after the cut must be the update of the given half.
+  task automatic check_first_reports(input int first [4]);
+    int seen [4];
+    for (int f = 0; f < 4; f++) seen[f] = -1;
+    for (int n = 0; n < 8000 && (seen[0] < 0 || seen[1] < 0 || seen[2] < 0 || seen[3] < 0); n++) begin
+      @(negedge clk);
+      for (int f = 0; f < 4; f++)
+        if (seen[f] < 0 && u_ref.f_reports[f] > cut_reports[f]) seen[f] = u_ref.f_reported[f];
+    end
+    for (int f = 0; f < 4; f++)
+      if (seen[f] != first[f])
+        fail($sformatf("finger %0d: first report after the plan of half %0d is of half %0d, expected %0d",
+                       f, cut_half, seen[f], first[f]));
+    $display("plan of half %0d cut: first reports of fingers 0 to 3 are of halves %0d %0d %0d %0d", cut_half,
+             seen[0], seen[1], seen[2], seen[3]);
+  endtask
+
+  // FINGER LOAD AFTER A CUT HANDOVER
+  // Finger 0 is loaded again with the PN states of half H+1 after the plan of H has granted
+  // it, and the plan is then redone for H+1 and grants it again. Finger 0 must report its
+  // updates from half H+1 on.
   task automatic test_fingerreplan();
     int half;
     int position;
     power_up();
     multipath_scene(12);
     configure_fingers(2, 4, 4);
-    position = 4 * path_delay[0] + 2;
-    load_finger(0, position, 0, position);
+    for (int f = 0; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
     set_ctrl(0, 1, 0);
     start_stream(1);
-    wait_halves(3);
-    half = u_ref.halves;
-    block_plans(half);
-    stage_finger(position + 1, half + 1);
-    wait_halves(half + 1);
-    cycles(150);
+    wait_halves(4);
+    half = u_ref.halves - 1;
+    position = 4 * path_delay[0] + 2;
+    cut_plan_setup(half, position, 0, half + 1, position + 1, half + 1);
+    cycles(70);
     command_finger(0, 0, position);
-    u_ring.write(FNG_CMD, 16'h0001);
+    cycles(20);
+    u_source.running = 1;
     if (u_ref.halves != half + 1) fail($sformatf("finger 0 loaded after half %0d completed", half + 1));
+    check_first_reports('{half + 1, half + 1, half + 1, half + 1});
     wait_halves(half + 6);
     u_source.running = 0;
     cycles(2000);
@@ -1334,10 +1386,9 @@ module nanay_srch_tb;
   endtask
 
   // EV-DO FINGER LOAD AFTER A PLAN MOVED TO AN ODD HALF
-  // As above, with finger 0 an EV-DO finger. The plan of even half H grants it and is cut by
-  // finger 1, which is switched off in half H. The plan of odd half H+1 does not take finger 0.
-  // Finger 0 is loaded again in half H+1 with the PN states of half H+2 and must report its
-  // updates from half H+2 on.
+  // As above, with finger 0 an EV-DO finger and H even. The plan redone for odd half H+1 does
+  // not take finger 0. Finger 0 is loaded again in half H+1 with the PN states of half H+2 and
+  // must report its updates from half H+2 on.
   task automatic test_evdoreplan();
     int half;
     int position;
@@ -1346,21 +1397,19 @@ module nanay_srch_tb;
     configure_fingers(2, 4, 4);
     position = 4 * path_delay[0] + 2;
     load_finger(0, position, 1, position);
+    for (int f = 1; f < 4; f++) load_finger(f, 4 * path_delay[f % PATHS] + 2, 0, 4 * path_delay[f % PATHS] + 2);
     set_ctrl(0, 1, 0);
     start_stream(1);
-    wait_halves(4);
-    half = u_ref.halves % 2 == 0 ? u_ref.halves : u_ref.halves + 1;
-    wait_halves(half);
-    block_plans(half);
-    stage_finger(position - 1, half + 2);
-    wait_halves(half + 1);
-    cycles(150);
-    u_ring.write(FNG_CMD, 16'h0001);
-    if (u_ref.halves != half + 1) fail($sformatf("finger 1 switched off after half %0d completed", half + 1));
+    wait_halves(5);
+    half = u_ref.halves - 1;
+    cut_plan_setup(half, position, 1, half + 2, position - 1, half + 2);
+    cycles(100);
+    u_source.running = 1;
     wait_halves(half + 2);
     cycles(150);
     command_finger(0, 1, position);
     if (u_ref.halves != half + 2) fail($sformatf("finger 0 loaded after half %0d completed", half + 2));
+    check_first_reports('{half + 2, half + 1, half + 1, half + 1});
     wait_halves(half + 9);
     u_source.running = 0;
     cycles(2000);
