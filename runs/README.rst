@@ -593,3 +593,14 @@ lines, the cause and the fix.
      - 0
      - --
      - ``pnr-09.rst``
+   * - pnr-10
+     - e043622
+     - both
+     - the mended RTL (P14 to P19) laid out in one make; the slice keeps the released outline
+     - +0.158 slice, +0.754 top (flow)
+     - --
+     - +0.063 slice, +0.060 top (flow)
+     - --
+     - 0
+     - --
+     - ``pnr-10.rst``
