@@ -435,8 +435,8 @@ cells spread along it. Spares are dont_touch, so that repair leaves them
 alone.
 
 The top's spares go into the top bay alone (x from 2825.76 to 4263.36 um,
-between slices 1 and 2), where the top's logic is. Its other cells (466 in
-run pnr-09) are repeaters and relays in the channels along and between the slices. A fix
+between slices 1 and 2), where the top's logic is. Its other cells (463 in
+run pnr-10) are repeaters and relays in the channels along and between the slices. A fix
 there is a rebuffer in the top's netlist, which the slices' own spares cannot
 serve, so the check reports their count and worst distance and does not
 judge them.
@@ -486,20 +486,21 @@ A fix that takes a tied flop draws a clock wire from a leaf near it.
      - used by a fix
    * - ``srch_slice``
      - 86
-     - 4
-     - 82
+     - 2
+     - 84
      - 0
    * - ``nanay_srch``
-     - 117
-     - 89
-     - 28
+     - 116
+     - 6
+     - 110
      - 0
 
-The slice's leaves within reach are nearly all gated or full, so only four
-of its flops take a clock. The extracted spread and insertion delay are
-0.388 and 1.962 ns in the slice, against 0.5 and 2.0 ns, and 0.615 and
-2.823 ns at the top, against 0.75 and 3.0 ns, where a clocked spare is the
-latest sink by 13 ps (run pnr-09).
+The leaves within reach are nearly all gated or full, so few flops take a
+clock. The slice has 3 ungated leaves with room among 195 ungated and 1,099
+gated ones, and the top 12 among 677, because the tree fills its leaves up
+to the fanout limit of 8. The extracted spread and insertion delay are 0.377
+and 1.820 ns in the slice, against 0.5 and 2.0 ns, and 0.501 and 2.408 ns
+at the top, against 0.75 and 3.0 ns (run pnr-10).
 
 Spare flops stay out of the scan chains. Their SCD and SCE are tied low, so
 they never shift, and the scan test lists them outside the chains and the
@@ -520,19 +521,19 @@ Result
      - share of cells
      - share of core area
    * - ``srch_slice``
-     - 52,044
+     - 52,378
      - 86
      - 774
      - 258
-     - 1.49% and 0.50%
+     - 1.48% and 0.49%
      - 0.64% and 0.10%
    * - ``nanay_srch``
-     - 38,022 (top bay)
-     - 117
-     - 1,053
-     - 351
-     - 2.77% and 0.92%
-     - 0.82% and 0.13%
+     - 41,909 (top bay)
+     - 116
+     - 1,044
+     - 348
+     - 2.49% and 0.83%
+     - 0.81% and 0.13%
 
 Shares are of the logic cells judged and of the core area of the bays
 (1.905 mm2 in the slice, 2.027 mm2 in the top bay). The top's share of cells
@@ -552,27 +553,27 @@ is higher because its bay holds fewer cells over a larger area.
      - mux2
      - flop
    * - ``srch_slice``
-     - 109.3
-     - 116.1
-     - 112.8
-     - 108.3
-     - 109.1
-     - 109.8
-     - 110.8
-     - 109.5
-     - 117.0
+     - 109.7
+     - 107.4
+     - 105.0
+     - 108.9
+     - 107.3
+     - 114.5
+     - 108.2
+     - 104.5
+     - 112.1
    * - ``nanay_srch``
-     - 99.7
-     - 104.1
-     - 98.7
-     - 105.2
-     - 101.3
-     - 106.5
+     - 122.4
+     - 105.1
+     - 102.6
      - 99.6
-     - 101.5
-     - 113.6
+     - 118.1
+     - 120.5
+     - 103.7
+     - 108.2
+     - 113.9
 
-Figures are from ``scripts/check_spares.py`` on the layouts of run pnr-09,
+Figures are from ``scripts/check_spares.py`` on the layouts of run pnr-10,
 built from the RTL with the spares placed in the placement stage. Each is the worst distance measured against the
 bar of its place; the flop's figure for the top therefore leaves out the
 SRAM rows, where the flop bar is 270 um.
