@@ -523,7 +523,9 @@ Review of release 1.1
 Release 1.1's sign-off record and hand-off views were read against the
 requirements. Each finding was first shown on release 1.1's layouts, which
 the metal-only ECO of release 1.2 starts from (``runs/eco-02.rst``), and a
-check that finds it was seen to fail there before the fix.
+check that finds it was seen to fail there before the fix. Release 1.2 was not
+made, and the layouts of release 1.3, laid out anew from the mended RTL,
+carry each fix in the flow's normal stages (``runs/pnr-10.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -636,18 +638,18 @@ check that finds it was seen to fail there before the fix.
        port register ``u_sample_buffer.in_data[3]``, whose stubs added
        18 ps to the leaf buffer and 26 ps to the capture clock.
      - medium
-     - In the metal ECO a spare flop keeps or takes a clock only from an
+     - Once the tree is built, a spare flop takes a clock only from an
        ungated leaf whose buffer is within 100 um along the axes and that
        clocks no port register. Every other spare flop has its clock pin
        tied low until a fix takes it. The spare check reports each spare
        flop's clock and fails on a gated one.
      - Own checks: ``scripts/check_spares.py`` with its clock table, flat
-       timing, clock spread and insertion delay; ``runs/eco-02.rst``.
+       timing, clock spread and insertion delay.
      - spare check fails on release 1.1's slice (79 spare flops behind
-       clock gates) and passes on release 1.2's layouts; slice insertion
-       delay 1.945 ns, top spread 0.424 ns (a spare flop on an ungated
-       leaf stays the latest sink, 22 ps over release 1.0's spread), flat
-       hold at ``sample_data[3]`` +0.054 ns (``runs/eco-02.rst``)
+       clock gates) and passes on release 1.3's layouts (2 slice and 6 top
+       spare flops clocked, none gated); clock spread and insertion delay
+       0.377 and 1.820 ns in the slice, 0.501 and 2.408 ns at the top
+       (``runs/pnr-10.rst``)
    * - L1
      - The full-scan check counted only scan cells, so it could not see
        ``u_finger_datapath.halted``, a plain flop outside the chains. The
@@ -655,15 +657,15 @@ check that finds it was seen to fail there before the fix.
        that check could not fail on a removal.
      - low
      - The scan check counts every flop and latch, slices included, and
-       fails on any outside the chains that its list does not name. The
-       metal ECO moves ``halted`` onto a spare scan flop in chain 6. The
-       frozen exceptions come from the metal ECO's own list of removed
-       cells, and any other difference between start and final layout
-       fails.
-     - Own checks: ``tests/scan/run.sh``, ``scripts/frozen_except.py``.
+       fails on any outside the chains that its list does not name. A new
+       layout swaps ``halted`` into a chain with every other register; it
+       was a plain flop only because release 1.1's patch added it after the
+       swap. Release 1.3 is a new layout and has no ``[frozen]`` section;
+       the frozen list of a metal-only change is written from that change's
+       own list of removed cells (``flow/eco_1_2``).
+     - Own checks: ``tests/scan/run.sh``.
      - scan check fails on release 1.1's top (``halted`` outside the
-       chains) and passes on release 1.2's; frozen list fails on a layout
-       that lacks a cell the list does not name
+       chains) and passes on release 1.3's layouts
 
 Review of release 1.1's RTL
 ---------------------------
