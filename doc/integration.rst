@@ -107,22 +107,15 @@ included.
 
    * - chain
      - registers
-   * - 0, 1, 4
-     - 5,073 each
-   * - 2, 5, 6
+   * - 0, 1, 2, 4, 5, 6
+     - 5,071 each
+   * - 3, 7
      - 5,074 each
-   * - 3
-     - 5,075
-   * - 7
-     - 5,076
    * - 8
      - 55
 
-Release 1.2 moved ``u_finger_datapath.halted`` onto a spare scan flop in
-chain 6 (``spare_054_flop``), ahead of
-``u_finger_datapath.upd_finger[3]``, so chain 6 is one
-register longer than in release 1.1. The TAP's 66 registers on ``tck`` and
-the spare flops stay outside the chains.
+The TAP's 66 registers on ``tck`` and the spare flops stay outside the
+chains.
 
 Port timing
 -----------
