@@ -187,8 +187,9 @@ has no position in the note, or a position lies off the die edge, off the
 tracks of the pin layer or on another pin. It also stops on a note for
 another die size or with a pin that the netlist lacks.
 
-The layout of release 1.0 matches the note: ``--check`` passed for all 250
-pins and the ten tap landings in the own checks of signoff-top-09.
+The layouts of release 1.0 and release 1.3 match the note: ``--check``
+passed for all 250 pins and the ten tap landings in the own checks of
+signoff-top-09 and on the layout of run pnr-10.
 
 Test and BIST
 -------------
