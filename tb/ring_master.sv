@@ -50,19 +50,22 @@ module ring_master (
   // ONE ACCESS
   // The node returns each word one ring_clk cycle after it took it.
   // answered is 0 when nothing came back.
-  task automatic access(input logic [1:0] op, input logic [7:0] address, input logic [15:0] data,
-                        input logic [3:0] node, output logic [1:0] status, output logic [15:0] rdata,
-                        output bit answered);
+  task automatic take_ring();
+    wait (!busy);
+    busy = 1;
+    accesses++;
+    @(negedge ring_clk);
+  endtask
+
+  task automatic finish_access(input logic [1:0] op, input logic [7:0] address, input logic [15:0] data,
+                               input logic [3:0] node, output logic [1:0] status, output logic [15:0] rdata,
+                               output bit answered);
     logic [15:0] header;
     logic [15:0] back_header;
     logic [15:0] back_data;
     bit header_seen;
     bit data_seen;
-    wait (!busy);
-    busy = 1;
-    accesses++;
     header = {2'b00, op, node, address};
-    @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = header;
     expect_out = 1;
@@ -89,48 +92,142 @@ module ring_master (
       fail($sformatf("access %h returned status %0d", header, status));
     if (answered && node == NODE && op == 2'd1 && back_data != data)
       fail($sformatf("write data %h came back as %h", data, back_data));
+  endtask
+
+  // SERVERS
+  // The accesses run in these processes and the ring tasks below only pass on the request,
+  // because the simulator expands a task with timing controls at every call and the test
+  // sequence makes several hundred. The caller frees the ring once it has the result, so the
+  // ring passes between callers as before. A second call of a task before the first has ended fails.
+  bit          single_go = 0;
+  logic [1:0]  single_op;
+  logic [7:0]  single_address;
+  logic [15:0] single_data;
+  logic [3:0]  single_node;
+  logic [1:0]  single_status;
+  logic [15:0] single_rdata;
+  bit          single_answered;
+
+  always begin
+    wait (single_go);
+    take_ring();
+    finish_access(single_op, single_address, single_data, single_node, single_status, single_rdata,
+                  single_answered);
+    single_go = 0;
+  end
+
+  bit          write_go = 0;
+  logic [7:0]  write_address;
+  logic [15:0] write_data;
+  bit          write_held;                // the ring is still taken at the end
+
+  always begin
+    logic [1:0] status;
+    logic [15:0] rdata;
+    bit answered;
+    wait (write_go);
+    write_held = 1;
+    for (int n = 0; n < 400; n++) begin
+      take_ring();
+      finish_access(2'd1, write_address, write_data, NODE, status, rdata, answered);
+      if (!answered) begin
+        fail($sformatf("write %h to %h not answered", write_data, write_address));
+        break;
+      end
+      if (status == 2'd1) break;
+      busy = 0;
+      retries++;
+      repeat (2) @(negedge ring_clk);
+      if (n == 399) begin
+        write_held = 0;
+        fail($sformatf("write to %h kept returning retry", write_address));
+      end
+    end
+    write_go = 0;
+  end
+
+  bit          read_go = 0;
+  logic [7:0]  read_address;
+  bit          read_check;                // compare with read_expected under read_mask
+  logic [15:0] read_expected;
+  logic [15:0] read_mask;
+  logic [15:0] read_value;
+  bit          read_held;
+
+  always begin
+    logic [1:0] status;
+    bit answered;
+    wait (read_go);
+    read_held = 1;
+    read_value = 16'hxxxx;
+    for (int n = 0; n < 400; n++) begin
+      take_ring();
+      finish_access(2'd2, read_address, 16'h0, NODE, status, read_value, answered);
+      if (!answered) begin
+        fail($sformatf("read of %h not answered", read_address));
+        break;
+      end
+      if (status == 2'd1) break;
+      busy = 0;
+      retries++;
+      repeat (2) @(negedge ring_clk);
+      if (n == 399) begin
+        read_held = 0;
+        fail($sformatf("read of %h kept returning retry", read_address));
+      end
+    end
+    if (read_check && (read_value & read_mask) !== (read_expected & read_mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", read_address, read_value, read_expected,
+                     read_mask));
+    read_go = 0;
+  end
+
+  // RING TASKS
+  task automatic access(input logic [1:0] op, input logic [7:0] address, input logic [15:0] data,
+                        input logic [3:0] node, output logic [1:0] status, output logic [15:0] rdata,
+                        output bit answered);
+    if (single_go) fail("access started while another was in progress");
+    single_op = op;
+    single_address = address;
+    single_data = data;
+    single_node = node;
+    single_go = 1;
+    wait (!single_go);
+    status = single_status;
+    rdata = single_rdata;
+    answered = single_answered;
     busy = 0;
   endtask
 
   task automatic write(input logic [7:0] address, input logic [15:0] data);
-    logic [1:0] status;
-    logic [15:0] rdata;
-    bit answered;
-    for (int n = 0; n < 400; n++) begin
-      access(2'd1, address, data, NODE, status, rdata, answered);
-      if (!answered) begin
-        fail($sformatf("write %h to %h not answered", data, address));
-        return;
-      end
-      if (status == 2'd1) return;
-      retries++;
-      repeat (2) @(negedge ring_clk);
-    end
-    fail($sformatf("write to %h kept returning retry", address));
+    if (write_go) fail("write started while another was in progress");
+    write_address = address;
+    write_data = data;
+    write_go = 1;
+    wait (!write_go);
+    if (write_held) busy = 0;
+  endtask
+
+  task automatic read_or_check(input logic [7:0] address, input bit check, input logic [15:0] expected,
+                               input logic [15:0] mask, output logic [15:0] data);
+    if (read_go) fail("read started while another was in progress");
+    read_address = address;
+    read_check = check;
+    read_expected = expected;
+    read_mask = mask;
+    read_go = 1;
+    wait (!read_go);
+    data = read_value;
+    if (read_held) busy = 0;
   endtask
 
   task automatic read(input logic [7:0] address, output logic [15:0] data);
-    logic [1:0] status;
-    bit answered;
-    data = 16'hxxxx;
-    for (int n = 0; n < 400; n++) begin
-      access(2'd2, address, 16'h0, NODE, status, data, answered);
-      if (!answered) begin
-        fail($sformatf("read of %h not answered", address));
-        return;
-      end
-      if (status == 2'd1) return;
-      retries++;
-      repeat (2) @(negedge ring_clk);
-    end
-    fail($sformatf("read of %h kept returning retry", address));
+    read_or_check(address, 0, 16'h0, 16'h0, data);
   endtask
 
   task automatic check_read(input logic [7:0] address, input logic [15:0] expected, input logic [15:0] mask);
     logic [15:0] data;
-    read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    read_or_check(address, 1, expected, mask, data);
   endtask
 
   // A word for another node passes unchanged.

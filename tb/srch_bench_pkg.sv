@@ -6,6 +6,8 @@ package srch_bench_pkg;
 
   bit pn_i_seq [PN_PERIOD];
   bit pn_q_seq [PN_PERIOD];
+  logic [14:0] pn_i_state [PN_PERIOD];   // state G(p), taken from the chip table
+  logic [14:0] pn_q_state [PN_PERIOD];
 
   // Code position of system chip 0. Position 0 is the chip of state 0x0001, so the inserted
   // zero is the chip at position PN_PERIOD - 1.
@@ -46,15 +48,11 @@ package srch_bench_pkg;
   endfunction
 
   function automatic logic [14:0] state_i(input longint pos);
-    logic [14:0] s;
-    for (int k = 0; k < 15; k++) s[k] = chip_i(pos - k);
-    return s;
+    return pn_i_state[wrap_pos(pos)];
   endfunction
 
   function automatic logic [14:0] state_q(input longint pos);
-    logic [14:0] s;
-    for (int k = 0; k < 15; k++) s[k] = chip_q(pos - k);
-    return s;
+    return pn_q_state[wrap_pos(pos)];
   endfunction
 
   // Walsh chip of index w at a chip of system time, as +1 or -1.
@@ -87,6 +85,14 @@ package srch_bench_pkg;
       sq = q_forward(sq);
     end
     if (si != 15'h0001 || sq != 15'h0001) bad++;
+
+    // state tables
+    // The states are rebuilt from the chips, so that the step checks below test the chip tables.
+    for (int n = 0; n < PN_PERIOD; n++)
+      for (int k = 0; k < 15; k++) begin
+        pn_i_state[n][k] = chip_i(n - k);
+        pn_q_state[n][k] = chip_q(n - k);
+      end
 
     // a 1, then 14 zeros and the inserted one
     for (int k = 1; k <= 15; k++) begin
