@@ -244,3 +244,90 @@ Unit script
 The unit script was run whole with the new rate bench, normally and with
 ``--self-check``: every bench passed (133 s at two threads), and every bench reported
 its bad case.
+
+Top mutant 16: the sample SRAM wrapper's second guard cycle dropped
+-------------------------------------------------------------------
+
+Release 1.3's top sign-off mutant run (record-13) left this mutant standing. It replaces
+the compare that loads ``switched_q`` in ``u_sample_buffer.g_ant[1].u_sram``
+(``sram_wrap_512x64``) with a constant 0::
+
+  switched_q <= mode_q != bist_en_q;   ->   switched_q <= 1'b0;
+
+The macro forbids any access in the cycle before and the cycle after A_BIST_EN changes.
+The wrapper registers ``bist_mode`` into ``mode_q`` and drives A_BIST_EN from
+``bist_en_q`` one edge later. ``busy`` covers the cycle in which the two differ and,
+through ``switched_q``, the cycle after. In the mutant ``busy`` falls one cycle early, so
+a waiting request reaches the macro at the first edge that samples the new A_BIST_EN.
+The wrapper's own assertion reports this, but the mutant runs strip assertions. The
+kit's functional model does not model the guard and reads and writes as usual, so the
+data seen by the top's bench do not change.
+
+The unit bench ``tb_sram_wrap_guard`` runs the wrapper alone with the kit's model. At
+every rising edge it takes the values that the macro samples at its own pins. Where
+A_BIST_EN differs from the edge before, A_MEN and A_BIST_MEN must be low at that edge and
+at the one before. The check is bench code and does not depend on assertions. The bench
+also checks that an enable is high exactly when a request of the selected port is taken
+(``busy`` low), and keeps a reference array, so every read must return on ``rdata``, two
+edges later, the word last written by either port. The stimulus is:
+
+* directed writes and reads of 24 words in each mode, with the reads after each switch
+  returning the words written in the other mode (96 reads checked)
+* 2,000 toggles of ``bist_mode`` with both ports requesting in every cycle, then 2,000
+  with random requests (three cycles in four per port)
+* toggle spacing of 1 to 6 cycles for three toggles in four and 7 to 40 otherwise,
+  random reads and writes, addresses mostly in the low 32 words
+
+The random source is the bench's own generator with a fixed seed (``+seed=`` changes
+it), so the run does not depend on the simulator's seed. The counts are checked as well:
+one change of A_BIST_EN per toggle, and at least one read of a word written in the other
+mode. With ``+self_check`` the bench forces the macro's A_MEN pin high in the first cycle
+after A_BIST_EN rises. The force is applied to the pin and not to the wrapper's ``men``
+because the wrapper's assertion would stop a build with assertions on before the bench
+reports. The macro ignores A_MEN while A_BIST_EN is high, so the array stays intact.
+
+The mutation was applied to a copy of ``rtl/`` outside the repository. Every build used
+the unit script's Verilator command line with ``-j 2``, and the mutant builds also ran
+with ``--no-assert``, as the mutant runs do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, build
+     - Lines printed
+     - Simulated, wall time
+   * - unmutated, ``--assert``
+     - ``UNIT PASS tb_sram_wrap_guard: 4002 changes of A_BIST_EN, no enable at the 7525
+       edges next to them, 23476 accesses, 14792 reads matched (6944 across modes)``
+     - 343 us, 0.016 s (build 5.3 s)
+   * - unmutated, ``--assert``, ``+self_check``
+     - ``MISMATCH cycle 102: A_MEN 1, A_BIST_MEN 0 at the first edge after A_BIST_EN went
+       to 1``, ``MISMATCH cycle 102: A_MEN 1, A_BIST_MEN 0 with req 0, bist_req 1, busy 1,
+       A_BIST_EN 1``, ``UNIT FAIL tb_sram_wrap_guard: 2 errors``
+     - 343 us, 0.027 s
+   * - mutant 16, ``--no-assert``
+     - ``MISMATCH cycle 102: A_MEN 0, A_BIST_MEN 1 at the first edge after A_BIST_EN went
+       to 1`` and 19 more printed, ``UNIT FAIL tb_sram_wrap_guard: 3098 errors``
+     - 343 us, 0.017 s (build 5.6 s)
+   * - mutant 16, ``--assert``
+     - ``[1045000] %Error: sram_wrap_512x64.sv:77: Assertion failed in
+       tb_sram_wrap_guard.dut: sram_wrap_512x64: access next to a change of A_BIST_EN``,
+       then ``Verilog $stop``
+     - aborted at 1.045 us, exit 1, no verdict
+
+All 3,098 errors of the mutant are accesses at the first edge after a change, out of
+4,002 changes. No read data and no enable outside the guard differed, so only the guard
+check tells the mutant apart. With assertions on, the wrapper's assertion stops the run
+at the same edge (cycle 102) before the bench can print a verdict, and the unit script
+would count that as a failed bench. With ``+seed=1`` to ``100`` the unmutated RTL passed
+every run and the mutant failed every run. A second copy of the RTL, with ``busy``
+reduced to ``switched_q`` so that the first guard cycle goes instead, was also reported,
+starting with ``MISMATCH cycle 302: A_MEN 1, A_BIST_MEN 0 at the last edge before
+A_BIST_EN went to 1`` (3083 errors).
+
+The bench was added to the unit script, which we ran whole at ``JOBS=2``. Every bench
+passed (122 s), and with ``--self-check`` every bench reported its bad case (104 s), the
+new one as ``caught  tb_sram_wrap_guard: MISMATCH cycle 102: A_MEN 1, A_BIST_MEN 0 at
+the first edge after A_BIST_EN went to 1``. The bench is not the top's sign-off bench,
+so the sign-off count still lists mutant 16 as a survivor. The top's mutant run was not
+repeated, and the bench was not run on a netlist.
