@@ -331,3 +331,149 @@ new one as ``caught  tb_sram_wrap_guard: MISMATCH cycle 102: A_MEN 1, A_BIST_MEN
 the first edge after A_BIST_EN went to 1``. The bench is not the top's sign-off bench,
 so the sign-off count still lists mutant 16 as a survivor. The top's mutant run was not
 repeated, and the bench was not run on a netlist.
+
+Top mutant 93: ``reach_top`` follows every search grant
+-------------------------------------------------------
+
+Mutant 93 is a survivor of release 1.3's top sign-off mutant run (record-13). In
+``u_grant_arbiter`` the term ``top <= reach_top`` in the update of ``reach_top`` is stuck
+at 1. The register should keep the lowest search lane that any plan of the pass granted,
+and in the mutant it follows every search grant, so it holds the lowest lane of the latest
+plan with search grants. The last plan withdraws the lanes from ``reach_top`` up that it
+leaves free, and in the mutant it misses those that only an earlier, deeper plan granted.
+
+A replan restores the search position, and a plan with search lanes fills lanes from the
+top down until they or the window run out. Such a plan leaves free no lane that an earlier
+plan granted for search, and a last plan can leave such lanes free only when it grants no
+search lane, as for an EV-DO window in an odd half. The mutant then differs only if a
+plan between the first and the last granted some search lanes, but fewer than the first,
+before it was cut. With halves one apart the plans alternate between even and odd, so the
+case takes four plans. After a resync the next half is two on, and three plans do.
+
+The unit bench ``tb_grant_arbiter_withdraw`` drives the arbiter directly. Behind the
+sample buffer two swaps are at least 1,024 beats apart while a plan takes about 100
+cycles, so a second cut would need a plan held up for a whole half. The bench sets the
+read half itself and swaps after a chosen number of grants, at a pass request or while a
+plan waits for room. A small model starts passes as the buffer does: a request waits for
+the running pass and is refused when the read half has moved. The finger state answers
+after random latencies from a fixed seed per variant, and updates are stored 300 cycles
+after a pass starts. The search window is an EV-DO window of 4,000 hypotheses.
+
+The scoreboard keeps for every lane whether it holds a grant of the current plan, a grant
+of a discarded plan or a withdraw, with a plan told by its half. It checks the rules of
+the interface note (Grant word):
+
+* At every pass request each lane holds a grant of the requested plan, a withdraw or no
+  grant.
+* When the arbiter goes idle without a request no lane holds a grant, because the next
+  plan starts afresh and would withdraw none of them.
+* A withdraw never goes to a lane of the current plan, or to a lane that no plan of the
+  pass granted.
+* No plan grants a lane twice, and no grant follows a request.
+
+A variant must also produce its case. At one of its plan ends the pass must have had
+three plans or more, and the last plan must have had lanes to withdraw that only the
+first plan granted, below the search lanes of every plan in between. A variant that
+falls short is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - fingers
+     - cuts
+     - halves of the plans
+     - search lanes
+     - left to withdraw
+     - of them the first plan's
+   * - 1
+     - none
+     - two in search
+     - 4, 6, 7
+     - 81, 33, 0
+     - 81
+     - 48
+   * - 2
+     - none
+     - two in search, one lane in the second plan
+     - 4, 6, 7
+     - 46, 2, 0
+     - 46
+     - 44
+   * - 3
+     - none
+     - three in search
+     - 4, 6, 8, 9
+     - 91, 62, 22, 0
+     - 91
+     - 29
+   * - 4
+     - twelve
+     - search, fingers, search
+     - 4, 5, 6, 7
+     - 83, 0, 21, 0
+     - 48
+     - 27
+   * - 5
+     - four
+     - search, withdraws, search
+     - 4, 5, 6, 7
+     - 72, 0, 33, 0
+     - 59
+     - 26
+   * - 6
+     - twelve
+     - search, search, then at the request and in the wait for room
+     - 4, 6, 7 (then 8, 9)
+     - 88, 20, 0
+     - 48
+     - 28
+   * - 7
+     - six EV-DO, six 1x
+     - search, fingers, search
+     - 4, 5, 6, 7
+     - 78, 0, 16, 0
+     - 72
+     - 56
+   * - 8
+     - four
+     - three in search
+     - 4, 6, 8, 9
+     - 91, 41, 12, 0
+     - 80
+     - 39
+
+In variants 4 to 8 a first pass of half 4 takes the fingers, and room is held back until
+their updates are stored, so the next plan of half 4 is search alone. The bench is built
+with the unit script's compile line and runs in ``tests/unit/run.sh``. The mutated copy
+was built with ``--no-assert``, as in the sign-off mutant runs, and with assertions on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Simulated, wall time
+   * - unmutated
+     - ``UNIT PASS tb_grant_arbiter_withdraw: 8 variants, 23 cuts, 525 lanes left to withdraw after two or more cuts (297 of the first plan below later search lanes), each withdrawn; 0 errors``
+     - 54 us, 0.009 s (build 10 s)
+   * - unmutated, ``+self_check``
+     - ``MISMATCH variant 1 cycle 225: 81 lanes, 15 to 95, still hold grants of discarded plans with the arbiter idle (lane 15 from the plan for half 4)``, ``MISMATCH variant 9 cycle 5527: self-check, a single cut: no triple cut with first-plan lanes left below later search lanes (2 plans, 1 cuts, 0 deep lanes)``, ``UNIT FAIL tb_grant_arbiter_withdraw: 2 errors``
+     - 55 us, 0.006 s
+   * - mutant 93, ``--no-assert``
+     - ``MISMATCH variant 1 cycle 177: 48 lanes, 15 to 62, still hold grants of discarded plans with the arbiter idle (lane 15 from the plan for half 4)`` and one such line in each other variant, ``UNIT FAIL tb_grant_arbiter_withdraw: 8 errors``
+     - 50 us, 0.007 s (build 10 s)
+   * - mutant 93, assertions on
+     - the same lines
+     - 50 us, 0.004 s (build 10 s)
+
+In the mutant the lanes left holding a grant are exactly the first plan's lanes of the
+table in variants 1, 2 and 4 to 7. In variants 3 and 8 the lanes of the second plan below
+the third plan's search lanes stay as well (69 and 68 lanes). For the self-check the
+scoreboard ignores the withdraws of variant 1's last plan, and a ninth variant with a
+single cut must be reported as missing its case. With 200 further seed sets, from a
+scratch copy of the bench that offsets the seeds and is not kept, every variant still
+produced its case on the unmutated RTL, and the mutant was reported in all eight variants
+of every set. The unit script was run whole at two jobs, normally (119 s) and with
+``--self-check`` (110 s), and every bench passed and reported its bad case. The bench is not the top's
+sign-off bench, so the sign-off count still lists mutant 93 as a survivor.

@@ -62,6 +62,7 @@ benches=(
   "tb_finger_datapath|$rtl/common/sram_wrap_64x64.sv $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $rtl/top/finger_datapath.sv"
   "tb_drc_estimator|$rtl/top/drc_estimator.sv"
   "tb_sram_wrap_guard|$rtl/common/sram_wrap_512x64.sv $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "tb_grant_arbiter_withdraw|$rtl/top/grant_arbiter.sv"
 )
 
 for entry in "${benches[@]}"; do
