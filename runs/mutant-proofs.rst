@@ -89,7 +89,8 @@ on ``peak_sorter`` (reset for two ticks, inputs free) finds::
 The witness pushes W-link results before window 1 opens and reopens a window while its
 parity is in use, which only a slice that is out of step with the top could do. The
 checker holds inputs constant at most and cannot express that input protocol. The
-proof is undecided, and the mutant stays reasoned.
+proof is undecided, and the mutant stays reasoned. Release 1.3's top sign-off mutant
+run (record-13) draws the same mutation as number 109.
 
 Slice mutant 96: the reset synchronizer's test-mode select stuck off
 --------------------------------------------------------------------
