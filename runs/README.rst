@@ -604,3 +604,14 @@ lines, the cause and the fix.
      - 0
      - --
      - ``pnr-10.rst``
+   * - record-13
+     - bccd045
+     - both
+     - whole --record runs on pnr-10's layouts, rebuilt from the RTL: SIGNOFF PASS at both levels
+     - +0.263 slice, +0.789 top
+     - --
+     - +0.076 slice, +0.073 top
+     - --
+     - 0
+     - 1,008,367 slice, 710,045 top
+     - ``record-13.rst``, ``record-13-slice.txt``, ``record-13-top.txt``

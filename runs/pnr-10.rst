@@ -62,7 +62,7 @@ Results
 The own checks of floorplan, spares, clocks, taps and pin order pass on
 these layouts at both levels. The slice's setup margin is the flow's
 estimate after its own extraction; sign-off's comes out higher (+0.263 ns
-in a run of its slack check on the same slice, ``lay1``).
+in record-13, ``record-13.rst``).
 
 Far fewer spare flops keep a clock than in ``pnr-09`` (top 6 against 89),
 because the tree of the new netlist puts the spare clusters' ungated leaves
