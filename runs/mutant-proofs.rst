@@ -249,7 +249,8 @@ its bad case.
 Top mutant 16: the sample SRAM wrapper's second guard cycle dropped
 -------------------------------------------------------------------
 
-Release 1.3's top sign-off mutant run (record-13) left this mutant standing. It replaces
+Release 1.3's top sign-off mutant run (record-13) left this mutant standing, as release
+1.1's runs did. It replaces
 the compare that loads ``switched_q`` in ``u_sample_buffer.g_ant[1].u_sram``
 (``sram_wrap_512x64``) with a constant 0::
 

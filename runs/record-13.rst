@@ -85,10 +85,9 @@ Mutant survivors
 
 The slice's survivors are control mutants 90 and 96 and mutants 9, 20 and
 25 of the general draw. The top's are control mutants 93, 94, 96 and 109
-and mutants 0 and 16 of the general draw. Top mutants 0, 94, 96 and 109
-and slice mutants 90 and 96 are the mutations of earlier draws, with their
-tests and reasoning in ``mutant-proofs.rst`` (109 was 110 there). Top
-mutants 16 and 93 are new in this draw: each now has a unit bench that
-fails on it (``mutant-proofs.rst``), which the sign-off count does not
-read. Slice mutants 9, 20 and 25 of the general draw have no test or
-reasoning of their own.
+and mutants 0 and 16 of the general draw. All but top mutant 93 are the
+mutations that survived release 1.1's runs (109 was 110 there). Top
+mutants 0, 94, 96 and 109 and slice mutants 90 and 96 have their tests and
+reasoning in ``mutant-proofs.rst``. Top mutant 16 and the new control
+mutant 93 now each have a unit bench that fails on them
+(``mutant-proofs.rst``), which the sign-off count does not read.
