@@ -313,7 +313,7 @@ strict-antenna:
 
 # Each own check on a copy of its good input with one fault put in; every check must fail.
 own-checks-fail:
-	OWN_FAIL_WORK=$(OWN)_fail BUILD_DIR=$(BUILD) tests/own_checks/run.sh
+	OWN_FAIL_WORK=$(OWN)_fail BUILD_DIR=$(BUILD) IR_ALLOWANCE=$(IR_ALLOWANCE) tests/own_checks/run.sh
 
 model-test:
 	python3 model/test_model.py

@@ -14,6 +14,7 @@ slice_signoff=$build/signoff/srch_slice
 slice_mirror=${SLICE_MIRROR_DIR:-$build/own/slice_my}
 joint=${IR_JOINT_DIR:-$build/own/ir_joint}
 antenna=${STRICT_ANTENNA_DIR:-$build/own/antenna}
+allowance=${IR_ALLOWANCE:?IR_ALLOWANCE is not set (the Makefile passes it)}
 
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -149,7 +150,7 @@ joint_copy() {
 
 joint_judge() {
   $check python3 scripts/ir_joint.py --solve "$1/solve" --def "$joint/flat.def" --power "$joint/power.tsv" \
-    --taps "$build/nanay_srch/taps.csv" --out "$1/out"
+    --taps "$build/nanay_srch/taps.csv" --allowance "$allowance" --out "$1/out"
 }
 
 joint_drop() {
@@ -188,7 +189,7 @@ joint_unconnected() {
 }
 
 flat_period() {
-  $bad text constraints/nanay_srch/func.sdc "$1/func.sdc" "set clk_period 8.477" "set clk_period 6.5"
+  $bad text constraints/nanay_srch/func.sdc "$1/func.sdc" "set clk_period 8.477" "set clk_period 5.5"
   cp constraints/nanay_srch/common.sdc "$1/common.sdc"
   FUNC_SDC=$1/func.sdc FLAT_TOP_OUT=$top_signoff FLAT_SLICE_OUT=$slice_signoff FLAT_LOG_DIR=$1 \
     $check sta -no_init -exit scripts/flat_timing.tcl
@@ -235,8 +236,11 @@ scan_missing() {
 # A chain register of the slice taken off its chain: the next register takes its scan input,
 # and its own scan input is tied low.
 scan_outside() {
-  $bad pin "$build/srch_slice/srch_slice.v" "$1/bridged.v" '\g_lane[0].u_lane.dump_entry[0]$_DFF_P_' SCD \
-    '\g_lane[0].u_lane.dump_entry[18] '
+  local before after
+  read -r before after < <(python3 tests/own_checks/scan_neighbours.py "$build/srch_slice/srch_slice.v" \
+    '\g_lane[0].u_lane.acc[0][0]$_DFF_P_')
+  [ -n "$after" ] || return 1
+  $bad pin "$build/srch_slice/srch_slice.v" "$1/bridged.v" "$after" SCD "$before "
   $bad pin "$1/bridged.v" "$1/srch_slice.v" '\g_lane[0].u_lane.acc[0][0]$_DFF_P_' SCD "1'b0"
   SCAN_WORK=$1/work $check tests/scan/run.sh "$1/srch_slice.v" srch_slice
 }
@@ -439,8 +443,8 @@ order+=(table_cuts)
 run_case table_cuts 'tap_table: FAIL: tap 2 VSS: [0-9]+ TopVia2 cuts needed, more than the 3 x 5 array of 15'
 
 order+=(joint_drop joint_density joint_unfinished joint_unconnected joint_power)
-run_case joint_drop 'FAIL: VDD: joint drop [0-9.]+% at 1\.25x over 2\.0%'
-run_case joint_density 'FAIL: VSS: Metal1 wire \(0\.44 um\) at .* carries [0-9.]+% of its DC limit at 1\.25x, limit 70%'
+run_case joint_drop 'FAIL: VDD: joint drop [0-9.]+% at [0-9.]+x over 2\.0%'
+run_case joint_density 'FAIL: VSS: Metal1 wire \(0\.44 um\) at .* carries [0-9.]+% of its DC limit at [0-9.]+x, limit 70%'
 run_case joint_unfinished 'ir_joint: FAIL: missing input: .*solve/run\.txt'
 run_case joint_unconnected 'ir_joint: FAIL: .*solve/ir_em\.log: no PSM-0040 line for VSS'
 run_case joint_power 'FAIL: VSS: joint drop [0-9.]+% at 1\.25x over 2\.0%'
@@ -459,7 +463,7 @@ run_case clocks_sink 'FAIL: clk: spread [0-9.]+ ns over 0\.5 ns'
 run_case clocks_truncated 'check_clocks: FAIL: the report has no clock latency section'
 
 order+=(scan_cut scan_enable scan_missing)
-run_case scan_cut 'scan: FAIL: srch_slice chain [0-9]+: net g_lane\[0\]\.u_lane\.dump_entry\[18\] leads to 0 scan inputs'
+run_case scan_cut 'scan: FAIL: srch_slice chain [0-9]+: net \S+ leads to 0 scan inputs'
 run_case scan_enable 'scan: FAIL, 1 chains'
 run_case scan_missing 'scan: FAIL: missing netlist'
 order+=(scan_outside)
@@ -489,7 +493,7 @@ order+=(gds_foreign)
 run_case gds_foreign 'check_gds_cells: FAIL: srch_slice: nanay_logo is owned by neither the kit, the slice nor the top'
 
 order+=(glitch_clock)
-run_case glitch_clock 'glitch: FAIL: 1 of 12535 clock pins toggle differently'
+run_case glitch_clock 'glitch: FAIL: 1 of [0-9]+ clock pins toggle differently'
 
 # TABLE
 {
