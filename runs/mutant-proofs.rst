@@ -479,3 +479,201 @@ produced its case on the unmutated RTL, and the mutant was reported in all eight
 of every set. The unit script was run whole at two jobs, normally (119 s) and with
 ``--self-check`` (110 s), and every bench passed and reported its bad case. The bench is not the top's
 sign-off bench, so the sign-off count still lists mutant 93 as a survivor.
+
+Slice mutant 9: the slice's reset synchronizer with one stage
+-------------------------------------------------------------
+
+Slice mutants 9, 20 and 25 survived the slice's general draw in release 1.3's record
+run (record-13), as they did in the earlier record runs. Each was applied to a copy of
+``rtl/`` outside the repository, and the whole unit script was run on the copy twice,
+once with ``--no-assert`` as in the sign-off mutant runs and once with assertions on.
+
+In mutant 9 every reader of ``u_slice_input.u_reset_sync.stage[0]`` sees 1. The only
+reader is ``stage[1]``, which then loads 1 at the first edge after ``rst_n`` rises, so in
+functional mode the slice leaves reset one edge early. The interface note (Top-level
+ports) rules this out: the logic behind a two-stage synchronizer leaves reset with the
+second rising edge after the reset input rises, and the plan gives each slice its own
+two-stage ``rst_n`` synchronizer (Clocks, resets and modes). Test mode bypasses the
+synchronizer and is not changed.
+
+The existing bench ``tb_slice_test_reset`` already catches the mutant. It holds
+``bcast_in_valid`` high and counts the edges from the release of ``rst_n`` until
+``bcast_out_valid`` rises, three in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Simulated, wall time
+   * - unmutated
+     - ``test_mode 0: bcast_out_valid rose 3 edges after the reset pin``, ``test_mode 1: ... 1
+       edges``, ``test_mode 0: ... 3 edges``, ``UNIT PASS slice test-mode reset``
+     - 196 ns, under 1 ms
+   * - mutant 9, ``--no-assert``
+     - ``MISMATCH test_mode 0: bcast_out_valid rose 2 edges after the reset pin, expected 3``
+       for both functional releases, test mode 1 edge, ``UNIT FAIL slice test-mode reset: 2
+       errors``
+     - 176 ns, under 1 ms
+   * - mutant 9, assertions on
+     - the same lines
+     - 176 ns, under 1 ms
+
+No other bench of the unit script failed on the copy (93 s with ``--no-assert``, 117 s
+with assertions). ``tb_srch_slice`` starts its traffic ten cycles after the release, so
+the early release does not show there. No new test was written. The bench is not the
+top's sign-off bench, so the sign-off count still lists mutant 9 as a survivor.
+
+Slice mutant 20: the march of SRAM b requests during its settle time
+--------------------------------------------------------------------
+
+The mutant is described as "the value after 'wait_count <= wait_count + 3'd1;' stuck at
+1, in the logic of u_mbist_engine.u_march_b.bist_req". We read ``mbist_march`` with the
+sign-off command's elaboration steps (Yosys with slang, ``proc`` and its ``opt`` passes).
+The ``if`` at line 78 gets five multiplexers, and the one-bit ones carry ``bist_req`` and
+``bist_we``. The mutant's multiplexer holds ``bist_req`` while ``wait_count`` counts and
+sets it when the wait ends. Stuck at 1, it sets ``bist_req`` in every cycle of ENTER, in
+``u_march_b`` alone. The copy used a second march module for ``u_march_b`` with
+``bist_req <= 1'b1`` added to its ENTER branch.
+
+The march then requests from the first edge in ENTER, with ``bist_we`` low and
+``bist_addr`` at 0, instead of five edges later with the first write. The slice's marches
+get no ``busy``, but the wrapper still gates ``A_BIST_MEN`` with its own ``busy``, which
+covers the guard around the change of A_BIST_EN. The macro therefore sees two extra
+reads of address 0, at the two edges after the guard and before the first write of
+element 0. The march compares only the reads of RUN, and the energy unit is halted from
+the start of the march, so the read data reach no output. The wrapper's read register
+holds the word until the march's next read, and nothing uses it there either.
+
+No requirement tells the two apart. The guard of the kit's datasheet (Operation Tables:
+no operation one cycle before and after A_BIST_EN changes) is kept, the extra reads
+change no stored word, and March C-, MBIST_RES and the times of ``mbist_done`` are
+unchanged (the interface note, MBIST). A mutant whose only change is reads that no
+output uses is one that the sign-off rules set aside, but the record run listed this one
+as a survivor. The whole unit script passed on the copy (105 s with ``--no-assert`` and
+105 s with assertions), ``tb_sram_faults`` included, which runs MBIST through the whole
+searcher.
+
+The reasoning was checked in simulation, outside the repository. One scratch bench was
+built against the unmutated RTL and against the copy, and run on identical inputs with
+seeds 1 to 20. It printed at every edge all outputs of the slice and the pins of both
+SRAM macros with the wrappers' read registers. Each run has two MBIST runs from idle
+without a reset between, one started among the words of a pass, one with a pass's results
+waiting behind a held link, a reset 0 to 5 cycles after a start, then all seven slice
+passes and a last MBIST run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - compared over 20 runs (17,647 to 18,846 edges each)
+     - edges that differ
+   * - slice outputs, ``mbist_done`` and ``mbist_fail`` included
+     - 0
+   * - SRAM b, ``A_BIST_MEN`` with ``A_BIST_REN`` at address 0 (two per MBIST run, none to
+       two for the runs cut by reset)
+     - 207
+   * - SRAM b, functional pins and read register, with A_BIST_EN 1 and A_MEN 0 in both
+     - 15,482
+   * - SRAM a, the same
+     - 121
+   * - any other pin
+     - 0
+
+The macro takes its address, data and enables from the BIST pins while A_BIST_EN is 1,
+so the functional pins are not used in those edges. ``mbist_fail`` was 0 at the end of
+all 100 complete MBIST runs of both designs. No test was written, because a bench that
+caught the mutant would have to forbid reads that the interface allows. The mutant stays
+reasoned. The comparison bench was not kept, and the top was not simulated with the
+mutant.
+
+Slice mutant 25: the result FIFO's count kept through a reset
+-------------------------------------------------------------
+
+In mutant 25, ``u_energy_unit.fifo_count`` loses its asynchronous clear and keeps its D
+input, while ``fifo_write`` and ``fifo_read`` are still cleared. The difference needs a
+short reset. While the slice is in reset the result link's output register is empty, so
+the link takes a word from the FIFO at every edge, and the mutant's count falls by one
+per edge. The slice's reset lasts the edges with ``rst_n`` low and the two edges of its
+synchronizer. A pulse across two rising edges or more therefore empties the count of the
+4-entry FIFO, and the two designs agree after it. After a shorter reset with the FIFO
+full, the mutant offers the stale words left in the FIFO, and its count and pointers stay
+out of step until the next long reset, so later passes lose results and repeat old ones.
+
+The interface note rules this out. After ``rst_n`` alone, results and waiting reports
+are lost (Resets), and every granted lane returns exactly its results, with none dropped or
+repeated (Energy unit and results). No minimum width of the ``rst_n`` pulse is given, and
+the top passes ``rst_n`` to the slices unsynchronized. No bench of the unit script
+resets the slice with results waiting, and the script passed on the copy (95 s with
+``--no-assert``, 105 s with assertions).
+
+The unit bench ``tb_slice_reset_traffic`` runs the slice with the vectors of
+``tb_srch_slice``, without the outer slice's words. In each case it holds
+``result_out_ready`` low, sends the first pass and waits 400 cycles, so a result must be
+waiting at the link. It then applies a reset pulse and opens the link. No pass is granted
+for 300 cycles, and a result offered in that window is a mismatch. All seven passes
+follow with a random ``result_out_ready``, and the slice's own 171 results must each
+arrive exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``rst_n`` pulse
+     - edges with the slice in reset
+     - stale words, mutant 25
+   * - 0
+     - one cycle, from a falling edge to the next
+     - 3
+     - 1
+   * - 1
+     - 2 ns, between two rising edges
+     - 2
+     - 2
+   * - 2
+     - eight cycles
+     - 10
+     - 0
+
+Case 2 is a normal reset, which the mutant passes. With ``+self_check`` the first pulse is
+left out, and the bench must report the waiting results as offered after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Simulated, wall time
+   * - unmutated
+     - ``UNIT PASS tb_slice_reset_traffic: 3 resets with results waiting, none offered after
+       them, 513 results matched``
+     - 119 us, 0.08 s (build 12 s)
+   * - unmutated, ``+self_check``
+     - ``MISMATCH case 0: 0300021015b88a8 (kind 0 lane 48 tag 0021 value 015b88a8) offered
+       767 cycles after the reset pin rose (pulse left out for the self-check), with no pass
+       since``, ``UNIT FAIL tb_slice_reset_traffic: 1 errors``
+     - 119 us, 0.10 s
+   * - mutant 25, ``--no-assert``
+     - ``MISMATCH case 0: 035002614bf1964 (kind 0 lane 53 tag 0026 value 14bf1964) offered 3
+       cycles after the reset pin rose (one-cycle pulse), with no pass since``, the same for
+       case 1, unexpected and missing words in the passes after both, ``UNIT FAIL
+       tb_slice_reset_traffic: 38 errors``
+     - 119 us, 0.09 s (build 12 s)
+   * - mutant 25, assertions on
+     - the same lines
+     - 119 us, 0.09 s (build 13 s)
+
+The stale words appear on the link as soon as the slice leaves reset. After case 0 the
+mutant matched 160 of the 171 results and after case 1 164, with the rest replaced by old
+words. With seeds 1 to 100 the unmutated RTL passed every run, and the mutant was
+reported in cases 0 and 1 of every run. The bench runs in
+``tests/unit/run.sh`` with the unit script's compile line. The bench is not the slice's
+sign-off bench, which is the top's, so the sign-off count still lists mutant 25 as a
+survivor. The top's mutant run was not repeated.
+
+The unit script was run whole at ``JOBS=2``. Every bench passed (131 s), and with
+``--self-check`` every bench reported its bad case (118 s), the new one as ``caught
+tb_slice_reset_traffic: MISMATCH case 0: 0300021015b88a8 (kind 0 lane 48 tag 0021 value
+015b88a8) offered 767 cycles after the reset pin rose (pulse left out for the
+self-check), with no pass since``. An earlier self-check run had reported the new bench
+as not caught, because the script still searched for an older wording of the message,
+and the pattern was corrected.

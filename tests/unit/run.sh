@@ -230,6 +230,38 @@ else
   fi
 fi
 
+# SLICE RESET WITH RESULTS WAITING
+# Short core resets while the link holds a pass's results. The bench takes the committed
+# vectors in both runs, because its self-check leaves out the first reset instead.
+bench=tb_slice_reset_traffic  # same sources as the test-mode bench
+dir=$build/$bench
+rm -rf "$dir"
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL --timescale 1ns/1ps \
+     --top-module $bench -Mdir "$dir" -o tb -j $jobs \
+     $common $sources "$root/tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
+  fail "$bench: build (see $build/$bench.build.log)"
+else
+  extra=""
+  if [ $self_check = 1 ]; then
+    extra=+self_check
+  fi
+  timeout 60 "$dir/tb" +cases="$root/tests/cases" +verilator+seed+$seed $extra > "$build/$bench.log" 2>&1
+  status=$?
+  verdict=$(grep -E "^UNIT (PASS|FAIL)" "$build/$bench.log" | tail -1)
+  if [ $self_check = 1 ]; then
+    if [[ $verdict == "UNIT FAIL"* ]] && grep -q "MISMATCH case 0: .* offered .* after the reset pin rose" "$build/$bench.log"; then
+      echo "caught  $bench: $(grep -m1 MISMATCH "$build/$bench.log")"
+    else
+      fail "$bench: results after a skipped reset not reported (${verdict:-no verdict}, see $build/$bench.log)"
+    fi
+  elif [ $status -ne 0 ] || [[ $verdict != "UNIT PASS"* ]]; then
+    fail "$bench: exit $status, ${verdict:-no verdict} (see $build/$bench.log)"
+    grep -m3 -E "MISMATCH|%Error" "$build/$bench.log"
+  else
+    echo "$verdict"
+  fi
+fi
+
 # SRAM FAULTS
 # The whole searcher, with words of every SRAM model corrupted during MBIST. For the
 # self-check one SRAM is left intact while its unit is still expected to fail.
