@@ -548,9 +548,9 @@ holds the word until the march's next read, and nothing uses it there either.
 No requirement tells the two apart. The guard of the kit's datasheet (Operation Tables:
 no operation one cycle before and after A_BIST_EN changes) is kept, the extra reads
 change no stored word, and March C-, MBIST_RES and the times of ``mbist_done`` are
-unchanged (the interface note, MBIST). A mutant whose only change is reads that no
-output uses is one that the sign-off rules set aside, but the record run listed this one
-as a survivor. The whole unit script passed on the copy (105 s with ``--no-assert`` and
+unchanged (the interface note, MBIST). The sign-off count sets aside mutants that
+change only a RAM's unused reads; this one changes the march's own request, and the
+record run counted it as a survivor. The whole unit script passed on the copy (105 s with ``--no-assert`` and
 105 s with assertions), ``tb_sram_faults`` included, which runs MBIST through the whole
 searcher.
 
