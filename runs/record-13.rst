@@ -88,6 +88,9 @@ The slice's survivors are control mutants 90 and 96 and mutants 9, 20 and
 and mutants 0 and 16 of the general draw. All but top mutant 93 are the
 mutations that survived release 1.1's runs (109 was 110 there). Top
 mutants 0, 94, 96 and 109 and slice mutants 90 and 96 have their tests and
-reasoning in ``mutant-proofs.rst``. Top mutant 16 and the new control
-mutant 93 now each have a unit bench that fails on them
-(``mutant-proofs.rst``), which the sign-off count does not read.
+reasoning in ``mutant-proofs.rst``. Top mutant 16, the new control
+mutant 93 and slice mutant 25 now each have a unit bench that fails on
+them, slice mutant 9 is caught by the slice's test-mode reset bench, and
+slice mutant 20 stays reasoned, since its extra reads of SRAM b reach no
+output (``mutant-proofs.rst``). The sign-off count does not read the unit
+benches.
