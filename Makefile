@@ -239,11 +239,11 @@ record: handoff
 # The joint IR and current-density solve of both levels reads these power tables at 1.25 times,
 # with this glitch allowance on top. A slice copy takes the slice's table unless IR_COPY_POWER
 # names one of its own, as in u_slice0=FILE u_slice1=FILE. The allowance is the timed slice's
-# power over its untimed power in runs/glitch-01.rst (1.302), rounded up.
+# power over its untimed power in runs/glitch-02.rst (1.315), rounded up.
 IR_TOP_POWER ?= $(BUILD)/signoff/nanay_srch/power/instances.tsv
 IR_SLICE_POWER ?= $(BUILD)/signoff/srch_slice/power/instances.tsv
 IR_COPY_POWER ?=
-IR_ALLOWANCE ?= 1.31
+IR_ALLOWANCE ?= 1.32
 
 own-checks:
 	mkdir -p $(OWN)

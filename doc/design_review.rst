@@ -616,15 +616,18 @@ carry each fix in the flow's normal stages (``runs/pnr-10.rst``).
        power is counted nowhere. The tap table sized each landing's TopVia2
        cuts at the 70% bar, not at the 60% aim.
      - medium
-     - Slice 1's release 1.1 netlist timed at the typical corner with its
-       extracted parasitics over the whole sustained span, against the same
+     - Slice 1's netlist (release 1.1's, and again release 1.3's) timed at
+       the typical corner with its extracted parasitics over the whole
+       sustained span, against the same
        window without delays, both priced by the same power analysis. The
-       joint solve and the tap table take every instance at 1.31 times its
+       joint solve and the tap table take every instance at 1.32 times its
        sign-off power, and each landing's TopVia2 cuts are sized at the 60%
        aim, a 3 by 5 array at every landing.
-     - ``runs/glitch-01.rst`` (``make glitch``); ``scripts/tap_table.py``.
-     - glitches are 23.2% of the slice's power, the timed slice drawing
-       1.302 times the untimed one; the clock check between the two runs
+     - ``runs/glitch-01.rst``, ``runs/glitch-02.rst`` (``make glitch``);
+       ``scripts/tap_table.py``.
+     - glitches are 23.2% of the slice's power on release 1.1's slice
+       (1.302 times the untimed power) and 24.0% on release 1.3's (1.315
+       times); the clock check between the two runs
        fails on a bad input; the tap table fails when a landing needs more
        than its array; measured on one slice at one corner only
    * - P13

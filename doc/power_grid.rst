@@ -180,8 +180,8 @@ The power is that of the workload's sustained span, with four slices
 searching, twelve fingers tracking and DRC active, and each slice copy at
 the power of the copy that draws most. Sign-off's activity has no cell
 delays, so it leaves glitches out. A timed simulation of a slice over the
-span drew 1.30 times the untimed power (``runs/glitch-01.rst``), and the
-joint solve below takes every instance at 1.31 times its sign-off power on
+span drew 1.315 times the untimed power (``runs/glitch-02.rst``), and the
+joint solve below takes every instance at 1.32 times its sign-off power on
 top of the 1.25.
 
 The 2% bar is judged by the joint solve of both levels, in which the four

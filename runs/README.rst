@@ -615,3 +615,25 @@ lines, the cause and the fix.
      - 0
      - 1,008,367 slice, 710,045 top
      - ``record-13.rst``, ``record-13-slice.txt``, ``record-13-top.txt``
+   * - signoff-11, signoff-top-11
+     - 6d78f60
+     - both
+     - release runs of release 1.3: SIGNOFF PASS at the release bars at both levels, layouts equal to record-13's
+     - +0.263 slice, +0.789 top
+     - --
+     - +0.076 slice, +0.073 top
+     - --
+     - 0
+     - 1,008,367 slice, 710,045 top
+     - ``signoff-11.rst``, ``signoff-11-slice.txt``, ``signoff-top-11.txt``
+   * - glitch-02
+     - bccd045
+     - slice 1
+     - timed against untimed power over the sustained span: 1.315 times, allowance raised to 1.32
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``glitch-02.rst``
