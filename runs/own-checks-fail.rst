@@ -67,8 +67,10 @@ the table below except ``clocks_sink``, whose spread read 0.807 ns.
      - ``ir_per_tap: FAIL: missing input``, exit 2
      - pass
    * - ``flat_period``
-     - ``func.sdc`` copy, ``clk`` at 6.5 ns instead of 8.477 ns
-     - ``slow grant: setup slack -0.216 ns`` (+1.761 ns)
+     - ``func.sdc`` copy, ``clk`` at 5.5 ns instead of 8.477 ns (6.5 ns
+       before release 1.3)
+     - ``slow grant: setup slack -0.451 ns`` (+2.526 ns), on release 1.3's
+       layouts
      - pass
    * - ``flat_missing``
      - empty slice sign-off folder
@@ -253,3 +255,44 @@ PASS``), ``ir_density`` with the factor of 2.6 among them::
   spares_dropped          1     9  PASS     FAIL: xor2: no spare of this kind
   30 cases in 691 s, table in .../build/own_fail/results.txt
   own_checks: PASS
+
+Run on release 1.3's layouts
+----------------------------
+
+``make own-checks-fail`` ran all 41 cases on the layouts and record-13
+folders of release 1.3 (commit bccd045). Six cases failed
+(``own_checks: FAIL, 6 of 41 cases``), each because the case, not the
+check, still followed release 1.1's layouts or an earlier form of a check:
+
+* ``flat_period``: at 6.5 ns the new layout's grant paths keep +0.549 ns,
+  and only the worst path of all failed. The case now cuts the period to
+  5.5 ns.
+* ``joint_drop`` and ``joint_density`` judged the good joint solve, which
+  is made with the glitch allowance, without it, and the check stopped at
+  that mismatch (exit 2). The cases now give the check the allowance that
+  ``make own-checks-fail`` passes on, and so does ``joint_power``, whose
+  own solve then takes it too. Their lines no longer hold the factor.
+* ``scan_cut`` expected the name of the net before ``acc[0][0]`` in release
+  1.1's chain; its line no longer names a net. ``scan_outside`` bridged
+  release 1.1's neighbours of ``acc[0][0]``, so on the new chain order it
+  cut the chain instead; it now finds the flop's neighbours in the netlist
+  (``tests/own_checks/scan_neighbours.py``).
+* ``glitch_clock`` found no glitch run in the build folder. It ran after
+  ``make glitch`` (``glitch-02.rst``), and its line no longer holds the
+  count of clock pins.
+
+With these changes all 41 cases passed in one ``make own-checks-fail`` on
+release 1.3's folders (at commit 9c9acac with the ``joint_power`` change), the
+joint solve at the allowance of 1.32:
+
+.. code-block:: text
+
+   flat_period             1   210  PASS     FAIL: slow grant: setup slack -0.451 ns at u_slice1/u_slice_input.grant_hit[21]$_DFF_PP0_/D
+   joint_drop              1    38  PASS     FAIL: VDD: joint drop 4.777% at 1.65x over 2.0%, u_drc_estimator.sum_noise[27]$_DFFE_PP0P_ at (4192.1, 982.8)
+   joint_density           1    42  PASS     FAIL: VSS: Metal1 wire (0.44 um) at (3586.56, 706.86) carries 140.6% of its DC limit at 1.65x, limit 70%
+   joint_power             1   284  PASS     FAIL: VSS: joint drop 4.771% at 1.65x over 2.0%, u_drc_estimator.sum_signal[24]$_DFFE_PP0P_ at (4244.9, 895.9)
+   scan_cut                1     3  PASS     scan: FAIL: srch_slice chain 1: net g_lane[1].u_lane.acc[1][1] leads to 0 scan inputs or ends, not one
+   scan_outside            1     4  PASS     scan: FAIL: srch_slice: g_lane[0].u_lane.acc[0][0]$_DFF_P_ (sg13g2_sdfrbpq_1) is outside the chains and not listed
+   glitch_clock            1     3  PASS     glitch: FAIL: 1 of 12749 clock pins toggle differently
+   41 cases in 524 s, table in .../build/own_fail/results.txt
+   own_checks: PASS

@@ -175,10 +175,10 @@ joint_power() {
   [ -f "$joint/cells.lef" ] || { echo "own_checks: FAIL: missing good input $joint/cells.lef"; return 1; }
   awk -F '\t' -v OFS='\t' 'NR > 1 { for (i = 3; i <= 6; i++) $i *= 4 } 1' "$joint/power.tsv" > "$1/power.tsv"
   IR_LEVEL=flat IR_DEF=$joint/flat.def IR_CELL_LEF=$joint/cells.lef IR_POWER=$1/power.tsv \
-    IR_TAPS=$build/nanay_srch/taps.csv IR_SCALE=1.25 IR_OUT=$1/solve \
+    IR_TAPS=$build/nanay_srch/taps.csv IR_SCALE=1.25 IR_ALLOWANCE=$allowance IR_OUT=$1/solve \
     $check openroad -threads 4 -no_init -no_splash -exit scripts/ir_em.tcl > "$1/solve/ir_em.log"
   $check python3 scripts/ir_joint.py --solve "$1/solve" --def "$joint/flat.def" --power "$1/power.tsv" \
-    --taps "$build/nanay_srch/taps.csv" --out "$1/out"
+    --taps "$build/nanay_srch/taps.csv" --allowance "$allowance" --out "$1/out"
 }
 
 joint_unconnected() {
@@ -447,7 +447,7 @@ run_case joint_drop 'FAIL: VDD: joint drop [0-9.]+% at [0-9.]+x over 2\.0%'
 run_case joint_density 'FAIL: VSS: Metal1 wire \(0\.44 um\) at .* carries [0-9.]+% of its DC limit at [0-9.]+x, limit 70%'
 run_case joint_unfinished 'ir_joint: FAIL: missing input: .*solve/run\.txt'
 run_case joint_unconnected 'ir_joint: FAIL: .*solve/ir_em\.log: no PSM-0040 line for VSS'
-run_case joint_power 'FAIL: VSS: joint drop [0-9.]+% at 1\.25x over 2\.0%'
+run_case joint_power 'FAIL: VSS: joint drop [0-9.]+% at [0-9.]+x over 2\.0%'
 
 order+=(reset_removed reset_no_simulator)
 run_case reset_removed 'finger_valid +[1-9][0-9]* '
