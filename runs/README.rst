@@ -637,3 +637,14 @@ lines, the cause and the fix.
      - --
      - --
      - ``glitch-02.rst``
+   * - signoff-12, signoff-top-12
+     - 0da2fcf
+     - both
+     - release runs of release 1.3 with the glitch allowance of 1.32: SIGNOFF PASS at the release bars at both levels, layouts equal to signoff-11's
+     - +0.263 slice, +0.789 top
+     - --
+     - +0.076 slice, +0.073 top
+     - --
+     - 0
+     - 1,008,367 slice, 710,045 top
+     - ``signoff-12.rst``, ``signoff-12-slice.txt``, ``signoff-top-12.txt``

@@ -22,12 +22,14 @@ chip integration in `doc/integration.rst`, `doc/pin_order.rst`,
 
 ### Release 1.3
 
-Release 1.3 is open. Its first release runs, signoff-11 and
-signoff-top-11 (`runs/signoff-11.rst`), one `make signoff` in a clean clone
-of commit 6d78f60 with the lock beside it, gave SIGNOFF PASS at the release
-bars at both levels. The own checks' glitch allowance was raised after them
-(`runs/glitch-02.rst`), so the release run is repeated on the commit that
-carries it. It mends six faults of release 1.1's RTL (design review,
+Release 1.3 is commit 0da2fcf, signed off by runs signoff-12 and
+signoff-top-12 (`runs/signoff-12.rst`): one `make signoff` in a clean clone
+of that commit, with the lock beside it, built both levels from the RTL and
+gave SIGNOFF PASS at the release bars at both levels. It stays buildable
+from its commit. The first release runs, signoff-11 and signoff-top-11 at
+commit 6d78f60 (`runs/signoff-11.rst`), passed as well on the same layouts;
+the own checks' glitch allowance was raised after them
+(`runs/glitch-02.rst`). It mends six faults of release 1.1's RTL (design review,
 "Review of release 1.1's RTL", P14 to P19) and lays both levels out anew
 from that RTL, since the first of them changes every lane:
 
@@ -50,7 +52,11 @@ builds in its normal stages what release 1.1's patch and the unreleased
 metal-only ECO added: the spare clusters at placement, the spare flops'
 clocks with the tree, the slice's pin diodes before global routing. The
 slice keeps the released outline. A whole `--record` run of each level on
-these layouts is record-13 (`runs/record-13.rst`).
+these layouts is record-13 (`runs/record-13.rst`). The commits after the
+release add records, this README's account of the release and a
+correction of one case of the own checks on bad inputs (`joint_power`);
+the RTL, constraints, flow and sign-off configuration are those of the
+release.
 
 ### Release 1.2 (not made)
 
@@ -97,10 +103,11 @@ release 1.1.
 
 ## Targets and results
 
-The release 1.3 column gives the figures of its release runs (signoff-11
-and signoff-top-11, commit 6d78f60, `runs/signoff-11.rst`) and of the own
-checks on the same layouts, the joint solve at the glitch allowance of
-1.32 (`runs/glitch-02.rst`).
+The release 1.3 column gives the figures of its release runs (signoff-12
+and signoff-top-12, commit 0da2fcf, `runs/signoff-12.rst`, with the
+tables in `runs/signoff-11.rst`, whose runs gave the same figures on the
+same layouts) and of the own checks of the same `make`, the joint solve at
+the glitch allowance of 1.32 (`runs/glitch-02.rst`).
 The release 1.1 column gives the figures of its release runs (signoff-10 and
 signoff-top-10, commit 237c0cb, `runs/signoff-10.rst`). Its power and IR
 figures are averages over the whole workload run, solved level by level
@@ -108,7 +115,7 @@ figures are averages over the whole workload run, solved level by level
 brackets (`runs/power-span-01.rst`, `runs/ir-joint-01.rst`). Release 1.0's
 figures are in `runs/signoff-09.rst`.
 
-| target | limit | release 1.3 (signoff-11, signoff-top-11) | release 1.1 (signoff-10, signoff-top-10) |
+| target | limit | release 1.3 (signoff-12, signoff-top-12) | release 1.1 (signoff-10, signoff-top-10) |
 |---|---|---|---|
 | core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | slice +0.263 ns, top +0.789 ns, flat +0.558 ns | slice +0.422 ns, top +0.884 ns, flat +0.693 ns |
 | hold at fast_1p32V_m40C | 0.05 ns uncertainty | slice +0.076 ns, top +0.073 ns, flat +0.070 ns (`finger_data[5]`) | slice +0.075 ns, top +0.052 ns, flat +0.030 ns (`sample_data[3]`) |
@@ -160,9 +167,8 @@ kit's SRAM models.
 
 ## Status
 
-Release 1.3 is open: both levels pass at the release bars at commit
-6d78f60 (`runs/signoff-11.rst`), and the release run is repeated on the
-commit that carries the raised glitch allowance. Closed:
+Release 1.3 is signed off at commit 0da2fcf (`runs/signoff-12.rst`).
+Closed:
 
 * Each of P14 to P19 has a run that fails on release 1.1's RTL, kept in as
   it is, and passes on the mended RTL (design review, "Review of release
@@ -177,16 +183,18 @@ commit that carries the raised glitch allowance. Closed:
 * Both levels are laid out from the RTL in one `make` (`runs/pnr-10.rst`),
   with the spare cells, the spare flops' clock rule and the slice's pin
   diodes in the normal stages, and the slice at its released outline.
-* The record runs (record-13) and the release runs (signoff-11,
-  signoff-top-11) give SIGNOFF PASS at both levels, on layouts that came
-  out byte for byte equal from two clean builds.
+* The record runs (record-13) and both pairs of release runs (signoff-11
+  and signoff-top-11, signoff-12 and signoff-top-12) give SIGNOFF PASS at
+  both levels, on layouts that came out byte for byte equal from three
+  clean builds.
 * Every own check of the release `make` passes: floorplan, taps, IR and
   density per tap, the joint IR and current-density solve with the glitch
   allowance, the views at three corners, the GDS cells, the hand-off SDC,
   pin order, spares, flat timing, clocks, scan shift through all thirteen
   chains and the four-state reset run.
-  `make own-checks-fail` runs each own check on a bad input, and every
-  case must fail (`runs/own-checks-fail.rst`).
+  `make own-checks-fail` runs each own check on a bad input, and all 41
+  cases fail as they must on release 1.3's folders
+  (`runs/own-checks-fail.rst`).
 * Each surviving mutant of the record and release runs has a unit bench
   that fails on it or a written reasoning (`runs/mutant-proofs.rst`); top
   mutants 16 and 93 and slice mutant 25 got their benches with this
