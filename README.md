@@ -260,10 +260,7 @@ Weaknesses that pass their checks, and misses:
 * The bench's ring tasks hand each access to a server process, so that the
   simulator compiles the access once (the bench's build fell from 44 to 4
   minutes). Two overlapping calls of the same ring task now fail the run
-  instead of queueing; no run makes them. The test command, run in a clean
-  clone of commit bccd045 with an empty home folder, passed in 19 minutes
-  beside two sign-off runs, against CI's aim of 20; the later unit benches
-  add under a minute.
+  instead of queueing; no run makes them.
 * The interface note still disagrees with the RTL in three corners, left
   as they are: for up to two ring cycles after `rst_n` falls an access can
   still get status 1; a sync that comes a multiple of 4,096 beats after the
@@ -288,7 +285,10 @@ The test command, which `.ci/run` calls:
 
     make -j4 test
 
-It runs the model's self-test, then four groups side by side: the testbench
+`.ci/run` in a clean clone of commit 65af0c5, with an empty home folder,
+passed in 9 minutes on an otherwise idle machine of 15 cores (19 minutes
+at commit bccd045 beside two sign-off runs), against CI's aim of 20. It
+runs the model's self-test, then four groups side by side: the testbench
 on the RTL through the sign-off command at the top (lock, design, bench,
 coverage); the slice's lock and design checks with the unit benches (the
 slice's bench is the top's, so CI runs it once); the slice's flow
