@@ -20,13 +20,13 @@ port                   dir  width  clock       use
 ``sample_data``        in   32     clk         {ant1 Q, ant1 I, ant0 Q, ant0 I}, 8 bits each
 ``finger_valid``       out  1      clk         finger report valid
 ``finger_ready``       in   1      clk         demodulator takes the report
-``finger_data``        out  86     clk         see `Finger link`_
+``finger_data``        out  86     clk         see `Fingers and finger link`_
 ``peak_valid``         out  1      clk         peak list entry valid
 ``peak_ready``         in   1      clk         demodulator takes the entry
-``peak_data``          out  37     clk         see `Peak link`_
+``peak_data``          out  37     clk         see `Peak sorter and peak link`_
 ``drc_valid``          out  1      clk         DRC report valid
 ``drc_ready``          in   1      clk         MAC takes the report
-``drc_data``           out  24     clk         see `DRC link`_
+``drc_data``           out  24     clk         see `DRC estimator and DRC link`_
 ``ring_clk``           in   1      --          register ring clock, 20 MHz
 ``ring_rst_n``         in   1      async       ring reset, active low
 ``ring_in_valid``      in   1      ring_clk    ring word valid
@@ -63,10 +63,10 @@ A beat is one chipx2 instant. Bits [7:0] and [15:8] hold I and Q of antenna 0,
 bits [23:16] and [31:24] I and Q of antenna 1. ``sample_sync`` is high with the
 beat that is the first half-chip of a 2,048-chip slot (4,096 beats). The
 stream may carry a beat in every cycle. ``sample_sync`` is only seen with
-``sample_valid``; a sync that arrives other than 4,096 beats after the last
-one restarts the slot count. It abandons the half being written, whose number
-is not used, and the next half begins 512 beats after the sync with the next
-even number.
+``sample_valid``; a sync that arrives other than a whole number of slots (a
+multiple of 4,096 beats) after the last one restarts the slot count. It
+abandons the half being written, whose number is not used, and the next half
+begins 512 beats after the sync with the next even number.
 
 The buffer is idle after reset until the first ``sample_sync``. From it on,
 beats are counted in the slot (half-chip index 0 to 4,095). A half of the
@@ -459,8 +459,9 @@ Resets
 
 ``rst_n`` alone: every ``clk`` register with a reset returns to its reset
 value, results and waiting reports are lost, and the ring node answers status
-2 until up to seven ring cycles after the release (32 core cycles of wake-up
-and the ring side's two-stage synchronizer). ``ring_rst_n`` alone: the ring
-node drops its held access and forwards nothing until release; configuration
-registers keep their values. ``trst_n`` alone: the TAP returns to
-Test-Logic-Reset and MBIST that it started runs on to its end.
+2 until up to eight ring cycles after the release at 20 MHz (the core reset's
+two-stage release, 32 core cycles of wake-up and two ring edges).
+``ring_rst_n`` alone: the ring node drops its held access and forwards
+nothing until release; configuration registers keep their values.
+``trst_n`` alone: the TAP returns to Test-Logic-Reset and MBIST that it
+started runs on to its end.

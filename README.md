@@ -261,11 +261,9 @@ Weaknesses that pass their checks, and misses:
   simulator compiles the access once (the bench's build fell from 44 to 4
   minutes). Two overlapping calls of the same ring task now fail the run
   instead of queueing; no run makes them.
-* The interface note still disagrees with the RTL in three corners, left
-  as they are: for up to two ring cycles after `rst_n` falls an access can
-  still get status 1; a sync that comes a multiple of 4,096 beats after the
-  last one does not restart the slot count; and the note's links to the
-  finger, peak and DRC link headings name no heading.
+* The interface note still disagrees with the RTL in one corner, left as
+  it is: for up to two ring cycles after `rst_n` falls an access can still
+  get status 1.
 * The grant latency assertions print each burst's latency and keep no
   largest value, since synthesis refuses state in an assertion's action.
 * The worst single stretch of 640 cycles in the arbiter's rate bench holds
