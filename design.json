@@ -78,7 +78,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets+ringfirst",
+      "+test=resets+ringfirst+ringcorereset",
       "+test=mbist",
       "+test=backpressure+oldhalf+oldhalfnear",
       "+test=airrate+reloadout",

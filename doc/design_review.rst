@@ -789,3 +789,53 @@ mended RTL, which is laid out anew (``runs/pnr-10.rst``).
        than the run's fail bits. A zero-delay top bench run cannot show the
        race.
      - fails on 1.1 (4 errors); passes on the mended RTL
+
+Review of release 1.3's RTL
+---------------------------
+
+The ring node of release 1.3 was simulated again around core resets at the
+block's ports, against the interface note and the requirement that no port
+accepts a transfer while the logic behind it is in reset. The fault has a
+run that fails on release 1.3's RTL and passes on the mended RTL, which goes
+into release 1.3's layout by a metal-only change of the top
+(``runs/eco-03.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P20
+     - With ``ring_rst_n`` high, a write whose header is taken at the first
+       or second ring edge after ``rst_n`` falls is answered status 1, held
+       through the core reset and performed after the wake-up, so the
+       register reads the written value instead of its reset value. After a
+       core reset shorter than two ring cycles a write can be answered
+       status 1 before the core is ready. The node saw the core reset only
+       through the two-stage synchronizer that brings core-ready into
+       ``ring_clk``. A node that asked the core again after a reset could
+       also perform a write twice, when its acknowledge was still in the
+       other synchronizer as the reset came.
+     - medium
+     - The core reset clears the ready synchronizer at once, so the node
+       answers status 2 from the first ring edge in reset. The release
+       needs no synchronizer of its own, because core-ready stays low for
+       32 core cycles after it and then passes both stages. An access held
+       when ``rst_n`` falls is dropped, unless its acknowledge has already
+       come back, and never asked again, so every register holds its reset
+       value after the release. The interface note states this once, the
+       plan lists the crossing and the sign-off configuration gives its
+       reason.
+     - ``ringcorereset`` in the ``resets`` entry: ``rst_n`` falling 5 to
+       45 ns after a ring edge with the header at the first or second edge
+       after it (10 cases), core resets of 3 to 20 core cycles with a header
+       at every ring edge after the release (15 passes), and ``rst_n``
+       falling at 39 points of a taken write's handshake; every status and
+       every register read back against the note.
+     - fails on 1.3 (10, 10 and 13 errors in its three parts); passes on the
+       mended RTL

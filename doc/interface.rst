@@ -378,10 +378,11 @@ status 1. The node holds one access at a time. An access that arrives while
 the previous one is still in its handshake, or while ``rst_n`` is low, returns
 status 2 and is not performed; the master repeats it. A read that is not yet
 complete returns status 2 and starts the access if none is held; the master
-repeats it until it returns status 1. A ``rst_n`` pulse completes the held
-access whole or drops it. A ``ring_rst_n`` pulse drops it unless the core has
-already performed it, even a write that was answered status 1. Neither ever
-performs part of one.
+repeats it until it returns status 1. A ``rst_n`` or ``ring_rst_n`` pulse
+drops the held access unless the core has already performed it, even a write
+that was answered status 1, and neither ever performs part of one. An access
+held when ``rst_n`` falls is never performed after the release, so every
+register then holds its reset value until the next write.
 
 Registers
 ---------

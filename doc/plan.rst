@@ -190,8 +190,11 @@ Crossings:
   core cycles before done rises, and a core reset clears done at once but
   the fail bits only four cycles after its release, so done is never seen
   with fail bits that are not final.
-* ``rst_n`` into ``ring_clk``: the core-in-reset indication, synchronized, so
-  that the ring node answers retry.
+* ``clk`` to ``ring_clk``: the core reset clears the ring node's ready
+  synchronizer at once, so that the node answers retry from the first ring
+  edge in reset. The release needs no synchronizer of its own, because the
+  ready level stays low for 32 core cycles after it and then passes the two
+  stages.
 
 The timing modes are ``func``, ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
 scan clocks at 25 MHz) and ``mbist`` (the BIST engines own the SRAMs through

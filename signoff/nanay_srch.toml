@@ -27,6 +27,13 @@ modes = ["func", "mbist"]
 reason = "the ring reset is released through a two-stage synchronizer on ring_clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage[1]"]
+to = ["u_ring_node.u_ready_sync.meta", "u_ring_node.u_ready_sync.q"]
+modes = ["func", "mbist"]
+reason = "the core reset clears the ring node's ready synchronizer at once; it is released while cfg_ready has been low for 32 core cycles, so both stages load the same low value near the release and the ready level reaches the node through both stages"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_slice*.rst_n"]

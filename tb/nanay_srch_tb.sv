@@ -1611,6 +1611,254 @@ module nanay_srch_tb;
     end
   endtask
 
+  // CORE RESET AROUND RING ACCESSES
+  // The core reset falls or pulses while the ring reset stays high. Every write goes to a
+  // DRC_THR register (reset value 0), with its own address or value so that a leak can be traced.
+  // +ring_part=N runs part N alone.
+  localparam realtime RING_PERIOD = 50.0;
+  localparam int SPACED_EDGES = 20;             // header to header once a write has been taken
+
+  // Called just after a rising ring_clk edge, so the header is taken at the next one.
+  task automatic timed_write(input logic [7:0] address, input logic [15:0] data, output logic [1:0] status,
+                             output realtime header_time);
+    logic [15:0] value;
+    bit answered;
+    fork
+      @(posedge ring_clk) header_time = $realtime;
+      u_ring.access(2'd1, address, data, 4'h5, status, value, answered);
+    join
+    if (!answered) begin
+      fail($sformatf("write %h to %h not answered", data, address));
+      status = 2'd0;
+    end
+  endtask
+
+  // Header at the first or second ring edge after rst_n falls
+  task automatic reset_at_header();
+    int delays [5] = '{5, 15, 25, 35, 45};
+    int writes;
+    int taken;
+    int kept;
+    writes = 0;
+    taken = 0;
+    kept = 0;
+    foreach (delays[n]) begin
+      for (int late = 0; late < 2; late++) begin
+        int index;
+        logic [7:0] address;
+        logic [15:0] data;
+        logic [15:0] value;
+        logic [1:0] status;
+        realtime header_time;
+        index = 2 * n + late;
+        address = DRC_THR + 8'(index);
+        data = 16'ha000 | 16'(index << 8) | 16'(delays[n]);
+
+        @(posedge ring_clk);
+        fork
+          begin
+            #(delays[n]);
+            rst_n = 0;
+            repeat (11 + index) @(posedge ring_clk);
+            @(negedge clk);
+            rst_n = 1;
+          end
+          begin
+            if (late) @(posedge ring_clk);
+            timed_write(address, data, status, header_time);
+          end
+        join
+
+        repeat (12) @(posedge ring_clk);
+        u_ring.read(address, value);
+        writes++;
+        if (status == 2'd1) taken++;
+        if (value != 16'h0) kept++;
+        if (status != 2'd2 || value != 16'h0)
+          fail($sformatf("rst_n fell %0d ns after a ring edge, write %h to %h with its header at the %s edge: status %0d, reads %h after the wake-up",
+                         delays[n], data, address, late ? "second" : "first", status, value));
+        repeat (4) @(posedge ring_clk);
+      end
+    end
+    $display("ringcorereset header at a falling rst_n: %0d writes, %0d returned status 1, %0d registers not 0 after the wake-up",
+             writes, taken, kept);
+  endtask
+
+  // Writes from the fall of a short core reset until the node has taken four
+  // A write answered status 2 starts nothing, so the writes before the first status 1 follow
+  // each other as closely as the ring master allows (a header every third edge), and the three
+  // offsets together put a header at every edge. Later writes are spaced so that the node is
+  // idle for each header. The core is ready no earlier than 33 core cycles after rst_n rises
+  // (the second clk edge, then 32 cycles of wake-up), and status 2 must end within eight ring
+  // cycles of the rise.
+  task automatic short_reset_writes();
+    int holds [5] = '{3, 5, 8, 11, 20};
+    int passes;
+    int writes;
+    int leaked;
+    int lost;
+    realtime first_earliest;
+    realtime first_latest;
+    realtime retry_latest;
+    passes = 0;
+    writes = 0;
+    leaked = 0;
+    lost = 0;
+    first_earliest = 1.0e9;
+    first_latest = 0.0;
+    retry_latest = 0.0;
+    foreach (holds[n]) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        logic [7:0] address [16];
+        logic [15:0] data [16];
+        logic [1:0] status [16];
+        realtime header_time [16];
+        realtime start_time;
+        realtime rise_time;
+        realtime taken_time;
+        realtime after;
+        logic [15:0] value;
+        int count;
+        int taken;
+        bit seen;
+        count = 0;
+        taken = 0;
+
+        @(posedge ring_clk);
+        start_time = $realtime;
+        fork
+          begin
+            core_reset(holds[n]);
+            rise_time = $realtime;
+          end
+          begin
+            repeat (offset) @(posedge ring_clk);
+            while (count < 16 && taken < 4) begin
+              address[count] = DRC_THR + 8'(count);
+              data[count] = 16'h8000 | 16'(n << 8) | 16'(offset << 4) | 16'(count);
+              timed_write(address[count], data[count], status[count], header_time[count]);
+              if (status[count] == 2'd1) taken++;
+              count++;
+              if (taken == 0 && header_time[count - 1] - start_time > 20 * RING_PERIOD) break;
+              repeat (taken > 0 ? SPACED_EDGES - 2 : 1) @(posedge ring_clk);
+            end
+          end
+        join
+
+        // STATUS ORDER
+        seen = 0;
+        for (int j = 0; j < count; j++) begin
+          after = header_time[j] - rise_time;
+          if (status[j] == 2'd1) begin
+            if (after <= 0.0)
+              fail($sformatf("%0d-cycle core reset: write to %h taken with its header %.1f ns before rst_n rose",
+                             holds[n], address[j], -after));
+            else if (after < 33 * period_ns)
+              fail($sformatf("%0d-cycle core reset: write to %h taken with its header %.1f ns after rst_n rose, before the core's release and wake-up",
+                             holds[n], address[j], after));
+            if (!seen) begin
+              if (after < first_earliest) first_earliest = after;
+              if (after > first_latest) first_latest = after;
+            end
+            seen = 1;
+            taken_time = header_time[j];
+          end else begin
+            if (seen)
+              fail($sformatf("%0d-cycle core reset: write to %h returned status %0d, %.0f ring cycles after a write was taken",
+                             holds[n], address[j], status[j], (header_time[j] - taken_time) / RING_PERIOD));
+            else if (after > 8 * RING_PERIOD)
+              fail($sformatf("%0d-cycle core reset: write to %h returned status %0d with its header %.2f ring cycles after rst_n rose",
+                             holds[n], address[j], status[j], after / RING_PERIOD));
+            if (!seen && after > retry_latest) retry_latest = after;
+          end
+        end
+        if (!seen) fail($sformatf("%0d-cycle core reset: no write taken within 20 ring cycles", holds[n]));
+
+        // READ BACK
+        repeat (SPACED_EDGES) @(posedge ring_clk);
+        for (int j = 0; j < count; j++) begin
+          u_ring.read(address[j], value);
+          if (status[j] == 2'd1 && value != data[j]) begin
+            lost++;
+            fail($sformatf("%0d-cycle core reset: write %h to %h returned status 1, register reads %h",
+                           holds[n], data[j], address[j], value));
+          end
+          if (status[j] != 2'd1 && value != 16'h0) begin
+            leaked++;
+            fail($sformatf("%0d-cycle core reset: write %h to %h returned status %0d, register reads %h",
+                           holds[n], data[j], address[j], status[j], value));
+          end
+        end
+        passes++;
+        writes += count;
+        repeat (4) @(posedge ring_clk);
+      end
+    end
+    $display("ringcorereset short core reset: %0d passes, %0d writes, first status 1 %.2f to %.2f ring cycles after rst_n rose, last status 2 at %.2f, %0d leaked, %0d lost",
+             passes, writes, first_earliest / RING_PERIOD, first_latest / RING_PERIOD, retry_latest / RING_PERIOD,
+             leaked, lost);
+  endtask
+
+  // rst_n falls during a taken write, from its header to 32 core cycles after its data word
+  // Delays -6 to -1 put the fall 0 to 5 core cycles after the header edge, before the data word.
+  task automatic reset_in_handshake();
+    int trials;
+    int kept;
+    trials = 0;
+    kept = 0;
+    for (int delay = -6; delay <= 32; delay++) begin
+      int index;
+      logic [7:0] address;
+      logic [15:0] data;
+      logic [15:0] value;
+      logic [1:0] status;
+      realtime header_time;
+      index = delay + 6;
+      address = DRC_THR + 8'(index % 16);
+      data = 16'h4000 | 16'(index << 4) | 16'(index % 16);
+
+      @(posedge ring_clk);
+      fork
+        timed_write(address, data, status, header_time);
+        begin
+          @(posedge ring_clk);
+          if (delay >= 0) @(posedge ring_clk);
+          repeat (delay >= 0 ? delay : index) @(posedge clk);
+          #1;
+          rst_n = 0;
+        end
+      join
+      repeat (10) @(posedge ring_clk);
+      @(negedge clk);
+      rst_n = 1;
+
+      repeat (12) @(posedge ring_clk);
+      u_ring.read(address, value);
+      trials++;
+      if (status != 2'd1)
+        fail($sformatf("write %h to %h with the core idle returned status %0d", data, address, status));
+      if (value != 16'h0) begin
+        kept++;
+        fail($sformatf("rst_n fell %0d core cycles after the %s of write %h to %h, register reads %h after the wake-up",
+                       delay >= 0 ? delay : index, delay >= 0 ? "data word" : "header", data, address, value));
+      end
+      repeat (4) @(posedge ring_clk);
+    end
+    $display("ringcorereset reset in a write's handshake: %0d delays, %0d registers not 0 after the wake-up",
+             trials, kept);
+  endtask
+
+  task automatic test_ringcorereset();
+    int part;
+    part = 0;
+    void'($value$plusargs("ring_part=%d", part));
+    power_up();
+    repeat (40) @(posedge ring_clk);
+    if (part == 0 || part == 1) reset_at_header();
+    if (part == 0 || part == 2) short_reset_writes();
+    if (part == 0 || part == 3) reset_in_handshake();
+  endtask
+
   // MBIST WHILE FINGERS TRACK
   // MBIST_GO lands about 270 cycles after the end of a half, while that half's finger pass runs
   // and before its first update is stored. The march starts once the pass has drained, so the
@@ -1789,6 +2037,7 @@ module nanay_srch_tb;
       "reloadout": test_reloadout();
       "baseahead": test_baseahead();
       "ringfirst": test_ringfirst();
+      "ringcorereset": test_ringcorereset();
       "replan": test_replan();
       "replanstart": test_replanstart();
       "reload": test_reload();

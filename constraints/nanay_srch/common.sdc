@@ -98,9 +98,9 @@ set result_bound $clk_period
 set_max_delay -ignore_clock_latency $ring_bound -from [get_clocks ring_clk] -to [get_clocks clk]
 # The ring clocks are asynchronous and the synchronizers absorb any change near an edge, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Acknowledge, ready and held read data go back to ring_clk through two-stage synchronizers, so only a bound is kept.
+# Acknowledge, ready and held read data go back to ring_clk through two-stage synchronizers, and the core reset clears the ready synchronizer while its input is low, so only a bound is kept.
 set_max_delay -ignore_clock_latency $ring_bound -from [get_clocks clk] -to [get_clocks ring_clk]
-# The ring clocks are asynchronous and the synchronizers absorb any change near an edge, so no hold check applies.
+# The ring clocks are asynchronous and the synchronizers absorb any change near an edge. The core reset is released at the ready synchronizer while cfg_ready has been low for 32 core cycles, so a release near an edge loads the same low value. No hold or removal check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The MBIST request is a level held for one TCK period after Update-DR and is taken in clk through a two-stage synchronizer, so only a bound of the shorter period is kept.
 set_max_delay -ignore_clock_latency $test_bound -from [get_clocks tck] -to [get_clocks clk]

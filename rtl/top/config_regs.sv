@@ -78,8 +78,8 @@ module config_regs (
   localparam logic [7:0] A_STATUS = 8'h31;
 
   // WAKE-UP
-  // cfg_ready stays low for 32 cycles after reset, so the ring side sees even the shortest
-  // core reset and asks again for an access that the reset cut off.
+  // cfg_ready stays low for 32 cycles after reset, so the ring node's ready synchronizer, which
+  // the reset clears at once, is released with a low input.
   logic [4:0] wake_count;
 
   always_ff @(posedge clk or negedge rst_n) begin

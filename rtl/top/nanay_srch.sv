@@ -109,6 +109,7 @@ module nanay_srch
   ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_core_rst_n),
+    .core_rst_n     (core_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

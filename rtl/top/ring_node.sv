@@ -2,6 +2,7 @@
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        core_rst_n,     // clk domain, asserted asynchronously
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
@@ -30,9 +31,11 @@ module ring_node (
   } state_t;
 
   // SYNCHRONIZERS
-  // These two have no reset, because they carry the core's state, which the ring reset does not
-  // change. They follow the core while the node is held, so the first cycle after the release
-  // sees a ready core and any acknowledge still standing.
+  // The ring reset clears neither, because they carry the core's state. They follow the core
+  // while the node is held, so the first cycle after the release sees a ready core and any
+  // acknowledge still standing. The core reset clears the ready synchronizer at once, so that no
+  // access is taken while the core is in reset. Its release needs no synchronizer of its own,
+  // because cfg_ready stays low for 32 core cycles after it.
   logic ack;
   logic ready;
 
@@ -45,7 +48,7 @@ module ring_node (
 
   sync_2ff u_ready_sync (
     .clk   (ring_clk),
-    .rst_n (1'b1),
+    .rst_n (core_rst_n),
     .d     (cfg_ready),
     .q     (ready)
   );
@@ -134,10 +137,10 @@ module ring_node (
           end
         end
         PAUSE: begin
-          // The core was reset before it answered. Ask again with the same holding registers.
+          // The core was reset before it answered, so the access is dropped and not asked
+          // again. A write that the core performed just before the reset is not repeated.
           if (ready & ~ack) begin
-            cfg_req <= 1'b1;
-            state <= REQUEST;
+            state <= IDLE;
           end
         end
         RELEASE: begin
