@@ -16,7 +16,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: test test-function test-slice-function test-slice test-top model-test unit handoff signoff record own-checks own-checks-fail strict-antenna equiv-slice synth-slice synth-top abstract-slice eco-slice eco-top picture-slice picture-top FORCE
-.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top)
+.PHONY: $(foreach stage,$(STAGES),$(stage)-slice $(stage)-top) start
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and its command line, and is rewritten only when
@@ -33,7 +33,12 @@ RTL = rtl/files.f $(shell sed -e 's|//.*||' -e '/^[[:space:]]*[#+]/d' rtl/files.
 # does not redo the layout.
 FLOW_HANDOFF = flow/common/handoff.tcl flow/common/merge_gds.py flow/common/eco.tcl flow/common/views.tcl
 FLOW_SPARES = flow/common/spares.tcl
-FLOW_COMMON = $(filter-out $(FLOW_HANDOFF) $(FLOW_SPARES),$(wildcard flow/common/*.tcl))
+FLOW_METAL = flow/common/metal_eco.tcl
+FLOW_COMMON = $(filter-out $(FLOW_HANDOFF) $(FLOW_SPARES) $(FLOW_METAL),$(wildcard flow/common/*.tcl))
+
+# Release 1.3's databases, the start of the top's metal-only ECO.
+START_COMMIT = 0da2fcf
+START = $(BUILD)/start/build
 
 # SYNTHESIS
 synth-slice: $(BUILD)/srch_slice/synth.v
@@ -49,6 +54,8 @@ SLICE_VIEWS = $(BUILD)/srch_slice/srch_slice.lef $(BUILD)/srch_slice/srch_slice_
   $(BUILD)/srch_slice/srch_slice_fast.lib
 input_floorplan_srch_slice = $(BUILD)/srch_slice/synth.v
 input_floorplan_nanay_srch = $(BUILD)/nanay_srch/synth.v $(SLICE_VIEWS)
+input_finish_nanay_srch = $(addprefix $(START)/nanay_srch/,finish.odb nanay_srch_slow.spef nanay_srch_fast.spef taps.csv) \
+  $(FLOW_METAL)
 before_pdn = floorplan
 before_place = pdn
 before_cts = place
@@ -59,7 +66,7 @@ before_finish = route
 define stage_rules
 $(foreach stage,$(STAGES),
 $(BUILD)/$(1)/$(stage).sha256: STAMP_COMMAND = $(PNR) flow/$(1)/$(stage).tcl
-$(BUILD)/$(1)/$(stage).sha256: $(if $(before_$(stage)),$(BUILD)/$(1)/$(before_$(stage)).odb,$(input_floorplan_$(1))) \
+$(BUILD)/$(1)/$(stage).sha256: $(if $(input_$(stage)_$(1)),$(input_$(stage)_$(1)),$(BUILD)/$(1)/$(before_$(stage)).odb) \
   flow/$(1)/$(stage).tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(content_stamp)
 
@@ -84,6 +91,24 @@ $(BUILD)/srch_slice/finish.sha256 $(BUILD)/nanay_srch/finish.sha256: $(FLOW_HAND
 # Spare cells go in at placement, their flops' clocks with the tree, and the slice's pin diodes
 # ahead of global routing.
 $(foreach level,srch_slice nanay_srch,$(foreach stage,place cts route,$(BUILD)/$(level)/$(stage).sha256)): $(FLOW_SPARES)
+
+# METAL-ONLY ECO
+# Release 1.5 changes release 1.3's finished top in metal alone, in the top's finish stage.
+# Release 1.3's own make rebuilds that database from its commit under start/, the slice
+# included, whose sources are unchanged since. The tree keeps a link build -> ../build, so
+# that its content stamps name build/... as the release's did.
+$(BUILD)/start/src/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(START_COMMIT) | tar -x -C $(@D)
+	mkdir -p $(START)
+	ln -s ../build $(@D)/build
+
+$(filter $(START)/%,$(input_finish_nanay_srch)) &: | $(BUILD)/start/src/Makefile
+	$(MAKE) -C $(BUILD)/start/src NUM_THREADS=7 BUILD=build finish-top
+
+start: $(BUILD)/start/src/Makefile
+	$(MAKE) -C $(BUILD)/start/src NUM_THREADS=7 BUILD=build finish-top
 
 # SLICE VIEWS FOR THE TOP
 # The top can start early from placed views: make abstract-slice VIEW_SCRIPT=abstract VIEW_STAGE=place
@@ -226,13 +251,15 @@ OWN = $(BUILD)/own
 # slices' only after its levels check, which reads the slice's whole run.
 SIGNOFF_FLAGS ?= --release
 
-signoff: handoff
+# The top's synthesized netlist is the mended RTL's, which its layout does not read, so the
+# equivalence check's reference is built here.
+signoff: handoff $(BUILD)/nanay_srch/synth.v
 	$(SIGNOFF) signoff/srch_slice.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) signoff/nanay_srch.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) handoff
 
-record: handoff
+record: handoff $(BUILD)/nanay_srch/synth.v
 	$(SIGNOFF) signoff/srch_slice.toml --record
 	$(SIGNOFF) signoff/nanay_srch.toml --record
 
@@ -248,7 +275,7 @@ IR_ALLOWANCE ?= 1.32
 own-checks:
 	mkdir -p $(OWN)
 	python3 scripts/check_floorplan.py --build $(BUILD) srch_slice --def $(BUILD)/srch_slice/finish.def
-	python3 scripts/check_floorplan.py --build $(BUILD) nanay_srch --def $(BUILD)/nanay_srch/finish.def
+	python3 scripts/check_floorplan.py --build $(START) nanay_srch --def $(BUILD)/nanay_srch/finish.def
 	python3 scripts/check_taps.py --def $(BUILD)/nanay_srch/finish.def --lef $(BUILD)/srch_slice/srch_slice.lef \
 	  --taps $(BUILD)/nanay_srch/taps.csv
 	python3 scripts/ir_per_tap.py --top $(BUILD)/signoff/nanay_srch --slice $(BUILD)/signoff/srch_slice \

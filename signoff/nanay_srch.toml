@@ -2,10 +2,16 @@ include = ["signoff/nanay_srch.limits.toml"]
 design = "design.json"
 patience = 4
 
+# The layout is release 1.3's, changed in metal alone. The synthesized netlist is the
+# mended RTL's.
 [files]
 synth = "build/nanay_srch/synth.v"
 def = "build/nanay_srch/finish.def"
 gds = "build/nanay_srch/nanay_srch.gds"
+
+[frozen]
+start = "build/start/build/nanay_srch/finish.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 
 # The five tap pairs of the chip's TopMetal2 straps, as the floorplan lists them.
 [power]
