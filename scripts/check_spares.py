@@ -21,6 +21,7 @@ CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 REGISTER = re.compile(r"^sg13g2_s?df")
 TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 MAX_FANOUT = 8  # the kit's default_max_fanout
+OUTPUT_PINS = {"X", "Y", "Q"}
 
 
 class CheckError(Exception):
@@ -322,6 +323,11 @@ def main():
     sizes = read_lef(lefs)
     components = read_def(args.def_file)
     core = read_rows(args.def_file)
+    nets = read_nets(args.def_file)
+
+    # A spare gate whose output drives a net serves a fix already, and no longer counts.
+    used = sorted({instance for pins in nets.values() for instance, pin in pins
+                   if SPARE.match(instance) and pin in OUTPUT_PINS and not SPARE.match(instance).group(2).startswith("tie")})
     row_height = sizes[KINDS["inv"]]["size"][1]
     core = core[:3] + (core[3] + row_height,)
 
@@ -341,6 +347,8 @@ def main():
             if kind in KINDS:
                 if master != KINDS[kind] and not (kind == "flop" and master in REPLACED_FLOPS):
                     failures.append(f"{name}: {master}, not {KINDS[kind]}")
+                if name in used:
+                    continue
                 spares[kind].append(centre(component, sizes))
                 spare_area += width * height
             elif kind.startswith("tie"):
@@ -382,8 +390,9 @@ def main():
 
     diodes = sum(1 for component in components if component[0].startswith("pin_diode_"))
     total = sum(len(points) for points in spares.values())
-    print(f"{args.def_file}: {len(logic)} logic cells, {total} spare gates and flops, {ties} spare ties, "
+    print(f"{args.def_file}: {len(logic)} logic cells, {total} free spare gates and flops, {ties} spare ties, "
           f"{diodes} pin diodes, {macros} macros")
+    print(f"spares in use, not counted: {len(used)}" + (f" ({', '.join(used)})" if used else ""))
     print("bays: " + ", ".join(f"x {left:.2f} to {right:.2f} um" for left, right in stretches) +
           f"; {len(judged)} logic cells in them, {len(outside)} outside")
     print(f"share: spares {100 * total / len(judged):.2f}% and ties {100 * ties / len(judged):.2f}% of the bays' "
@@ -415,7 +424,7 @@ def main():
     # A spare flop serves a fix on the free-running clock only from an ungated leaf. Behind a
     # gate it would clock only under that gate's enable.
     print()
-    failures += spare_clocks(components, sizes, read_nets(args.def_file), args.clock, reach, args.clock_table)
+    failures += spare_clocks(components, sizes, nets, args.clock, reach, args.clock_table)
     for failure in failures:
         print(f"FAIL: {failure}")
     print("check_spares: " + ("FAIL" if failures else "PASS"))

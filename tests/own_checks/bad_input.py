@@ -50,6 +50,20 @@ def drop_spares(args):
     open(args.target, "w").write(text)
 
 
+def use_spares(args):
+    """Puts the output of every spare cell of one kind on a new net, as a fix would."""
+    text = open(args.source).read()
+    names = re.findall(rf"^\s*-\s+(spare_\d+_{re.escape(args.kind)})\s", text, re.M)
+    if not names:
+        raise EditError(f"{args.source}: no spare of kind {args.kind}")
+    pins = " ".join(f"( {name} {args.pin} )" for name in names)
+    end = re.search(r"^END NETS", text, re.M)
+    text = text[:end.start()] + f"    - used_{args.kind} {pins} + USE SIGNAL ;\n" + text[end.start():]
+    count = re.search(r"^NETS (\d+) ;", text, re.M)
+    text = text[:count.start(1)] + str(int(count.group(1)) + 1) + text[count.end(1):]
+    open(args.target, "w").write(text)
+
+
 # TAP TABLE
 def tap(args):
     with open(args.source) as stream:
@@ -255,6 +269,13 @@ def main():
     command.add_argument("target")
     command.add_argument("kind")
     command.set_defaults(run=drop_spares)
+
+    command = sub.add_parser("use-spares", help="drive a new net from every spare cell of one kind in a DEF")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("kind")
+    command.add_argument("pin")
+    command.set_defaults(run=use_spares)
 
     command = sub.add_parser("tap", help="move a tap landing along x")
     command.add_argument("source")

@@ -251,6 +251,12 @@ spares_dropped() {
   $check python3 scripts/check_spares.py "$1/finish.def"
 }
 
+# The slice's final layout with every spare XOR gate taken by a fix.
+spares_used() {
+  $bad use-spares "$build/srch_slice/finish.def" "$1/finish.def" xor2 X
+  $check python3 scripts/check_spares.py "$1/finish.def"
+}
+
 # A slice spare flop moved from its ungated leaf onto a leaf behind a clock gate.
 spares_gated() {
   $bad text "$build/srch_slice/finish.def" "$1/unhooked.def" "( spare_036_flop CLK )" ""
@@ -486,6 +492,8 @@ run_case pins_missing 'pin_order: FAIL: .*No such file'
 
 order+=(spares_dropped)
 run_case spares_dropped 'FAIL: xor2: no spare of this kind'
+order+=(spares_used)
+run_case spares_used 'FAIL: xor2: no spare of this kind'
 order+=(spares_gated)
 run_case spares_gated 'FAIL: spare_036_flop: clock clknet_leaf_1__00178_ comes through clock gate g_lane\[7\]\.u_lane\.u_code_gate\.u_cell'
 
