@@ -648,3 +648,14 @@ lines, the cause and the fix.
      - 0
      - 1,008,367 slice, 710,045 top
      - ``signoff-12.rst``, ``signoff-12-slice.txt``, ``signoff-top-12.txt``
+   * - signoff-13, signoff-top-13
+     - 0a1ccfa
+     - both
+     - release runs of release 1.4 (interface note only): SIGNOFF PASS at the release bars at both levels, layouts equal to release 1.3's
+     - +0.263 slice, +0.789 top
+     - --
+     - +0.076 slice, +0.073 top
+     - --
+     - 0
+     - 1,008,367 slice, 710,045 top
+     - ``signoff-13.rst``, ``signoff-13-slice.txt``, ``signoff-top-13.txt``

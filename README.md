@@ -20,6 +20,20 @@ chip integration in `doc/integration.rst`, `doc/pin_order.rst`,
 
 ## Releases
 
+### Release 1.4
+
+Release 1.4 is commit 0a1ccfa, signed off by runs signoff-13 and
+signoff-top-13 (`runs/signoff-13.rst`): one `make signoff` in a clean clone
+of that commit, with the lock beside it, built both levels from the RTL and
+gave SIGNOFF PASS at the release bars at both levels. It stays buildable
+from its commit. It changes only the interface note, in three statements
+that were false of the design: the ring node answers retry until up to
+eight ring cycles after a core reset's release at 20 MHz, a sync that comes
+a whole number of slots after the last one keeps the slot count, and the
+port table's links name the headings of the finger, peak and DRC links.
+Its RTL, constraints, flow and layouts are release 1.3's, and so are its
+figures.
+
 ### Release 1.3
 
 Release 1.3 is commit 0da2fcf, signed off by runs signoff-12 and
@@ -167,7 +181,10 @@ kit's SRAM models.
 
 ## Status
 
-Release 1.3 is signed off at commit 0da2fcf (`runs/signoff-12.rst`).
+Release 1.4 is signed off at commit 0a1ccfa (`runs/signoff-13.rst`), with
+release 1.3's layouts and figures. The commits after it mend the ring node
+(design review P20) in the RTL and in release 1.3's top by a metal-only
+change (`runs/eco-03.rst`); that work is not yet released.
 Closed:
 
 * Each of P14 to P19 has a run that fails on release 1.1's RTL, kept in as
