@@ -659,3 +659,47 @@ lines, the cause and the fix.
      - 0
      - 1,008,367 slice, 710,045 top
      - ``signoff-13.rst``, ``signoff-13-slice.txt``, ``signoff-top-13.txt``
+   * - eco-03
+     - d417284
+     - top
+     - metal-only change of release 1.3's top for P20: 19 pins, 3 spares, 12 nets rerouted, no cell moved
+     - +0.754 top (flow)
+     - --
+     - +0.060 top (flow)
+     - --
+     - 0
+     - 710,045 top
+     - ``eco-03.rst``
+   * - signoff-14 (first), signoff-top-14 (first)
+     - 2412527
+     - both
+     - first release runs of release 1.5: slice SIGNOFF PASS, top SIGNOFF FAIL on its record check alone (excepted endpoints)
+     - +0.263 slice, +0.789 top
+     - --
+     - +0.076 slice, +0.073 top
+     - --
+     - 0
+     - 1,008,367 slice, 710,045 top
+     - ``record-14.rst``
+   * - record-14
+     - 2412527
+     - top
+     - whole --record run of the changed top: SIGNOFF PASS, 32 checks, frozen included; renews the top's record
+     - +0.789 top
+     - --
+     - +0.073 top
+     - --
+     - 0
+     - 710,045 top
+     - ``record-14.rst``, ``record-14-top.txt``
+   * - signoff-14, signoff-top-14
+     - 9eb3061
+     - both
+     - release runs of release 1.5: SIGNOFF PASS at the release bars at both levels, frozen included at the top
+     - +0.263 slice, +0.789 top
+     - --
+     - +0.076 slice, +0.073 top
+     - --
+     - 0
+     - 1,008,367 slice, 710,045 top
+     - ``signoff-14.rst``, ``signoff-14-slice.txt``, ``signoff-top-14.txt``

@@ -296,3 +296,29 @@ joint solve at the allowance of 1.32:
    glitch_clock            1     3  PASS     glitch: FAIL: 1 of 12749 clock pins toggle differently
    41 cases in 524 s, table in .../build/own_fail/results.txt
    own_checks: PASS
+
+Run on release 1.5's layouts
+----------------------------
+
+``make own-checks-fail`` ran all 42 cases, the new ``spares_used`` among them, in a
+clone of commit 2412527 on the layouts of release 1.5 (the slice as release 1.3's,
+the top with the ring node's metal change) and the folders of that clone's first
+release run, with record-14's top folder in place of its failed one. 39 cases
+passed. Three failed because their good input was not yet on this machine, not
+because of their check:
+
+* ``antenna_over`` and ``antenna_truncated`` read the slice's strict antenna
+  report, which the strict deck was still writing. They passed once it had
+  finished (0 markers on the slice, and 0 on the top's GDS of release 1.5).
+* ``glitch_clock`` reads the folder of ``make glitch``, which had not been run.
+  It passed after ``make glitch`` in the same clone, which measured the slice's
+  timed power at 1.315 times its untimed power, as ``glitch-02.rst`` did on the
+  same slice.
+
+.. code-block:: text
+
+   spares_dropped          1     6  PASS     FAIL: xor2: no spare of this kind
+   spares_used             1     7  PASS     FAIL: xor2: no spare of this kind
+   antenna_over            1     0  PASS     strict_antenna: FAIL: srch_slice: 1 markers over 220 or not listed
+   antenna_truncated       2     0  PASS     strict_antenna: FAIL: .../antenna_truncated/srch_slice.lyrdb: cannot parse the report: unclosed token: l
+   glitch_clock            1     4  PASS     glitch: FAIL: 1 of 12749 clock pins toggle differently

@@ -10,7 +10,7 @@ placed four times in the top `nanay_srch`, which holds the sample buffer, the
 grant arbiter, the finger datapath, the DRC estimator, the peak sorter, the
 register ring node and the TAP with its memory BIST.
 
-![nanay_srch as laid out for release 1.3 (run pnr-10, commit e043622), 7.09 by 1.42 mm: the four slices framed and drawn from their own layout, the twelve SRAMs in orange, the logic cells shaded green by how much of the area they cover, the spare cells in crimson; supply straps and wires are not drawn](runs/top.png)
+![nanay_srch as laid out for release 1.3 (run pnr-10, commit e043622), whose cells release 1.5 keeps in place, 7.09 by 1.42 mm: the four slices framed and drawn from their own layout, the twelve SRAMs in orange, the logic cells shaded green by how much of the area they cover, the spare cells in crimson; supply straps and wires are not drawn](runs/top.png)
 
 The specification is in `doc/plan.rst` (structure, clocking, floorplan, power
 grid, size plan and budgets) and `doc/interface.rst` (ports, registers,
@@ -19,6 +19,32 @@ chip integration in `doc/integration.rst`, `doc/pin_order.rst`,
 `doc/power_grid.rst` and its per-tap table `doc/power_taps.rst`.
 
 ## Releases
+
+### Release 1.5
+
+Release 1.5 is commit 9eb3061, signed off by runs signoff-14 and
+signoff-top-14 (`runs/signoff-14.rst`): one `make signoff` in a clean clone
+of that commit, with the lock beside it, built the slice from its sources,
+rebuilt release 1.3's top from commit 0da2fcf under `build/start`, changed
+it in metal alone, and gave SIGNOFF PASS at the release bars at both
+levels, the top's `[frozen]` check against release 1.3's top included. It
+stays buildable from its commit. It mends one fault of release 1.3's RTL
+(design review, "Review of release 1.3's RTL"):
+
+* P20 (medium): the ring node took a write whose header came at the first
+  or second ring edge after `rst_n` fell, and performed it after the
+  wake-up. The core reset now clears the node's ready synchronizer at once,
+  so every header taken while `rst_n` is low is answered status 2, and an
+  access held when `rst_n` falls is dropped unless its acknowledge has come
+  back. After a core reset every register holds its reset value until the
+  next write.
+
+The slice's layout is release 1.3's, built from its unchanged sources. The
+top's is release 1.3's with 19 pins moved between nets, three spare cells
+taken and 12 nets rerouted (`runs/eco-03.rst`); no cell is added, moved,
+resized or removed. The top's record was renewed by a whole `--record` run
+on these layouts (`runs/record-14.rst`), after the first release run had
+failed on its excepted-endpoint count alone.
 
 ### Release 1.4
 
@@ -67,10 +93,12 @@ metal-only ECO added: the spare clusters at placement, the spare flops'
 clocks with the tree, the slice's pin diodes before global routing. The
 slice keeps the released outline. A whole `--record` run of each level on
 these layouts is record-13 (`runs/record-13.rst`). The commits after the
-release add records, this README's account of the release and a
-correction of one case of the own checks on bad inputs (`joint_power`);
-the RTL, constraints, flow and sign-off configuration are those of the
-release.
+release, up to release 1.4, add records, this README's account of the
+release, a correction of one case of the own checks on bad inputs
+(`joint_power`) and the interface note's corrections; the RTL,
+constraints, flow and sign-off configuration stay those of the release.
+
+Known fault of releases 1.3 and 1.4, mended in release 1.5: P20 above.
 
 ### Release 1.2 (not made)
 
@@ -117,43 +145,43 @@ release 1.1.
 
 ## Targets and results
 
-The release 1.3 column gives the figures of its release runs (signoff-12
-and signoff-top-12, commit 0da2fcf, `runs/signoff-12.rst`, with the
-tables in `runs/signoff-11.rst`, whose runs gave the same figures on the
-same layouts) and of the own checks of the same `make`, the joint solve at
-the glitch allowance of 1.32 (`runs/glitch-02.rst`).
-The release 1.1 column gives the figures of its release runs (signoff-10 and
-signoff-top-10, commit 237c0cb, `runs/signoff-10.rst`). Its power and IR
-figures are averages over the whole workload run, solved level by level
-(design review P8, P9), with the corrected figures for its layouts in
-brackets (`runs/power-span-01.rst`, `runs/ir-joint-01.rst`). Release 1.0's
-figures are in `runs/signoff-09.rst`.
+The release 1.5 column gives the figures of its release runs (signoff-14
+and signoff-top-14, commit 9eb3061, `runs/signoff-14.rst`) and of the own
+checks of the same `make`, the joint solve at the glitch allowance of 1.32
+(`runs/glitch-02.rst`). The column of releases 1.3 and 1.4 gives those of
+their release runs (signoff-12 and signoff-top-12, commit 0da2fcf,
+`runs/signoff-12.rst` with the tables in `runs/signoff-11.rst`;
+signoff-13 and signoff-top-13, commit 0a1ccfa, `runs/signoff-13.rst`),
+which are the same on the same layouts. Release 1.1's figures are in
+`runs/signoff-10.rst`, with its corrected power and IR figures in
+`runs/power-span-01.rst` and `runs/ir-joint-01.rst`, and release 1.0's in
+`runs/signoff-09.rst`.
 
-| target | limit | release 1.3 (signoff-12, signoff-top-12) | release 1.1 (signoff-10, signoff-top-10) |
+| target | limit | release 1.5 (signoff-14, signoff-top-14) | releases 1.3 and 1.4 (signoff-12, signoff-13) |
 |---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | slice +0.263 ns, top +0.789 ns, flat +0.558 ns | slice +0.422 ns, top +0.884 ns, flat +0.693 ns |
-| hold at fast_1p32V_m40C | 0.05 ns uncertainty | slice +0.076 ns, top +0.073 ns, flat +0.070 ns (`finger_data[5]`) | slice +0.075 ns, top +0.052 ns, flat +0.030 ns (`sample_data[3]`) |
-| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | 520 cycles; 514 to 520 with every result above the floor (P7, `runs/sorter-rate.rst`) |
-| arbiter pass rate (review case S4) | 4 x LANES hypotheses per 640 cycles | 157.7 at the air rate, 116.4 at a beat per cycle (`make unit`) | the same |
-| grant to lane, port flops included | 4 cycles | 2 (slices 1 and 2) and 3 (slices 0 and 3), by assertions on every grant of every bench run | the same |
-| slice size | 17,000 cells estimated, 43,000 corrected plan, 51,000 accepted | 43,793 cells at LANES = 24, spares, ties and pin diodes not counted | 42,708 |
-| top size | 14,000 cells estimated, 31,000 corrected plan, 42,000 accepted | 36,206 cells (six jump tables of the short codes, about 800 cells each), spares and ties not counted | 31,433 |
-| spare cells | a spare of each kind within about 100 um of every logic cell, about 1% of the cells | slice 774 and 258 ties (1.48%), top bay 1,044 and 348 ties (2.49%); worst 114.5 um slice, 122.4 um top, against the plan's 125 um; spare flops clocked 2 in the slice and 6 at the top, the others tied, none gated | slice 774 and 258 ties (1.50%), top bay 990 and 330 ties (2.64%); 79 of each slice's 86 spare flops behind clock gates |
-| outline | 5:1, channels at most 30 um; die at most 10,048,400 um2 (slice 1,928,500) | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2 at 52.4% utilization, channels 20.16 um | the same outline, slice at 51.9% |
-| peak power, sustained span | the workload's sustained span | slice 52.50 mW (`u_slice3`), block 268.04 mW (58.03 mW without the slices, each slice copy at 52.50 mW) | 35.07 mW slice, 192.80 mW block over the whole run [over the span: 44.15 mW slice 1, 51.86 mW slice 3, 266.18 mW block] |
-| static IR drop, slice share at 1 x power | 0.9% | 0.68% at 52.50 mW | 0.42% VDD, 0.43% VSS at 35.07 mW [0.53% at 44.15 mW] |
-| static IR drop, top share at 1 x power | 0.7% | 0.25% VDD, 0.24% VSS at 268.04 mW | 0.21% VDD, 0.20% VSS at 192.8 mW [0.25% at the span's top power] |
-| static IR drop, both levels at 1.25 x with the glitch allowance | 2% per rail | 1.19% VDD, 1.19% VSS in the joint solve (1.25 x 1.32); level drops added at 1.25 x 0.99% VDD, 0.96% VSS | 0.80% VDD, 0.79% VSS, level drops added [joint solve 0.84% per rail, no glitch allowance] |
-| current density at 1.25 x with the glitch allowance, every wire and via | 70% of the LEF DC limit, 60% aimed | at most 56.2% in the block (Metal1, joint solve); 59.6% in the chip's TopVia2 cuts as the per-tap table sizes them | at most 41.4% [joint solve 38.3%, no glitch allowance] |
-| glitch share | counted in the power for IR and current | allowance 1.32; release 1.3's slice 1 timed draws 1.315 times its untimed power (`runs/glitch-02.rst`) | not counted |
-| DRC, LVS, antennas | none | 0 at both levels, the top with the slices as black boxes after their own PASS; strict antenna deck 0 markers (`make strict-antenna` on record-13's equal GDS) | 0 at both levels; strict antenna deck 0 markers |
-| MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the synthesized and routed netlists from four start states (slice 20, top 22 items) | every bench run passes on the routed netlists from four start states |
-| scan shift through every chain | every flop in a chain or listed | 4 slice chains and 9 top chains pass; 8,883 slice flops, 8,797 of them in the chains and the 86 spare flops listed | 4 and 9 chains pass; `halted` outside the chains, unseen by the check |
-| clock spread and insertion delay, slow corner | spread 0.5 ns slice, 0.75 ns top; insertion 2.0 ns and 3.0 ns | slice 0.377 ns and 1.820 ns, top 0.501 ns and 2.408 ns, spare flops included | slice 0.418 ns and 1.985 ns, top 0.452 ns and 2.674 ns |
-| mutants caught | 85% of all, 70% of control | slice 90% and 90% (18 of 20), top 93.3% and 80% (16 of 20); top survivors 16 and 93 caught by unit benches | slice 90% and 90% (18 of 20), top 90% and 85% (17 of 20) |
-| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top 98.6% and 96.3% | slice 98.8% and 98.4%, top 98.4% and 96.1% |
+| core clock, setup at slow_1p08V_125C | 8.477 ns, 0.25 ns uncertainty, 5% OCV | slice +0.263 ns, top +0.789 ns, flat +0.558 ns | slice +0.263 ns, top +0.789 ns, flat +0.558 ns |
+| hold at fast_1p32V_m40C | 0.05 ns uncertainty | slice +0.076 ns, top +0.073 ns, flat +0.070 ns (`finger_data[5]`) | slice +0.076 ns, top +0.073 ns, flat +0.070 ns (`finger_data[5]`) |
+| dwell: 4 x LANES hypotheses with twelve fingers tracking | 640 cycles | 520 cycles | 520 cycles |
+| arbiter pass rate (review case S4) | 4 x LANES hypotheses per 640 cycles | 157.7 at the air rate, 116.4 at a beat per cycle (`make unit`) | 157.7 at the air rate, 116.4 at a beat per cycle (`make unit`) |
+| grant to lane, port flops included | 4 cycles | 2 (slices 1 and 2) and 3 (slices 0 and 3), by assertions on every grant of every bench run | 2 (slices 1 and 2) and 3 (slices 0 and 3), by assertions on every grant of every bench run |
+| slice size | 17,000 cells estimated, 43,000 corrected plan, 51,000 accepted | 43,793 cells at LANES = 24, spares, ties and pin diodes not counted | 43,793 cells at LANES = 24, spares, ties and pin diodes not counted |
+| top size | 14,000 cells estimated, 31,000 corrected plan, 42,000 accepted | 36,189 cells in the mended RTL's synthesis; the layout keeps release 1.3's netlist of 36,206, changed in metal by three spare cells | 36,206 cells (six jump tables of the short codes, about 800 cells each), spares and ties not counted |
+| spare cells | a spare of each kind within about 100 um of every logic cell, about 1% of the cells | as release 1.3, with three spares of the top bay in use (cluster 108's inverter, NOR and mux); the free spares' worst distance 114.5 um slice, 122.9 um top, against the plan's 125 um; spare flops clocked 2 in the slice and 6 at the top, the others tied, none gated | slice 774 and 258 ties (1.48%), top bay 1,044 and 348 ties (2.49%); worst 114.5 um slice, 122.4 um top, against the plan's 125 um; spare flops clocked 2 in the slice and 6 at the top, the others tied, none gated |
+| outline | 5:1, channels at most 30 um; die at most 10,048,400 um2 (slice 1,928,500) | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2 at 52.4% utilization, channels 20.16 um | 7,088.80 x 1,417.50 um (5.00:1), 10,048,374 um2, slice 1,928,489 um2 at 52.4% utilization, channels 20.16 um |
+| peak power, sustained span | the workload's sustained span | slice 52.50 mW (`u_slice3`), block 268.04 mW (58.03 mW without the slices, each slice copy at 52.50 mW) | slice 52.50 mW (`u_slice3`), block 268.04 mW (58.03 mW without the slices, each slice copy at 52.50 mW) |
+| static IR drop, slice share at 1 x power | 0.9% | 0.68% at 52.50 mW | 0.68% at 52.50 mW |
+| static IR drop, top share at 1 x power | 0.7% | 0.25% VDD, 0.24% VSS at 268.04 mW | 0.25% VDD, 0.24% VSS at 268.04 mW |
+| static IR drop, both levels at 1.25 x with the glitch allowance | 2% per rail | 1.19% VDD, 1.19% VSS in the joint solve (1.25 x 1.32); level drops added at 1.25 x 0.99% VDD, 0.96% VSS | 1.19% VDD, 1.19% VSS in the joint solve (1.25 x 1.32); level drops added at 1.25 x 0.99% VDD, 0.96% VSS |
+| current density at 1.25 x with the glitch allowance, every wire and via | 70% of the LEF DC limit, 60% aimed | at most 56.2% in the block (Metal1, joint solve); 59.6% in the chip's TopVia2 cuts as the per-tap table sizes them | at most 56.2% in the block (Metal1, joint solve); 59.6% in the chip's TopVia2 cuts as the per-tap table sizes them |
+| glitch share | counted in the power for IR and current | allowance 1.32; release 1.3's slice 1 timed draws 1.315 times its untimed power (`runs/glitch-02.rst`) | allowance 1.32; release 1.3's slice 1 timed draws 1.315 times its untimed power (`runs/glitch-02.rst`) |
+| DRC, LVS, antennas | none | 0 at both levels, the top with the slices as black boxes after their own PASS; strict antenna deck 0 markers on release 1.5's top GDS and on the slice's (the `make strict-antenna` commands, in the first release run's clone) | 0 at both levels, the top with the slices as black boxes after their own PASS; strict antenna deck 0 markers (`make strict-antenna` on record-13's equal GDS) |
+| MBIST and TAP on the final netlist | proven in simulation | every bench run passes on the synthesized and routed netlists from four start states (slice 20, top 22 items) | every bench run passes on the synthesized and routed netlists from four start states (slice 20, top 22 items) |
+| scan shift through every chain | every flop in a chain or listed | 4 slice chains and 9 top chains pass; 8,883 slice flops, 8,797 of them in the chains and the 86 spare flops listed | 4 slice chains and 9 top chains pass; 8,883 slice flops, 8,797 of them in the chains and the 86 spare flops listed |
+| clock spread and insertion delay, slow corner | spread 0.5 ns slice, 0.75 ns top; insertion 2.0 ns and 3.0 ns | slice 0.377 ns and 1.820 ns, top 0.501 ns and 2.408 ns, spare flops included | slice 0.377 ns and 1.820 ns, top 0.501 ns and 2.408 ns, spare flops included |
+| mutants caught | 85% of all, 70% of control | slice 90% and 90% (18 of 20), top 93.3% and 80% (16 of 20), the same survivors as release 1.3; top survivors 16 and 93 caught by unit benches | slice 90% and 90% (18 of 20), top 93.3% and 80% (16 of 20); top survivors 16 and 93 caught by unit benches |
+| coverage | 90% of lines and branches | slice 98.8% and 98.4%, top 98.6% and 96.3% | slice 98.8% and 98.4%, top 98.6% and 96.3% |
 | faults planted by sign-off | each caught | SRAM bit flip, TAP decode, extra grant register: all three caught | SRAM bit flip, TAP decode, extra grant register: all three caught |
-| bench time | 40 s (sign-off command) | top 25.7 s for its 11 entries | top 31.4 s for its 11 entries |
+| bench time | 40 s (sign-off command) | top 37.7 s for its 11 entries beside three other runs (28.3 s in the first release run, 29.7 s in record-14) | top 25.7 s for its 11 entries |
 
 The MBIST and TAP cases that the gate simulation runs on the routed netlists
 of both levels (each bench run, from three random start states and from all
@@ -181,12 +209,17 @@ kit's SRAM models.
 
 ## Status
 
-Release 1.4 is signed off at commit 0a1ccfa (`runs/signoff-13.rst`), with
-release 1.3's layouts and figures. The commits after it mend the ring node
-(design review P20) in the RTL and in release 1.3's top by a metal-only
-change (`runs/eco-03.rst`); that work is not yet released.
+Release 1.5 is signed off at commit 9eb3061 (`runs/signoff-14.rst`).
 Closed:
 
+* P20 has a run that fails on release 1.3's RTL, kept in as it is, and
+  passes on the mended RTL (design review, "Review of release 1.3's RTL"):
+  `ringcorereset` in the `resets` entry, with 10, 10 and 13 errors in its
+  three parts on release 1.3's RTL.
+* The mend is in release 1.3's top by a metal-only change: the sign-off's
+  `[frozen]` check passes on the base layers, placement, pins, pin order
+  and outline against release 1.3's top, and its equivalence and RTL
+  checks prove the changed netlist against the mended RTL.
 * Each of P14 to P19 has a run that fails on release 1.1's RTL, kept in as
   it is, and passes on the mended RTL (design review, "Review of release
   1.1's RTL"): `pnzero` and the unit bench `tb_pn_codes` (every state of
@@ -197,25 +230,26 @@ Closed:
   `evdoreplan`) forced their replans with the walk that P15 removed; they
   now cut a plan with a stopped stream during three catch-up walks, and
   show the cut in the fingers' first reports.
-* Both levels are laid out from the RTL in one `make` (`runs/pnr-10.rst`),
+* Release 1.3's layouts come from the RTL in one `make` (`runs/pnr-10.rst`),
   with the spare cells, the spare flops' clock rule and the slice's pin
   diodes in the normal stages, and the slice at its released outline.
-* The record runs (record-13) and both pairs of release runs (signoff-11
-  and signoff-top-11, signoff-12 and signoff-top-12) give SIGNOFF PASS at
-  both levels, on layouts that came out byte for byte equal from three
-  clean builds.
+* The record runs (record-13, and record-14 for the changed top) and the
+  release runs of releases 1.3, 1.4 and 1.5 give SIGNOFF PASS at both
+  levels. Release 1.3's layouts came out byte for byte equal from every
+  clean build of them, the start of release 1.5's change included.
 * Every own check of the release `make` passes: floorplan, taps, IR and
   density per tap, the joint IR and current-density solve with the glitch
   allowance, the views at three corners, the GDS cells, the hand-off SDC,
   pin order, spares, flat timing, clocks, scan shift through all thirteen
   chains and the four-state reset run.
-  `make own-checks-fail` runs each own check on a bad input, and all 41
-  cases fail as they must on release 1.3's folders
+  `make own-checks-fail` runs each own check on a bad input, and all 42
+  cases fail as they must on release 1.5's folders
   (`runs/own-checks-fail.rst`).
 * Each surviving mutant of the record and release runs has a unit bench
   that fails on it or a written reasoning (`runs/mutant-proofs.rst`); top
-  mutants 16 and 93 and slice mutant 25 got their benches with this
-  release. The sign-off count does not read the unit benches.
+  mutants 16 and 93 and slice mutant 25 got their benches with release
+  1.3, and release 1.5's runs keep the same survivors. The sign-off count
+  does not read the unit benches.
 
 Open:
 
@@ -278,9 +312,14 @@ Weaknesses that pass their checks, and misses:
   simulator compiles the access once (the bench's build fell from 44 to 4
   minutes). Two overlapping calls of the same ring task now fail the run
   instead of queueing; no run makes them.
-* The interface note still disagrees with the RTL in one corner, left as
-  it is: for up to two ring cycles after `rst_n` falls an access can still
-  get status 1.
+* `ringcorereset` judges the note's bound of eight ring cycles of retry
+  with about 12 ns to spare at 20 MHz, knows the first status 1 of a pass
+  only to within three ring edges, and writes only: reads, and
+  `ring_rst_n` falling together with `rst_n`, are not run around a core
+  reset.
+* Spare cluster 108 beside the ring node has given its inverter, NOR and
+  mux to release 1.5's change; the free spares of those kinds now lie up
+  to 122.9 um from the cells there, against the plan's 125 um.
 * The grant latency assertions print each burst's latency and keep no
   largest value, since synthesis refuses state in an assertion's action.
 * The worst single stretch of 640 cycles in the arbiter's rate bench holds
@@ -292,7 +331,9 @@ a report, a review or a failing test. After release 1.0, commit 504435f
 fixed faults P1 to P3 after the runs of commit 3914a20 had failed on the 1.0
 RTL. After release 1.1, the RTL changes of release 1.3 mend P14 to P19, each
 after a run that fails on release 1.1's RTL, and the slice's floorplan keeps
-its outline because the grown netlist broke the die area limit.
+its outline because the grown netlist broke the die area limit. After
+release 1.4, the RTL change of release 1.5 mends P20 after the run
+`ringcorereset` failed on release 1.3's RTL.
 
 ## Building and testing
 
@@ -300,9 +341,10 @@ The test command, which `.ci/run` calls:
 
     make -j4 test
 
-`.ci/run` in a clean clone of commit 65af0c5, with an empty home folder,
-passed in 9 minutes on an otherwise idle machine of 15 cores (19 minutes
-at commit bccd045 beside two sign-off runs), against CI's aim of 20. It
+`.ci/run` in a clean clone of commit 9eb3061, with an empty home folder,
+passed in 11 minutes on a machine of 15 cores beside the release run's own
+checks (9 minutes at commit 65af0c5 on an idle machine), against CI's aim
+of 20. It
 runs the model's self-test, then four groups side by side: the testbench
 on the RTL through the sign-off command at the top (lock, design, bench,
 coverage); the slice's lock and design checks with the unit benches (the
@@ -314,12 +356,15 @@ sign-off run.
 
 Other targets:
 
-* `make signoff`: both levels from a clean checkout to GDS (synthesis,
+* `make signoff`: the slice from a clean checkout to GDS (synthesis,
   floorplan, grid, placement with the spare cells, clock tree with the
-  spare flops' clocks, routing, fill and views, about seven minutes at
-  seven threads), the hand-off views, the sign-off run of each level at the
-  release bars, the slice first, the project's own checks, and the hand-off
-  again with the per-tap table they write.
+  spare flops' clocks, routing, fill and views), release 1.3's top rebuilt
+  by its own `make` from commit 0da2fcf under `build/start` and changed in
+  metal by the top's finish stage, the top's synthesis of the mended RTL as
+  the equivalence reference, the hand-off views (about seven minutes at
+  seven threads in all), the sign-off run of each level at the release
+  bars, the slice first, the project's own checks, and the hand-off again
+  with the per-tap table they write.
 * `make record`: whole `--record` runs of both levels, the slice first,
   which renew `runs/signoff.csv`; a release run only compares.
 * `make glitch`: the glitch share of slice 1, timed against untimed over
@@ -340,7 +385,7 @@ Other targets:
 * `make picture-top`, `make picture-slice`: the layout pictures in `runs/`,
   drawn from a stage's DEF (`STAGE=finish` by default).
 * Layouts repeat exactly at a pinned thread count; release 1.3's were built
-  with `NUM_THREADS=7`.
+  with `NUM_THREADS=7`, and the Makefile pins the start's build at seven.
 * The scripts of the unreleased metal-only ECO on release 1.1's layouts stay
   in `flow/eco_1_2`, outside the build; they run at commit 590e386.
 
@@ -358,7 +403,7 @@ with NumPy. `build/` may be a link to a scratch disk.
 | `model/` | the Python reference model, its self-test and vector generator |
 | `tests/` | unit benches, generated vectors, fault patches, scan and reset checks, own checks on bad inputs |
 | `constraints/` | SDC per level and mode |
-| `flow/` | floorplan, grid, placement, clock tree, routing, finishing and ECO scripts; `flow/eco_1_2` holds the unreleased metal-only ECO, outside the build |
+| `flow/` | floorplan, grid, placement, clock tree, routing, finishing and ECO scripts; the top's `finish.tcl` is release 1.5's metal-only change, and `flow/eco_1_2` holds the unreleased metal-only ECO of release 1.1's layouts, outside the build |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration and the locked limits of each level |
 | `tools/` | everything that names the flow's tools |
